@@ -1,0 +1,778 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  --  testbench cases from the reference model
+# =============================================================================
+
+import cmath
+import math
+import random
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from uwd_model import (CARRIER_EN, CONTROL, ID, PRESET_CMD, PRESET_VALUE, PROFILE_SEL, READ,
+                       STATUS, WRITE, Model, Params, Profile, profile_address, run_case)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Idle cycles after the last sample, long enough for 16 queued blocks of
+# W + 32 cycles, the tile and peak pipelines, the CORDIC and the report FIFO.
+TAIL = 2048
+
+# Quiet time around a carrier's enable change, and the margin of a profile or
+# threshold write from a block start (the APB crossing takes about 30 cycles).
+ENABLE_QUIET = 256
+WRITE_MARGIN = 48
+CROSSING = 30
+
+# Fraction of a clean unique word's |C|^2 / E at which a profile detects.
+# Noise alone gives |u|^2 W_eff / W on average with an exponential tail, so
+# 0.45 of the peak leaves it about exp(-0.45 W_eff) per position and phase.
+DETECT_FRACTION = 0.45
+
+
+# -----------------------------------------------------------------------------
+# Profiles
+# -----------------------------------------------------------------------------
+
+def sidelobe(bits, bpsk, win):
+    """Largest aperiodic autocorrelation sidelobe of a unique word."""
+    symbols = []
+    for k in range(win):
+        value = (bits >> (2 * k)) & 3
+        if bpsk:
+            symbols.append((1 - 2 * (value & 1)) * (1 if k % 2 == 0 else 1j))
+        else:
+            symbols.append(complex(1 - 2 * (value & 1), 1 - 2 * (value >> 1)))
+    worst = 0.0
+    for shift in range(1, win):
+        total = sum(symbols[k + shift] * symbols[k].conjugate() for k in range(win - shift))
+        worst = max(worst, abs(total))
+    return worst
+
+
+def make_profile(params, rng, bpsk=0, masked=0, fraction=DETECT_FRACTION, constant=False):
+    win = params.win
+    if constant:
+        bits = 0
+    else:
+        # best of 40 random words by peak sidelobe
+        candidates = [rng.getrandbits(2 * win) for _ in range(40)]
+        bits = min(candidates, key=lambda value: sidelobe(value, bpsk, win))
+    mask = 0
+    for k in rng.sample(range(win), masked):
+        mask |= 1 << k
+    return Profile(1, bpsk, bits, mask, threshold_for(params, bpsk, mask, fraction))
+
+
+def threshold_for(params, bpsk, mask, fraction):
+    # |C|^2 / E of a clean word is |u|^2 W_eff^2 / W, in UQ6.10
+    enabled = params.win - bin(mask).count("1")
+    ratio = (1 if bpsk else 2) * enabled * enabled / params.win
+    return min((1 << params.thresh_w) - 1, round(fraction * ratio * 1024))
+
+
+def uw_symbols(params, profile, payload, rng):
+    """Unit-power symbols: the unique word (random where masked), then payload."""
+    symbols = []
+    for k in range(params.win + payload):
+        if k < params.win and not (profile.mask >> k) & 1:
+            value = (profile.symbols >> (2 * k)) & 3
+        else:
+            value = rng.getrandbits(2)
+        if profile.bpsk:
+            symbols.append((1 - 2 * (value & 1)) * (1 if k % 2 == 0 else 1j))
+        else:
+            symbols.append(complex(1 - 2 * (value & 1), 1 - 2 * (value >> 1)) / math.sqrt(2))
+    return symbols
+
+
+# -----------------------------------------------------------------------------
+# Sample tapes
+# -----------------------------------------------------------------------------
+
+def raised_cosine(t, rolloff=0.5):
+    if abs(t) < 1e-12:
+        return 1.0
+    denominator = 1.0 - (2.0 * rolloff * t) ** 2
+    if abs(denominator) < 1e-9:
+        return math.pi / 4 * math.sin(math.pi / (2 * rolloff)) / (math.pi / (2 * rolloff))
+    return math.sin(math.pi * t) / (math.pi * t) * math.cos(math.pi * rolloff * t) / denominator
+
+
+class Tape:
+    """One carrier's samples in its own time: sample 4 s + p is symbol s, phase p."""
+
+    # pulse span in symbols, each side
+    SPAN = 4
+
+    def __init__(self, symbols):
+        self.values = [0j] * (4 * symbols)
+
+    def noise(self, first, last, sigma, rng):
+        for index in range(max(0, 4 * first), min(len(self.values), 4 * last)):
+            self.values[index] += complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+
+    def burst(self, first, symbols, amplitude, timing=0.0, omega=0.0, phase=0.0, snr_db=None,
+              rng=None):
+        """Symbol k peaks at sample 4 (first + k + timing); omega in rad a symbol."""
+        span = self.SPAN
+        start = max(0, 4 * (first - span))
+        stop = min(len(self.values), 4 * (first + len(symbols) + span))
+        for index in range(start, stop):
+            time_symbols = index / 4 - first - timing
+            nearest = round(time_symbols)
+            total = 0j
+            for k in range(nearest - span, nearest + span + 1):
+                if 0 <= k < len(symbols):
+                    total += symbols[k] * raised_cosine(time_symbols - k)
+            rotation = cmath.exp(1j * (omega * (index / 4 - first) + phase))
+            self.values[index] += amplitude * total * rotation
+        if snr_db is not None:
+            sigma = amplitude * 10 ** (-snr_db / 20) / math.sqrt(2)
+            self.noise(first - span, first + len(symbols) + span, sigma, rng)
+
+    def words(self):
+        result = []
+        for value in self.values:
+            sample_i = max(-128, min(127, round(value.real)))
+            sample_q = max(-128, min(127, round(value.imag)))
+            result.append((sample_i & 0xFF) | ((sample_q & 0xFF) << 8))
+        return result
+
+
+def interleave(tapes, schedule):
+    """Traffic of one entry a cycle from a carrier schedule, None for idle."""
+    used = {carrier: 0 for carrier in tapes}
+    traffic = []
+    for carrier in schedule:
+        if carrier is None:
+            traffic.append(None)
+        else:
+            traffic.append((carrier, tapes[carrier][used[carrier]]))
+            used[carrier] += 1
+    return traffic
+
+
+# -----------------------------------------------------------------------------
+# Configuration
+# -----------------------------------------------------------------------------
+
+def profile_writes(params, number, profile, cycle=0):
+    words = []
+    for index in range((2 * params.win + 31) // 32):
+        words.append([cycle, WRITE, profile_address(number, 0x08 + 4 * index),
+                      (profile.symbols >> (32 * index)) & 0xFFFFFFFF])
+    for index in range((params.win + 31) // 32):
+        words.append([cycle, WRITE, profile_address(number, 0x14 + 4 * index),
+                      (profile.mask >> (32 * index)) & 0xFFFFFFFF])
+    words.append([cycle, WRITE, profile_address(number, 0x04), profile.threshold])
+    words.append([cycle, WRITE, profile_address(number, 0x00), profile.valid | (profile.bpsk << 1)])
+    return words
+
+
+def configure(params, profiles, selection, enables, control=1, before_enable=()):
+    """Cycle-0 accesses: ID check, profiles, selection, enables, CONTROL."""
+    accesses = [[0, READ, ID, 0]]
+    for number, profile in profiles.items():
+        accesses += profile_writes(params, number, profile)
+    select = 0
+    for carrier, number in selection.items():
+        select |= number << (2 * carrier)
+    accesses.append([0, WRITE, PROFILE_SEL, select])
+    accesses += [list(access) for access in before_enable]
+    accesses.append([0, WRITE, CARRIER_EN, enables])
+    accesses.append([0, WRITE, CONTROL, control])
+    return accesses
+
+
+def block_starts(params, traffic, accesses, carrier):
+    model = run_case(params, traffic, [list(access) for access in accesses])
+    return [cycle for cycle, number, kind in model.blocks if number == carrier and kind == "block"]
+
+
+def write_slot(starts, after):
+    """First cycle at least WRITE_MARGIN after a block start that clears the next one."""
+    for index, start in enumerate(starts):
+        candidate = start + WRITE_MARGIN
+        following = starts[index + 1] if index + 1 < len(starts) else None
+        if candidate >= after and (following is None or
+                                   candidate + CROSSING + WRITE_MARGIN <= following):
+            return candidate
+    raise ValueError("no slot for the write")
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def standard_profiles(params, rng):
+    # QPSK, pi/2-BPSK, QPSK with 4 masked symbols, pi/2-BPSK with 3 masked
+    return {0: make_profile(params, rng),
+            1: make_profile(params, rng, bpsk=1),
+            2: make_profile(params, rng, masked=4),
+            3: make_profile(params, rng, bpsk=1, masked=3)}
+
+
+def random_bursts(params, tape, profile, rng, count, first, last):
+    """Bursts of unique word and 24 to 64 payload symbols spread over [first, last)."""
+    length = (last - first) // count
+    for index in range(count):
+        payload = rng.randint(24, 64)
+        start = first + index * length + rng.randint(8, max(8, length - params.win - payload - 8))
+        tape.burst(start, uw_symbols(params, profile, payload, rng), amplitude=rng.uniform(45, 80),
+                   timing=rng.random(), omega=rng.uniform(-0.04, 0.04),
+                   phase=rng.uniform(0, 2 * math.pi), snr_db=rng.uniform(10, 20), rng=rng)
+
+
+def case_workload(params):
+    rng = random.Random(101)
+    profiles = standard_profiles(params, rng)
+    selection = {carrier: carrier % 4 for carrier in range(16)}
+    cycles = 32768
+    symbols = cycles // 16 // 4
+    tapes = {}
+    for carrier in range(16):
+        tape = Tape(symbols)
+        profile = profiles[selection[carrier]]
+        if carrier == 15:
+            # noise alone
+            tape.noise(0, symbols, 6.0, rng)
+        elif carrier == 14:
+            # silence, then bursts in silence
+            random_bursts(params, tape, profile, rng, 2, symbols // 3, symbols)
+        else:
+            tape.noise(0, symbols, rng.uniform(2.0, 6.0), rng)
+            random_bursts(params, tape, profile, rng, 3, 0, symbols)
+        tapes[carrier] = tape.words()
+
+    # each 16-cycle frame serves every carrier once, in a random order
+    schedule = []
+    for _ in range(cycles // 16):
+        frame = list(range(16))
+        rng.shuffle(frame)
+        schedule += frame
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    return traffic, configure(params, profiles, selection, 0xFFFF), {}
+
+
+def case_single(params):
+    rng = random.Random(202)
+    profiles = {0: make_profile(params, rng)}
+    carrier = 6
+    symbols = 2000
+    tape = Tape(symbols)
+    tape.noise(0, symbols, 4.0, rng)
+    # one burst for each quarter of timing phase and both signs of offset
+    settings = [(0.0, 0.0), (0.25, 0.02), (0.5, -0.02), (0.75, 0.035), (0.1, -0.035), (0.9, 0.01)]
+    for index, (timing, omega) in enumerate(settings):
+        tape.burst(100 + 300 * index, uw_symbols(params, profiles[0], 64, rng), amplitude=70,
+                   timing=timing, omega=omega, phase=rng.uniform(0, 2 * math.pi), snr_db=15,
+                   rng=rng)
+    traffic = interleave({carrier: tape.words()}, [carrier] * (4 * symbols)) + [None] * TAIL
+    return traffic, configure(params, profiles, {carrier: 0}, 1 << carrier), {}
+
+
+def case_aligned(params):
+    rng = random.Random(303)
+    profiles = standard_profiles(params, rng)
+    selection = {carrier: carrier % 4 for carrier in range(16)}
+    symbols = 256
+    tapes = {}
+    for carrier in range(16):
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 4.0, rng)
+        for start in (60, 170):
+            tape.burst(start, uw_symbols(params, profiles[selection[carrier]], 32, rng),
+                       amplitude=65, timing=(carrier % 4) / 4 + 0.05,
+                       omega=rng.uniform(-0.03, 0.03), phase=rng.uniform(0, 2 * math.pi),
+                       snr_db=16, rng=rng)
+        tapes[carrier] = tape.words()
+    schedule = list(range(16)) * (4 * symbols)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    return traffic, configure(params, profiles, selection, 0xFFFF), {}
+
+
+def case_staggered(params):
+    rng = random.Random(404)
+    profiles = standard_profiles(params, rng)
+    selection = {carrier: (carrier * 3) % 4 for carrier in range(16)}
+    cycles = 20000
+    windows = {}
+    for carrier in range(16):
+        start = 350 * carrier + rng.randint(0, 200)
+        gap_start = rng.randint(start + 3000, 12000)
+        gap_end = gap_start + rng.randint(400, 2500)
+        windows[carrier] = [(start, gap_start), (gap_end, cycles - rng.randint(0, 1500))]
+
+    # random active carrier each cycle, one cycle in ten idle
+    schedule = []
+    for cycle in range(cycles):
+        active = [carrier for carrier, spans in windows.items()
+                  if any(low <= cycle < high for low, high in spans)]
+        if not active or rng.random() < 0.1:
+            schedule.append(None)
+        else:
+            schedule.append(rng.choice(active))
+
+    tapes = {}
+    for carrier in range(16):
+        symbols = schedule.count(carrier) // 4 + 1
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 4.0, rng)
+        random_bursts(params, tape, profiles[selection[carrier]], rng, 2, 0, symbols)
+        tapes[carrier] = tape.words()
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    return traffic, configure(params, profiles, selection, 0xFFFF), {}
+
+
+def dr_l1_traffic(params, tapes=None, profiles=None):
+    """Adaptive traffic of finding DR-L1, built against the model's scheduler.
+
+    Every carrier is filled to 31.75 symbols past its next window, one sample
+    short of a block. Then one sample makes carrier 0 ready, and while each
+    block runs its W + 32 samples go, in turn, only to carriers that have not
+    yet had a block. The last carrier served starts with the largest backlog.
+    """
+    span = params.span
+    if tapes is None:
+        tapes = {carrier: [0x0101] * (8 * span) for carrier in range(16)}
+    if profiles is None:
+        profiles = {0: Profile(1, 0, 0, 0, 0xFFFF)}
+    accesses = configure(params, profiles, {carrier: 0 for carrier in range(16)}, 0xFFFF)
+    model = Model(params)
+    for access in accesses:
+        if access[1] == WRITE:
+            model.write(access[2], access[3])
+    used = {carrier: 0 for carrier in range(16)}
+    traffic = []
+
+    def emit(carrier):
+        entry = None
+        if carrier is not None:
+            entry = (carrier, tapes[carrier][used[carrier]])
+            used[carrier] += 1
+        traffic.append(entry)
+        model.step(entry)
+
+    # fill, then let nothing run
+    for _ in range(4 * span - 1):
+        for carrier in range(16):
+            emit(carrier)
+    for _ in range(64):
+        emit(None)
+
+    # one round of blocks, feeding only the carriers not yet served
+    first_block = len(model.blocks)
+    emit(0)
+    turn = 0
+    while True:
+        served = {number for _, number, _ in model.blocks[first_block:]}
+        waiting = [carrier for carrier in range(16) if carrier not in served]
+        if not waiting:
+            break
+        emit(waiting[turn % len(waiting)])
+        turn += 1
+    model.finish()
+    return traffic + [None] * TAIL, accesses, model
+
+
+def case_adaptive(params):
+    rng = random.Random(505)
+    profile = make_profile(params, rng)
+    symbols = 2 * params.span + 64
+    tapes = {}
+    for carrier in range(16):
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 4.0, rng)
+        if carrier in (3, 9, 15):
+            # unique word inside the first block's positions
+            tape.burst(params.win - 12 + carrier, uw_symbols(params, profile, 24, rng),
+                       amplitude=70, timing=0.3, omega=0.02, phase=1.0, snr_db=18, rng=rng)
+        tapes[carrier] = tape.words()
+    traffic, accesses, model = dr_l1_traffic(params, tapes, {0: profile})
+    return traffic, accesses, {"ring_need": model.ring_need}
+
+
+def case_config(params):
+    rng = random.Random(606)
+    span = params.span
+    low = make_profile(params, rng, fraction=0.3)
+    high = low.copy()
+    high.threshold = threshold_for(params, 0, 0, 0.75)
+    rewritten = make_profile(params, rng, masked=2)
+    old = make_profile(params, rng, masked=2)
+    late = make_profile(params, rng, bpsk=1)
+    late.valid = 0
+    # profile 0 low threshold (A), 1 high (B), 2 rewritten later (C), 3 invalid (D)
+    profiles = {0: low, 1: high, 2: old, 3: late}
+    selection = {0: 0, 1: 1, 2: 2, 3: 3}
+    a, b, c, d, stray = 0, 1, 2, 3, 5
+
+    # period 1: A, B, D in turn, then A and B; A and B carry the same samples
+    # at about 4 dB, so that A (0.3 of the peak) detects and B (0.75) does not
+    period1 = 3 * span + 32 * 6
+    shared = Tape(period1)
+    shared.noise(0, period1, 6.0, rng)
+    first_burst = span + 10
+    shared.burst(first_burst, uw_symbols(params, low, 24, rng),
+                 amplitude=40, timing=0.2, omega=0.01, phase=0.3, snr_db=4, rng=rng)
+    # second burst: aligned position at index 26 of B's block 5
+    late_index = 5
+    second_burst = 32 * late_index + 26 + 1
+    shared.burst(second_burst, uw_symbols(params, low, 24, rng),
+                 amplitude=40, timing=0.2, omega=-0.01, phase=2.0, snr_db=4, rng=rng)
+    third_burst = second_burst + 70
+    shared.burst(third_burst, uw_symbols(params, low, 24, rng),
+                 amplitude=60, timing=0.6, omega=0.0, phase=1.0, snr_db=15, rng=rng)
+    words_ab = shared.words()
+
+    d_symbols = span + 3 * 32 + 10
+    tape_d = Tape(d_symbols + 260)
+    tape_d.noise(0, d_symbols + 260, 4.0, rng)
+    tape_d.burst(span + 40, uw_symbols(params, late, 24, rng), amplitude=60, timing=0.5,
+                 omega=0.0, snr_db=15, rng=rng)
+    tape_d.burst(d_symbols + 60, uw_symbols(params, late, 24, rng), amplitude=60,
+                 timing=0.5, omega=-0.02, snr_db=15, rng=rng)
+
+    schedule = []
+    for index in range(4 * d_symbols):
+        schedule += [a, b, d]
+    while schedule.count(a) < 4 * period1:
+        schedule += [a, b]
+    period1_end = len(schedule)
+
+    # period 2: A alone at full rate with its unique word at the last position
+    # of a block, stopping after phase 1 of a later symbol, so that its run is
+    # open when it is disabled; carrier 5, never enabled, then sends samples
+    a_symbols = period1
+    block_end = params.win + 32 * math.ceil((a_symbols - 23) / 32) + 31
+    a_tail = Tape(block_end + 20 - a_symbols)
+    a_tail.noise(0, block_end + 20 - a_symbols, 4.0, rng)
+    a_tail.burst(block_end - params.win + 1 - a_symbols, uw_symbols(params, low, 0, rng),
+                 amplitude=60, timing=0.25, omega=0.0, phase=0.5, snr_db=20, rng=rng)
+    stop_symbol = block_end + 9
+    a_stop = 4 * (stop_symbol - a_symbols) + 2
+    schedule += [a] * a_stop
+    schedule += [stray, None] * 50
+    disable = len(schedule) + ENABLE_QUIET
+    enable = disable + 2 * ENABLE_QUIET
+    schedule += [None] * (enable + ENABLE_QUIET - len(schedule))
+
+    # A again, from phase 2: two samples dropped, then a new unique word
+    a_again = Tape(200)
+    a_again.noise(0, 200, 4.0, rng)
+    a_again.burst(80, uw_symbols(params, low, 24, rng), amplitude=60, timing=0.25,
+                  omega=0.015, phase=0.1, snr_db=18, rng=rng)
+    schedule += [a] * (4 * 200 - 2)
+
+    # profile 2 is rewritten and profile 3 made valid while C and D are idle
+    rewrite = len(schedule) + ENABLE_QUIET
+    control_off = rewrite + 600
+    control_on = control_off + 2 * ENABLE_QUIET
+    schedule += [None] * (control_on + ENABLE_QUIET - len(schedule))
+
+    # period 3: A, B, C, D in turn, each with a unique word
+    tape_c = Tape(260)
+    tape_c.noise(0, 260, 4.0, rng)
+    tape_c.burst(100, uw_symbols(params, rewritten, 24, rng), amplitude=60, timing=0.7,
+                 omega=-0.01, snr_db=18, rng=rng)
+    b_more = Tape(260)
+    b_more.noise(0, 260, 4.0, rng)
+    b_more.burst(120, uw_symbols(params, low, 24, rng), amplitude=60, timing=0.4,
+                 omega=0.01, snr_db=18, rng=rng)
+    a_more = Tape(260)
+    a_more.noise(0, 260, 4.0, rng)
+    a_more.burst(140, uw_symbols(params, low, 24, rng), amplitude=60, timing=0.1,
+                 omega=0.0, snr_db=18, rng=rng)
+    schedule += [a, b, c, d] * (4 * 250)
+
+    a_words = words_ab + a_tail.words()[:a_stop] + a_again.words() + a_more.words()
+    b_words = words_ab + b_more.words()
+    tapes = {a: a_words, b: b_words, c: tape_c.words(), d: tape_d.words(),
+             stray: [0x0302] * 100}
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+
+    enables = (1 << a) | (1 << b) | (1 << c) | (1 << d)
+    accesses = configure(params, profiles, selection, enables)
+    later = [[disable, WRITE, CARRIER_EN, enables & ~(1 << a)],
+             [enable, WRITE, CARRIER_EN, enables]]
+    later += [[rewrite, WRITE, profile_address(2, 0x00), 0]]
+    later += profile_writes(params, 2, rewritten, rewrite)
+    later += [[rewrite, WRITE, profile_address(3, 0x00), 1 | (late.bpsk << 1)]]
+    later += [[control_off, WRITE, CONTROL, 0], [control_on, WRITE, CONTROL, 1]]
+
+    # B's threshold drops to A's during the block that holds B's second word,
+    # which must still see the old threshold
+    starts = block_starts(params, traffic, accesses + later, b)
+    target = [start for start in starts if start < period1_end][late_index]
+    threshold_write = write_slot(starts, target)
+    assert threshold_write == target + WRITE_MARGIN
+    later.append([threshold_write, WRITE, profile_address(1, 0x04), low.threshold])
+    accesses += sorted(later, key=lambda access: access[0])
+    return traffic, accesses, {}
+
+
+def case_backpressure(params):
+    rng = random.Random(707)
+    # threshold 0: every position with energy detects, so a report every W positions
+    profiles = {0: Profile(1, 0, 0, 0, 0)}
+    carriers = range(8)
+    symbols = 300
+    tapes = {}
+    for carrier in carriers:
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 20.0, rng)
+        tapes[carrier] = tape.words()
+    schedule = list(carriers) * (4 * symbols)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    accesses = configure(params, profiles, {carrier: 0 for carrier in carriers}, 0xFF)
+    return traffic, accesses, {"reports_unknown": True}
+
+
+def case_overrun(params):
+    rng = random.Random(808)
+    profile = make_profile(params, rng)
+    carrier = 2
+
+    # the run opens at the last position of block k and is open at the hold
+    k = 2
+    aligned = params.win + 32 * k + 31
+    # at the release commit - b0 = 140, which takes one 32-position step for
+    # any overrun limit from 108 to 139
+    first_read = 32 * (k + 1)
+    stop = first_read + 140
+    symbols = stop + 200
+    tape = Tape(symbols)
+    tape.noise(0, symbols, 4.0, rng)
+    tape.burst(aligned - params.win + 1, uw_symbols(params, profile, 0, rng), amplitude=60,
+               timing=0.25, omega=0.01, phase=0.7, snr_db=20, rng=rng)
+    tape.burst(stop + 90, uw_symbols(params, profile, 24, rng), amplitude=60, timing=0.5,
+               omega=-0.02, phase=2.2, snr_db=18, rng=rng)
+    words = tape.words()
+
+    schedule = [carrier] * (4 * stop)
+    release = len(schedule) + ENABLE_QUIET
+    schedule += [None] * (release + ENABLE_QUIET + 200 - len(schedule))
+    schedule += [carrier] * (4 * 200)
+    traffic = interleave({carrier: words}, schedule) + [None] * TAIL
+
+    accesses = configure(params, {0: profile}, {carrier: 0}, 1 << carrier)
+    starts = block_starts(params, traffic, accesses, carrier)
+    hold = write_slot(starts, starts[k])
+    assert hold == starts[k] + WRITE_MARGIN
+    end = len(traffic) - TAIL // 2
+    accesses += [[hold, WRITE, CONTROL, 3], [release, WRITE, CONTROL, 1],
+                 [end, READ, STATUS, 0], [end, WRITE, STATUS, 0x1F], [end, READ, STATUS, 0],
+                 [end, READ, 0x024, 0]]
+    return traffic, accesses, {}
+
+
+def case_silence(params):
+    rng = random.Random(909)
+    profiles = {0: make_profile(params, rng), 1: make_profile(params, rng, bpsk=1)}
+
+    # carrier 0 alone: silence, burst, silence, burst, silence; a hold lets
+    # two of its blocks run back to back
+    tape0 = Tape(420)
+    tape0.burst(100, uw_symbols(params, profiles[0], 40, rng), amplitude=60, timing=0.4,
+                omega=0.01, snr_db=18, rng=rng)
+    tape0.burst(230, uw_symbols(params, profiles[0], 40, rng), amplitude=60, timing=0.8,
+                omega=-0.01, snr_db=18, rng=rng)
+    schedule = [0] * (4 * 420)
+
+    # carriers 1 and 2 in turn: their blocks run back to back
+    tapes = {0: tape0.words()}
+    for carrier in (1, 2):
+        tape = Tape(300)
+        tape.burst(80 + 20 * carrier, uw_symbols(params, profiles[1], 30, rng), amplitude=60,
+                   timing=0.3 * carrier, omega=0.02, snr_db=18, rng=rng)
+        tape.burst(200, uw_symbols(params, profiles[1], 20, rng), amplitude=60, timing=0.5,
+                   omega=0.0, snr_db=18, rng=rng)
+        tapes[carrier] = tape.words()
+    schedule += [1, 2] * (4 * 300)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    accesses = configure(params, profiles, {0: 0, 1: 1, 2: 1}, 0b111)
+
+    # hold from 48 cycles after block 3 of carrier 0 until its backlog is
+    # about 44 symbols past the next window end (two blocks, no overrun)
+    starts = block_starts(params, traffic, accesses, 0)
+    hold = starts[3] + WRITE_MARGIN
+    release = starts[3] + 4 * (44 + 32) - 12
+    accesses += [[hold, WRITE, CONTROL, 3], [release, WRITE, CONTROL, 1]]
+    return traffic, accesses, {}
+
+
+def case_wrap(params):
+    rng = random.Random(1010)
+    profiles = standard_profiles(params, rng)
+    selection = {carrier: carrier % 4 for carrier in range(8)}
+    modulus = 1 << params.sym_w
+    symbols = 300
+    near = {0: modulus - 150, 1: modulus - 150, 2: modulus - 150, 3: modulus - 150,
+            4: modulus - 40, 5: modulus - 40, 6: modulus - 40, 7: modulus - 40}
+    tapes = {}
+    for carrier in range(8):
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 4.0, rng)
+        # unique words that start before, across and after symbol 0
+        to_zero = modulus - near[carrier]
+        for start in (to_zero - 80, to_zero - 10, to_zero + 60):
+            if 0 <= start < symbols - 70:
+                tape.burst(start, uw_symbols(params, profiles[selection[carrier]], 24, rng),
+                           amplitude=60, timing=rng.random(), omega=rng.uniform(-0.03, 0.03),
+                           phase=rng.uniform(0, 6.28), snr_db=18, rng=rng)
+        tapes[carrier] = tape.words()
+    schedule = list(range(8)) * (4 * symbols)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    preset = [[0, WRITE, PRESET_VALUE, modulus - 150], [0, WRITE, PRESET_CMD, 0x0F],
+              [0, WRITE, PRESET_VALUE, modulus - 40], [0, WRITE, PRESET_CMD, 0xF0]]
+    accesses = configure(params, profiles, selection, 0xFF, before_enable=preset)
+    return traffic, accesses, {}
+
+
+def case_offsets(params):
+    rng = random.Random(1111)
+    # threshold 0: every position with energy detects and reports its D
+    constant_qpsk = Profile(1, 0, 0, 0, 0)
+    constant_bpsk = Profile(1, 1, 0, 0, 0)
+    word = make_profile(params, rng, fraction=0.0)
+    masked = Profile(1, 0, 0, 0b1001 << 5, 0)
+    profiles = {0: constant_qpsk, 1: constant_bpsk, 2: word, 3: masked}
+    selection = {carrier: 0 for carrier in range(16)}
+    for carrier in (1, 5):
+        selection[carrier] = 1
+    for carrier in (3, 7, 11):
+        selection[carrier] = 2
+    for carrier in (9, 13, 15):
+        selection[carrier] = 3
+
+    symbols = 200
+    tapes = {}
+    for carrier in range(16):
+        tape = Tape(symbols)
+        omega = 2 * math.pi * carrier / 16
+        count = params.win + 70
+        if selection[carrier] == 2:
+            symbols_list = uw_symbols(params, word, 70, rng)
+            omega = rng.uniform(-math.pi, math.pi)
+        elif selection[carrier] == 1:
+            symbols_list = [1 if k % 2 == 0 else 1j for k in range(count)]
+        else:
+            symbols_list = [(1 + 1j) / math.sqrt(2)] * count
+        # noiseless rectangular symbols keep D on the axes; carriers 0 and 8
+        # at full scale (-128 - 128j, and +127 after saturation)
+        amplitude = 128 * math.sqrt(2) if carrier in (0, 8) else 90
+        phase = math.pi if carrier in (0, 8) else 0.0
+        snr = 25 if carrier in (3, 7, 11, 13) else None
+        first = 40
+        for index in range(4 * count):
+            value = symbols_list[index // 4] * amplitude
+            value *= cmath.exp(1j * (omega * (index // 4) + phase))
+            tape.values[4 * first + index] = value
+        if snr is not None:
+            tape.noise(first, first + count, amplitude * 10 ** (-snr / 20), rng)
+        tapes[carrier] = tape.words()
+    schedule = list(range(16)) * (4 * symbols)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    return traffic, configure(params, profiles, selection, 0xFFFF), {}
+
+
+def case_reset(params):
+    rng = random.Random(1212)
+    profiles = standard_profiles(params, rng)
+    selection = {carrier: carrier % 4 for carrier in range(16)}
+    symbols = 240
+    tapes = {}
+    for carrier in range(16):
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 4.0, rng)
+        tape.burst(20 + 3 * carrier, uw_symbols(params, profiles[selection[carrier]], 20, rng),
+                   amplitude=60, timing=rng.random(), omega=rng.uniform(-0.03, 0.03),
+                   phase=1.0, snr_db=18, rng=rng)
+        tapes[carrier] = tape.words()
+    schedule = list(range(16)) * (4 * symbols)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    return traffic, configure(params, profiles, selection, 0xFFFF), {"reset": True}
+
+
+CASE_LIST = [
+    ("workload", case_workload),
+    ("single", case_single),
+    ("aligned", case_aligned),
+    ("staggered", case_staggered),
+    ("adaptive", case_adaptive),
+    ("config", case_config),
+    ("backpressure", case_backpressure),
+    ("overrun", case_overrun),
+    ("silence", case_silence),
+    ("wrap", case_wrap),
+    ("offsets", case_offsets),
+    ("reset", case_reset),
+]
+
+
+# -----------------------------------------------------------------------------
+# Files
+# -----------------------------------------------------------------------------
+
+def write_hex(path, words, digits):
+    lines = [f"{len(words):0{digits}x}"] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def sample_word(entry):
+    if entry is None:
+        return 0
+    carrier, data = entry
+    return (1 << 20) | (carrier << 16) | data
+
+
+def access_word(access):
+    cycle, kind, address, data = access
+    return (cycle << 56) | (kind << 52) | ((address & 0xFFF) << 32) | (data & 0xFFFFFFFF)
+
+
+def generate(name, builder, params, folder=CASES):
+    traffic, accesses, notes = builder(params)
+    model = run_case(params, traffic, accesses)
+    counters = model.counter_words()
+    if notes.get("reports_unknown"):
+        # backpressure decides which reports are sent and which dropped
+        counters[3] = counters[4] = 0xFFFFFFFF
+    if notes.get("reset"):
+        counters = [0xFFFFFFFF] * 8
+    assert all(access[0] < (1 << 24) for access in accesses)
+    assert [access[0] for access in accesses] == sorted(access[0] for access in accesses)
+
+    write_hex(folder / f"{name}.samples.hex", [sample_word(entry) for entry in traffic], 6)
+    write_hex(folder / f"{name}.apb.hex", [access_word(access) for access in accesses], 20)
+    write_hex(folder / f"{name}.reports.hex", [word for _, word in model.reports], 16)
+    write_hex(folder / f"{name}.counters.hex", counters, 8)
+    last_report = model.reports[-1][0] if model.reports else 0
+    return model, len(traffic), last_report, notes
+
+
+def main():
+    params = Params()
+    CASES.mkdir(parents=True, exist_ok=True)
+    print(f"W {params.win}, METRIC_SHIFT {params.metric_shift}, THR_SHIFT {params.thr_shift}")
+    names = ["dropped", "overrun", "queue", "sent", "report_drop", "skipped", "positions",
+             "expected"]
+    began = time.time()
+    for name, builder in CASE_LIST:
+        case_began = time.time()
+        model, cycles, last_report, notes = generate(name, builder, params)
+        counters = " ".join(f"{key}={value}" for key, value in
+                            zip(names, model.counter_words()))
+        extra = "".join(f" {key}={value}" for key, value in notes.items())
+        print(f"{name:13s} cycles={cycles:6d} reports={len(model.reports):3d} "
+              f"last_report={last_report:6d} {counters}{extra} "
+              f"time={time.time() - case_began:.1f}s")
+    print(f"total {time.time() - began:.1f}s")
+
+
+if __name__ == "__main__":
+    main()
