@@ -19,7 +19,7 @@ package uwd_pkg;
 
   // ------------------------------------------------------------- tile timing
   // Sample-input register to metric output register, in clk cycles.
-  localparam int UWD_LAT        = 6;
+  localparam int UWD_LAT        = 4;
 
   // ---------------------------------------------------------------- widths
   localparam int SAMPLE_W   = 16;                                   // I [7:0], Q [15:8]
@@ -29,7 +29,7 @@ package uwd_pkg;
   localparam int PROD_W     = 17;                                   // one part of x[n] conj(x[n-1])
   // Full-scale values reach powers of two, so one bit above $clog2 of the maximum.
   localparam int COH_W      = $clog2(256 * UWD_WIN + 1) + 1;        // signed, each of C_I and C_Q
-  localparam int MSQ_W      = $clog2(2 * (256 * UWD_WIN) ** 2 + 1); // unsigned |C|^2
+  localparam int MSQ_W      = $clog2((256 * UWD_WIN) ** 2 + 1);     // unsigned |C|^2, |x conj(u)| <= 256
   localparam int METRIC_W   = 16;
   localparam int METRIC_SHIFT = MSQ_W - METRIC_W;                   // truncation of |C|^2
   localparam int ENERGY_W   = $clog2(32768 * UWD_WIN + 1);          // unsigned

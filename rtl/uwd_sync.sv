@@ -1,0 +1,27 @@
+// ============================================================================
+// uwd_sync.sv  --  Two-flop synchroniser with asynchronous reset
+// ============================================================================
+
+module uwd_sync #(
+  parameter int                WIDTH       = 1,
+  parameter logic [WIDTH-1:0]  RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= RESET_VALUE;
+      q       <= RESET_VALUE;
+    end else begin
+      capture <= d;
+      q       <= capture;
+    end
+  end
+
+endmodule
