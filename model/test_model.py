@@ -83,17 +83,17 @@ def random_block(rng, params, full_scale=False):
 # -----------------------------------------------------------------------------
 
 def check_widths(win, coherent_w, magnitude_w, metric_shift, energy_w):
-    """Full-scale C is 256 W, |C|^2 is 2 (256 W)^2 and E is 32768 W."""
+    """Full-scale C is 256 W, |C|^2 is (256 W)^2 and E is 32768 W."""
     assert 256 * win < 1 << (coherent_w - 1)
-    assert 2 * (256 * win) ** 2 < 1 << magnitude_w
-    assert (2 * (256 * win) ** 2) >> metric_shift < 1 << PARAMS.metric_w
+    assert (256 * win) ** 2 < 1 << magnitude_w
+    assert ((256 * win) ** 2) >> metric_shift < 1 << PARAMS.metric_w
     assert 32768 * win < 1 << energy_w
 
 
 def test_package_widths():
     planned = Params(window=32)
     assert (planned.coh_w, planned.msq_w, planned.metric_shift, planned.energy_w,
-            planned.thr_shift) == (15, 28, 12, 21, 22)
+            planned.thr_shift) == (15, 27, 11, 21, 21)
     for win in (24, 32, 37, 40):
         params = Params(window=win)
         check_widths(win, params.coh_w, params.msq_w, params.metric_shift, params.energy_w)
@@ -104,7 +104,7 @@ def test_package_widths():
 def test_width_check_fails_one_bit_short():
     # $clog2 of a full scale that is a power of two is one bit short
     with pytest.raises(AssertionError):
-        check_widths(32, 15, 28, 12, (32768 * 32 - 1).bit_length())
+        check_widths(32, 15, 27, 11, (32768 * 32 - 1).bit_length())
 
 
 def test_report_layout():

@@ -50,7 +50,7 @@ class Params:
 
         # same formulas as uwd_pkg
         self.coh_w = clog2(256 * self.win + 1) + 1
-        self.msq_w = clog2(2 * (256 * self.win) ** 2 + 1)
+        self.msq_w = clog2((256 * self.win) ** 2 + 1)
         self.metric_shift = self.msq_w - self.metric_w
         self.energy_w = clog2(32768 * self.win + 1)
         self.thr_shift = self.metric_shift + 10
