@@ -18,6 +18,15 @@ sdc  = ["constraints/uwd_tile_func.sdc"]
 name = "shift"
 sdc  = ["constraints/uwd_tile_shift.sdc"]
 
+# Port budgets of the tile, derived in its constraints from the top's floorplan.
+# Shift mode's 10 ns budgets lie above these.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -28,3 +37,7 @@ reason = "scan chains are stitched after global placement"
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
+
+# The tile is tested where it stands, in the top's bench, which holds the SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
