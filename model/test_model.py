@@ -202,8 +202,9 @@ def angle_inputs():
         bits = rng.randint(1, PARAMS.diff_w - 1)
         inputs.append((rng.randint(-(1 << bits), 1 << bits), rng.randint(-(1 << bits), 1 << bits)))
 
-    # full scale of the 23-bit sums and of the reachable 31 x 32768
-    for scale in (top, top + 1, 31 * 32768):
+    # full scale of the sums and of the reachable (W - 1) x 32768
+    reach = (PARAMS.win - 1) * 32768
+    for scale in (top, top + 1, reach):
         for sign_i in (-1, 1):
             for sign_q in (-1, 1):
                 inputs.append((sign_i * min(scale, top + (sign_i < 0)),
@@ -211,7 +212,7 @@ def angle_inputs():
                 inputs.append((sign_i * min(scale, top), sign_q * rng.randint(0, top)))
 
     # axes and diagonals
-    for value in (1, 2, 3, 1000, 65536, 31 * 32768, top):
+    for value in (1, 2, 3, 1000, 65536, (PARAMS.win - 1) * 32768, top):
         for diff_i, diff_q in ((value, 0), (0, value), (-value, 0), (0, -value),
                                (value, value), (-value, value), (-value, -value), (value, -value)):
             inputs.append((diff_i, diff_q))

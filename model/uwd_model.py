@@ -41,11 +41,9 @@ class Params:
         self.sym_w = ints["SYM_W"]
         self.prod_w = ints["PROD_W"]
         self.metric_w = ints["METRIC_W"]
-        self.diff_w = ints["DIFF_W"]
         self.thresh_w = ints["THRESH_W"]
         self.angle_w = ints["ANGLE_W"]
         self.cordic_iter = ints["CORDIC_ITER"]
-        self.cordic_xy_w = ints["CORDIC_XY_W"]
         self.cordic_z_w = ints["CORDIC_Z_W"]
 
         # same formulas as uwd_pkg
@@ -54,6 +52,8 @@ class Params:
         self.metric_shift = self.msq_w - self.metric_w
         self.energy_w = clog2(32768 * self.win + 1)
         self.thr_shift = self.metric_shift + 10
+        self.diff_w = clog2(32768 * (self.win - 1) + 1) + 1
+        self.cordic_xy_w = self.diff_w + 2
 
         block = re.search(r"CORDIC_ATAN\s*\[[^\]]*\]\s*=\s*'\{([^}]*)\}", text)
         self.cordic_atan = [int(value) for value in re.findall(r"'d(\d+)", block.group(1))]

@@ -5,8 +5,8 @@
 package uwd_pkg;
 
   // ---------------------------------------------------------------- sizing
-  // Window length in symbols. The ring bound allows 24 to 37.
-  localparam int UWD_WIN        = 32;
+  // Window length in symbols: the value in 24 to 34 nearest the planned size.
+  localparam int UWD_WIN        = 24;
   localparam int UWD_BLOCK      = 32;          // new symbols per block
   localparam int UWD_CARRIERS   = 16;
   localparam int UWD_PHASES     = 4;
@@ -33,7 +33,7 @@ package uwd_pkg;
   localparam int METRIC_W   = 16;
   localparam int METRIC_SHIFT = MSQ_W - METRIC_W;                   // truncation of |C|^2
   localparam int ENERGY_W   = $clog2(32768 * UWD_WIN + 1);          // unsigned
-  localparam int DIFF_W     = 23;                                   // signed, each of D_I and D_Q
+  localparam int DIFF_W     = $clog2(32768 * (UWD_WIN - 1) + 1) + 1; // signed, each of D_I and D_Q
   localparam int THRESH_W   = 16;
   // Detection: metric * 2^THR_SHIFT >= threshold * energy, so the threshold is
   // |C|^2 / E in UQ6.10 before the metric's truncation.
@@ -42,7 +42,8 @@ package uwd_pkg;
 
   // ---------------------------------------------------------------- CORDIC
   localparam int CORDIC_ITER  = 14;
-  localparam int CORDIC_XY_W  = 26;                                 // covers gain 1.647 on 23 bits
+  // The gain of 1.647 on a vector of sqrt(2) full scale stays below 4 full scales.
+  localparam int CORDIC_XY_W  = DIFF_W + 2;
   localparam int CORDIC_Z_W   = 16;                                 // 65536 = one turn
   // round(atan(2^-i) / 2pi * 65536), i = 0 .. 13
   localparam logic [CORDIC_Z_W-1:0] CORDIC_ATAN [CORDIC_ITER] = '{
