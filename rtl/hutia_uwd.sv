@@ -81,6 +81,7 @@ module hutia_uwd
 
   uwd_apb u_apb (
     .pclk         (pclk),
+    .presetn      (presetn),
     .prst_n       (pclk_rst_n),
     .clk_rst_n    (clk_rst_n),
     .apb_psel     (apb_psel),

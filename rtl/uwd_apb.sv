@@ -6,6 +6,7 @@ module uwd_apb
   import uwd_pkg::*;
 (
   input  logic        pclk,
+  input  logic        presetn,
   input  logic        prst_n,
   input  logic        clk_rst_n,
 
@@ -29,7 +30,8 @@ module uwd_apb
 );
 
   // ---------------------------------------------------------------- clk reset in pclk
-  // Set at once by the clk domain's reset, released through two more stages
+  // Caught by an asynchronous set, then two plain pclk stages, so the view
+  // changes only at pclk edges.
   logic clk_reset_caught;
   logic clk_in_reset;
 
@@ -41,12 +43,15 @@ module uwd_apb
     end
   end
 
+  // presetn itself clears the stages, so they are never unknown. They leave
+  // reset two pclk edges before the APB logic and have loaded the catch flop
+  // by then, so the first access after presetn sees the clk domain's state.
   uwd_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1)
+    .RESET_VALUE (0)
   ) u_clk_reset_sync (
     .clk   (pclk),
-    .rst_n (clk_rst_n),
+    .rst_n (presetn),
     .d     (clk_reset_caught),
     .q     (clk_in_reset)
   );
@@ -82,9 +87,6 @@ module uwd_apb
   } state_t;
 
   state_t state;
-  logic   setup;
-
-  assign setup = apb_psel & ~apb_penable;
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -97,8 +99,10 @@ module uwd_apb
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       case (state)
+        // A selected cycle starts a transfer, also one whose setup phase
+        // fell inside the presetn release
         IDLE: begin
-          if (setup) begin
+          if (apb_psel) begin
             if (clk_in_reset || !defined) begin
               apb_pready  <= 1'b1;
               apb_pslverr <= 1'b1;
@@ -160,5 +164,10 @@ module uwd_apb
       xfer_wdata   <= apb_pwdata;
     end
   end
+
+  // ---------------------------------------------------------------- checks
+  // The transfer needs only apb_psel, so apb_penable serves the protocol check
+  a_penable_selected : assert property (@(posedge pclk) apb_penable |-> apb_psel)
+    else $error("apb_penable high without apb_psel");
 
 endmodule

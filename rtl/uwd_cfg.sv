@@ -147,8 +147,12 @@ module uwd_cfg
   assign carrier_enable = {UWD_CARRIERS{enable}} & carrier_en;
 
   // ---------------------------------------------------------------- status
-  // A new event wins over a clear in the same cycle
-  assign status_set = {block_skip, report_drop, queue_overflow, overrun, sample_drop};
+  // Each bit follows every increment of its counter. A new event wins over a
+  // clear in the same cycle.
+  logic reports_lost;
+
+  assign reports_lost = report_drop | (runs_cleared != '0);
+  assign status_set   = {block_skip, reports_lost, queue_overflow, overrun, sample_drop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -37,9 +37,8 @@ module uwd_queue
   localparam int COUNT_W = $clog2(N + 1);
   localparam int WORD_W  = UWD_PHASES * SAMPLE_W;
 
-  // Worst case over any sample order, with a read every cycle (Specification,
-  // section Ring and write queue)
-  localparam int BOUND   = 5;
+  // Occupancy bound of the specification's section 4.1, for this queue rule
+  localparam int BOUND   = 6;
 
   // ---------------------------------------------------------------- entries
   // Entries stay in their slot; older[k][j] is set when slot j is older than k.
