@@ -8,6 +8,7 @@ export ROOT
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/flow/uwd_tile.mk
 include $(ROOT)/flow/hutia_uwd.mk
+include $(ROOT)/tools/checks.mk
 
 .PHONY: all model cases function ci
 .DEFAULT_GOAL := all
