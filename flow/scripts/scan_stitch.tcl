@@ -172,8 +172,10 @@ while {[llength $loads] > $scan_fanout} {
     set loads {}
     for {set index 0} {$index < [llength $order]} {incr index $scan_fanout} {
         set group [lrange $order $index [expr {$index + $scan_fanout - 1}]]
+        # Buffer and net need different names: a netlist reader refuses a
+        # cell named like a wire.
         set name  "scan_en_tree_${level}_[expr {$index / $scan_fanout}]"
-        set net   [odb::dbNet_create $block $name]
+        set net   [odb::dbNet_create $block ${name}_net]
         set x 0
         set y 0
         foreach item $group {
