@@ -28,9 +28,15 @@ WRITE_MARGIN = 48
 CROSSING = 30
 
 # Fraction of a clean unique word's |C|^2 / E at which a profile detects.
-# Noise alone gives |u|^2 W_eff / W on average with an exponential tail, so
-# 0.45 of the peak leaves it about exp(-0.45 W_eff) per position and phase.
+# Noise or a QPSK payload gives |u|^2 W_eff / W on average with an
+# exponential tail, so 0.45 of the peak leaves it about exp(-0.45 W_eff) per
+# position and phase. A pi/2-BPSK payload turned by the unique word is real,
+# so its ratio has one degree of freedom and the tail P(|Z| > sqrt(f W_eff)):
+# 1e-3 at f = 0.45 and W = 24, 4e-5 at 0.7. In these cases at W = 24, bursts
+# at 10 dB with timing and carrier offsets peak at 0.83 of the clean ratio or
+# more.
 DETECT_FRACTION = 0.45
+BPSK_FRACTION = 0.7
 
 
 # -----------------------------------------------------------------------------
@@ -53,7 +59,7 @@ def sidelobe(bits, bpsk, win):
     return worst
 
 
-def make_profile(params, rng, bpsk=0, masked=0, fraction=DETECT_FRACTION, constant=False):
+def make_profile(params, rng, bpsk=0, masked=0, fraction=None, constant=False):
     win = params.win
     if constant:
         bits = 0
@@ -64,6 +70,8 @@ def make_profile(params, rng, bpsk=0, masked=0, fraction=DETECT_FRACTION, consta
     mask = 0
     for k in rng.sample(range(win), masked):
         mask |= 1 << k
+    if fraction is None:
+        fraction = BPSK_FRACTION if bpsk else DETECT_FRACTION
     return Profile(1, bpsk, bits, mask, threshold_for(params, bpsk, mask, fraction))
 
 
@@ -333,8 +341,10 @@ def dr_l1_traffic(params, tapes=None, profiles=None):
 
     Every carrier is filled to 31.75 symbols past its next window, one sample
     short of a block. Then one sample makes carrier 0 ready, and while each
-    block runs its W + 32 samples go, in turn, only to carriers that have not
-    yet had a block. The last carrier served starts with the largest backlog.
+    block runs its W + 32 samples go only to carriers that have not yet had a
+    block: each sample to the one with the fewest, ties to the highest carrier
+    number, since the scheduler breaks ties to the lowest. The last carrier
+    served starts with the largest backlog.
     """
     span = params.span
     if tapes is None:
@@ -367,14 +377,12 @@ def dr_l1_traffic(params, tapes=None, profiles=None):
     # one round of blocks, feeding only the carriers not yet served
     first_block = len(model.blocks)
     emit(0)
-    turn = 0
     while True:
         served = {number for _, number, _ in model.blocks[first_block:]}
         waiting = [carrier for carrier in range(16) if carrier not in served]
         if not waiting:
             break
-        emit(waiting[turn % len(waiting)])
-        turn += 1
+        emit(min(waiting, key=lambda carrier: (used[carrier], -carrier)))
     model.finish()
     return traffic + [None] * TAIL, accesses, model
 
@@ -399,9 +407,9 @@ def case_adaptive(params):
 def case_config(params):
     rng = random.Random(606)
     span = params.span
-    low = make_profile(params, rng, fraction=0.3)
+    low = make_profile(params, rng, fraction=0.4)
     high = low.copy()
-    high.threshold = threshold_for(params, 0, 0, 0.75)
+    high.threshold = threshold_for(params, 0, 0, 0.85)
     rewritten = make_profile(params, rng, masked=2)
     old = make_profile(params, rng, masked=2)
     late = make_profile(params, rng, bpsk=1)
@@ -411,22 +419,24 @@ def case_config(params):
     selection = {0: 0, 1: 1, 2: 2, 3: 3}
     a, b, c, d, stray = 0, 1, 2, 3, 5
 
-    # period 1: A, B, D in turn, then A and B; A and B carry the same samples
-    # at about 4 dB, so that A (0.3 of the peak) detects and B (0.75) does not
+    # period 1: A, B, D in turn, then A and B; A and B carry the same samples,
+    # three bursts at 1 dB peaking at 0.60, 0.71 and 0.71 of the clean ratio,
+    # so that A (0.4; noise reaches 0.28) detects them and B (0.85) only the
+    # third, after its threshold drops to A's
     period1 = 3 * span + 32 * 6
     shared = Tape(period1)
     shared.noise(0, period1, 6.0, rng)
     first_burst = span + 10
     shared.burst(first_burst, uw_symbols(params, low, 24, rng),
-                 amplitude=40, timing=0.2, omega=0.01, phase=0.3, snr_db=4, rng=rng)
+                 amplitude=40, timing=0.2, omega=0.01, phase=0.3, snr_db=1, rng=rng)
     # second burst: aligned position at index 26 of B's block 5
     late_index = 5
     second_burst = 32 * late_index + 26 + 1
     shared.burst(second_burst, uw_symbols(params, low, 24, rng),
-                 amplitude=40, timing=0.2, omega=-0.01, phase=2.0, snr_db=4, rng=rng)
+                 amplitude=40, timing=0.2, omega=-0.01, phase=2.0, snr_db=1, rng=rng)
     third_burst = second_burst + 70
     shared.burst(third_burst, uw_symbols(params, low, 24, rng),
-                 amplitude=60, timing=0.6, omega=0.0, phase=1.0, snr_db=15, rng=rng)
+                 amplitude=40, timing=0.6, omega=0.0, phase=1.0, snr_db=1, rng=rng)
     words_ab = shared.words()
 
     d_symbols = span + 3 * 32 + 10
@@ -551,20 +561,49 @@ def case_overrun(params):
                timing=0.25, omega=0.01, phase=0.7, snr_db=20, rng=rng)
     tape.burst(stop + 90, uw_symbols(params, profile, 24, rng), amplitude=60, timing=0.5,
                omega=-0.02, phase=2.2, snr_db=18, rng=rng)
-    words = tape.words()
 
     schedule = [carrier] * (4 * stop)
     release = len(schedule) + ENABLE_QUIET
     schedule += [None] * (release + ENABLE_QUIET + 200 - len(schedule))
     schedule += [carrier] * (4 * 200)
-    traffic = interleave({carrier: words}, schedule) + [None] * TAIL
 
-    accesses = configure(params, {0: profile}, {carrier: 0}, 1 << carrier)
+    # Limit probe: under a second hold, carrier 5 reaches commit - b0 = 120
+    # and carrier 6 reaches 121 before their first blocks, both with a unique
+    # word in the oldest window, which only the overrun skips. Fast fill to 3
+    # symbols short, then one sample every 64 cycles (5 at offset 0, 6 at 32),
+    # so that each carrier's committed count changes once in 256 cycles. The
+    # last words before the release commit 96 (5) and 64 (6) cycles ahead of
+    # it, the next ones 160 and 192 cycles after it. Carrier 6 starts at the
+    # release and carrier 5 one block, W + 32 cycles, later.
+    at_limit, past_limit = 5, 6
+    probe_hold = len(schedule) + ENABLE_QUIET
+    schedule += [None] * (probe_hold + 100 - len(schedule))
+    schedule += [at_limit, past_limit] * (4 * 117)
+    schedule += [past_limit] * 4
+    slow_start = len(schedule)
+    slow_samples = 28
+    for _ in range(slow_samples):
+        schedule += [at_limit] + [None] * 31 + [past_limit] + [None] * 31
+    probe_release = slow_start + 800
+    probe_tapes = {}
+    for number in (at_limit, past_limit):
+        probe = Tape(130)
+        probe.noise(0, 130, 4.0, rng)
+        for first in (5, 70):
+            probe.burst(first, uw_symbols(params, profile, 0, rng), amplitude=60,
+                        timing=0.25 * (number - 4), omega=0.01, phase=1.2, snr_db=18, rng=rng)
+        probe_tapes[number] = probe.words()
+    traffic = interleave({carrier: tape.words(), **probe_tapes}, schedule) + [None] * TAIL
+
+    enables = (1 << carrier) | (1 << at_limit) | (1 << past_limit)
+    accesses = configure(params, {0: profile}, {carrier: 0, at_limit: 0, past_limit: 0}, enables)
     starts = block_starts(params, traffic, accesses, carrier)
     hold = write_slot(starts, starts[k])
     assert hold == starts[k] + WRITE_MARGIN
+    assert probe_hold >= starts[-1] + WRITE_MARGIN
     end = len(traffic) - TAIL // 2
     accesses += [[hold, WRITE, CONTROL, 3], [release, WRITE, CONTROL, 1],
+                 [probe_hold, WRITE, CONTROL, 3], [probe_release, WRITE, CONTROL, 1],
                  [end, READ, STATUS, 0], [end, WRITE, STATUS, 0x1F], [end, READ, STATUS, 0],
                  [end, READ, 0x024, 0]]
     return traffic, accesses, {}
@@ -667,10 +706,16 @@ def case_offsets(params):
         amplitude = 128 * math.sqrt(2) if carrier in (0, 8) else 90
         phase = math.pi if carrier in (0, 8) else 0.0
         snr = 25 if carrier in (3, 7, 11, 13) else None
+        # Four equal phases tie and report phase 0, as on carriers 0 and 8. The
+        # other carriers without noise send 7/8 amplitude off phase carrier % 4,
+        # which is then the best.
+        strongest = carrier % 4 if snr is None and carrier not in (0, 8) else None
         first = 40
         for index in range(4 * count):
             value = symbols_list[index // 4] * amplitude
             value *= cmath.exp(1j * (omega * (index // 4) + phase))
+            if strongest is not None and index % 4 != strongest:
+                value *= 0.875
             tape.values[4 * first + index] = value
         if snr is not None:
             tape.noise(first, first + count, amplitude * 10 ** (-snr / 20), rng)

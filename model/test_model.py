@@ -329,17 +329,52 @@ def check_no_overrun(win):
     return model.ring_need
 
 
-def test_ring_bound_holds_to_37():
+def test_ring_bound_holds_to_34():
     # the bound of the architecture: 31.75 + H15 (W + 32) / 4 + W symbols
     harmonic = sum(1 / k for k in range(1, 16))
-    for win in (PARAMS.win, 32, 37):
+    for win in (PARAMS.win, 24, 32, 34):
         need = check_no_overrun(win)
         assert need <= 31.75 + harmonic * (win + 32) / 4 + win
 
 
-def test_ring_bound_fails_at_40():
+@pytest.mark.parametrize("win", [36, 40])
+def test_ring_bound_fails_from_36(win):
     with pytest.raises(AssertionError):
-        check_no_overrun(40)
+        check_no_overrun(win)
+
+
+# -----------------------------------------------------------------------------
+# Overrun limit: commit - b0 = 120 starts, 121 overruns
+# -----------------------------------------------------------------------------
+
+def check_probe(margin):
+    """Overrun case run with one margin; raises unless 121 overruns and 120 does not."""
+    params = Params()
+    params.overrun_margin = margin
+    traffic, accesses, _ = gen_cases.case_overrun(params)
+    model = run_case(params, traffic, accesses)
+    reported = {}
+    for _, word in model.reports:
+        reported.setdefault(word >> 60, []).append(word & 0xFFFFFF)
+    overruns = sorted({number for _, number, kind in model.blocks if kind == "overrun"})
+
+    # carrier 2 overruns after the first hold; after the second, carrier 5
+    # starts at commit - b0 = 120 and carrier 6 at 121
+    assert overruns == [2, 6]
+    assert model.counters["overrun_positions"] == 64
+    assert reported[5] == [5, 70]
+    assert reported[6] == [70]
+
+
+def test_overrun_limit_probe():
+    assert PARAMS.ring - PARAMS.overrun_margin == 120
+    check_probe(PARAMS.overrun_margin)
+
+
+@pytest.mark.parametrize("margin", [7, 9])
+def test_probe_check_fails_on_other_limit(margin):
+    with pytest.raises(AssertionError):
+        check_probe(margin)
 
 
 # -----------------------------------------------------------------------------
@@ -368,10 +403,9 @@ def test_case_comparison_fails_on_changed_word(tmp_path):
 # Cases against the RTL's own timing
 # -----------------------------------------------------------------------------
 
-def case_outcome(traffic, accesses, commit_delay, landing, margin, gap):
+def case_outcome(traffic, accesses, commit_delay, landing, gap):
     """Reports of each carrier, counters and read data under one timing."""
     params = Params()
-    params.overrun_margin = margin
 
     class Timed(Model):
         COMMIT_DELAY = commit_delay
@@ -387,22 +421,40 @@ def case_outcome(traffic, accesses, commit_delay, landing, margin, gap):
 
 
 # commit 2 to 8 cycles after phase 3, writes landing 0 to 30 cycles late,
-# overrun margin 2 or 8 symbols, 0 to 2 idle cycles between blocks
-TIMINGS = [(2, 0, 8, 0), (8, 30, 8, 2)]
+# 0 to 2 idle cycles between blocks
+REFERENCE = (3, 0, 0)
+TIMINGS = [(2, 0, 0), (8, 30, 2)]
 
 
 @pytest.mark.parametrize("name,builder", gen_cases.CASE_LIST)
 def test_case_independent_of_timing(name, builder):
     traffic, accesses, _ = builder(PARAMS)
-    reference = case_outcome(traffic, accesses, 3, 0, 2, 0)
+    reference = case_outcome(traffic, accesses, *REFERENCE)
     for timing in TIMINGS:
         assert case_outcome(traffic, accesses, *timing) == reference, (name, timing)
 
 
 def test_timing_check_fails_on_write_at_block_start():
+    # B's threshold write moved to 10 cycles before the start of the block
+    # that holds B's second burst: the block takes the old or the new
+    # threshold depending on when the write lands, and B reports the burst
+    # only with the new one
     traffic, accesses, _ = gen_cases.case_config(PARAMS)
     threshold = next(access for access in accesses if access[2] == profile_address(1, 0x04)
                      and access[0] > 0)
     threshold[0] -= gen_cases.WRITE_MARGIN + 10
-    assert case_outcome(traffic, accesses, 3, 0, 2, 0) != case_outcome(traffic, accesses,
+    early = case_outcome(traffic, accesses, *REFERENCE)
+    late = case_outcome(traffic, accesses, *TIMINGS[1])
+    assert early != late
+    assert len(early[0][1]) == len(late[0][1]) + 1
+
+
+def test_timing_check_fails_on_probe_release_near_commit():
+    # the probe's release moved 100 cycles earlier, 4 cycles ahead of carrier
+    # 5's last word: which carrier starts first, and so carrier 6's count at
+    # its start, depends on when the write lands
+    traffic, accesses, _ = gen_cases.case_overrun(PARAMS)
+    release = [access for access in accesses if access[2] == CONTROL][-1]
+    release[0] -= 100
+    assert case_outcome(traffic, accesses, *REFERENCE) != case_outcome(traffic, accesses,
                                                                        *TIMINGS[1])

@@ -59,11 +59,11 @@ class Params:
         self.cordic_atan = [int(value) for value in re.findall(r"'d(\d+)", block.group(1))]
         assert len(self.cordic_atan) == self.cordic_iter
 
-        # Overrun limit on commit - b0 at block start. Two words of one carrier
-        # can be past the committed count (write queue and staging), and the
-        # block reads b0 before either can reach its slot, so 126 of the 128
-        # symbols are usable. This is the figure of the ring bound (W <= 37).
-        self.overrun_margin = 2
+        # Overrun when commit - b0 > 128 - 8 at block start. Up to 5 words of
+        # one carrier can wait in the in-order write queue and one more can
+        # complete before the block's first read, so 6 symbols of the ring
+        # can be past the committed count; the RTL keeps 8.
+        self.overrun_margin = 8
         self.span = self.win + self.block
 
 
@@ -292,6 +292,10 @@ class Model:
     overrun limit keeps every word of a block in the ring until the RTL reads
     it, and the ring's symbol tags check that here.
 
+    The write queue is not modelled: no word waits for a bank and none
+    overflows, so QUEUE_OVERFLOWS stays 0, and QUEUE_PEAK has no model value.
+    A read of QUEUE_PEAK raises, so that no case expects one.
+
     A configuration write acts in the cycle that its access names. The RTL
     takes it up to about 30 cycles later, so the cases keep every write away
     from the events it affects:
@@ -394,6 +398,8 @@ class Model:
             return self.status
         if address == PRESET_VALUE:
             return self.preset_value
+        if address == QUEUE_PEAK:
+            raise ValueError("QUEUE_PEAK depends on the write queue, which is not modelled")
         if COUNTERS <= address < COUNTERS + 4 * len(COUNTER_NAMES):
             return self.counters[COUNTER_NAMES[(address - COUNTERS) // 4]] & 0xFFFFFFFF
         if PROFILE_BASE <= address < PROFILE_BASE + PROFILE_STRIDE * params.profiles:
