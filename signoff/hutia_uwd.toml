@@ -11,9 +11,10 @@ synth = "build/hutia_uwd/results/1_synth.v"
 def   = "build/hutia_uwd/results/6_final.def"
 gds   = "build/hutia_uwd/results/6_final.gds"
 
+# The functional mode's case analysis comes ahead of the flow's constraints.
 [[mode]]
 name = "func"
-sdc  = ["constraints/hutia_uwd_func.sdc"]
+sdc  = ["constraints/hutia_uwd_func.sdc", "constraints/hutia_uwd.sdc"]
 
 [[mode]]
 name = "shift"
