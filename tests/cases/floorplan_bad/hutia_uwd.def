@@ -1,3 +1,9 @@
+# ============================================================================
+# hutia_uwd.def  --  top placement that breaks the floorplan targets
+# ============================================================================
+# Bank 6 stands R0 in the lower row, two of the three lower-row gaps have no
+# keep-out, the tiles stand 60 um apart, rpt_valid is on the west edge, the
+# scan chains are missing and the core is 41% full.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

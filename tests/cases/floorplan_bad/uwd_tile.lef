@@ -1,3 +1,6 @@
+# ============================================================================
+# uwd_tile.lef  --  tile outline for the bad floorplan case
+# ============================================================================
 VERSION 5.8 ;
 MACRO uwd_tile
   CLASS BLOCK ;

@@ -1,0 +1,144 @@
+# ============================================================================
+# hutia_uwd.mk  --  make targets of the top partition's stages
+# ============================================================================
+
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/tools/flow.mk
+
+TOP_BUILD   = $(ROOT)/build/hutia_uwd
+TOP_SYNTH   = $(TOP_BUILD)/synth
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_STAMPS  = $(TOP_BUILD)/stamps
+TOP_CONFIG  = $(ROOT)/flow/hutia_uwd/config.mk
+TOP_HOOKS   = $(ROOT)/flow/hutia_uwd
+TOP_SDC     = $(ROOT)/constraints/hutia_uwd.sdc
+TOP_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
+
+# The tile's placed abstract; the top is timed through its Liberty.
+TOP_TILE_VIEWS ?= $(ROOT)/build/uwd_tile/views
+TOP_TILE_LEF    = $(TOP_TILE_VIEWS)/uwd_tile.lef
+TOP_TILE_LIB    = $(TOP_TILE_VIEWS)/uwd_tile_slow.lib
+
+TOP_SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_SRAM_LIB  = $(PLATFORM_DIR_IHP)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+TOP_SRAM_LEF  = $(PLATFORM_DIR_IHP)/lef/$(TOP_SRAM).lef
+
+# Six pinned threads, so that runs repeat exactly
+TOP_THREADS = 6
+
+.PHONY: hutia_uwd-synth hutia_uwd-floorplan hutia_uwd-place hutia_uwd-cts hutia_uwd-grt
+.PHONY: hutia_uwd-picture hutia_uwd-timing hutia_uwd-check hutia_uwd-check-levels hutia_uwd-check-bad hutia_uwd-early
+
+# ------------------------------------------------------------- synthesis
+# The tile is a macro here: its own netlist is made and placed once.
+hutia_uwd-synth: $(TOP_SYNTH)/hutia_uwd.v
+
+$(TOP_STAMPS)/synth.in: FORCE
+	$(call stamp,$@,$(addprefix $(ROOT)/,$(TOP_RTL)) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(TOP_TILE_LIB))
+
+$(TOP_SYNTH)/hutia_uwd.v: THREADS = $(TOP_THREADS)
+$(TOP_SYNTH)/hutia_uwd.v: $(TOP_STAMPS)/synth.in
+	$(call synthesize,hutia_uwd,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),$(TOP_SRAM_LIB) $(TOP_TILE_LIB),$(TOP_SRAM_LEF) $(TOP_TILE_LEF),uwd_tile)
+
+# ------------------------------------------------------------- layout stages
+# Each stage runs when the content of its database input, its settings or its
+# hooks changed, and leaves its database as .odb and .def.
+TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(1) THREADS=$(TOP_THREADS) NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TOP_TILE_VIEWS))
+
+$(TOP_STAMPS)/1_synth.in: $(TOP_SYNTH)/hutia_uwd.v FORCE
+	$(call stamp,$@,$(TOP_SYNTH)/hutia_uwd.v $(TOP_SDC) $(TOP_CONFIG))
+
+$(TOP_RESULTS)/1_synth.odb: THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/1_synth.in
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH)/hutia_uwd.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SYNTH)/hutia_uwd.v $(TOP_RESULTS)/1_synth.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call TOP_ORFS,do-1_synth)
+
+$(TOP_STAMPS)/floorplan.in: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_TILE_LEF) \
+	  $(addprefix $(TOP_HOOKS)/,floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl fastroute.tcl pdn.tcl) \
+	  $(ROOT)/flow/scripts/scan_swap.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.in
+	$(call TOP_ORFS,do-floorplan)
+	$(call odb_to_def,$@,$(@:.odb=.def))
+
+$(TOP_STAMPS)/place.in: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
+	  $(addprefix $(TOP_HOOKS)/,banks.tcl pins.tcl scan_stitch.tcl) $(ROOT)/flow/scripts/scan_stitch.tcl)
+
+$(TOP_RESULTS)/3_place.odb: THREADS = $(TOP_THREADS)
+# The placed design's timing is judged after a setup repair of its own
+# (3_6), which the clock tree stage does not read.
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.in
+	$(call TOP_ORFS,do-place do-3_6_place_repair_timing)
+	$(call odb_to_def,$@,$(@:.odb=.def))
+	$(call odb_to_def,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/3_3_place_gp.def)
+	$(call odb_to_def,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def)
+
+$(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_HOOKS)/cts.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
+	$(call TOP_ORFS,do-cts)
+	$(call odb_to_def,$@,$(@:.odb=.def))
+
+$(TOP_STAMPS)/grt.in: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_HOOKS)/grt.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.in
+	$(call TOP_ORFS,do-grt)
+	$(call odb_to_def,$@,$(@:.odb=.def))
+
+hutia_uwd-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+hutia_uwd-place:     $(TOP_RESULTS)/3_place.odb
+hutia_uwd-cts:       $(TOP_RESULTS)/4_cts.odb
+hutia_uwd-grt:       $(TOP_RESULTS)/5_1_grt.odb
+
+# ------------------------------------------------------------- reports
+# The stage that the reports read; later stages override it.
+TOP_STAGE ?= 3_place
+
+hutia_uwd-picture: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	mkdir -p $(TOP_BUILD)/pictures
+	cd $(ROOT) && PICTURE_DEF=$(TOP_RESULTS)/$(TOP_STAGE).def PICTURE_DIR=$(TOP_BUILD)/pictures \
+	  PICTURE_NAME=hutia_uwd_$(TOP_STAGE) PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
+	  PICTURE_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/hutia_uwd/picture.tcl > $(TOP_BUILD)/pictures/hutia_uwd_$(TOP_STAGE).log 2>&1
+	$(if $(filter 5_%,$(TOP_STAGE)),cd $(ROOT) && python3 flow/hutia_uwd/congestion.py $(TOP_RESULTS)/$(TOP_STAGE).def \
+	  $(TOP_BUILD)/reports/congestion.rpt $(TOP_SRAM_LEF) $(TOP_TILE_LEF) $(TOP_BUILD)/pictures/hutia_uwd_$(TOP_STAGE)_congestion.png)
+
+hutia_uwd-timing: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	$(call pnr_script,flow/hutia_uwd/timing.tcl,$(TOP_BUILD)/reports/timing_$(TOP_STAGE).txt,\
+	  TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
+	  UWD_TOP_DIR=$(TOP_HOOKS))
+	head -60 $(TOP_BUILD)/reports/timing_$(TOP_STAGE).txt
+
+# Floorplan and scan targets, held on the placed design and the settings.
+# The bad case must fail the check, or the check itself is broken.
+TOP_CHECK_LEFS = $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef $(TOP_SRAM_LEF)
+
+hutia_uwd-check: $(TOP_RESULTS)/3_place.odb
+	cd $(ROOT) && python3 scripts/check_floorplan.py hutia_uwd $(TOP_CONFIG) $(TOP_RESULTS)/3_place.def \
+	  --first $(TOP_RESULTS)/3_3_place_gp.def $(TOP_CHECK_LEFS) $(TOP_TILE_LEF)
+
+# The same targets at the tile, on its own placement and settings
+hutia_uwd-check-levels: hutia_uwd-check
+	cd $(ROOT) && python3 scripts/check_floorplan.py uwd_tile flow/uwd_tile/config.mk \
+	  build/uwd_tile/results/3_place.def $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef
+
+hutia_uwd-check-bad:
+	cd $(ROOT) && if python3 scripts/check_floorplan.py hutia_uwd $(TOP_CONFIG) \
+	  tests/cases/floorplan_bad/hutia_uwd.def $(TOP_CHECK_LEFS) tests/cases/floorplan_bad/uwd_tile.lef; \
+	  then echo "check_floorplan passed a bad floorplan"; exit 1; \
+	  else echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+# ------------------------------------------------------------- sign-off
+hutia_uwd-early: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	cd $(ROOT) && signoff run signoff/hutia_uwd.toml --early $(TOP_RESULTS)/$(TOP_STAGE).def \
+	  --out $(TOP_BUILD)/signoff_early

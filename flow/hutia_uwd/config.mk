@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk  --  layout flow settings of the top partition
+# ============================================================================
+
+UWD_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+UWD_TOP  := $(UWD_ROOT)/flow/hutia_uwd
+
+export UWD_ROOT_DIR = $(UWD_ROOT)
+export UWD_TOP_DIR  = $(UWD_TOP)
+
+# ------------------------------------------------------------- design
+export DESIGN_NAME     = hutia_uwd
+export DESIGN_NICKNAME = hutia_uwd
+export PLATFORM        = ihp-sg13g2
+
+export SDC_FILE        = $(UWD_ROOT)/constraints/hutia_uwd.sdc
+export UWD_FLOW_SDC    = $(SDC_FILE)
+
+# Timed and repaired at both corners; the slow one binds setup, the fast one hold.
+export CORNERS         = slow fast
+
+# ------------------------------------------------------------- macros
+# Eight ring SRAMs and the tile's placed abstract, with a view at each corner
+SRAM       = RM_IHPSG13_1P_256x64_c2_bm_bist
+TILE_VIEWS ?= $(UWD_ROOT)/build/uwd_tile/views
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/uwd_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/uwd_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/uwd_tile_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/uwd_tile_typ.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds $(UWD_ROOT)/build/uwd_tile/results/6_final.gds
+
+# ------------------------------------------------------------- floorplan
+# Width 3 to height 2 at 53% at the first placement: standard cells, SRAMs
+# and tiles over the core. floorplan.tcl derives the core from the netlist
+# with the scan flops, tie cells and port buffers that come before placement.
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 10.0
+
+export PRE_FLOORPLAN_TCL   = $(UWD_TOP)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(UWD_TOP)/scan_swap.tcl
+export MAKE_TRACKS         = $(UWD_ROOT)/flow/uwd_tile/tracks.tcl
+export FASTROUTE_TCL       = $(UWD_TOP)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(UWD_TOP)/macros.tcl
+export TAPCELL_TCL         = $(UWD_TOP)/tapcell.tcl
+export PDN_TCL             = $(UWD_TOP)/pdn.tcl
+
+# macros.tcl places every macro and its keep-outs; the stock halo of 40 um
+# would empty the bank channel of the registers that belong at the SRAM pins.
+export MACRO_PLACE_HALO    = 0 0
+
+# Bank channel between the SRAM rows, gaps in the lower row, tile spacing.
+# At its middle the channel carries about 400 wires along Metal3 and Metal5
+# (bank bits to the select, write word, address); 180 um gives 500 tracks.
+# Cells take six rows along each pin edge; the rest is kept for wires. The
+# wires between channel and band (about 270 at the first placement) cross
+# the lower row on Metal2 and Metal4, 3.0 tracks a micron after their
+# reserve: three gaps of 32 um or more give them 288 tracks or more.
+export UWD_BANK_CHANNEL = 180.0
+export UWD_CHANNEL_ROWS = 6
+export UWD_ROW_GAP_MIN  = 32.0
+export UWD_TILE_GAP     = 30.0
+
+# ------------------------------------------------------------- place
+# Not timing driven: its buffer removal would take the scan enable tree.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(UWD_TOP)/banks.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UWD_TOP)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(UWD_TOP)/pins.tcl
+
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# ------------------------------------------------------------- clock tree
+# Fan-out limit of 8 from the library binds the tree's leaves too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(UWD_TOP)/cts.tcl
+# Hold into the SRAM inputs needs this margin at the fast corner.
+export HOLD_SLACK_MARGIN      = 0.10
+
+# ------------------------------------------------------------- route
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(UWD_TOP)/grt.tcl
