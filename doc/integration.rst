@@ -12,14 +12,25 @@ clocking in *Hutia-UWD burst preamble correlator*, sections 13 to 15.
 1 State
 =======
 
-No view exists yet. The RTL, the model, the testbench, the constraints and
-the flow scripts are being written, and no synthesis, layout or sign-off run
-has been made. Every size below is an estimate from the specification and is
-replaced by the first layout run. The block is not signed off.
+The block is not signed off, and no hand-off view exists yet. The window
+length is W = 24 symbols.
 
-Two open points of the specification (section 16) can change the write
-queue's depth and the allowed range of W. Neither changes a port, a register
-address or a timing budget.
+What exists is listed here:
+
+- The RTL, the reference model and the testbench. The 12 bench runs pass
+  against the model, and the model's 40 tests pass.
+- The tile's synthesis at W = 24 (14,724 cells, 1,893 registers) and its
+  placement run: a core of 515.0 x 1,031.9 um at 49.0%, and the slice report
+  with 0 of 1,600 scripted registers moved.
+- The tile's sign-off layout run, in which the grid check passes.
+
+What does not exist yet is listed here:
+
+- The top's floorplan, placement, clock tree and routing. Every top size
+  below is an estimate and is replaced by the first top layout run.
+- The flat clock latency report, the block's power figure and its static IR
+  drop.
+- Sign-off of either level, and the hand-off views of section 3.
 
 2 Block summary
 ===============
@@ -31,7 +42,10 @@ Item                    Value
 ======================= ===================================================
 Cell                    ``hutia_uwd``
 Kit                     IHP SG13G2, ``sg13g2_stdcell`` and ``sg13g2_sram``
-Core                    3,216 x 2,139.5 um, 3:2 (estimate)
+Core                    3,254 x 2,169.7 um, 3:2 (estimate)
+Tile                    ``uwd_tile``, core 515.0 x 1,031.9 um, placed
+                        four times
+Window length           W = 24 symbols (``ID[7:0]``)
 Supplies                VDD (1.2 V nominal) and VSS, on TopMetal2
 Signal pins             Metal3, 124 on the west edge, 66 on the east edge
 Clocks                  ``clk`` 7.5 ns, ``pclk`` 20 ns, asynchronous
@@ -84,7 +98,10 @@ kit's deck.
 balanced internally, with every flop and SRAM clock pin inside a 0.7 ns
 window and an insertion delay of at most 4.6 ns from the ``clk`` pin, tiles
 included. The clock latency report gives the mean insertion delay at each
-corner. It is estimated at 3.3 ns for ``clk`` at the slow corner.
+corner. It is estimated at 3.3 ns for ``clk`` at the slow corner. The only
+measured part so far is inside the tile: 1.28 to 1.33 ns from the tile's
+clock port to its flops, with 45 ps of skew, in the tile's clock tree run at
+W = 32.
 
 The port budgets of *Hutia-UWD interface*, section 2, count from the mean
 clock arrival at the block's registers, not from the clock pin. The chip
@@ -106,6 +123,11 @@ with the chip's latency.
 
 The crossings between ``clk`` and ``pclk`` are inside the block and are
 synchronised there. The chip needs no relation between the two clocks.
+
+The tiles' own port budgets (2.5 ns on inputs and ``rst_n``, 3.0 ns on
+outputs, 10 ns in shift) are set inside the block and derived in the
+specification, section 15. The chip sees them only through the flat timing
+behind the clock latency report.
 
 5 Reset sequencing
 ==================
@@ -137,8 +159,9 @@ reports in flight, and the software must write the configuration again.
 
 The block is full scan with eight chains from ``scan_in[k]`` to
 ``scan_out[k]``. Their contents and estimated lengths are given in the
-specification, section 11.4. The longest chain is estimated at 2,500 flops,
-100 us a load at 25 MHz. In shift, ``scan_en`` and ``test_mode`` are 1 and
+specification, section 11.4. Each tile chain holds 1,893 flops. The longest
+chain, one of the top's three clk chains, is estimated at about 3,300 flops,
+132 us a load at 25 MHz. In shift, ``scan_en`` and ``test_mode`` are 1 and
 every clock runs at 40 ns. Each chain holds flops of one clock, chain 7 the
 ``pclk`` flops and the others ``clk`` flops, so the two clocks can be pulsed
 together in shift. The SRAMs are outside the chains and are held idle while
@@ -159,6 +182,7 @@ inside the block, so the block has one supply.
 The static IR-drop limit of 3% on each rail is counted from the block's
 TopMetal2 pins inward: 1.5% in the top grid and 1.5% inside each tile. The
 chip's own drop up to those pins is outside the block's limit, and the chip
-must budget it. No power figure exists yet. The sign-off run takes the
-activity of the testbench's workload run, one sample a cycle over 16
-carriers, and will give the block's power and IR drop.
+must budget it. Each level's sign-off configuration holds its 1.5% share as
+a goal. No power figure exists yet. The sign-off run takes the activity of
+the testbench's workload run, one sample a cycle over 16 carriers, and will
+give the block's power and IR drop.

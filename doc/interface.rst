@@ -23,7 +23,7 @@ logic computed in the cycle that ends at that edge used the old value. The
 same holds for the values that the datapath itself updates, such as counters
 and status bits.
 
-Widths that depend on the window length W (``UWD_WIN``, 32) are written with
+Widths that depend on the window length W (``UWD_WIN``, 24) are written with
 W. The ID register gives W.
 
 2 Ports
@@ -94,8 +94,8 @@ Storage. A carrier is enabled when ``CONTROL.enable`` and its bit of
 next phase-0 sample on. A sample that is not stored, because its carrier is
 disabled or is waiting for phase 0, is dropped: ``SAMPLES_DROPPED``
 increments and ``STATUS.sample_drop`` is set. When a carrier becomes
-disabled, its staged phases 0 to 2 of an incomplete symbol are discarded
-without being counted.
+disabled or is preset, its staged phases 0 to 2 of an incomplete symbol are
+discarded without being counted.
 
 4 Reports
 =========
@@ -110,7 +110,8 @@ Bits    Field        Content
 [59:58] phase        Best phase of the peak position, 0 to 3
 [57:46] offset       Angle of the peak's differential sum, 4096 = one turn,
                      0 to 4095 (Specification, section 8)
-[45:24] energy       Window energy E of the peak, 21 bits, bit 45 always 0
+[45:24] energy       Window energy E of the peak, ``ENERGY_W`` bits (20 at
+                     W = 24), the bits above it 0
 [23:0]  symbol index First symbol of the peak's window, n - W + 1 modulo 2^24
 ======= ============ ==========================================================
 
@@ -124,10 +125,10 @@ transfers at every clk edge at which ``rpt_valid`` and ``rpt_ready`` are both
 not change and ``rpt_valid`` stays 1. ``rpt_ready`` may be 0 for any time,
 and may be 1 without ``rpt_valid``. ``REPORTS_SENT`` counts transfers.
 
-FIFO. Reports wait in an 8-entry FIFO. A report that finds the FIFO full is
-dropped: ``REPORTS_DROPPED`` increments and ``STATUS.report_drop`` is set. A
-report counts as finding the FIFO full only if no transfer frees an entry at
-the same edge.
+FIFO. Reports wait in an 8-entry FIFO, whose head register drives the port.
+A report that finds the FIFO full is dropped: ``REPORTS_DROPPED`` increments
+and ``STATUS.report_drop`` is set. A report counts as finding the FIFO full
+only if no transfer frees an entry at the same edge.
 
 Order. Reports of one carrier leave in the order of their positions. Reports
 of different carriers leave in the order in which their runs close. At most
@@ -141,23 +142,28 @@ data, and no byte strobes. An access has a setup cycle (``apb_psel`` = 1,
 ``apb_penable`` = 0) and then access cycles (``apb_penable`` = 1) until
 ``apb_pready`` is 1 at a pclk edge. The setup edge is the pclk edge that
 samples the setup cycle. ``apb_pready`` and ``apb_pslverr`` change only at
-pclk edges, and are 0 outside the last access cycle. ``apb_prdata`` is valid
-in the last access cycle of a read, and its value at other times is not
-specified.
+pclk edges and at the fall of ``presetn``, and are 0 outside the last access
+cycle. ``apb_prdata`` is valid in the last access cycle of a read, and its
+value at other times is not specified.
 
-The access is decided at its setup edge, and one of three outcomes follows:
+The slave decides an access at the first pclk edge at which it is idle and
+``apb_psel`` is 1. For an access that starts while the slave is idle, this
+is the setup edge. One of three outcomes follows:
 
 1. Undefined address (section 6). The access completes in its first access
-   cycle with ``apb_pslverr`` = 1. A read returns 0, and a write has no
-   effect.
+   cycle, with no wait state, and ``apb_pslverr`` = 1. A read returns 0, and a
+   write has no effect.
 2. Clk domain in reset, as the pclk side sees it (below). The access
-   completes in its first access cycle with ``apb_pslverr`` = 1. A read
-   returns 0, and a write has no effect.
+   completes in its first access cycle, with no wait state, and
+   ``apb_pslverr`` = 1. A read returns 0, and a write has no effect.
 3. Otherwise the access is carried to the clk domain by a request and
    acknowledge handshake and completes when the acknowledge returns, with
-   ``apb_pslverr`` = 0. It takes at least 1 and at most 5 wait states. The
-   register is written, or read, at the third clk edge after the setup edge,
-   or at the fourth when the first synchroniser stage goes metastable.
+   ``apb_pslverr`` = 0. The request rises at the pclk edge after the setup
+   edge, or one edge later when the acknowledge of the previous access is
+   still seen high. The register is written, or read, at the third clk edge
+   after the request rises, or at the fourth when the first synchroniser
+   stage goes metastable. The access takes 4 or 5 wait states, and one more
+   when the request waits for the previous acknowledge.
 
 A write to a read-only register or to read-only bits has no effect and no
 error. A read of a write-only register returns 0. Bits not listed in the
@@ -169,7 +175,10 @@ the fourth pclk edge after ``rst_n`` rises. If the view is asserted while a
 handshake access waits, the request is withdrawn and the access completes in
 the next access cycle with ``apb_pslverr`` = 1. A write in that case may or
 may not have been performed before the clk domain entered reset, and that
-reset clears it in either case. ``presetn`` does not affect the view.
+reset clears it in either case, so a write that ends with ``apb_pslverr`` = 1
+never takes effect. ``presetn`` clears the view's two pclk stages. They load
+the clk domain's reset state again at the first two pclk edges after
+``presetn`` rises, before the APB logic leaves reset.
 
 6 Register map
 ==============
@@ -204,15 +213,20 @@ Addr  Name              Type Fields
 0x104 PROF0_THRESHOLD   RW   [15:0] threshold
 0x108 PROF0_SYM0        RW   ``prof_sym`` [31:0], symbols 0 to 15
 0x10C PROF0_SYM1        RW   ``prof_sym`` [63:32], symbols 16 to 31
-0x110 PROF0_SYM2        RW   ``prof_sym`` [2W-1:64], symbols 32 to W - 1
+0x110 PROF0_SYM2        RW   ``prof_sym`` [95:64], symbols 32 to 47
 0x114 PROF0_MASK0       RW   mask [31:0]
-0x118 PROF0_MASK1       RW   mask [W-1:32]
+0x118 PROF0_MASK1       RW   mask [63:32]
 ===== ================= ==== ===============================================
 
 Profile p, from 0 to 3, has the same seven registers at 0x100 + 0x20 p to
 0x118 + 0x20 p. Every other address is undefined: 0x01C, 0x040 to 0x0FC,
-0x11C + 0x20 p, and 0x180 to 0xFFC. At W = 32, ``PROFp_SYM2`` and
-``PROFp_MASK1`` are defined but hold no bits.
+0x11C + 0x20 p, and 0x180 to 0xFFC.
+
+The profile holds 2W symbol bits and W mask bits. Bits of ``prof_sym`` from
+2W up and of the mask from W up are not stored: they read as 0, and writes to
+them have no effect. At W = 24, ``PROFp_SYM1`` holds symbols 16 to 23 in bits
+[15:0] and ``PROFp_MASK0`` holds bits [23:0]. ``PROFp_SYM2`` and
+``PROFp_MASK1`` are defined at every W, and hold no bits at W = 24.
 
 Fields:
 
@@ -228,23 +242,31 @@ Fields:
   ``sample_drop``, ``overrun``, ``queue_overflow``, ``report_drop`` and
   ``block_skip`` are set whenever ``SAMPLES_DROPPED``,
   ``OVERRUN_POSITIONS``, ``QUEUE_OVERFLOWS``, ``REPORTS_DROPPED`` and
-  ``BLOCKS_SKIPPED`` increment.
+  ``BLOCKS_SKIPPED`` increment. ``report_drop`` is therefore set both by a
+  report dropped at a full FIFO and by an open run cleared by a disable. When
+  an event and a write of 1 to its bit fall in the same cycle, the event wins
+  and the bit stays 1.
 - ``PRESET_CMD``: for each bit c that is written as 1, carrier c's symbol
   count is loaded with ``PRESET_VALUE`` and its phase count with 0, so that
   its next sample is phase 0 of symbol ``PRESET_VALUE``. Presets serve to
   bring the counts near the wrap at 2^24 in tests. A preset is meant for a
   disabled carrier. On an enabled carrier it acts as a disable followed by
-  an enable in the same cycle.
-- Counters: 32 bits, modulo 2^32, cleared by ``rst_n`` only.
+  an enable in the same cycle. A read returns 0.
+- Counters: 32 bits, modulo 2^32, cleared by ``rst_n`` only. Each counter
+  follows its event by one clk cycle.
   ``OVERRUN_POSITIONS`` adds 32 for each 32 positions skipped.
   ``REPORTS_DROPPED`` counts reports dropped at a full FIFO and open runs
-  cleared by a disable, and can add more than 1 in a cycle when a write
-  disables several carriers. ``POSITIONS`` counts every position of every
-  block that reaches the peak logic, cancelled positions included.
+  cleared by a disable (case 19 of section 8). ``POSITIONS`` counts the
+  positions that reach the peak logic's landing registers without having
+  been cancelled. The positions of a skipped block or of an overrun step are
+  not counted.
 - ``QUEUE_PEAK``: the highest occupancy of the write queue since ``rst_n``.
+  It never exceeds 6 (Specification, section 4.1).
 - ``PROFp_CTRL``: ``valid`` allows blocks to use the profile. A block whose
   profile is not valid at its start is skipped and counted in
   ``BLOCKS_SKIPPED``. ``bpsk`` selects pi/2-BPSK, else QPSK.
+- Writes to the read-only registers (``ID``, the counters and
+  ``QUEUE_PEAK``) are ignored and end without error.
 - ``PROFp_THRESHOLD``: UQ6.10, the ratio of coherent magnitude squared to
   window energy (Specification, section 7.1).
 - ``PROFp_SYMn``: symbol k of the unique word at ``prof_sym[2k+1:2k]``.
@@ -283,15 +305,18 @@ The effects of ``presetn`` are:
 
 - From the fall, ``apb_pready`` and ``apb_pslverr`` are 0, and no access
   completes until after the second pclk edge after the rise.
+- The two pclk stages of the view of the clk domain's reset are cleared, and
+  they load that reset's state again before the APB logic leaves reset
+  (section 5).
 - The datapath, the registers, the counters and the reports are not
-  affected.
+  affected. Every configuration register is kept.
 - A write in flight when ``presetn`` falls is performed completely if the clk
   domain's synchroniser has taken its request, and not at all otherwise. No
   register ever takes part of a write.
 - The APB logic leaves reset after the second pclk edge after the rise. An
   access whose setup cycle fell before that, and that is still waiting with
-  ``apb_psel`` = 1, takes the third edge as its setup edge and is served as
-  section 5 gives. With the clk domain out of reset, an access in the first
+  ``apb_psel`` = 1, is decided at the third edge, because the idle slave
+  starts on ``apb_psel`` alone, and is served as section 5 gives. With the clk domain out of reset, an access in the first
   cycle after ``presetn`` ends is therefore served normally. The APB master
   need not be reset with ``presetn``.
 
@@ -342,8 +367,11 @@ No. Case                                    Outcome
                                             carrier the preset also acts as case 4
                                             and then restarts storage at that
                                             sample.
-9   Read of a bank and a queued write to    The read wins. The write, and every
-    the same bank in one cycle              later entry of the queue, waits.
+9   Read of a bank and a queued write to    The read wins. The write waits, and the
+    the same bank in one cycle              queue writes its oldest entry that is on
+                                            another bank and has no older entry of
+                                            its own carrier (Specification,
+                                            section 4).
 10  Word arrives at a full write queue in   The word is accepted, because the
     the cycle the queue writes an entry     write frees an entry at the same edge.
 11  Two reports in one cycle                Cannot happen: a position makes at
@@ -362,6 +390,13 @@ No. Case                                    Outcome
     together or in either order             reset as section 7 gives.
 17  View of the clk reset asserted at the   The view wins: the access ends with
     edge at which the acknowledge is seen   ``apb_pslverr`` = 1.
+18  A queued write and the start of a block Cannot happen: the queue writes nothing
+    on the carrier state in one cycle       in the cycle in which the scheduler
+                                            acts on a block start (Specification,
+                                            section 4).
+19  Two carriers disabled by one write with Both runs are cleared. ``REPORTS_DROPPED``
+    runs open                               adds 2 in one cycle, and
+                                            ``STATUS.report_drop`` is set.
 === ======================================= =========================================
 
 9 Test
@@ -373,3 +408,37 @@ its pclk flops (Specification, section 11.4). In the RTL, chains 0 to 3 pass
 through the tiles' ports and ``scan_out[7:4]`` is tied low. The layout flow
 stitches the flops into the chains. In the scan shift mode every clock has a
 period of 40 ns, and the SRAMs are neither read nor written.
+
+10 Tile ports
+=============
+
+The tile ``uwd_tile`` has the ports in the following table, all on ``clk``
+and all on its north edge. The widths are those of W = 24.
+
+=================== === ==================================================
+Port                Dir Description
+=================== === ==================================================
+clk, rst_n          in  Clock and the top's synchronised datapath reset
+in_valid            in  A sample of a block is on ``in_sample``
+in_first            in  First sample of a block (with ``in_valid``)
+in_sample[15:0]     in  One phase of one symbol, I [7:0], Q [15:8]
+prof_bpsk           in  Profile is pi/2-BPSK (else QPSK)
+prof_sym[47:0]      in  Unique word, symbol k at [2k+1:2k] (2W bits)
+prof_mask[23:0]     in  Symbol k masked when bit k is 1 (W bits)
+out_valid           out Metric, energy and differential sum are valid
+out_metric[15:0]    out Truncated coherent magnitude squared
+out_energy[19:0]    out Window energy (``ENERGY_W`` bits)
+out_diff_i[20:0]    out Differential sum, real part (``DIFF_W`` bits)
+out_diff_q[20:0]    out Differential sum, imaginary part (``DIFF_W`` bits)
+scan_en, test_mode  in  Test controls
+scan_in[1:0]        in  Scan chain inputs
+scan_out[1:0]       out Scan chain outputs (tied low in the RTL)
+=================== === ==================================================
+
+The ``prof_*`` inputs are taken when ``in_valid`` and ``in_first`` are both 1
+(Specification, section 6.3).
+
+At W = 24 the tile has 178 signal ports: 20 in the ``in`` group with the
+clock and reset, 73 in the ``prof`` group, 79 outputs and 6 test ports. At
+W = 34 the ``prof`` group has 103 and the outputs 82. The tile's timing
+budgets are derived in the Specification, section 15.

@@ -3,9 +3,8 @@ Hutia-UWD burst preamble correlator
 ==============================================
 
 .. This document fixes every rule that the model, the RTL and the testbench
-   share. Its derivations are hand calculations: no synthesis, layout or
-   simulation run exists yet, and every size or delay marked as an estimate
-   is replaced by the first run that measures it.
+   share. Sizes and delays that no run has measured yet are marked as
+   estimates, and each measured figure names the run that made it.
 
 Hutia-UWD finds the unique word of burst preambles on up to 16 carriers of a
 return-link channelizer, in IHP SG13G2 at 133 MHz. It is hardened as two
@@ -23,15 +22,24 @@ Samples arrive on an AXI4-Stream port, one complex sample a cycle at four
 samples a symbol. The block stores each carrier's last 128 symbols, correlates
 windows of W symbols against the carrier's profile in four tiles (one tile a
 quarter-symbol phase), and reports the peak of each run of detecting positions
-on a 64-bit valid/ready port. W is ``UWD_WIN`` in ``uwd_pkg`` (32).
+on a 64-bit valid/ready port. W is ``UWD_WIN`` in ``uwd_pkg``, 24 symbols.
+
+W may be set from 24 to 34 (section 5.2). Within that range it was chosen
+to come nearest the planned size of 82,000 cells. The first synthesis at
+W = 32 gave 18,699 cells a tile (2,453 registers) and 29,772 cells for the
+top's own logic (9,960 registers), about 105,000 in all. The tile's synthesis
+at W = 24 gave 14,724 cells (1,893 registers), the smallest tile the range
+allows.
 
 The data flow of the top is:
 
 1. ``uwd_ingest`` registers the samples at the west pins, numbers them and
    assembles one 64-bit word a symbol.
-2. The write queue writes the words into ``uwd_ring``, eight SRAMs.
+2. The write queue ``uwd_queue`` writes the words into ``uwd_ring``, eight
+   SRAMs.
 3. ``uwd_sched`` chooses a carrier and reads a block of W + 32 symbols, one a
-   cycle, into the four tiles.
+   cycle, into the four tiles. ``uwd_context`` carries each block's context
+   beside the tiles.
 4. The tiles correlate, and ``uwd_peak`` selects the best phase and follows
    the runs.
 5. ``uwd_cordic`` computes the carrier offset, and ``uwd_report`` sends the
@@ -45,32 +53,9 @@ The data flow of the top is:
 The top-level ports, their timing budgets and the report format are given in
 *Hutia-UWD interface*, sections 2 to 4.
 
-The tile ``uwd_tile`` has these ports, all on ``clk`` and all on its north
-edge:
-
-=================== === ==================================================
-Port                Dir Description
-=================== === ==================================================
-clk, rst_n          in  Clock and the top's synchronised datapath reset
-in_valid            in  A sample of a block is on ``in_sample``
-in_first            in  First sample of a block (with ``in_valid``)
-in_sample[15:0]     in  One phase of one symbol, I [7:0], Q [15:8]
-prof_bpsk           in  Profile is pi/2-BPSK (else QPSK), taken with ``in_first``
-prof_sym[2W-1:0]    in  Unique word, symbol k at [2k+1:2k], taken with ``in_first``
-prof_mask[W-1:0]    in  Symbol k masked when bit k is 1, taken with ``in_first``
-out_valid           out Metric, energy and differential sum are valid
-out_metric[15:0]    out Truncated coherent magnitude squared
-out_energy[E-1:0]   out Window energy (E = ``ENERGY_W`` = 21)
-out_diff_i[22:0]    out Differential sum, real part
-out_diff_q[22:0]    out Differential sum, imaginary part
-scan_en, test_mode  in  Test controls
-scan_in[1:0]        in  Scan chain inputs
-scan_out[1:0]       out Scan chain outputs (tied low in the RTL)
-=================== === ==================================================
-
-At W = 32 the tile has 207 signal ports: 20 in the ``in`` group with the
-clock and reset, 97 in the ``prof`` group, 84 outputs and 6 test ports. At
-W = 37 the ``prof`` group has 112.
+The ports of the tile ``uwd_tile`` and their widths at W = 24 are given in
+*Hutia-UWD interface*, section 10. Their timing budgets are derived in
+section 15 of this document.
 
 3 Ingest and symbol numbering
 =============================
@@ -80,16 +65,25 @@ For every carrier the ingest keeps a 2-bit phase count and a 24-bit symbol
 count. Both advance on every valid sample of the carrier since ``rst_n``,
 whether the carrier is enabled or not, so that symbol 0 phase 0 is the
 carrier's first valid sample after reset. The phase count wraps from 3 to 0 and
-the symbol count then increments, modulo 2^24. A preset command (Interface,
-section 6) loads a carrier's symbol count and clears its phase count.
+the symbol count then increments, modulo 2^24.
 
 A carrier is enabled when ``CONTROL.enable`` and its bit of ``CARRIER_EN`` are
 both 1. A carrier that becomes enabled starts storing at its next sample of
 phase 0. Phases 0 to 2 are staged, and the phase 3 sample completes a 64-bit
 word (phase p in bits [16p+15:16p]) for symbol s, which enters the write queue.
+The first word of each storing run carries a flag, and its commit restarts
+the scheduler for that carrier (section 5).
+
 Every valid sample that is not stored (carrier disabled, or waiting for
 phase 0) is dropped and counted in ``SAMPLES_DROPPED``. A carrier that is
-disabled stops storing at once, and a partly staged symbol is discarded.
+disabled stops storing at once. Its partly staged symbol is discarded, and
+these staged samples are not counted as dropped.
+
+A preset command (Interface, section 6) loads a carrier's symbol count,
+clears its phase count and its staged phases, and ends its storing run. A
+preset is meant for a disabled carrier. On an enabled carrier it acts as a
+disable followed by an enable in the same cycle, so storing restarts at the
+carrier's next sample, which is phase 0.
 
 The numbering gives the demodulator an origin that it can know: it counts the
 same valid samples from the same reset, so it can convert a report's symbol
@@ -104,160 +98,162 @@ eight ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The ring therefore holds the last
 the eight banks exactly. A block's consecutive symbols rotate through the
 banks, so a streaming read uses each bank once in 8 cycles.
 
-The write queue holds 8 entries of {bank, address, carrier, symbol, word}. It
-writes in order: each cycle the oldest entry is written unless its bank is
-being read in that cycle. Reads never wait. In-order writing keeps each
-carrier's committed count contiguous, since two entries of one carrier can
-otherwise be written out of order when the older one's bank is busy. A word
-that arrives at a full queue is dropped, ``STATUS.queue_overflow`` is set and
-``QUEUE_OVERFLOWS`` counts it. An assertion in the RTL holds the occupancy to
-the worst case of section 4.1.
+The write queue holds ``UWD_QUEUE`` = 8 entries of {first flag, carrier,
+symbol, word}. Reads never wait. In each cycle the queue writes the oldest
+entry that meets both of these conditions:
+
+- its bank is not read in that cycle,
+- no older entry of its own carrier is in the queue.
+
+The second condition keeps each carrier's words in order, so its committed
+count stays contiguous. The queue writes nothing in the cycle in which the
+scheduler acts on a block start, because commits and block starts share one
+update of the carrier state (section 5.3). An assertion in the RTL checks
+that the two never meet.
+
+A word that arrives at a full queue is accepted when an entry is written in
+the same cycle. Otherwise it is dropped, ``STATUS.queue_overflow`` is set and
+``QUEUE_OVERFLOWS`` counts it. A dropped word is never committed. An
+assertion in the RTL holds the occupancy to the bound of section 4.1.
 
 A word is committed when it is written to its SRAM. Each write of carrier c,
 symbol s, sets the carrier's committed count to s + 1.
 
-The read path has a fixed timing. The SRAM clock edge n takes the read. The
-bank register at the SRAM's pins loads the read data at edge n + 1, since
-clock to ``A_DOUT`` is 5.15 to 5.46 ns at the slow corner. The 8:1 select in
-the bank channel feeds the read word register, which loads at edge n + 2, and
-the tiles' sample-input registers load the word at edge n + 3.
+The read path has a fixed timing of 4 cycles from the scheduler's read
+register to the read word register. The SRAM command register loads the read
+at edge n - 1, and the SRAM clock edge n takes it. The bank register at the
+SRAM's pins loads the read data at edge n + 1, since clock to ``A_DOUT`` is
+5.15 to 5.46 ns at the slow corner. The 8:1 select in the bank channel, with
+its select registered beside it, feeds the read word register, which loads
+at edge n + 2. The tiles' sample-input registers load the word at edge n + 3.
 
 4.1 Write-queue occupancy
 -------------------------
 
-The derivation uses four properties of the traffic and of the reads:
+The queue may pass its head because strict in-order writing overflows
+8 entries on legal traffic. The derivation of that case uses four properties
+of the traffic and of the reads:
 
 - Reads take one bank a cycle. Within a block they rotate through the banks,
   so the read bank of cycle t + 1 is the read bank of cycle t plus 1, modulo 8.
 - At a block boundary the next block may start at any bank. A bank is then
   read at most twice in three cycles, and boundaries are at least W + 32
-  cycles apart, 56 at the smallest W.
+  cycles apart, 56 at W = 24.
 - Words arrive at most one a cycle. A word needs four samples of its carrier,
   and each carrier needs three staged samples before a word, so at most 16
   words arrive in 16 consecutive cycles, and at most (L + 48) / 4 in any L
-  consecutive cycles: one in four cycles on average.
-- The queue is in order. Its head is written in every cycle unless its bank
-  is the read bank of that cycle.
+  consecutive cycles.
+- An in-order queue writes its head in every cycle unless the head's bank is
+  the read bank of that cycle.
 
-Within a block the head cannot be blocked in two consecutive cycles, because
-the read bank moves on while the head's bank stays. The entry behind it can be
-blocked in its first cycle at the head, since its bank can be the next read
-bank. The head is therefore written at least once every two cycles, and at a
-block boundary one entry can wait three cycles.
+Within a block the head of an in-order queue cannot be blocked in two
+consecutive cycles, but the entry behind it can be blocked in its first cycle
+at the head, since its bank can be the next read bank. The head is therefore
+written at least once every two cycles. Sixteen carriers in round-robin order
+with aligned phases complete their words in 16 consecutive cycles. If carrier
+c's symbol count is s0 + 2c (modulo 8) and the read phase matches, entry k is
+blocked in its first cycle at the head, and the occupancy reaches 9 entries at
+the 16th word: one word is lost with 8 entries. Longer windows do not give
+more, since the arrivals fall to one in four cycles.
 
-Take a window of L cycles that starts with an empty queue and keeps it
-non-empty. If an entry becomes the head in the cycle after it arrives, at
-least floor((L - 1) / 2) writes fall into the window, with or without a
-boundary. At most min(L, (L + 48) / 4) words arrive in it. The difference is
-largest at L = 16: 16 words and 7 writes, so the occupancy reaches 9 entries.
-If the RTL can write an entry in its arrival cycle, 8 writes fall into the 16
-cycles without a boundary and 7 with one, so again 9. For L = 20 the
-difference is 17 - 9 = 8, and it falls for longer windows, so 9 is the
-largest occupancy.
+With the rule of section 4 the head can be passed, and the queue grows only
+in a cycle in which every entry that may be written has the read bank, or in
+the scheduler's action cycle, in which it writes nothing. The
+bound for this rule comes from two searches, not from a proof:
 
-The burst needs no unusual traffic. Sixteen carriers in round-robin order with
-aligned phases complete their words in 16 consecutive cycles. If carrier c's
-symbol count is s0 + 2c (modulo 8) and the read phase matches, entry k is
-blocked in its first cycle at the head, and 9 entries are reached at the 16th
-word.
+- A search over adversarial arrival orders and read phases reached 5
+  entries.
+- An exhaustive search over the banks of a 16-word burst of distinct
+  carriers, with one block boundary, gave 6 entries. The burst keeps all
+  entries on one bank, which the reads meet every few cycles.
 
-**Open point.** The planned depth of 8 entries (``UWD_QUEUE``) and the
-planned asserted bound of 5 do not hold for an in-order queue: the case above
-loses one word to overflow. There are two ways out:
+The bound is therefore taken as 6 entries, and 8 entries leave a margin of 2.
+The RTL asserts an occupancy of at most 6 in every simulation, and the
+testbench holds ``QUEUE_PEAK`` to at most 6 in every run. In the 12 bench runs
+``QUEUE_PEAK`` read 1 to 4.
 
-- ``UWD_QUEUE`` becomes 9, and the asserted bound 9.
-- The queue writes the oldest entry whose bank is not read and that has no
-  older entry of its carrier. Each carrier's words are then still written in
-  order, so its committed count stays contiguous. The head can now be passed,
-  and the queue grows only in a cycle in which every entry that may be written
-  has the read bank. An exhaustive search over the banks of a 16-word burst of
-  distinct carriers, with one block boundary, gives 6 entries: the burst keeps
-  all entries on one bank, which the reads meet every few cycles. Eight
-  entries are then enough, and the asserted bound is 6.
-
-The longest time a word waits in the in-order queue follows from the same
-argument: 9 entries, one write at least every two cycles, and one extra cycle
-at a boundary, so at most 19 cycles. Words of one carrier arrive at least four
-cycles apart, so at most 5 words of one carrier are in the queue at once. In
-the second form above a word waits for at most the 5 entries ahead of it and
-two cycles of its own bank, so at most 2 words of one carrier are in the
-queue at once.
+Words of one carrier arrive at least four cycles apart, and a word waits only
+for the entries older than it and for the cycles in which its bank is read.
+At most 5 words of one carrier are taken as queued at once, the figure of the
+in-order queue, whose words wait at most 19 cycles. The overrun margin of
+section 5.2 is sized for it.
 
 5 Scheduler and blocks
 ======================
 
-For each carrier the scheduler keeps a started flag, the committed count
-``commit`` and the next window end ``next_end``, all compared modulo 2^24 (a
-difference is taken as a signed 24-bit number). A carrier's first committed
-word after it becomes enabled, symbol s0, sets ``next_end = s0 + W + 32`` and
-the started flag.
+For each carrier the scheduler keeps a started flag, the next window end
+``next_end`` and the backlog ``commit - next_end``, where ``commit`` is the
+committed count. All symbol values are compared modulo 2^24, and a difference
+is taken as a signed 24-bit number. The backlog is kept incrementally: each
+commit adds 1, and each block start or skip subtracts the symbols by which it
+advances ``next_end``.
 
-A started carrier is ready when ``commit - next_end >= 0``. Its backlog is
-``B = commit - next_end + 32``. Among ready carriers the scheduler starts the
-one with the largest backlog, ties to the lowest carrier number. A block of
-carrier c reads the W + 32 symbols ``b0 = next_end - W - 32`` to
-``next_end - 1`` in order, one a cycle, back to back with the next block when
-one is ready. Its positions are the 32 windows ending at symbols
-``next_end - 32`` to ``next_end - 1``. When the block starts, ``next_end``
-advances by 32.
+The commit of a word that carries the first flag, symbol s0, of an enabled
+carrier sets ``next_end = s0 + W + 32``, the backlog to 1 - (W + 32) and the
+started flag. A carrier that becomes disabled loses its started flag.
+
+A started carrier is ready when its backlog is 0 or more. Among ready
+carriers the scheduler starts the one with the largest backlog, ties to the
+lowest carrier number. A block of carrier c reads the W + 32 symbols
+``b0 = next_end - W - 32`` to ``next_end - 1`` in order, one a cycle. Its
+positions are the 32 windows ending at symbols ``next_end - 32`` to
+``next_end - 1``. When the block starts, ``next_end`` advances by 32.
 
 Position n is the window of the W symbols n - W + 1 to n. The first W samples
 of every block only fill the tiles' delay lines.
 
-At block start the carrier's profile number selects one of four profiles,
-which is latched for the block. A block whose profile is not valid is skipped:
-``next_end`` advances by 32 with no read, ``BLOCKS_SKIPPED`` counts it and the
-carrier's gap flag is set.
+At block start the carrier's profile number selects one of four profiles. The
+profile and its threshold are latched for the block. The checks at block
+start come in this order:
 
-Overrun: if at block start ``commit - b0 > 128 - 8``, the oldest window would be
-overwritten before it is read. The scheduler then advances ``next_end`` by 32
-until ``commit - b0 <= 120``, counts 32 positions for each step in
-``OVERRUN_POSITIONS``, sets ``STATUS.overrun`` and the carrier's gap flag, and
-starts the block.
+1. Skip. A block whose profile is not valid is skipped: ``next_end``
+   advances by 32 with no read, ``BLOCKS_SKIPPED`` counts it and the
+   carrier's gap flag is set.
+2. Overrun. If ``commit - b0 > 120``, the oldest window would be overwritten
+   before it is read. The scheduler advances ``next_end`` by 32 until
+   ``commit - b0 <= 120``, adds 32 to ``OVERRUN_POSITIONS`` for each step,
+   sets ``STATUS.overrun``, and starts the block flagged as not following.
 
-A block is flagged as not following when the carrier's gap flag is set or it
-is the carrier's first block since it became enabled. Starting such a block
-clears the gap flag.
+Neither a skipped block nor the positions of an overrun step reach the peak
+logic, so ``POSITIONS`` does not count them.
 
-A carrier that becomes disabled loses its started flag. If it has a block in
-progress (being read, in the tiles or in the peak logic), the remaining
-positions of that block are cancelled: they neither open nor extend nor report
-a run.
+A block is also flagged as not following when the carrier's gap flag is set
+or it is the carrier's first block since its storing run began. Starting a
+block clears the gap flag.
+
+If a carrier is disabled while it has a block in progress (being read, in the
+tiles or in the peak logic), its reads stop at once and the remaining
+positions of that block are cancelled: they neither open nor extend nor
+report a run.
 
 ``CONTROL.hold`` stops the scheduler from starting blocks. A block in
 progress completes. Samples are still stored while hold is set, so the
 overrun path can be reached with legal traffic.
-
-Block context: with the block's first sample the scheduler raises ``in_first``
-and drives the latched profile to the tiles. Carrier, ``next_end``, the
-not-following flag and the latched threshold travel in a context delay line
-that matches the read, tile and landing latency: from the SRAM clock edge that
-takes the block's first read to the landing register of its first result,
-3 + ``UWD_LAT`` + 1 cycles.
 
 5.1 Throughput
 --------------
 
 At one sample a cycle, the 16 carriers together complete 32 new symbols (one
 block) at most once in 128 cycles. A block occupies the tiles for W + 32
-cycles, at most 69 cycles for W = 37, so the tiles are busy at most 54% of the
-time at full input rate.
+cycles, 56 at W = 24 and at most 66 at W = 34, so the tiles are busy at most
+44% of the time at full input rate at W = 24. The bench's workload run drives
+one sample every cycle over 16 carriers and measured ``sustained_pct`` = 100.
 
 5.2 Ring bound
 --------------
 
-A block reads its oldest symbol b0 first. At its start ``commit - b0 = B + W``.
-Symbol b0 + 128 overwrites symbol b0, so the block reads valid data when no
-write of symbols beyond b0 + 127 reaches the ring before the read of b0. After
-that first read the reads advance one symbol a cycle and the carrier's writes
-at most one symbol in four cycles, so the first read is the binding one.
+A block reads its oldest symbol b0 first. At its start
+``commit - b0 = backlog + W + 32``. Symbol b0 + 128 overwrites symbol b0, so
+the block reads valid data when no write of symbols beyond b0 + 127 reaches
+the ring before the read of b0. After that first read the reads advance one
+symbol a cycle and the carrier's writes at most one symbol in four cycles, so
+the first read is the binding one.
 
-The margin of 8 symbols in the overrun rule covers the words that the
+The overrun limit of 120 leaves a margin of 8 symbols for the words that the
 scheduler does not see yet. At the decision the carrier can have up to 5
-words in the in-order write queue (section 4.1) and one more can complete
-before the first read, 6 symbols in all. The second form of the queue needs
-3. The ring therefore holds valid data whenever
-``B + W <= 128 - 6``, and the overrun rule acts from ``B + W > 120``.
+words in the write queue (section 4.1), one in the ingest's word register,
+and one more that completes before the first read, 7 symbols in all. The
+ring therefore holds valid data whenever ``commit - b0 <= 120``.
 
 Worst legal traffic. Let F = (W + 32) / 4 be the symbols that one sample a
 cycle completes during one block. The adversary first fills every carrier to
@@ -265,21 +261,15 @@ cycle completes during one block. The adversary first fills every carrier to
 lets one carrier become ready. While each block runs, it sends all of its
 samples in equal shares to the carriers that have not yet been served. After
 15 blocks the last carrier has received F (1/15 + 1/14 + ... + 1/1) = F H15,
-with H15 = 3.318, and starts with
-
-   B = 31.75 + 3.318 (W + 32) / 4.
-
-At W = 32 this is B = 84.8 and B + W = 116.8. At W = 37 it is 89.0 and 126.0,
-and at W = 40 it is 91.5 and 131.5, beyond the ring. No scheduling order
-avoids this case, since the traffic always goes to the carriers that have
-waited longest.
+with H15 = 3.318. No scheduling order avoids this case, since the traffic
+always goes to the carriers that have waited longest.
 
 Upper bound. No traffic of at most one sample a cycle gives a larger backlog
-than the adversary's, apart from 0.25 symbol. Count each
-carrier's arrived samples in quarter symbols and let y_i = B_i - 32, so that
-y_i >= 0 for a ready carrier and y_i < 0 otherwise. Look at the values at the
-start of each block, before the choice, sorted as y(1) >= y(2) >= ... >=
-y(16). Let T_k be the sum of the k largest. The claim is
+at a block start than F H15. Count each carrier's arrived samples in quarter
+symbols, and let y_i be carrier i's backlog, so that y_i >= 0 for a ready
+carrier and y_i < 0 otherwise. Look at the values at the start of each block,
+before the choice, sorted as y(1) >= y(2) >= ... >= y(16). Let T_k be the sum
+of the k largest. The claim is
 
    T_k <= F k (H15 - H(k-1)) for k = 1 to 16,
 
@@ -291,7 +281,7 @@ T_16 <= 0.
   other carriers are below 0, so every T_k <= 0.
 - Step: the scheduler serves the largest value, which drops by 32, and the
   traffic adds at most F to all carriers together before the next start.
-  F is at most 18 (at W = 40), less than 32, so the served carrier loses
+  F is at most 16.5 (at W = 34), less than 32, so the served carrier loses
   more than any set of carriers gains.
 - Case 1, the k largest after the step exclude the served carrier. Their old
   sum is at most T_(k+1) - y(1), and y(1) is at least the mean of the k + 1
@@ -301,45 +291,98 @@ T_16 <= 0.
   served carrier lost 32 and the traffic added at most F, so T_k does not
   grow.
 
-Hence B <= 32 + F H15 at every block start, so B + W <= 32 + 0.8295 (W + 32)
-+ W. The following table gives the bound in whole symbols, the same traffic
-stepped through the scheduler's rules in whole symbols with ties broken
-against the scheduler, and the outcome. The ring column says what would
-happen without the overrun rule, with 6 symbols in flight.
+Hence ``commit - b0 <= W + 32 + F H15 = 1.8295 (W + 32)`` at every block
+start. The proof counts a carrier's arrived samples and takes the carrier as
+ready once they reach the window end. The scheduler uses committed words,
+which trail the arrived samples. The model therefore steps the adversary's
+traffic through the scheduler's rules, with words committed 3 cycles after
+their phase 3 sample, and records the largest ``commit - b0`` at a block
+start. Its figures for each W are given in the following table, with the
+bound in whole symbols and the outcome against the limit of 120. The bench's
+adaptive run drives the same traffic through the RTL at W = 24, with no
+overrun.
 
-===== ======== ========= ============ =================
-W     Bound    Adversary Overrun rule Ring without rule
-===== ======== ========= ============ =================
-24    102      102       not reached  valid
-32    117      117       not reached  valid
-34    120      120       not reached  valid
-35    122      122       reached      valid
-36    124      124       reached      overwritten
-37    126      126       reached      overwritten
-38    128      128       reached      overwritten
-===== ======== ========= ============ =================
+===== ======= ============= ====================
+W     Bound   Model, worst  Overrun rule
+===== ======= ============= ====================
+24    102     101           not reached
+28    109     109           not reached
+32    117     116           not reached
+33    118     118           not reached
+34    120     120           not reached
+35    122     121           reached
+36    124     123           reached
+37    126     125           reached
+40    131     131           reached
+===== ======= ============= ====================
 
-The proof counts a carrier's arrived samples and takes the carrier as ready
-once they reach 32 symbols. The scheduler uses committed words, which trail
-the arrived samples by up to 3 staged samples and the words still in the
-queue. The stepped adversary shows no gain from that difference at W = 32 or
-W = 37, and the adaptive bench run checks W = 32.
+The model gives 103, 105, 107, 110, 112 and 114 for W = 25 to 27 and 29 to
+31, and 127 and 129 for W = 38 and 39. W is therefore allowed from 24 to 34.
+At W = 35 and above, legal traffic can reach the overrun rule, which would
+drop positions that the input rate allows.
 
 Legal traffic. Every sequence of at most one valid sample a cycle, over any
 carriers in any order, is legal: the ring is never read after its data is
-overwritten, because the overrun rule skips such positions. With the margin
-of 8 symbols, no such sequence reaches the overrun rule while W <= 34, and at
-the planned W = 32 the worst case stays 3 symbols inside it. Overrun is then
-reached only with ``CONTROL.hold`` set or with more than the stated input
-rate.
+overwritten, because the overrun rule skips such positions. For W from 24 to
+34 no such sequence reaches the overrun rule, and at W = 24 the worst case
+stays 19 symbols inside it. Overrun is then reached only with
+``CONTROL.hold`` set or with more than the stated input rate.
 
-**Open point.** ``uwd_pkg`` allows W from 24 to 37 for this bound, but
-with the margin of 8 symbols the worst legal traffic triggers the overrun
-rule at W = 35 to 37. The figure of 126 symbols at W = 37 behind that range also leaves out the
-6 symbols in flight, so without the rule the ring would be overwritten at
-W = 36 and 37. Either the allowed range becomes 24 to 34, or the
-margin becomes what the words in flight need, which is 2 symbols only if at
-most one word of a carrier can be in flight.
+The limit is probed in the bench's overrun run. With ``CONTROL.hold`` set
+and then released, carrier 5 starts a block at ``commit - b0`` = 120 and
+reads it, and carrier 6 starts at 121 and takes one overrun step of 32
+positions. The model's tests hold the same case to the limit of 120 and fail
+it at limits of 119 and 121.
+
+5.3 Scheduler timing
+--------------------
+
+The choice is pipelined, so that 16 backlogs of 24 bits are not compared in
+one cycle:
+
+1. Each cycle, the 16 backlogs are compared in pairs and groups of four, and
+   the group winners are registered. A backlog compares as saturated at 255
+   symbols, far above the overrun limit, where it only orders carriers that
+   overrun.
+2. In the next cycle the four group winners give the candidate, which is
+   registered.
+3. Launch. The candidate is launched when hold is 0, no action is pending,
+   no holdoff runs, and the reads are idle or the current block is at its
+   second-to-last or last read. The launch takes the candidate's backlog
+   with the commit of that cycle, and the queue writes nothing in the next
+   cycle.
+4. Action, one cycle after the launch. The chosen carrier is checked again:
+   it must still be enabled and started, its storing run must not have
+   restarted at the launch, and its backlog must be 0 or more. The skip and
+   overrun checks of section 5 follow, and a block that starts reads its
+   first symbol in the next cycle.
+
+The choice therefore uses carrier state 2 cycles old, and the action corrects
+it. Back-to-back blocks follow each other with no idle cycle: the launch falls
+in the cycle of the second-to-last read, the action in the cycle of the last
+read. After an action that starts no block (a skip, or a carrier that is no
+longer ready), no launch follows for 2 cycles, so that the choice sees the
+updated state. After a block is stopped by a disable, no launch follows for
+6 + ``UWD_LAT`` cycles, until the block's reads have left the context delay
+line.
+
+5.4 Block context
+-----------------
+
+With the block's first sample the tiles get ``in_first`` and the latched
+profile, held in registers that load at block start. Everything else about a
+block travels beside the tiles in ``uwd_context``:
+
+- A block table of two slots holds each block's carrier, latched threshold,
+  not-following flag and first position's symbol. Two blocks can be in flight
+  at once, one being read and one in the tiles or the peak logic.
+- Each read carries its slot number, a valid bit, a live bit that a disable
+  of the carrier clears, and two bits that mark positions and the first
+  position.
+- The tags reach the tiles' inputs at stage 4, with the read word, and the
+  landing registers at stage 6 + ``UWD_LAT``, 10 cycles after the read.
+- A symbol counter at the landing stage gives each position its window's
+  first symbol.
 
 6 Tile arithmetic
 =================
@@ -355,52 +398,58 @@ Reference symbols:
 - pi/2-BPSK: u_k = s(b_k[0]) j^(k mod 2), and b_k[1] is not used.
 
 Coherent correlation, exact: C = sum over k of m_k x_k conj(u_k), giving
-C_I and C_Q of ``COH_W`` bits (15 at W = 32).
+C_I and C_Q of ``COH_W`` bits (14 at W = 24).
 
-Metric: ``(C_I^2 + C_Q^2) >> METRIC_SHIFT`` (12 at W = 32), 16 bits.
+Metric: ``(C_I^2 + C_Q^2) >> METRIC_SHIFT`` (10 at W = 24), 16 bits.
 
 Differential: p_k = x_k conj(x_{k-1}) for k = 1 to W - 1, each part 17 bits.
 The reference rotation is v_k = u_k conj(u_{k-1}) / \|u_k conj(u_{k-1})\|,
 always one of 1, j, -1, -j. D = sum over k = 1 to W - 1 of m_k m_{k-1} p_k
-conj(v_k), exact, carried in 23 bits each for D_I and D_Q.
+conj(v_k), exact, carried in ``DIFF_W`` bits (21 at W = 24) each for D_I and
+D_Q.
 
 Energy, exact: E = sum over k of I_k^2 + Q_k^2, over all W samples whatever
-the mask, ``ENERGY_W`` bits (21 at W = 32). In the tile it is a running sum that
-``in_first`` restarts with the first sample's energy. From the block's
+the mask, ``ENERGY_W`` bits (20 at W = 24). In the tile it is a running sum
+that ``in_first`` restarts with the first sample's energy. From the block's
 (W+1)-th sample on it also subtracts the energy of the sample that leaves tap
 W - 1, so a previous block's samples never count.
 
 Latency: ``out_*`` for the window that ends with block sample i (i >= W)
 appears ``UWD_LAT`` cycles after that sample entered the sample-input
 register, with ``out_valid`` high. ``out_valid`` is low for block samples 0 to
-W - 1 and between blocks. ``UWD_LAT`` is at most 10.
+W - 1 and between blocks. ``UWD_LAT`` is 4 and must be at most 10.
 
-The profile is captured with ``in_first`` and delayed alongside the data to
-every stage that applies it, so blocks run back to back with no gap. Each
-pipeline stage is clock-gated by the valid that travels with its data, and
-gating never changes the latency.
+How the tile computes C. Each reference symbol is u_k = (1 + j) j^(q_k) for
+QPSK and u_k = j^(q_k) for pi/2-BPSK, with q_k from 0 to 3. The adder trees
+sum C' = sum over k of m_k x_k j^(-q_k), in which each leaf is x_k with I and
+Q swapped or negated. Then C = C' for pi/2-BPSK and C = (1 - j) C' for QPSK,
+so \|C\|^2 = 2 \|C'\|^2 for QPSK, and the metric is
+``((C'_I^2 + C'_Q^2) << qpsk) >> METRIC_SHIFT``, equal to the rule above.
+The differential leaves are p_k turned by j^(-r_k), r_k = q_k - q_(k-1). The
+trees carry each partial sum's sign as a separate bit, and the differential
+root is negated once, in the last stage.
 
 6.1 Widths
 ----------
 
 Each width holds the full-scale value of its quantity. An unsigned value up
-to M needs ``$clog2(M + 1)`` bits. Where M is a power of two, as the coherent
-sum (8,192) and the energy (2^20) are at W = 32, this is one bit above
-``$clog2(M)``, which would be one bit short. The package therefore takes
-``$clog2(M + 1)``, and one bit more for a sign.
+to M needs ``$clog2(M + 1)`` bits. Where M is a power of two this is one bit
+above ``$clog2(M)``, which would be one bit short. The package therefore takes
+``$clog2(M + 1)``, and one bit more for a sign. Every width follows W through
+the package.
 
-The following table gives the full-scale values. The sample parts range from
--128 to 127.
+The following table gives the full-scale values at W = 24. The sample parts
+range from -128 to 127.
 
 ============= =================== ============== ===== ============
-Quantity      Full scale          At W = 32      Bits  Width
+Quantity      Full scale          At W = 24      Bits  Width
 ============= =================== ============== ===== ============
 x conj(u)     2 x 128, each part  256            10    signed
-C_I, C_Q      256 W               8,192 = 2^13   15    ``COH_W``
-C_I^2 + C_Q^2 (256 W)^2           2^26           28    ``MSQ_W``
+C_I, C_Q      256 W               6,144          14    ``COH_W``
+C_I^2 + C_Q^2 (256 W)^2           37,748,736     26    ``MSQ_W``
 p_k parts     2 x 128^2           32,768 = 2^15  17    ``PROD_W``
-D_I, D_Q      32,768 (W - 1)      1,015,808      23    ``DIFF_W``
-E             2 x 128^2 x W       2^20           21    ``ENERGY_W``
+D_I, D_Q      32,768 (W - 1)      753,664        21    ``DIFF_W``
+E             2 x 128^2 x W       786,432        20    ``ENERGY_W``
 ============= =================== ============== ===== ============
 
 Notes on the table:
@@ -408,48 +457,72 @@ Notes on the table:
 - \|x conj(u)\| <= 128 sqrt(2) x sqrt(2) = 256, so \|C\| <= 256 W, and
   C_I^2 + C_Q^2 <= (256 W)^2. QPSK sets every full scale, because a
   pi/2-BPSK symbol has magnitude 1.
-- C_I = 8,192 is reached with every sample at -128 - 128j and every symbol
-  at -1 - j. C_I = -8,192 is reached with every sample at -128 - 128j and
-  every symbol at 1 + j. Fifteen bits are also enough at W = 40 (10,240).
-- ``MSQ_W`` is taken from 2 (256 W)^2, so it is one bit wider than the
-  largest value needs. The metric's bit 15 is therefore always 0 for W from
-  24 to 40, and ``METRIC_SHIFT`` = ``MSQ_W`` - 16 (12 at W = 32) fixes the
-  threshold scale below.
-- ``DIFF_W`` = 23 covers W up to 128. At W = 32, 21 bits would do, and 22 at
-  W = 37.
-- The CORDIC's 26-bit x and y hold the largest intermediate value: after the
-  quadrant step x <= 2^22 and \|y\| <= 2^22, so after the first iteration
-  \|y\| <= 2^23, and x grows at most to 1.647 sqrt(2) 2^22 < 2^24.
+- C_I = 6,144 is reached with every sample at -128 - 128j and every symbol
+  at -1 - j. C_I = -6,144 is reached with every sample at -128 - 128j and
+  every symbol at 1 + j.
+- ``MSQ_W`` is taken from (256 W)^2, the largest value. At W = 24 that value
+  lies above 2^25, so the metric's bit 15 is in use. ``METRIC_SHIFT`` =
+  ``MSQ_W`` - 16 (10 at W = 24) fixes the threshold scale of section 7.1.
+- The CORDIC's x and y have ``CORDIC_XY_W`` = ``DIFF_W`` + 2 bits (23 at
+  W = 24). After the quadrant step x and \|y\| are below 2^20, the full scale
+  of ``DIFF_W``. The CORDIC's gain of 1.647 on a vector of at most sqrt(2)
+  full scales stays below 2.33 full scales, and after the first iteration
+  \|y\| is at most 2 full scales, so both stay below 4 full scales, 2^22.
 
 6.2 Tile latency
 ----------------
 
-``UWD_LAT`` is the latency from the sample-input register to the metric
-output register. It is a package constant, 4 cycles in ``uwd_pkg``, and must
-be at most 10. The metric, the energy and the differential sum all have this
-latency, and the four tiles share it because they are one hardened netlist.
-The top's context delay line uses the same constant, and an assertion in the
-tile checks it.
+``UWD_LAT`` is the latency from the sample-input register (tap 0 of the
+sample delay line) to the metric output register. It is a package constant,
+4 cycles in ``uwd_pkg``. The metric, the energy and the differential sum all
+have this latency, and the four tiles share it because they are one hardened
+netlist. The top's context delay line uses the same constant, and an
+assertion in the tile checks it against a count of its own from the ports.
 
-The latency follows from the logic on the coherent path at the slow corner.
-The figures in the following table are estimates.
+If tap 0 loads a sample at edge e, the stages load as given in the following
+table. The adder trees have 5 levels at W = 24.
 
-========================================== =============
-Step                                       Delay
-========================================== =============
-Rotation by conj(u_k) and masking          1.0 ns
-Adder tree, 5 levels (6 above W = 32)      6.0 (7.2) ns
-Two 15-bit squares, their sum, truncation  6.0 ns
-Total                                      13.0 (14.2) ns
-========================================== =============
+=========== ========================== ============================ ======================
+Edge        Coherent path              Differential path            Energy path
+=========== ========================== ============================ ======================
+e           Tap 0                      Tap 0                        Tap 0
+e + 1       Leaves and 3 tree levels   Product x_k conj(x_(k-1))    Energy of the new
+                                       into the product line        sample less the
+                                                                    leaving one
+e + 2       Last 2 levels, C'_I, C'_Q  Leaves and 3 tree levels     Delay
+e + 3       Two squares, high parts    Last 2 levels                Delay
+            and the carry of the low
+            parts
+e + 4       Metric output register     Root sign, output register   Running sum, output
+                                                                    register
+=========== ========================== ============================ ======================
 
-Each stage has 7.5 ns less 0.22 ns of setup uncertainty, about 0.45 ns of
-clock to output and 0.25 ns of scan-flop setup, so about 6.5 ns of logic.
-The path therefore needs 3 stages of logic, and the metric output register
-takes the fourth cycle: 4 cycles. The differential path (product, rotation
-and 5 levels of 23-bit adders) and the energy path are shorter, and are
-delayed to match. If the first synthesis misses timing, the split can grow
-up to 10 cycles with ``UWD_LAT``.
+The squares keep their bits from ``METRIC_SHIFT`` - 1 up, with the carry of
+the bits below, so the metric output register takes a short sum. In the
+tile's placement run at W = 24 the setup slack was +0.969 ns at the slow
+corner with 5% OCV, with ideal clocks.
+
+6.3 Tile behaviour
+------------------
+
+The tile follows these rules, which the top relies on:
+
+- The profile is captured when ``in_valid`` and ``in_first`` are both 1. The
+  per-tap leaf controls are registered one cycle later, so the previous
+  block's last windows still use the old profile, and blocks need no gap
+  between them.
+- ``in_first`` restarts a block at any time. Samples that arrive before the
+  first ``in_first`` after reset count as a block.
+- A cycle without ``in_valid`` inside a block is tolerated: the delay lines
+  and the pipeline hold.
+- ``out_metric`` and ``out_diff_*`` hold their values between valid windows,
+  and ``out_energy`` follows the running sum. The outputs are meaningful only
+  while ``out_valid`` is 1.
+- Clock gating uses one gate for each delay line (samples and products) and
+  one for each pipeline stage, each enabled by the valid that travels with
+  its data. The sample line's gate is enabled straight from ``in_valid``, so
+  the ``in_valid`` input budget includes the gate's setup. Gating never
+  changes the latency.
 
 7 Peak detection and runs
 =========================
@@ -457,10 +530,19 @@ up to 10 cycles with ``UWD_LAT``.
 For each position the four tiles' results are compared. The best phase is the
 one with the largest metric, ties to the lowest phase. The position detects
 when the best phase's energy E is above 0 and
-``metric * 2^THR_SHIFT >= threshold * E`` (exact, ``THR_SHIFT`` = 22 at
-W = 32), with the threshold latched for the block. The product has a register
-stage of its own, because the landing registers can stand up to 2.4 mm from
-the peak logic.
+``metric * 2^THR_SHIFT >= threshold * E`` (exact, ``THR_SHIFT`` = 20 at
+W = 24), with the threshold latched for the block.
+
+The peak logic is a pipeline of six register stages:
+
+1. Landing registers, which take the tiles' outputs and the block context.
+2. Best phase, compared in pairs and then between the two winners.
+3. Two partial products of the threshold comparison, because one multiplier
+   does not fit a cycle and the landing registers can stand up to 2.4 mm from
+   the peak logic.
+4. Detection.
+5. Run update.
+6. Report register, which feeds the CORDIC.
 
 Each carrier has one run. For each valid position of carrier c, in order:
 
@@ -475,7 +557,8 @@ Each carrier has one run. For each valid position of carrier c, in order:
 
 A run's report carries its peak position's phase, metric, energy, differential
 sum and symbol index ``n - W + 1`` (the window's first symbol). When a carrier
-is disabled its open run is cleared and counted in ``REPORTS_DROPPED``.
+is disabled its open run is cleared, counted in ``REPORTS_DROPPED`` and
+``STATUS.report_drop`` is set.
 
 A position produces at most one report. Step 1 closes the run before step 2
 can open one, step 2 cannot reach a count of W for a run that opened in the
@@ -489,30 +572,32 @@ The threshold is \|C\|^2 / E in UQ6.10, taken before the metric's truncation:
 the value t stands for t / 1024, and 0xFFFF stands for 63.999. Because the
 metric is \|C\|^2 >> ``METRIC_SHIFT``, the rule
 ``metric * 2^(METRIC_SHIFT + 10) >= threshold * E`` compares \|C\|^2 with its
-low ``METRIC_SHIFT`` bits cleared against (threshold / 1024) E. Both products
-have at most 38 bits.
+low ``METRIC_SHIFT`` bits cleared against (threshold / 1024) E. At W = 24 both
+products have at most 36 bits.
 
 By the Cauchy-Schwarz inequality \|C\|^2 <= E x 2N for QPSK and \|C\|^2 <= E N
 for pi/2-BPSK, where N is the number of unmasked symbols. The ratio is
-therefore at most 2W, which is 64 at W = 32, and the format's largest value
-is 63.999.
+therefore at most 2W, which is 48 at W = 24, below the format's largest
+value.
 
-Worked example, W = 32, QPSK, no mask, every symbol 0 (u = 1 + j). Of the 32
-window samples, 24 are 60 + 60j and 8 are -60 - 60j:
+Worked example, W = 24, QPSK, no mask, every symbol 0 (u = 1 + j). Of the 24
+window samples, 18 are 60 + 60j and 6 are -60 - 60j:
 
-- E = 32 x 7,200 = 230,400.
-- C = 60 x 2 x (24 - 8) = 1,920 + 0j, so \|C\|^2 = 3,686,400 and the ratio is
-  exactly 16.0.
-- The metric is 3,686,400 >> 12 = 900.
-- With threshold 0x4000 (16.0), 900 x 2^22 = 3,774,873,600 and
-  16,384 x 230,400 = 3,774,873,600: the position detects.
-- With threshold 0x4001 (16.001), the right side is 3,775,104,000 and the
+- E = 24 x 7,200 = 172,800.
+- Each sample gives x conj(u) = +-120, so C = 120 x (18 - 6) = 1,440 + 0j,
+  \|C\|^2 = 2,073,600 and the ratio is exactly 12.0.
+- The metric is 2,073,600 >> 10 = 2,025.
+- With threshold 0x3000 (12.0), 2,025 x 2^20 = 2,123,366,400 and
+  12,288 x 172,800 = 2,123,366,400: the position detects.
+- With threshold 0x3001 (12.001), the right side is 2,123,539,200 and the
   position does not detect.
 
-The truncation matters near the threshold. If one of the 24 samples is
-61 + 60j instead, then C = 1,921 - 1j, \|C\|^2 = 3,690,242, E = 230,521 and the
-exact ratio is 16.0083. The metric is still 900, so with threshold 0x4008
-(16.0078) the position does not detect, although the exact ratio is above it.
+The truncation matters near the threshold. If one of the 18 samples is
+61 + 60j instead, then C = 1,441 - 1j, \|C\|^2 = 2,076,482, E = 172,921 and the
+exact ratio is 12.0083. The metric is 2,027, which stands for a ratio of
+2,027 x 1,024 / 172,921 = 12.0034. With threshold 0x3004 (12.0039) the
+position therefore does not detect, although the exact ratio is above it:
+2,027 x 2^20 = 2,125,463,552 is less than 12,292 x 172,921 = 2,125,544,932.
 The model applies the same truncation.
 
 8 Carrier offset (CORDIC)
@@ -521,7 +606,7 @@ The model applies the same truncation.
 The offset is the angle of the peak's differential sum D = D_I + j D_Q,
 computed in these steps with integer arithmetic:
 
-1. x = D_I, y = D_Q, sign-extended to ``CORDIC_XY_W`` = 26 bits.
+1. x = D_I, y = D_Q, sign-extended to ``CORDIC_XY_W`` = 23 bits at W = 24.
    If x < 0, then x = -x, y = -y, z = 32768. Otherwise z = 0. z has 16 bits,
    and 65536 is one turn.
 2. For i = 0 to 13: if y >= 0, then x, y, z = x + (y >>> i), y - (x >>> i),
@@ -531,7 +616,8 @@ computed in these steps with integer arithmetic:
    326, 163, 81, 41, 20, 10, 5, 3, 1.
 3. The offset is z >> 4, 12 bits (4096 is one turn).
 
-The unit runs one step a cycle and takes one report a cycle. After 14
+The unit runs one step a cycle and takes one report a cycle. A report that
+enters in cycle n leaves with its offset in cycle n + 15. After 14
 iterations the angle errs by up to atan(2^-13), so near a 12-bit step
 boundary its truncated code can be the neighbour of the one that an ideal
 atan2 gives. The model therefore runs the same steps, and the offset is exact
@@ -540,31 +626,40 @@ against the model, not against atan2.
 9 Reports
 =========
 
-Reports enter an 8-entry FIFO whose head drives ``rpt_valid`` and
-``rpt_data`` from registers at the east pins. The report format, the
-handshake, the drop rule and the counters are given in *Hutia-UWD interface*,
-section 4. Reports of one carrier leave in the order of their positions.
+Reports enter an 8-entry FIFO: a head register, which drives ``rpt_valid``
+and ``rpt_data`` at the east pins, and 7 entries behind it. The report format,
+the handshake, the drop rule and the counters are given in *Hutia-UWD
+interface*, section 4. Reports of one carrier leave in the order of their
+positions.
 
 10 Configuration
 ================
 
 The registers and their access rules are given in *Hutia-UWD interface*,
 sections 5 and 6. Every register except the APB protocol logic lives in the
-clk domain, in ``uwd_cfg``. ``uwd_apb`` carries each access to it by a
-request and acknowledge handshake:
+clk domain, in ``uwd_cfg``, so a reset of ``presetn`` alone keeps the whole
+configuration. ``uwd_apb`` decides each access at the first pclk edge at which
+it is idle and ``apb_psel`` is 1. An access to an undefined address, or one
+made while the clk domain is in reset as pclk sees it, completes in the next
+cycle with ``apb_pslverr`` = 1 and never reaches the clk domain. Every other
+access is carried to ``uwd_cfg`` by a four-phase request and acknowledge
+handshake:
 
-1. ``uwd_apb`` loads the address, the write data and the direction into pclk
+1. At the next pclk edge, once the acknowledge seen in pclk is low,
+   ``uwd_apb`` loads the address, the write data and the direction into pclk
    registers without reset, and raises the request. These registers change
    only when no request is pending.
 2. The request crosses into clk through a two-stage synchroniser. ``uwd_cfg``
    performs the access in one clk cycle, and raises the acknowledge with the
    read data held stable.
-3. The acknowledge crosses into pclk through a two-stage synchroniser, and
-   ``apb_pready`` rises. The request falls, and the acknowledge falls after
-   it.
+3. The acknowledge crosses into pclk through a two-stage synchroniser. At the
+   pclk edge at which it is seen, the request falls and ``apb_pready`` rises
+   for the last access cycle. The acknowledge falls after the clk domain sees
+   the request low.
 
-A new request is raised only when the acknowledge seen in pclk is low. The
-read data crosses as a bus that is stable while the acknowledge is high.
+The read data crosses as a bus that is stable while the acknowledge is high.
+The events that the counters and ``STATUS`` take are registered where they
+arise, so a counter follows its event by one cycle.
 
 A block latches its profile when it starts. Software changes a profile by
 clearing valid, rewriting it and setting valid.
@@ -581,8 +676,8 @@ data are held in pclk registers without reset, changed only when no request
 is pending.
 
 Minimum reset lengths: ``rst_n`` low for 8 pclk periods (160 ns);
-``presetn`` low for 8 pclk periods and 4 clk periods. No port accepts a
-transfer while the logic behind it is in reset: samples are dropped, APB
+``presetn`` low for 8 pclk periods and 4 clk periods, 160 ns. No port accepts
+a transfer while the logic behind it is in reset: samples are dropped, APB
 accesses end with an error as above, and ``rpt_valid`` is 0.
 
 Modes: ``func``, and ``shift`` with ``scan_en`` = 1, ``test_mode`` = 1 and every
@@ -604,12 +699,14 @@ The pclk view of the clk domain's reset is a chain of three pclk flops:
   and loading 0 at each pclk edge,
 - two stages behind it, whose output is the view.
 
-The two stages are clocked by pclk and have no asynchronous set or reset, so
-the view changes only at pclk edges, and ``apb_pready`` and ``apb_pslverr``
-never change between pclk edges. ``presetn`` does not touch the chain. At
-power-up both resets are asserted with both clocks running, and the two
-stages load the catch flop's 1 within two pclk edges, long before the APB
-logic leaves reset.
+The two stages have no asynchronous set, so the view is asserted and
+released only at pclk edges, and ``apb_pready`` and ``apb_pslverr`` never
+change between pclk edges while ``presetn`` is high. ``presetn`` clears the two
+stages asynchronously, so they are never unknown. They are cleared by
+``presetn`` itself and not by its synchronised release, so they load the catch
+flop's state at the two pclk edges after ``presetn`` rises, before the APB logic
+leaves reset. The first access after ``presetn`` therefore sees the clk
+domain's state.
 
 11.2 Minimum lengths
 --------------------
@@ -621,7 +718,8 @@ on the reset registers afterwards. The steps are:
 
 1. ``rst_n`` falls, and the catch flop is set at once.
 2. The view is asserted at the second pclk edge, and the request falls at the
-   third, at most 60 ns after ``rst_n`` falls.
+   third, at most 60 ns after ``rst_n`` falls. A request raised at the second
+   edge, before the view was asserted, also falls at the third.
 3. After ``rst_n`` rises, the clk reset synchroniser releases at the second
    clk edge. The request synchroniser first samples at the third clk edge,
    at least 15 ns after the rise.
@@ -653,6 +751,12 @@ the view of section 11.1 settle before the first access.
 Both clocks must run during a reset for these lengths to hold. A reset shorter
 than its minimum is outside the specification.
 
+The testbench applies ``rst_n`` for 8 pclk periods and ``presetn`` for the
+longer of 8 pclk and 4 clk periods. At power-up it applies each reset twice.
+In simulation a synchroniser whose output starts low from the random initial
+state gives the flops behind it no falling reset edge, and the second pulse
+gives them one.
+
 11.3 One domain alone
 ---------------------
 
@@ -663,38 +767,44 @@ What a reset of one domain alone does is given, as seen at the ports, in
   counters and the report FIFO. The pclk side keeps running, withdraws a
   pending request, and answers every access with ``apb_pslverr`` = 1 until the
   view releases, 3 to 4 pclk edges after ``rst_n`` rises.
-- ``presetn`` alone clears only ``uwd_apb``. The datapath runs on with its
-  configuration, and an APB write that was in flight is performed completely
-  or not at all.
+- ``presetn`` alone clears only ``uwd_apb`` and the two view stages. The
+  datapath runs on with its configuration, and an APB write that was in
+  flight is performed completely or not at all. An access whose setup cycle
+  fell while ``presetn``'s synchroniser was releasing is served, because the
+  idle slave starts a transfer whenever ``apb_psel`` is 1.
 
 11.4 Scan
 ---------
 
 Full scan is used in both levels. Every flop is a mux-D scan flop
 (``sg13g2_sdfrbpq_1``, 16.8 um wide). Every clock gate has a test enable tied
-to ``scan_en``. The SRAMs are outside the chains, and ``A_MEN`` is held off
-while ``scan_en`` is 1.
+to ``scan_en``, which is buffered as a tree with a fan-out of at most 8. The
+SRAMs are outside the chains, and ``A_MEN`` is held off while ``scan_en`` is
+1.
 
-The chains are listed in the following table. The flop counts are estimates.
+The chains are listed in the following table. The tile's chains of 946 and
+947 flops come from the tile's synthesis at W = 24. The top's counts are
+estimates from the top's synthesis at W = 32 (9,960 registers). The 87 pclk
+flops are counted in the RTL (``uwd_apb`` and the pclk reset synchroniser).
 
-===== ========================================== ================
-Chain Contents                                   Flops (estimate)
-===== ========================================== ================
-0     ``u_tile0``, its chains 0 and 1 in series  2,500
-1     ``u_tile1``, likewise                      2,500
-2     ``u_tile2``, likewise                      2,500
-3     ``u_tile3``, likewise                      2,500
-4     Top clk flops, first third by location     1,950
-5     Top clk flops, second third                1,950
-6     Top clk flops, last third                  1,950
-7     Top pclk flops                             150
-===== ========================================== ================
+===== ========================================== ====================
+Chain Contents                                   Flops
+===== ========================================== ====================
+0     ``u_tile0``, its chains 0 and 1 in series  1,893
+1     ``u_tile1``, likewise                      1,893
+2     ``u_tile2``, likewise                      1,893
+3     ``u_tile3``, likewise                      1,893
+4     Top clk flops, first third by location     3,300 (estimate)
+5     Top clk flops, second third                3,300 (estimate)
+6     Top clk flops, last third                  3,300 (estimate)
+7     Top pclk flops                             87
+===== ========================================== ====================
 
 Each chain holds flops of one clock, so no chain needs a lockup latch. No
 chain ends on a synchroniser's first stage, because that stage can go
 metastable and would then drive a ``scan_out`` pin, which the crossing check
-rejects. The longest chain needs 2,500 shift
-cycles, 100 us at 25 MHz.
+rejects. The longest chain needs about 3,300 shift cycles, 132 us at
+25 MHz (estimate).
 
 12 Internal interfaces
 ======================
@@ -714,9 +824,10 @@ out. It asserts asynchronously, releases after two clk edges, and passes
 ``rst_n`` straight through when ``test_mode`` is 1.
 
 ``uwd_cordic #(TAG_W)``: ``clk``, ``rst_n``, ``scan_en``, ``in_valid``,
-``in_diff_i[22:0]``, ``in_diff_q[22:0]``, ``in_tag[TAG_W-1:0]`` in, and
-``out_valid``, ``out_angle[11:0]``, ``out_tag[TAG_W-1:0]`` out. Fixed latency
-of ``CORDIC_ITER + 1`` cycles, one input a cycle. The tag carries the rest of
+``in_diff_i[DIFF_W-1:0]``, ``in_diff_q[DIFF_W-1:0]`` ([20:0] at W = 24),
+``in_tag[TAG_W-1:0]`` in, and ``out_valid``, ``out_angle[11:0]``,
+``out_tag[TAG_W-1:0]`` out. Fixed latency of ``CORDIC_ITER + 1`` = 15 cycles,
+one input a cycle. The tag carries the rest of
 the report alongside.
 
 ``uwd_sram``: ``clk``, ``scan_en``, ``read``, ``write``, ``address[7:0]``,
@@ -734,9 +845,11 @@ them, and their ``scan_out`` bits are tied low in the RTL.
 13 Floorplan
 ============
 
-Sizes in this section are estimates from the planned cell counts (17,000
-cells a tile, 14,000 for the top's own logic). The first synthesis
-replaces them, and the aspect ratios, utilizations and rules stay.
+The tile's sizes in this section come from the tile's placement run at
+W = 24. The top's sizes are estimates from that tile and from the top's
+synthesis at W = 32. No top floorplan or placement run has been made yet,
+and its first run replaces them. The aspect ratios, utilizations and rules
+stay.
 
 13.1 Top partition
 ------------------
@@ -745,21 +858,20 @@ The core is 3:2 at 53% utilization at first placement, counted as
 (standard cells + SRAMs + tiles) / core area. The area is estimated in the
 following table.
 
-================================ ===============
-Item                             Area (estimate)
-================================ ===============
-Eight SRAMs, 784.48 x 118.78 um  0.745 mm2
-Four tiles, 550 x 1,100 um       2.420 mm2
-Top logic, 14,000 cells          0.480 mm2
-Total                            3.645 mm2
-Core at 53%                      6.88 mm2
-================================ ===============
+================================== ===============
+Item                               Area (estimate)
+================================== ===============
+Eight SRAMs, 784.48 x 118.78 um    0.745 mm2
+Four tiles, 515.0 x 1,031.9 um     2.126 mm2
+Top logic, 29,772 cells            0.870 mm2
+Total                              3.741 mm2
+Core at 53%                        7.06 mm2
+================================== ===============
 
-The top logic's estimate counts 6,000 scan flops of 63.5 um2 and 8,000 other
-cells of 12 um2, including about 600 delay cells for hold into the SRAMs. The
-tile's estimate counts 2,500 scan flops and 14,500 other cells of 10 um2,
-0.30 mm2 of cells at 50%. A 3:2 core of 6.88 mm2 is 3,216 um (6,700 sites of
-0.48 um) by 2,139.5 um (566 rows of 3.78 um).
+The top logic's estimate counts 9,960 scan flops of 63.5 um2 and 19,812
+other cells of 12 um2. The about 600 delay cells for hold into the SRAMs are
+not in the synthesis count and add about 0.01 mm2. A 3:2 core of 7.06 mm2 is
+3,254 um (6,779 sites of 0.48 um) by 2,169.7 um (574 rows of 3.78 um).
 
 The floorplan, from north to south, is listed in the following table.
 
@@ -769,15 +881,15 @@ Region         Height           Contents
 Upper SRAM row 118.78 um        SRAM0 to SRAM3, R0, pin edge south
 Bank channel   75.6 um, 20 rows Bank registers, 8:1 select, write fan-out
 Lower SRAM row 118.78 um        SRAM4 to SRAM7, MX, pin edge north
-Band           726 um           Ingest, APB and configuration in the west;
+Band           824 um           Ingest, APB and configuration in the west;
                                 scheduler, read word register and profile
                                 in the centre; peak, CORDIC and report in
                                 the east
-Tile row       1,100 um         ``u_tile0`` to ``u_tile3``, R0, ports north
+Tile row       1,031.9 um       ``u_tile0`` to ``u_tile3``, R0, ports north
 ============== ================ ==========================================
 
 SRAMs. Each row of four SRAMs is 3,137.9 um wide. The rows are flush with the
-west and east core edges, so the three gaps between SRAMs are 26.0 um each.
+west and east core edges, so the three gaps between SRAMs are 38.7 um each.
 Both pin edges face the bank channel. The gaps are placement blockages and
 carry the wires between the channel and the band. Every SRAM has a keep-out
 of one row (3.78 um) on its channel side.
@@ -791,24 +903,24 @@ tracks on each of Metal3 and Metal5.
 
 The wires that cross the lower row are 64 read-word bits upward and, downward,
 64 write-data bits, 8 write-address bits, 8 read-address bits and about 14
-bank controls: 158 wires. The gaps give 78.1 um of Metal2 and Metal4 at a
-0.48 um pitch, 325 vertical tracks, of which the wires take 49%. A row of four
+bank controls: 158 wires. The gaps give 116.1 um of Metal2 and Metal4 at a
+0.48 um pitch, 483 vertical tracks, of which the wires take 33%. A row of four
 needs a core at least 3,192 um wide, which keeps the wires at 70% of the
-tracks. If the first synthesis gives a narrower core, the SRAMs go in
+tracks. If the top's floorplan gives a narrower core, the SRAMs go in
 rows of three, the upper and lower rows facing the channel and the last two
 facing the band.
 
 Tiles. The four tiles stand in a row along the south core edge, 30 um apart
-(the rule allows 20 to 40 um), so the row is 2,290 um wide and stands
-centred, from x = 463 to 2,753 um. Each tile's landing registers sit in the
-band directly above its east half, where its outputs are. The tile inputs come straight
-from the read word register, with no register between. The south-west and
-south-east corners beside the tiles, 463 um wide, take the logic nearest the
-pins.
+(the rule allows 20 to 40 um), so the row is 2,150 um wide and stands
+centred, from x = 552 to 2,702 um. Each tile's landing registers sit in the
+band directly above its east half, where its outputs are. The tile inputs
+come straight from the read word register, with no register between. The
+south-west and south-east corners beside the tiles, 552 um wide, take the
+logic nearest the pins.
 
 Pins. The pins are on Metal3, at a pitch of at least 3.36 um. On the west
 edge there are 124 pins. The samples (21) and ``clk`` stand at the band's
-height, about y = 1,420 to 1,500 um. ``rst_n`` is next to ``clk``, and the
+height, about y = 1,450 to 1,530 um. ``rst_n`` is next to ``clk``, and the
 APB (81), ``pclk`` and ``presetn`` are below them. The test ports (18) are
 lowest. On the east edge, the 66 report pins stand at the band's height. The
 supply pins are the TopMetal2 straps.
@@ -819,25 +931,30 @@ TopMetal2. No top Metal5 runs over a tile.
 13.2 Tile
 ---------
 
-The tile is 1:2 at 50% utilization, 550 x 1,100 um (1,146 sites by 291 rows,
-estimate). Its signals use Metal1 to Metal4. Its ports are on Metal4 on the
-north edge, at a pitch of at least 1.92 um. The ``in``, ``prof`` and test
-groups (123 ports at W = 32) are on the west half, at about 2.2 um, and the
-``out`` group (84) is on the east half.
+The tile is 1:2 at 50% utilization. The floorplan script sizes the core from
+the netlist and counts the area that the scan flops and the tie cells add
+before placement. In the tile's placement run at W = 24 the core is
+515.0 x 1,031.9 um (1,073 sites by 273 rows), with 15,861 placed cells at
+49.0%. Its signals use Metal1 to Metal4. Its ports are on the north edge. The
+``in``, ``prof`` and test groups (99 ports at W = 24) are on the west half,
+and the ``out`` group (79) is on the east half.
 
 Bit-slice columns. A script places the registers of the sample delay line,
 the product delay line and the adder-tree pipeline at sites in columns that
 run north to south, taps in order, with tap 0 at the north. A tap has 16
 sample bits and 34 product bits. One scan flop is 16.8 um wide, so 50
 columns of one bit would need 840 um. Two bits therefore share a column on
-alternate rows: 25 columns of 16.8 um, 420 um, which leaves 130 um beside
-them for the rotation logic and the tree leaves of each tap. The tap pitch
-follows from the height: 8 rows (30.2 um) at W = 32 and 7 rows at W = 37.
-At W = 32 the taps take 256 rows, and the north 35 rows (132 um) hold the
-tree roots, the squarers and the metric output register, next to the ports.
-The adder-tree pipeline registers sit in their bit's column at the middle of
-the taps that they sum. After routing, every scripted register must be within
-2 rows of its site, and the slice report gives each one's distance.
+alternate rows, on a pitch of 17.28 um: about 9 sample columns and 17
+product columns, LSB west, which leave room beside them for the rotation
+logic and the tree leaves of each tap. The tap pitch is 8 to 9 rows. The
+band under the north edge holds the tree roots, the squarers and the output
+registers, next to the ports. The adder-tree pipeline registers sit in free
+rows at the middle of the taps that they sum. After routing, every scripted
+register must be within 2 rows of its site, and the slice report gives each
+one's distance.
+
+In the tile's placement run at W = 24 the script fixed 1,600 registers, and
+the slice report gave 0 registers moved and a worst distance of 0.00 rows.
 
 13.3 Power grid and IR drop
 ---------------------------
@@ -874,14 +991,15 @@ Metal5 straps over the SRAMs, and the tiles' Metal5 straps.
 The tile grid is:
 
 - Metal1 rails along every row,
-- vertical Metal4 straps, 1.8 um wide, in pairs 67.2 um apart (every four
-  columns), which join the rails to the Metal5 straps,
-- horizontal Metal5 straps, 2.2 um wide and 75.6 um apart, which are its
-  supply pins.
+- vertical Metal4 straps, 1.6 um wide, a VDD and VSS pair every 50.4 um,
+  which join the rails to the Metal5 straps,
+- horizontal Metal5 straps, 4.0 um wide, a VDD and VSS pair every 37.8 um
+  (ten rows), which are its supply pins.
 
 Metal1 and Metal5 are both horizontal in the kit's technology LEF. Without the
 Metal4 straps, the rails would meet the Metal5 straps only where they
-coincide, so 19 rows in 20 would float.
+coincide, so 19 rows in 20 would float. The tile's grid passes the grid
+check of the tile's sign-off layout run. No IR-drop figure exists yet.
 
 14 Clocking
 ===========
@@ -909,7 +1027,9 @@ SRAM clock pins are placed at the early end of the window, which helps the
 inputs.
 
 The planned latencies are listed in the following table. They are estimates,
-to be replaced by the clock latency report.
+to be replaced by the clock latency report. The tile's clock tree run at
+W = 32 gave 1.28 to 1.33 ns from the tile's clock port to its flops, with a
+skew of 45 ps.
 
 ==================================== ======================
 Sink                                 Insertion (estimate)
@@ -917,15 +1037,15 @@ Sink                                 Insertion (estimate)
 SRAM clock pins                      3.0 ns
 Top flops                            3.2 to 3.6 ns
 Tile clock ports                     2.1 ns
-Tile flops (port plus 1.2 ns)        3.2 to 3.5 ns
+Tile flops (port plus 1.3 ns)        3.4 to 3.5 ns
 ==================================== ======================
 
 The clock latency report is flat timing of the top with the four tiles' final
 netlists and parasitics, at each corner. It gives the insertion delay and the
 skew to every flop and SRAM clock pin.
 
-``pclk`` has its own tree in the west of the band. Its flops are few (about
-150), and it is timed to its own period with the crossings bounded by a
+``pclk`` has its own tree in the west of the band. Its flops are few (87, in
+``uwd_apb`` and the pclk reset synchroniser), and it is timed to its own period with the crossings bounded by a
 maximum delay of one clk period.
 
 15 Tile port budgets
@@ -936,48 +1056,54 @@ the mean clock arrival at the registers, which is the same for the top and the
 tile's flops (section 14). Of the 7.5 ns period, 0.22 ns is setup
 uncertainty, which leaves 7.28 ns for each path across the tile edge.
 
-Inputs. ``in_sample`` comes from the read word register, centred in the band
-at x = 1,608 um. The farthest tile input group, on the west half of
-``u_tile0`` or ``u_tile3``, is about 1.05 mm away, and each bit goes to one
-tile only. ``in_valid``, ``in_first`` and ``prof_*`` come from the
-scheduler's registers beside the read word register. The top's part is
-estimated at 0.45 ns of clock to output and 1.3 ns of buffered wire, 1.8 ns
-with derates. Inside the tile, ``in_first`` fans out to the 97 profile
-capture registers, estimated at 1.0 ns.
+Inputs. ``in_sample`` comes from the read word register, and ``in_valid``,
+``in_first``, ``prof_*`` and ``rst_n`` from the scheduler's, the context's and
+the reset synchroniser's registers in the band above the tiles, 0.3 to 1.0 mm
+away. The top's part at the slow corner is estimated at 0.45 ns of clock to
+output, 0.6 ns of buffered wire over 1.0 mm, 0.2 ns of fan-out to the four
+tiles and 0.35 ns of spread in clock arrival, 1.6 ns in all. ``rst_n`` is the
+top's synchronised reset, released by clk, so it is timed as a clk input with
+recovery and removal checks. Inside the tile, ``in_valid`` enables the sample
+line's clock gate, and ``in_valid`` with ``in_first`` the gate of the 73
+profile capture registers, so the gates' setup counts in the tile's part.
 
-Outputs. The metric output register sits at the tile's north edge. The
-landing registers sit in the band about 100 um above the ``out`` ports. The
-tile's part is estimated at 0.8 ns, and the top's at 0.5 ns.
+Outputs. The output registers sit at the tile's north edge, and the landing
+registers in the band directly above the tile, 0.1 to 0.4 mm away. The top's
+part is estimated at 0.25 ns of wire, 0.15 ns for a buffer, 0.2 ns of setup
+and 0.35 ns of spread, 0.95 ns in all.
 
 The budgets are given in the following table. Each is the top's part of the
-path, as set in the tile's constraints. The minimum is 0 ns for every port.
+path, as set in the tile's constraints, and leaves the top a margin over the
+estimate above. The minimum is 0 ns for every port.
 
-=========================================== ====== ============= ==========
-Ports                                       Mode   Budget        In tile
-=========================================== ====== ============= ==========
-``in_valid``, ``in_first``, ``in_sample``,  func   input 4.5 ns  2.78 ns
+=========================================== ====== ============== ==========
+Ports                                       Mode   Budget         In tile
+=========================================== ====== ============== ==========
+``in_valid``, ``in_first``, ``in_sample``,  func   input 2.5 ns   4.78 ns
 ``prof_*``
-``rst_n``, recovery and removal             func   input 4.5 ns  2.78 ns
-``out_*``                                   func   output 4.5 ns 2.78 ns
-``scan_in``, ``scan_en``, ``test_mode``     shift  input 15 ns   24.78 ns
-``scan_out``                                shift  output 15 ns  24.78 ns
-=========================================== ====== ============= ==========
+``rst_n``, recovery and removal             func   input 2.5 ns   4.78 ns
+``out_*``                                   func   output 3.0 ns  4.28 ns
+Every port                                  shift  10 ns          29.78 ns
+=========================================== ====== ============== ==========
 
-The shift budgets allow 10 ns outside the top's pins, as the top's limits
-give, plus the wire across the top, 5 ns.
+The tile's constraints also limit the slew to 1.0 ns on every net. The
+library allows 2.5 ns, under which the wires of up to 0.9 mm from the tree
+nodes to the roots stayed unbuffered. A tile placement run gave -1.00 ns of
+slack without the limit and +0.50 ns with it.
 
 16 Open points
 ==============
 
-The following planned rules fail a case worked in this document. They stand
-as written until they are resolved.
+No rule of this document is open. The following figures rest on runs that
+have not been made yet, and stand as estimates until then:
 
-1. Write-queue depth (section 4.1). Sixteen round-robin carriers with aligned
-   phases and symbol counts s0 + 2c fill an in-order queue to 9 entries, one
-   more than ``UWD_QUEUE`` = 8, and far above the asserted bound of 5.
-2. Overrun margin against the allowed range of W (section 5.2). With the
-   margin of 8 symbols, the worst legal traffic triggers the overrun rule at
-   W = 35 to 37, which ``uwd_pkg`` allows.
+1. The top's floorplan, area and pin positions (section 13.1), from the top's
+   first floorplan and placement run.
+2. The top's global route without overflow at the gaps of the lower SRAM row.
+3. Routed slow-corner timing of the SRAM read into the bank registers and of
+   the read word to the four tiles.
+4. The clock latencies of section 14, from the flat clock latency report.
+5. Static IR drop of both levels against their 1.5% shares.
 
 17 Design review
 ================
