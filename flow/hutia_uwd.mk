@@ -27,7 +27,7 @@ TOP_SRAM_LEF  = $(PLATFORM_DIR_IHP)/lef/$(TOP_SRAM).lef
 TOP_THREADS = 6
 
 .PHONY: hutia_uwd-synth hutia_uwd-floorplan hutia_uwd-place hutia_uwd-cts hutia_uwd-grt
-.PHONY: hutia_uwd-picture hutia_uwd-timing hutia_uwd-check hutia_uwd-check-levels hutia_uwd-check-bad hutia_uwd-early
+.PHONY: hutia_uwd-picture hutia_uwd-clocks hutia_uwd-timing hutia_uwd-check hutia_uwd-check-levels hutia_uwd-check-bad hutia_uwd-early
 
 # ------------------------------------------------------------- synthesis
 # The tile is a macro here: its own netlist is made and placed once.
@@ -39,6 +39,22 @@ $(TOP_STAMPS)/synth.in: FORCE
 $(TOP_SYNTH)/hutia_uwd.v: THREADS = $(TOP_THREADS)
 $(TOP_SYNTH)/hutia_uwd.v: $(TOP_STAMPS)/synth.in
 	$(call synthesize,hutia_uwd,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),$(TOP_SRAM_LIB) $(TOP_TILE_LIB),$(TOP_SRAM_LEF) $(TOP_TILE_LEF),uwd_tile)
+
+# ------------------------------------------------------------- tile latency
+# The routed tile's clk latency, port to flops, which the top's tree and
+# clock report allow for.
+TOP_TILE_RESULTS = $(ROOT)/build/uwd_tile/results
+TOP_TILE_LATENCY = $(TOP_BUILD)/reports/tile_latency.txt
+
+$(TOP_STAMPS)/tile_latency.in: FORCE
+	$(call stamp,$@,$(TOP_TILE_RESULTS)/6_final.odb $(TOP_TILE_VIEWS)/uwd_tile.spef \
+	  $(ROOT)/constraints/uwd_tile_func.sdc $(TOP_HOOKS)/tile_latency.tcl)
+
+$(TOP_TILE_LATENCY): $(TOP_STAMPS)/tile_latency.in
+	mkdir -p $(TOP_BUILD)/reports
+	$(call pnr_script,flow/hutia_uwd/tile_latency.tcl,$(TOP_BUILD)/reports/tile_latency.log,\
+	  TILE_ODB=$(TOP_TILE_RESULTS)/6_final.odb TILE_SPEF=$(TOP_TILE_VIEWS)/uwd_tile.spef \
+	  TILE_SDC=$(ROOT)/constraints/uwd_tile_func.sdc TILE_LATENCY_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR_IHP))
 
 # ------------------------------------------------------------- layout stages
 # Each stage runs when the content of its database input, its settings or its
@@ -79,8 +95,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.in
 	$(call odb_to_def,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/3_3_place_gp.def)
 	$(call odb_to_def,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def)
 
-$(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_HOOKS)/cts.tcl)
+$(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,trunk.tcl cts.tcl))
 
 $(TOP_RESULTS)/4_cts.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
@@ -113,6 +129,22 @@ hutia_uwd-picture: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	$(if $(filter 5_%,$(TOP_STAGE)),cd $(ROOT) && python3 flow/hutia_uwd/congestion.py $(TOP_RESULTS)/$(TOP_STAGE).def \
 	  $(TOP_BUILD)/reports/congestion.rpt $(TOP_SRAM_LEF) $(TOP_TILE_LEF) $(TOP_BUILD)/pictures/hutia_uwd_$(TOP_STAGE)_congestion.png)
 
+# Clock insertion delay to every flop and SRAM pin; the tiles' flops at their
+# port's arrival plus the routed tile's own latency.
+$(TOP_STAMPS)/clocks_$(TOP_STAGE).in: $(TOP_RESULTS)/$(TOP_STAGE).odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/$(TOP_STAGE).odb $(TOP_TILE_LATENCY) $(TOP_SDC) $(TOP_HOOKS)/clock_report.tcl)
+
+$(TOP_BUILD)/reports/clocks_$(TOP_STAGE).txt: $(TOP_STAMPS)/clocks_$(TOP_STAGE).in $(TOP_TILE_LATENCY)
+	$(call pnr_script,flow/hutia_uwd/clock_report.tcl,$@.log,\
+	  CLOCK_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb CLOCK_SDC=$(TOP_SDC) CLOCK_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
+	  TILE_LATENCY_FILE=$(TOP_TILE_LATENCY) CLOCK_LIST=$(TOP_BUILD)/reports/clocks_$(TOP_STAGE).pins \
+	  PLATFORM_DIR=$(PLATFORM_DIR_IHP))
+	sed -n '/^clock insertion delay/,$$p' $@.log > $@
+
+hutia_uwd-clocks: THREADS = $(TOP_THREADS)
+hutia_uwd-clocks: $(TOP_BUILD)/reports/clocks_$(TOP_STAGE).txt
+	cat $<
+
 hutia_uwd-timing: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	$(call pnr_script,flow/hutia_uwd/timing.tcl,$(TOP_BUILD)/reports/timing_$(TOP_STAGE).txt,\
 	  TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
@@ -130,7 +162,8 @@ hutia_uwd-check: $(TOP_RESULTS)/3_place.odb
 # The same targets at the tile, on its own placement and settings
 hutia_uwd-check-levels: hutia_uwd-check
 	cd $(ROOT) && python3 scripts/check_floorplan.py uwd_tile flow/uwd_tile/config.mk \
-	  build/uwd_tile/results/3_place.def $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef
+	  build/uwd_tile/results/3_place.def --first build/uwd_tile/results/3_3_place_gp.def \
+	  $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef
 
 hutia_uwd-check-bad:
 	cd $(ROOT) && if python3 scripts/check_floorplan.py hutia_uwd $(TOP_CONFIG) \

@@ -68,6 +68,7 @@ $(TILE_STAMPS)/place.in: $(TILE_RESULTS)/2_floorplan.odb FORCE
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-place)
 	$(call odb_to_def,$@,$(@:.odb=.def))
+	$(call odb_to_def,$(TILE_RESULTS)/3_3_place_gp.odb,$(TILE_RESULTS)/3_3_place_gp.def)
 
 $(TILE_STAMPS)/cts.in: $(TILE_RESULTS)/3_place.odb FORCE
 	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_CTS_HOOKS))

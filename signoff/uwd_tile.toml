@@ -41,3 +41,10 @@ max    = 1.5
 # The tile is tested where it stands, in the top's bench, which holds the SRAMs.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Both levels share one test interface; the tile has no reset synchroniser
+# for test_mode to bypass, so the port has no load here.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchroniser; the port keeps the test interface of both levels alike"
