@@ -1,0 +1,28 @@
+.. ==========================================================================
+.. README.rst  --  table of layout and sign-off runs
+.. ==========================================================================
+
+====
+Runs
+====
+
+Each run below is named by its record, where one exists. Slack is at the slow
+corner (1.08 V, 125 C) with 5% OCV; hold at the fast corner where the run
+reached sign-off, else at the slow corner. Overflow is in global-route tracks;
+DRC counts the kit's deck markers, or the router's where the deck was not run.
+Area is standard-cell area without the SRAMs and tiles.
+
+The runs are listed in the following table.
+
+======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
+Run                     Level     Stage reached    WNS (ns)  TNS     Hold     Overflow DRC    Area (um2)   Record
+======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
+tile-w32-place          uwd_tile  detailed route   +0.690    0       +0.285   32       1      286,492      `tile-w32`_
+tile-w24-signoff-1      uwd_tile  sign-off         +1.394    0       +0.057   0        0      267,370      `tile-w24`_
+tile-w24-signoff-3      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `tile-w24`_
+top-w24-grt             hutia_uwd global route     +0.14     0       +0.29    28       n/a    832,891      `top-w24-grt`_
+======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
+
+.. _tile-w32: tile_w32.rst
+.. _tile-w24: tile_w24_signoff.rst
+.. _top-w24-grt: top_w24_grt.rst
