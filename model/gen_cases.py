@@ -499,13 +499,26 @@ def case_config(params):
                  omega=0.0, snr_db=18, rng=rng)
     schedule += [a, b, c, d] * (4 * 250)
 
+    # period 4: new carriers, each enabled from the start and silent until now
+    tapes = {c: tape_c.words(), d: tape_d.words(), stray: [0x0302] * 100}
+    schedule += [None] * ENABLE_QUIET
+    e_release = in_flight_segment(params, rng, low, schedule, tapes, CONFIG_E, uw_block=1)
+    schedule += [None] * 300
+    f_release = in_flight_segment(params, rng, low, schedule, tapes, CONFIG_F, uw_block=2)
+    schedule += [None] * 300
+    skip_run = skip_segment(params, rng, late, rewritten, schedule, tapes)
+    schedule += [None] * 300
+    j_enable = mid_stream_segment(params, rng, low, schedule, tapes)
+
     a_words = words_ab + a_tail.words()[:a_stop] + a_again.words() + a_more.words()
     b_words = words_ab + b_more.words()
-    tapes = {a: a_words, b: b_words, c: tape_c.words(), d: tape_d.words(),
-             stray: [0x0302] * 100}
+    tapes[a] = a_words
+    tapes[b] = b_words
     traffic = interleave(tapes, schedule) + [None] * TAIL
 
     enables = (1 << a) | (1 << b) | (1 << c) | (1 << d)
+    enables |= (1 << CONFIG_E) | (1 << CONFIG_F) | (1 << CONFIG_G) | (1 << CONFIG_H)
+    selection.update({CONFIG_G: 3, CONFIG_H: 2})
     accesses = configure(params, profiles, selection, enables)
     later = [[disable, WRITE, CARRIER_EN, enables & ~(1 << a)],
              [enable, WRITE, CARRIER_EN, enables]]
@@ -521,8 +534,185 @@ def case_config(params):
     threshold_write = write_slot(starts, target)
     assert threshold_write == target + WRITE_MARGIN
     later.append([threshold_write, WRITE, profile_address(1, 0x04), low.threshold])
+
+    # E: the disable lands while block 2 fills the tiles, with the run of its
+    # unique word open since block 1; enabled again by the next access.
+    # F: the disable lands while block 2's positions pass the peak logic,
+    # before its unique word's run opens; enabled again 1,500 cycles later.
+    later += in_flight_accesses(params, traffic, accesses + later, CONFIG_E, e_release, enables,
+                                disable_after=E_DISABLE, enable_after=E_DISABLE + 1)
+    later += in_flight_accesses(params, traffic, accesses + later, CONFIG_F, f_release, enables,
+                                disable_after=F_DISABLE, enable_after=F_DISABLE + 1500)
+    later += skip_accesses(params, traffic, accesses + later, skip_run, late)
+    later.append([j_enable, WRITE, CARRIER_EN, enables | (1 << CONFIG_J)])
     accesses += sorted(later, key=lambda access: access[0])
-    return traffic, accesses, {}
+
+    # The disables' outcome may not depend on where in the block they land
+    low, high = disable_sweep(params, traffic, accesses, CONFIG_E, e_release)
+    assert low == high, (low, high)
+    low, high = disable_sweep(params, traffic, accesses, CONFIG_F, f_release)
+    return traffic, accesses, {"positions_low": low, "positions_range": high - low}
+
+
+# Carriers of the config case's period 4, and the offsets of the disables
+# from the release that starts the block. E's is due before the release ends,
+# so it follows at once and lands one access later, at read 14 of the block;
+# F's lands at read 49, while positions 11 to 25 are in flight.
+CONFIG_E, CONFIG_F, CONFIG_G, CONFIG_H, CONFIG_J = 6, 7, 8, 9, 10
+E_DISABLE = 16
+F_DISABLE = 52
+
+# Cycles by which a disable may land away from the model's cycle: the RTL
+# starts its first read 3 cycles after the release lands, and pclk edges
+# quantise each access by 3 cycles
+DISABLE_SWEEP = range(-10, 11, 2)
+
+
+def in_flight_segment(params, rng, profile, schedule, tapes, carrier, uw_block):
+    """Symbols 0 to 119 of one carrier at full rate: blocks 0 to 2.
+
+    The unique word's aligned position is the last of block 1 (uw_block 1),
+    so its run is open when block 1 ends, or position 30 of block 2. With
+    uw_block 1 a second unique word is aligned at position 23 of block 2,
+    whose run would open after an enable that follows the disable at once.
+    After a pause of 2,400 cycles the carrier sends 150 more symbols with a
+    last unique word, which must be its only report. Returns the cycle
+    of the release that lets block 2 start.
+    """
+    span = params.span
+    symbols = span + 2 * params.block
+    if uw_block == 1:
+        positions = [span - 1 + 32, span - 1 + 32 + 24]
+    else:
+        positions = [span + 32 + 30]
+    tape = Tape(symbols)
+    tape.noise(0, symbols, 4.0, rng)
+    for position in positions:
+        tape.burst(position - params.win + 1, uw_symbols(params, profile, 0, rng), amplitude=60,
+                   timing=0.25, omega=0.005, phase=0.4, snr_db=20, rng=rng)
+    schedule += [carrier] * (4 * symbols)
+    release = len(schedule) + 300
+    schedule += [None] * 2400
+
+    again = Tape(150)
+    again.noise(0, 150, 4.0, rng)
+    again.burst(40, uw_symbols(params, profile, 24, rng), amplitude=60, timing=0.6,
+                omega=-0.01, phase=2.5, snr_db=18, rng=rng)
+    schedule += [carrier] * (4 * 150)
+    tapes[carrier] = tape.words() + again.words()
+    return release
+
+
+def in_flight_accesses(params, traffic, accesses, carrier, release, enables, disable_after,
+                       enable_after):
+    """Hold after block 1 starts, so block 2 waits; release, disable, enable."""
+    starts = block_starts(params, traffic, accesses, carrier)
+    hold = starts[1] + WRITE_MARGIN
+    assert starts[2] >= hold + CROSSING + WRITE_MARGIN
+    return [[hold, WRITE, CONTROL, 3], [release, WRITE, CONTROL, 1],
+            [release + disable_after, WRITE, CARRIER_EN, enables & ~(1 << carrier)],
+            [release + enable_after, WRITE, CARRIER_EN, enables]]
+
+
+def disable_sweep(params, traffic, accesses, carrier, release):
+    """Reports and counters with the disable and enable after a release moved
+    together by each offset of DISABLE_SWEEP.
+
+    Every outcome must be the same but POSITIONS, whose lowest and highest
+    counts are returned.
+    """
+    outcomes = []
+    positions = []
+    for offset in DISABLE_SWEEP:
+        moved = [list(access) for access in accesses]
+        for access in moved:
+            if access[0] > release and access[2] == CARRIER_EN and \
+                    not (access[3] >> carrier) & 1:
+                disable = access
+                break
+        enable = next(access for access in moved if access[0] > disable[0] and
+                      access[2] == CARRIER_EN)
+        disable[0] += offset
+        enable[0] += offset
+        moved.sort(key=lambda access: access[0])
+        model = run_case(params, traffic, moved)
+        counters = model.counter_words()
+        positions.append(counters[6])
+        counters[6] = None
+        outcomes.append(([word for _, word in model.reports], counters))
+    assert all(outcome == outcomes[0] for outcome in outcomes), carrier
+    return min(positions), max(positions)
+
+
+def skip_segment(params, rng, profile_g, profile_h, schedule, tapes):
+    """G and H in turn; G's run is open when its profile becomes invalid.
+
+    G's unique word ends block 1. Blocks 2 to 4 of G are skipped, and its
+    second unique word is aligned at the first position of block 5, which
+    does not follow, so the two give two reports. H's unique words fall in
+    its blocks 3 and 4, while G's profile is invalid.
+    """
+    g_uw = [params.span + 31 - params.win + 1, params.span + 32 * 4 - params.win + 1]
+    h_uw = [100, 140]
+    symbols = params.span + 32 * 5 + 8
+    words = {}
+    for carrier, profile, starts in ((CONFIG_G, profile_g, g_uw), (CONFIG_H, profile_h, h_uw)):
+        tape = Tape(symbols)
+        tape.noise(0, symbols, 4.0, rng)
+        for start in starts:
+            tape.burst(start, uw_symbols(params, profile, 0, rng), amplitude=60,
+                       timing=rng.random(), omega=rng.uniform(-0.02, 0.02),
+                       phase=rng.uniform(0, 6.28), snr_db=18, rng=rng)
+        words[carrier] = tape.words()
+    first = len(schedule)
+    schedule += [CONFIG_G, CONFIG_H] * (4 * symbols)
+    tapes.update(words)
+    return {"first": first}
+
+
+def skip_accesses(params, traffic, accesses, run, profile_g):
+    """G's profile 3 invalid from 48 cycles after block 1 to 48 after the third skip."""
+    model = run_case(params, traffic, [list(access) for access in accesses])
+    events = [(cycle, kind) for cycle, number, kind in model.blocks
+              if number == CONFIG_G and cycle >= run["first"]]
+    clear = events[1][0] + WRITE_MARGIN
+    assert events[2][0] >= clear + CROSSING + WRITE_MARGIN
+    control = profile_address(3, 0x00)
+    moved = accesses + [[clear, WRITE, control, profile_g.bpsk << 1]]
+    moved.sort(key=lambda access: access[0])
+    model = run_case(params, traffic, moved)
+    events = [(cycle, kind) for cycle, number, kind in model.blocks
+              if number == CONFIG_G and cycle >= run["first"]]
+    assert [kind for _, kind in events[2:5]] == ["skip"] * 3, events
+    valid = events[4][0] + WRITE_MARGIN
+    assert events[5][0] >= valid + CROSSING + WRITE_MARGIN
+    return [[clear, WRITE, control, profile_g.bpsk << 1],
+            [valid, WRITE, control, 1 | (profile_g.bpsk << 1)]]
+
+
+def mid_stream_segment(params, rng, profile, schedule, tapes):
+    """J sends while disabled, is enabled between two samples 64 cycles apart.
+
+    405 samples precede the enable, so the first one after it is phase 1 of
+    symbol 101: three samples are dropped and storing starts at symbol 102.
+    J's first unique word, sent while it is disabled, is never reported.
+    """
+    symbols = 102 + 120
+    tape = Tape(symbols)
+    tape.noise(0, symbols, 4.0, rng)
+    for start in (50, 140):
+        tape.burst(start, uw_symbols(params, profile, 0, rng), amplitude=60,
+                   timing=rng.random(), omega=rng.uniform(-0.02, 0.02),
+                   phase=rng.uniform(0, 6.28), snr_db=18, rng=rng)
+    tapes[CONFIG_J] = tape.words()
+    schedule += [CONFIG_J] * 401
+    for _ in range(4):
+        schedule += [CONFIG_J] + [None] * 63
+    enable = len(schedule) - 62
+    for _ in range(3):
+        schedule += [CONFIG_J] + [None] * 63
+    schedule += [CONFIG_J] * (4 * (symbols - 102))
+    return enable
 
 
 def case_backpressure(params):
@@ -789,6 +979,12 @@ def generate(name, builder, params, folder=CASES):
         counters[3] = counters[4] = 0xFFFFFFFF
     if notes.get("reset"):
         counters = [0xFFFFFFFF] * 8
+    if notes.get("positions_range"):
+        # POSITIONS depends on the cycle at which a disable lands in a block:
+        # the file gives the smallest count and, last, how far above it the
+        # count may be
+        counters[6] = notes["positions_low"]
+    counters.append(notes.get("positions_range", 0))
     assert all(access[0] < (1 << 24) for access in accesses)
     assert [access[0] for access in accesses] == sorted(access[0] for access in accesses)
 

@@ -434,6 +434,27 @@ def test_case_independent_of_timing(name, builder):
         assert case_outcome(traffic, accesses, *timing) == reference, (name, timing)
 
 
+def test_config_disables_cancel_runs_in_flight():
+    # Without their disables, E reports the unique words at the end of block 1
+    # and in block 2 (symbols 64 and 88) and F the one at position 30 of
+    # block 2 (symbol 95); with them, each carrier's only report starts after
+    # its enable (symbol 160)
+    traffic, accesses, _ = gen_cases.case_config(PARAMS)
+
+    def symbols(carrier, kept):
+        model = run_case(PARAMS, traffic, [list(access) for access in kept])
+        return [report_fields(word)["symbol"] for _, word in model.reports
+                if word >> 60 == carrier]
+
+    assert symbols(gen_cases.CONFIG_E, accesses) == [160]
+    assert symbols(gen_cases.CONFIG_F, accesses) == [160]
+    for carrier, before in ((gen_cases.CONFIG_E, [64, 88]), (gen_cases.CONFIG_F, [95])):
+        disable = next(access for access in accesses if access[2] == CARRIER_EN and
+                       not (access[3] >> carrier) & 1 and access[0] > 10000)
+        kept = [access for access in accesses if access is not disable]
+        assert symbols(carrier, kept) == before + [160]
+
+
 def test_timing_check_fails_on_write_at_block_start():
     # B's threshold write moved to 10 cycles before the start of the block
     # that holds B's second burst: the block takes the old or the new

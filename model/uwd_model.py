@@ -288,9 +288,12 @@ class Model:
 
     Timing is approximate. A word is committed COMMIT_DELAY cycles after its
     phase 3 sample, a block holds the tiles for W + 32 cycles, and a block's
-    words are read and its positions evaluated in the cycle it starts. The
-    overrun limit keeps every word of a block in the ring until the RTL reads
-    it, and the ring's symbol tags check that here.
+    words are read and its results computed in the cycle it starts. Position
+    k of the block (read W + k cycles after the start) reaches the landing
+    registers LANDING_DELAY cycles after its read and updates its carrier's
+    run PEAK_STAGES cycles later, so that a disable can cancel the positions
+    still in flight. The overrun limit keeps every word of a block in the
+    ring until the RTL reads it, and the ring's symbol tags check that here.
 
     The write queue is not modelled: no word waits for a bank and none
     overflows, so QUEUE_OVERFLOWS stays 0, and QUEUE_PEAK has no model value.
@@ -302,7 +305,8 @@ class Model:
 
     - enable changes (CONTROL.enable, CARRIER_EN): no sample of an affected
       carrier within 256 cycles before or after the access, and its last
-      block long finished;
+      block long finished, unless the case shows that the outcome is the
+      same wherever in the block the disable lands;
     - profile, threshold and CONTROL.hold writes: at least 48 cycles after a
       block start of an affected carrier, and at least 48 + 30 cycles before
       the next one;
@@ -315,6 +319,15 @@ class Model:
     # idle cycles between back-to-back blocks
     BLOCK_GAP = 0
 
+    # read to landing register: SRAM command, bank register, select, read
+    # word, tile input, UWD_LAT, landing; then the peak logic's stages to
+    # the run update
+    LANDING_DELAY = 10
+    PEAK_STAGES = 4
+
+    # a block stopped by a disable frees the tiles once its context has drained
+    DRAIN = 10
+
     def __init__(self, params, energy_subtract_from=None, detect_needs_energy=True):
         self.params = params
         self.carriers = [Carrier() for _ in range(params.carriers)]
@@ -323,8 +336,10 @@ class Model:
         self.detect_needs_energy = detect_needs_energy
         self.ring = [[None] * params.ring for _ in range(params.carriers)]
         self.pending = deque()
+        self.in_flight = deque()
         self.cycle = 0
         self.busy_until = 0
+        self.reading = None
 
         # registers
         self.control = 0
@@ -428,11 +443,19 @@ class Model:
                 carrier.storing = False
                 carrier.staged = []
                 carrier.started = False
+                self._cancel(number)
                 if carrier.run_open:
                     carrier.run_open = False
                     self.counters["reports_dropped"] += 1
                     self.status |= STATUS_REPORT_DROP
             carrier.enabled = enabled
+
+    def _cancel(self, number):
+        """The carrier's positions in flight update no run; those not yet landed are not counted."""
+        self.in_flight = deque(entry for entry in self.in_flight if entry["carrier"] != number)
+        if self.reading == number and self.cycle < self.busy_until:
+            self.busy_until = min(self.busy_until, self.cycle + self.DRAIN)
+            self.reading = None
 
     def _close_episode(self, carrier):
         whole = (carrier.stored - self.params.win) // self.params.block
@@ -528,6 +551,7 @@ class Model:
         carrier.first = False
         carrier.next_end = (carrier.next_end + params.block) % modulus
         self.busy_until = self.cycle + params.span + self.BLOCK_GAP
+        self.reading = number
         self.blocks.append((self.cycle, number, "overrun" if overrun else "block"))
 
         # read the ring; a slot holding another symbol means it was overwritten
@@ -547,13 +571,28 @@ class Model:
                 samples.append((signed(part, 8), signed(part >> 8, 8)))
             per_tile.append(tile.run_block(samples, profile))
 
-        # peak logic, positions in order
+        # peak logic, positions in order as they leave the tiles
         for index in range(params.block):
-            position = (first_symbol + params.win + index) % modulus
-            results = [per_tile[phase][index] for phase in range(params.phases)]
-            self._position(number, position, results, profile.threshold,
-                           not_following and index == 0)
-            self.counters["positions"] += 1
+            landing = self.cycle + params.win + index + self.LANDING_DELAY
+            self.in_flight.append({
+                "landing": landing,
+                "update": landing + self.PEAK_STAGES,
+                "landed": False,
+                "carrier": number,
+                "position": (first_symbol + params.win + index) % modulus,
+                "results": [per_tile[phase][index] for phase in range(params.phases)],
+                "threshold": profile.threshold,
+                "closes_run": not_following and index == 0})
+
+    def _advance_positions(self):
+        for entry in self.in_flight:
+            if entry["landing"] <= self.cycle and not entry["landed"]:
+                entry["landed"] = True
+                self.counters["positions"] += 1
+        while self.in_flight and self.in_flight[0]["update"] <= self.cycle:
+            entry = self.in_flight.popleft()
+            self._position(entry["carrier"], entry["position"], entry["results"],
+                           entry["threshold"], entry["closes_run"])
 
     # ------------------------------------------------------------ peak, runs
 
@@ -604,17 +643,18 @@ class Model:
     # ------------------------------------------------------------------ step
 
     def step(self, sample=None):
-        """One clk cycle: due commits, then the sample, then the scheduler."""
+        """One clk cycle: due commits, the sample, the scheduler, then the positions due."""
         while self.pending and self.pending[0][0] <= self.cycle:
             _, number, symbol, word = self.pending.popleft()
             self._commit(number, symbol, word)
         if sample is not None:
             self._ingest(*sample)
         self._schedule()
+        self._advance_positions()
         self.cycle += 1
 
     def idle(self):
-        if self.pending or self.cycle < self.busy_until:
+        if self.pending or self.in_flight or self.cycle < self.busy_until:
             return False
         if self.control & 2:
             return True
