@@ -49,6 +49,7 @@ module uwd_peak
   logic [ENERGY_W-1:0] land_energy [UWD_PHASES];
   logic [DIFF_W-1:0]   land_diff_i [UWD_PHASES];
   logic [DIFF_W-1:0]   land_diff_q [UWD_PHASES];
+  logic                land_pair_upper [2];
   logic                land_clk;
 
   uwd_clkgate u_land_gate (
@@ -66,12 +67,18 @@ module uwd_peak
         land_diff_i[p] <= '0;
         land_diff_q[p] <= '0;
       end
+      for (int h = 0; h < 2; h++) begin
+        land_pair_upper[h] <= 1'b0;
+      end
     end else begin
       for (int p = 0; p < UWD_PHASES; p++) begin
         land_metric[p] <= tile_metric[p];
         land_energy[p] <= tile_energy[p];
         land_diff_i[p] <= tile_diff_i[p];
         land_diff_q[p] <= tile_diff_q[p];
+      end
+      for (int h = 0; h < 2; h++) begin
+        land_pair_upper[h] <= tile_metric[2*h+1] > tile_metric[2*h];
       end
     end
   end
@@ -114,14 +121,16 @@ module uwd_peak
   logic [PHASE_W-1:0]  best_phase;
   logic [METRIC_W-1:0] best_metric;
 
-  // Pairs first, then the two winners; ties go to the lower phase
+  // Pairs first, then the two winners; ties go to the lower phase. The pairs
+  // are compared ahead of the landing registers, where the tile outputs have
+  // time to spare, so that stage 1 holds one compare and the selects.
   logic                pair_upper [2];
   logic [METRIC_W-1:0] pair_metric [2];
   logic                upper_half;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      pair_upper[h]  = land_metric[2*h+1] > land_metric[2*h];
+      pair_upper[h]  = land_pair_upper[h];
       pair_metric[h] = pair_upper[h] ? land_metric[2*h+1] : land_metric[2*h];
     end
     upper_half  = pair_metric[1] > pair_metric[0];
