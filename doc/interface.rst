@@ -250,8 +250,10 @@ Fields:
   count is loaded with ``PRESET_VALUE`` and its phase count with 0, so that
   its next sample is phase 0 of symbol ``PRESET_VALUE``. Presets serve to
   bring the counts near the wrap at 2^24 in tests. A preset is meant for a
-  disabled carrier. On an enabled carrier it acts as a disable followed by
-  an enable in the same cycle. A read returns 0.
+  disabled carrier. On an enabled carrier it restarts storage at the next
+  sample and the carrier's blocks from the first word stored after it; a run
+  open at the preset is reported before the first of those blocks, and no
+  open run is cleared or counted as dropped. A read returns 0.
 - Counters: 32 bits, modulo 2^32, cleared by ``rst_n`` only. Each counter
   follows its event by one clk cycle.
   ``OVERRUN_POSITIONS`` adds 32 for each 32 positions skipped.
@@ -364,9 +366,9 @@ No. Case                                    Outcome
     arrive                                  with the old count. The next sample of
                                             the carrier is phase 0 of symbol
                                             ``PRESET_VALUE``. On an enabled
-                                            carrier the preset also acts as case 4
-                                            and then restarts storage at that
-                                            sample.
+                                            carrier storage restarts at that
+                                            sample; an open run is reported before
+                                            the carrier's next block.
 9   Read of a bank and a queued write to    The read wins. The write waits, and the
     the same bank in one cycle              queue writes its oldest entry that is on
                                             another bank and has no older entry of

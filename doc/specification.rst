@@ -81,9 +81,12 @@ these staged samples are not counted as dropped.
 
 A preset command (Interface, section 6) loads a carrier's symbol count,
 clears its phase count and its staged phases, and ends its storing run. A
-preset is meant for a disabled carrier. On an enabled carrier it acts as a
-disable followed by an enable in the same cycle, so storing restarts at the
-carrier's next sample, which is phase 0.
+preset is meant for a disabled carrier. On an enabled carrier it acts on the
+ingest alone: storing restarts at the carrier's next sample, which is phase 0,
+and the scheduler restarts the carrier from the first word stored after the
+preset. A block already started finishes with the old numbering, and an open
+run stays open until the first block after the preset, which does not follow,
+closes and reports it.
 
 The numbering gives the demodulator an origin that it can know: it counts the
 same valid samples from the same reset, so it can convert a report's symbol

@@ -509,6 +509,8 @@ def case_config(params):
     skip_run = skip_segment(params, rng, late, rewritten, schedule, tapes)
     schedule += [None] * 300
     j_enable = mid_stream_segment(params, rng, low, schedule, tapes)
+    schedule += [None] * ENABLE_QUIET
+    stale = stale_backlog_segment(params, rng, low, schedule, tapes)
 
     a_words = words_ab + a_tail.words()[:a_stop] + a_again.words() + a_more.words()
     b_words = words_ab + b_more.words()
@@ -518,6 +520,7 @@ def case_config(params):
 
     enables = (1 << a) | (1 << b) | (1 << c) | (1 << d)
     enables |= (1 << CONFIG_E) | (1 << CONFIG_F) | (1 << CONFIG_G) | (1 << CONFIG_H)
+    enables |= sum(1 << carrier for carrier in CONFIG_K) | (1 << CONFIG_L)
     selection.update({CONFIG_G: 3, CONFIG_H: 2})
     accesses = configure(params, profiles, selection, enables)
     later = [[disable, WRITE, CARRIER_EN, enables & ~(1 << a)],
@@ -545,6 +548,7 @@ def case_config(params):
                                 disable_after=F_DISABLE, enable_after=F_DISABLE + 1500)
     later += skip_accesses(params, traffic, accesses + later, skip_run, late)
     later.append([j_enable, WRITE, CARRIER_EN, enables | (1 << CONFIG_J)])
+    later += stale_backlog_accesses(stale, enables | (1 << CONFIG_J))
     accesses += sorted(later, key=lambda access: access[0])
 
     # The disables' outcome may not depend on where in the block they land
@@ -559,6 +563,7 @@ def case_config(params):
 # so it follows at once and lands one access later, at read 14 of the block;
 # F's lands at read 49, while positions 11 to 25 are in flight.
 CONFIG_E, CONFIG_F, CONFIG_G, CONFIG_H, CONFIG_J = 6, 7, 8, 9, 10
+CONFIG_K, CONFIG_L = (4, 11), 12
 E_DISABLE = 16
 F_DISABLE = 52
 
@@ -715,6 +720,46 @@ def mid_stream_segment(params, rng, profile, schedule, tapes):
     return enable
 
 
+def stale_backlog_segment(params, rng, profile, schedule, tapes):
+    """K carriers build backlogs under CONTROL.hold and are disabled; L is served after their enable.
+
+    Each K carrier sends 400 symbols while hold is set, so its backlog
+    reaches 344 symbols, past the 255 at which backlogs compare saturated.
+    The K carriers are disabled with that backlog, hold is released, and
+    they are enabled again and send nothing more. They lost their started
+    flags at the disable and stay not ready, so L's blocks start as usual
+    and L reports its unique word. A K carrier that counted as ready would
+    win every choice and L would get no block.
+    """
+    events = {"hold": len(schedule)}
+    schedule += [None] * 100
+    schedule += list(CONFIG_K) * (4 * 400)
+    events["disable"] = len(schedule) + ENABLE_QUIET
+    events["release"] = events["disable"] + 64
+    events["enable"] = events["release"] + 64
+    schedule += [None] * (events["enable"] + ENABLE_QUIET - len(schedule))
+
+    for carrier in CONFIG_K:
+        tape_k = Tape(400)
+        tape_k.noise(0, 400, 4.0, rng)
+        tapes[carrier] = tape_k.words()
+    tape_l = Tape(150)
+    tape_l.noise(0, 150, 4.0, rng)
+    tape_l.burst(70, uw_symbols(params, profile, 24, rng), amplitude=60, timing=0.35,
+                 omega=0.01, phase=0.8, snr_db=18, rng=rng)
+    tapes[CONFIG_L] = tape_l.words()
+    schedule += [CONFIG_L] * (4 * 150)
+    return events
+
+
+def stale_backlog_accesses(events, enables):
+    stale = sum(1 << carrier for carrier in CONFIG_K)
+    return [[events["hold"], WRITE, CONTROL, 3],
+            [events["disable"], WRITE, CARRIER_EN, enables & ~stale],
+            [events["release"], WRITE, CONTROL, 1],
+            [events["enable"], WRITE, CARRIER_EN, enables]]
+
+
 def case_backpressure(params):
     rng = random.Random(707)
     # threshold 0: every position with energy detects, so a report every W positions
@@ -726,7 +771,15 @@ def case_backpressure(params):
         tape = Tape(symbols)
         tape.noise(0, symbols, 20.0, rng)
         tapes[carrier] = tape.words()
-    schedule = list(carriers) * (4 * symbols)
+
+    # Carrier 0 alone first, for its first two blocks: the first does not
+    # follow and the second does, with a run open across the boundary. Its
+    # own generator leaves the other carriers' samples as they were.
+    lead = params.span + params.block + 16
+    tape = Tape(lead)
+    tape.noise(0, lead, 20.0, random.Random(708))
+    tapes[0] = tape.words() + tapes[0]
+    schedule = [0] * (4 * lead) + list(carriers) * (4 * symbols)
     traffic = interleave(tapes, schedule) + [None] * TAIL
     accesses = configure(params, profiles, {carrier: 0 for carrier in carriers}, 0xFF)
     return traffic, accesses, {"reports_unknown": True}
@@ -840,8 +893,9 @@ def case_wrap(params):
     selection = {carrier: carrier % 4 for carrier in range(8)}
     modulus = 1 << params.sym_w
     symbols = 300
-    near = {0: modulus - 150, 1: modulus - 150, 2: modulus - 150, 3: modulus - 150,
-            4: modulus - 40, 5: modulus - 40, 6: modulus - 40, 7: modulus - 40}
+    # odd presets, so that every bit of PRESET_VALUE reaches a symbol count
+    near = {0: modulus - 151, 1: modulus - 151, 2: modulus - 151, 3: modulus - 151,
+            4: modulus - 41, 5: modulus - 41, 6: modulus - 41, 7: modulus - 41}
     tapes = {}
     for carrier in range(8):
         tape = Tape(symbols)
@@ -856,9 +910,11 @@ def case_wrap(params):
         tapes[carrier] = tape.words()
     schedule = list(range(8)) * (4 * symbols)
     traffic = interleave(tapes, schedule) + [None] * TAIL
-    preset = [[0, WRITE, PRESET_VALUE, modulus - 150], [0, WRITE, PRESET_CMD, 0x0F],
-              [0, WRITE, PRESET_VALUE, modulus - 40], [0, WRITE, PRESET_CMD, 0xF0]]
+    preset = [[0, WRITE, PRESET_VALUE, near[0]], [0, WRITE, PRESET_CMD, 0x0F],
+              [0, WRITE, PRESET_VALUE, near[4]], [0, WRITE, PRESET_CMD, 0xF0]]
     accesses = configure(params, profiles, selection, 0xFF, before_enable=preset)
+    # PRESET_VALUE keeps its value through the writes to other registers
+    accesses.append([0, READ, PRESET_VALUE, 0])
     return traffic, accesses, {}
 
 

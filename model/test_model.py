@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
 from uwd_model import (CONTROL, CARRIER_EN, PROFILE_SEL, WRITE, Model, Params, Profile, Tile,
-                       cordic, profile_address, report_fields, report_word, run_case)
+                       cordic, profile_address, report_fields, report_word, run_case, signed)
 
 PARAMS = Params()
 
@@ -479,3 +479,45 @@ def test_timing_check_fails_on_probe_release_near_commit():
     release[0] -= 100
     assert case_outcome(traffic, accesses, *REFERENCE) != case_outcome(traffic, accesses,
                                                                        *TIMINGS[1])
+
+
+# -----------------------------------------------------------------------------
+# Case structure
+# -----------------------------------------------------------------------------
+
+def test_config_stale_backlog_outranks_every_carrier():
+    # The K carriers' backlogs at their disable compare saturated, above any
+    # that L can reach, and L's blocks come only after their enable
+    traffic, accesses, _ = gen_cases.case_config(PARAMS)
+    stale = gen_cases.CONFIG_K
+    disable = next(access for access in accesses if access[2] == CARRIER_EN and
+                   not (access[3] >> stale[0]) & 1)
+    enable = next(access for access in accesses if access[0] > disable[0] and
+                  access[2] == CARRIER_EN)
+    assert all(not (disable[3] >> carrier) & 1 and (enable[3] >> carrier) & 1
+               for carrier in stale)
+    before = [list(access) for access in accesses if access[0] < disable[0]]
+    model = run_case(PARAMS, traffic[:disable[0]], before)
+    assert model.control & 2
+    for carrier in stale:
+        state = model.carriers[carrier]
+        assert signed(state.commit - state.next_end, PARAMS.sym_w) >= 256
+    model = run_case(PARAMS, traffic, [list(access) for access in accesses])
+    starts = [cycle for cycle, number, _ in model.blocks if number == gen_cases.CONFIG_L]
+    assert starts and starts[0] > enable[0]
+    assert not [cycle for cycle, number, _ in model.blocks
+                if number in stale and cycle > disable[0]]
+    assert [word >> 60 for _, word in model.reports].count(gen_cases.CONFIG_L) == 1
+
+
+def test_backpressure_run_open_across_first_block_boundary():
+    # carrier 0's first two blocks are the first two of the case. Every
+    # position detects, so the run after its first report opens in the first
+    # block and closes with its second report, after the second block's
+    # first position.
+    traffic, accesses, _ = gen_cases.case_backpressure(PARAMS)
+    model = run_case(PARAMS, traffic, accesses)
+    assert [(number, kind) for _, number, kind in model.blocks[:2]] == [(0, "block"), (0, "block")]
+    first_position = model.blocks[1][0] + PARAMS.win + Model.LANDING_DELAY + Model.PEAK_STAGES
+    cycles = [cycle for cycle, word in model.reports if word >> 60 == 0]
+    assert cycles[0] < first_position < cycles[1]
