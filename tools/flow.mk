@@ -82,8 +82,8 @@ endef
 # $(call stamp,STAMP,FILES)
 define stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@sha256sum $(2) > $(1).new.$$$$ && \
+	  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv $(1).new.$$$$ $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 .PHONY: FORCE
