@@ -26,7 +26,7 @@ TOP_SRAM_LEF  = $(PLATFORM_DIR_IHP)/lef/$(TOP_SRAM).lef
 # Six pinned threads, so that runs repeat exactly
 TOP_THREADS = 6
 
-.PHONY: hutia_uwd-synth hutia_uwd-floorplan hutia_uwd-place hutia_uwd-cts hutia_uwd-grt
+.PHONY: hutia_uwd-synth hutia_uwd-floorplan hutia_uwd-place hutia_uwd-cts hutia_uwd-grt hutia_uwd-route hutia_uwd-final
 .PHONY: hutia_uwd-picture hutia_uwd-clocks hutia_uwd-timing hutia_uwd-check hutia_uwd-check-levels hutia_uwd-check-bad hutia_uwd-early
 
 # ------------------------------------------------------------- synthesis
@@ -96,7 +96,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.in
 	$(call odb_to_def,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def)
 
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,trunk.tcl cts.tcl))
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,trunk.tcl cts.tcl) $(ROOT)/tools/tree_options.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
@@ -104,17 +104,38 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TOP_STAMPS)/grt.in: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_HOOKS)/grt.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,grt.tcl grt_layers.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.in
 	$(call TOP_ORFS,do-grt)
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
+$(TOP_STAMPS)/route.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(ROOT)/tools/route_repair.tcl)
+
+$(TOP_RESULTS)/5_route.odb: THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.in
+	$(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call odb_to_def,$@,$(@:.odb=.def))
+
+# The tile's GDS is merged in as a macro, so a new tile layout redoes it.
+$(TOP_STAMPS)/final.in: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_TILE_RESULTS)/6_final.gds)
+
+$(TOP_RESULTS)/6_final.odb: THREADS = $(TOP_THREADS)
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.in
+	$(call TOP_ORFS,do-finish do-gds)
+	printf 'read_db %s\nwrite_verilog %s\n' $@ $(@:.odb=.v) > $(@:.odb=.v).tcl
+	$(PNR) $(@:.odb=.v).tcl > $(@:.odb=.v).log 2>&1 || (tail -20 $(@:.odb=.v).log; exit 1)
+	rm -f $(@:.odb=.v).tcl
+
 hutia_uwd-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 hutia_uwd-place:     $(TOP_RESULTS)/3_place.odb
 hutia_uwd-cts:       $(TOP_RESULTS)/4_cts.odb
 hutia_uwd-grt:       $(TOP_RESULTS)/5_1_grt.odb
+hutia_uwd-route:     $(TOP_RESULTS)/5_route.odb
+hutia_uwd-final:     $(TOP_RESULTS)/6_final.odb
 
 # ------------------------------------------------------------- reports
 # The stage that the reports read; later stages override it.
@@ -137,6 +158,7 @@ $(TOP_STAMPS)/clocks_$(TOP_STAGE).in: $(TOP_RESULTS)/$(TOP_STAGE).odb FORCE
 $(TOP_BUILD)/reports/clocks_$(TOP_STAGE).txt: $(TOP_STAMPS)/clocks_$(TOP_STAGE).in $(TOP_TILE_LATENCY)
 	$(call pnr_script,flow/hutia_uwd/clock_report.tcl,$@.log,\
 	  CLOCK_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb CLOCK_SDC=$(TOP_SDC) CLOCK_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
+	  CLOCK_SPEF=$(TOP_BUILD)/reports/clocks_$(TOP_STAGE).spef \
 	  TILE_LATENCY_FILE=$(TOP_TILE_LATENCY) CLOCK_LIST=$(TOP_BUILD)/reports/clocks_$(TOP_STAGE).pins \
 	  PLATFORM_DIR=$(PLATFORM_DIR_IHP))
 	sed -n '/^clock insertion delay/,$$p' $@.log > $@
@@ -145,11 +167,18 @@ hutia_uwd-clocks: THREADS = $(TOP_THREADS)
 hutia_uwd-clocks: $(TOP_BUILD)/reports/clocks_$(TOP_STAGE).txt
 	cat $<
 
+# One corner a session: slow for setup, fast for hold.
+TOP_CORNER ?= slow
+TOP_CORNER_LIBS = $(PLATFORM_DIR_IHP)/lib/$(TOP_SRAM)_$(if $(filter fast,$(TOP_CORNER)),fast_1p32V_m55C,slow_1p08V_125C).lib \
+                  $(TOP_TILE_VIEWS)/uwd_tile_$(TOP_CORNER).lib
+
+hutia_uwd-timing: THREADS = $(TOP_THREADS)
 hutia_uwd-timing: $(TOP_RESULTS)/$(TOP_STAGE).odb
-	$(call pnr_script,flow/hutia_uwd/timing.tcl,$(TOP_BUILD)/reports/timing_$(TOP_STAGE).txt,\
-	  TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
-	  UWD_TOP_DIR=$(TOP_HOOKS))
-	head -60 $(TOP_BUILD)/reports/timing_$(TOP_STAGE).txt
+	$(call pnr_script,flow/hutia_uwd/timing.tcl,$(TOP_BUILD)/reports/timing_$(TOP_STAGE)_$(TOP_CORNER).txt,\
+	  TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_CORNER=$(TOP_CORNER) TIMING_LIBS="$(TOP_CORNER_LIBS)" \
+	  TIMING_SPEF=$(TOP_BUILD)/reports/timing_$(TOP_STAGE)_$(TOP_CORNER).spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR_IHP) UWD_TOP_DIR=$(TOP_HOOKS))
+	sed -n '/^=== summary/,/^=== ten worst/p' $(TOP_BUILD)/reports/timing_$(TOP_STAGE)_$(TOP_CORNER).txt
 
 # Floorplan and scan targets, held on the placed design and the settings.
 # The bad case must fail the check, or the check itself is broken.

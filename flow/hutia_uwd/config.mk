@@ -7,6 +7,7 @@ UWD_TOP  := $(UWD_ROOT)/flow/hutia_uwd
 
 export UWD_ROOT_DIR = $(UWD_ROOT)
 export UWD_TOP_DIR  = $(UWD_TOP)
+export UWD_TOOLS_DIR = $(UWD_ROOT)/tools
 
 # ------------------------------------------------------------- design
 export DESIGN_NAME     = hutia_uwd
@@ -62,6 +63,11 @@ export UWD_CHANNEL_ROWS = 6
 export UWD_ROW_GAP_MIN  = 32.0
 export UWD_TILE_GAP     = 30.0
 
+# Write word bits fixed under the western gap, the rest under the eastern
+# one. At the global route the western gap carried about 55 other wires
+# (read select, write address and symbol), the eastern one about 20.
+export UWD_WRITE_WEST_BITS = 24
+
 # ------------------------------------------------------------- place
 # Not timing driven: its buffer removal would take the scan enable tree.
 export GPL_TIMING_DRIVEN      = 0
@@ -80,7 +86,14 @@ export IO_PLACER_H = Metal3
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(UWD_TOP)/trunk.tcl
 export POST_CTS_TCL           = $(UWD_TOP)/cts.tcl
+# The routed tile's clk latency, which cts.tcl allows for at its ports
+export UWD_TILE_LATENCY_FILE ?= $(UWD_ROOT)/build/hutia_uwd/reports/tile_latency.txt
+# Sign-off extracts at the maximum RC corner and read 0.46 ns less setup
+# slack on the worst path than the flow's own extraction; repair keeps that
+# margin. A margin of 0.80 ns left the routed design worse, not better.
+export SETUP_SLACK_MARGIN     = 0.50
 # Hold into the SRAM inputs needs this margin at the fast corner.
 export HOLD_SLACK_MARGIN      = 0.10
 
@@ -88,3 +101,7 @@ export HOLD_SLACK_MARGIN      = 0.10
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(UWD_TOP)/grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(UWD_ROOT)/tools/route_repair.tcl
+
+# Fill cells alone: IHP's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,12 +1,137 @@
 # ============================================================================
-# cts.tcl  --  port budgets against the built tree, then repair
+# cts.tcl  --  even out the trunk's branches, then repair
 # ============================================================================
 
-# The port delays count from the mean clock arrival at the registers, which
-# exists only once the tree is built, so the constraints are read again here
-# and timing is repaired against them. SDC_FILE is no longer set by now.
+# Each tap's leaf tree is balanced in itself; the taps, the SRAM buffers and
+# the tile port buffers are evened out here by delay cells at their inputs:
+#   taps   all up to the latest tap's mean arrival
+#   tiles  port arrival = flop mean - the tile's own mean latency, so that
+#          the tiles' flops centre on the top's
+#   SRAMs  up to 0.1 ns ahead of the earliest flop, the window's early end,
+#          which gives the read and the hold into the SRAM the most time;
+#          the margin covers the routed wires' shift of the flops
+# Then the port delays, which count from the mean clock arrival, are read
+# again and timing is repaired against them. SDC_FILE is unset by now.
+
+namespace eval ::uwd_balance {
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+
+    # Tile latency from the routed tile: flops, early_min, late_min, late_max
+    set tile {}
+    set file [open $::env(UWD_TILE_LATENCY_FILE)]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] == 2} { dict set tile {*}$line }
+    }
+    close $file
+    set tile_mean [expr {([dict get $tile late_min] + [dict get $tile late_max]) / 2}]
+
+    # ------------------------------------------------------------- groups
+    # The trunk buffer that each clk register pin hangs from
+    proc trunk_driver {iterm} {
+        set net [$iterm getNet]
+        while {![regexp {^clk_(band_c._.|channel_c._(upper|lower)|sram_c._.*|tile.)$} [$net getName]]} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate }
+            }
+            if {$driver eq ""} { return "" }
+            set inst [$driver getInst]
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+            # Tied clock pins, such as the SRAM's BIST clock, end at a tie cell
+            if {$input eq "NULL"} { return "" }
+            set net [$input getNet]
+        }
+        foreach candidate [$net getITerms] {
+            if {[$candidate getIoType] eq "OUTPUT"} { return [$candidate getInst] }
+        }
+    }
+
+    set groups {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {[$iterm getNet] eq "NULL"} continue
+        set driver [trunk_driver $iterm]
+        if {$driver ne ""} { dict lappend groups [$driver getName] $pin }
+    }
+
+    proc mean_arrival {pins} {
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+        expr {$sum / [llength $pins]}
+    }
+
+    # Delay cells in front of a trunk buffer until its mean arrival reaches
+    # the target; the long cell while more than its step is missing.
+    set step(sg13g2_dlygate4sd3_1) 0.45
+    set step(sg13g2_buf_2)         0.08
+    set padded 0
+
+    proc pad {name target} {
+        variable groups
+        variable step
+        variable block
+        variable padded
+        set pins [dict get $groups $name]
+        set inst [$block findInst $name]
+        lassign [[$inst findITerm A] getAvgXY] found x y
+        while {1} {
+            set arrival [mean_arrival $pins]
+            set missing [expr {$target - $arrival}]
+            if {$missing > $step(sg13g2_dlygate4sd3_1)} {
+                set cell sg13g2_dlygate4sd3_1
+            } elseif {$missing > $step(sg13g2_buf_2) / 2} {
+                set cell sg13g2_buf_2
+            } else {
+                return $arrival
+            }
+            set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
+                           -location [list [expr {double($x) / $::uwd_balance::dbu}] [expr {double($y) / $::uwd_balance::dbu}]] \
+                           -buffer_name ${name}_delay -net_name ${name}_delay]
+            [[[sta::sta_to_db_inst $delay] findITerm X] getNet] setSigType CLOCK
+            estimate_parasitics -placement
+            set step($cell) [expr {max(0.02, [mean_arrival $pins] - $arrival)}]
+            incr padded
+        }
+    }
+
+    # ------------------------------------------------------------- taps
+    set taps  [lsearch -all -inline -regexp [dict keys $groups] {^clk_(band|channel)_}]
+    set srams [lsearch -all -inline -glob [dict keys $groups] clk_sram_*]
+    set ports [lsearch -all -inline -glob [dict keys $groups] clk_tile?]
+
+    set target 0.0
+    foreach name $taps { set target [expr {max($target, [mean_arrival [dict get $groups $name]])}] }
+    foreach name $taps { pad $name $target }
+
+    set flop_mean 0.0
+    set count 0
+    set earliest 1e9
+    foreach name $taps {
+        foreach pin [dict get $groups $name] {
+            set arrival [get_property $pin arrival_max_rise]
+            set flop_mean [expr {$flop_mean + $arrival}]
+            set earliest [expr {min($earliest, $arrival)}]
+            incr count
+        }
+    }
+    set flop_mean [expr {$flop_mean / $count}]
+
+    # ------------------------------------------------------------- tiles, SRAMs
+    foreach name $ports { pad $name [expr {$flop_mean - $tile_mean}] }
+    foreach name $srams { pad $name [expr {$earliest - 0.1}] }
+
+    puts [format "balance: %d delay cells; flops mean %.3f ns from %.3f ns, tile ports %.3f ns" \
+              $padded $flop_mean $earliest [expr {$flop_mean - $tile_mean}]]
+}
+
+# ------------------------------------------------------------- repair
 set ::clock_tree_built 1
 read_sdc $::env(UWD_FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
