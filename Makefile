@@ -13,6 +13,7 @@ include $(ROOT)/tools/checks.mk
 -include $(ROOT)/tools/timing.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks
 .DEFAULT_GOAL := all
 
 all: uwd_tile-abstract hutia_uwd-grt
@@ -54,3 +55,49 @@ ci-early:
 
 ci-equivalence:
 	$(MAKE) -C $(ROOT) uwd_tile-equiv-placed hutia_uwd-equiv-placed equiv-placed-bad
+
+# ------------------------------------------------------------- sign-off
+# Every level from the RTL to GDS, tile first, then the sign-off command on
+# each and the project's own checks. A failure is the next work: make -k
+# runs the rest and lists every miss.
+signoff: signoff-uwd_tile signoff-hutia_uwd own-checks
+
+signoff-uwd_tile:
+	$(MAKE) -C $(ROOT) uwd_tile-final uwd_tile-abstract
+	cd $(ROOT) && signoff run signoff/uwd_tile.toml -j 8
+
+signoff-hutia_uwd: signoff-uwd_tile
+	$(MAKE) -C $(ROOT) hutia_uwd-final
+	cd $(ROOT) && signoff run signoff/hutia_uwd.toml -j 8
+
+own-checks:
+	$(MAKE) -C $(ROOT) uwd_tile-slice uwd_tile-utilization TILE_STAGE=6_final
+	$(MAKE) -C $(ROOT) uwd_tile-utilization TILE_STAGE=3_3_place_gp
+	$(MAKE) -C $(ROOT) hutia_uwd-check-levels
+	$(MAKE) -C $(ROOT) scan-flush-uwd_tile scan-flush-hutia_uwd four-state
+	$(MAKE) -C $(ROOT) flat-timing clock-latency
+
+# ------------------------------------------------------------- hand-off
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels,
+# with the clock latency report, in build/handoff.
+HANDOFF = $(ROOT)/build/handoff
+
+handoff: signoff-hutia_uwd
+	mkdir -p $(HANDOFF)/uwd_tile $(HANDOFF)/hutia_uwd
+	cp $(ROOT)/build/uwd_tile/results/6_final.gds $(HANDOFF)/uwd_tile/uwd_tile.gds
+	cp $(ROOT)/build/uwd_tile/results/6_final.v $(HANDOFF)/uwd_tile/uwd_tile.v
+	cp $(ROOT)/build/uwd_tile/results/6_final.spef $(HANDOFF)/uwd_tile/uwd_tile.spef
+	cp $(ROOT)/build/uwd_tile/views/uwd_tile.lef $(ROOT)/build/uwd_tile/views/uwd_tile_*.lib $(HANDOFF)/uwd_tile/
+	cp $(ROOT)/constraints/uwd_tile_func.sdc $(ROOT)/constraints/uwd_tile_shift.sdc $(HANDOFF)/uwd_tile/
+	sed '/set_driving_cell/d' $(ROOT)/constraints/hutia_uwd.sdc > $(HANDOFF)/hutia_uwd/hutia_uwd_views.sdc
+	for corner in slow typ fast; do \
+	  $(call pnr_script,flow/hutia_uwd/abstract.tcl,$(HANDOFF)/hutia_uwd/abstract_$$corner.log,\
+	    ABSTRACT_ODB=$(ROOT)/build/hutia_uwd/results/6_final.odb ABSTRACT_SDC=$(HANDOFF)/hutia_uwd/hutia_uwd_views.sdc \
+	    ABSTRACT_DIR=$(HANDOFF)/hutia_uwd TILE_VIEWS=$(ROOT)/build/uwd_tile/views PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
+	    ABSTRACT_CORNER=$$corner) || exit 1; \
+	done
+	cp $(ROOT)/build/hutia_uwd/results/6_final.gds $(HANDOFF)/hutia_uwd/hutia_uwd.gds
+	cp $(ROOT)/build/hutia_uwd/results/6_final.v $(HANDOFF)/hutia_uwd/hutia_uwd.v
+	cp $(ROOT)/build/hutia_uwd/results/6_final.spef $(HANDOFF)/hutia_uwd/hutia_uwd.spef
+	cp $(ROOT)/constraints/hutia_uwd_func.sdc $(ROOT)/constraints/hutia_uwd_shift.sdc $(ROOT)/constraints/hutia_uwd.sdc $(HANDOFF)/hutia_uwd/
+	cp $(ROOT)/build/flat/clock_latency.txt $(HANDOFF)/
