@@ -112,7 +112,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.in
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TOP_STAMPS)/route.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(ROOT)/tools/route_repair.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_HOOKS)/route.tcl $(ROOT)/tools/route_repair.tcl $(ROOT)/flow/scripts/unique_names.tcl)
 
 $(TOP_RESULTS)/5_route.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.in

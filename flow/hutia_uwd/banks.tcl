@@ -213,8 +213,10 @@ namespace eval ::uwd_banks {
         set index 0
         foreach register $registers {
             set source [[$register findITerm Q] getNet]
-            set name   "[$register getName]_channel"
-            set buffer [odb::dbInst_create $block $driver_cell $name]
+            # Plain names, and the buffer apart from its net: a netlist
+            # reader refuses a cell named like a wire.
+            set name   "[string map {[ _ ] _ . _ $ _} [$register getName]]_channel"
+            set buffer [odb::dbInst_create $block $driver_cell ${name}_buffer]
             set net    [odb::dbNet_create $block $name]
             [$buffer findITerm A] connect $source
             [$buffer findITerm X] connect $net

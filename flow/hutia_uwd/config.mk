@@ -101,7 +101,7 @@ export HOLD_SLACK_MARGIN      = 0.10
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(UWD_TOP)/grt.tcl
-export POST_DETAIL_ROUTE_TCL = $(UWD_ROOT)/tools/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(UWD_TOP)/route.tcl
 
 # Fill cells alone: IHP's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
