@@ -46,9 +46,6 @@ set_input_delay  {*}$clk_outside 0.0 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$clk_outside 0.0 [get_ports scan_in*]
 set_output_delay {*}$clk_outside 0.0 [get_ports scan_out*]
 
-# reset
-set_input_delay  {*}$clk_outside 0.0 [get_ports rst_n]
-
 # ---------------------------------------------------------------- pclk interfaces
 set pclk_outside [at_mean_arrival pclk]
 
@@ -57,9 +54,6 @@ set_input_delay  {*}$pclk_outside -max 9.0 [get_ports {apb_psel apb_penable apb_
 set_input_delay  {*}$pclk_outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$pclk_outside -max 9.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-
-# reset
-set_input_delay  {*}$pclk_outside 0.0 [get_ports presetn]
 
 # ---------------------------------------------------------------- crossings
 # clk and pclk are asynchronous. Every path between them ends in a two-stage

@@ -37,7 +37,6 @@ set_input_delay  {*}$clk_outside -max 10.0 $clk_inputs
 set_input_delay  {*}$clk_outside -min 0.0  $clk_inputs
 set_output_delay {*}$clk_outside -max 10.0 $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0  $clk_outputs
-set_input_delay  {*}$clk_outside 0.0 [get_ports rst_n]
 
 # ---------------------------------------------------------------- pclk ports
 set pclk_outside [at_mean_arrival pclk]
@@ -48,7 +47,6 @@ set_input_delay  {*}$pclk_outside -max 10.0 $pclk_inputs
 set_input_delay  {*}$pclk_outside -min 0.0  $pclk_inputs
 set_output_delay {*}$pclk_outside -max 10.0 $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0  $pclk_outputs
-set_input_delay  {*}$pclk_outside 0.0 [get_ports presetn]
 
 # ---------------------------------------------------------------- crossings
 # The shift chains never mix clk and pclk flops, and the functional paths

@@ -39,3 +39,57 @@ reason = "scan chains are stitched after global placement"
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.xfer_req", "u_cfg.xfer_ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.xfer_address", "u_apb.xfer_wdata", "u_apb.xfer_write"]
+reason = "held in pclk registers while a request is pending; the clk side takes them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.xfer_rdata"]
+to     = ["u_apb.apb_prdata"]
+reason = "held in clk registers until the request falls; the pclk side takes them on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset.release_stage"]
+modes  = ["func"]
+reason = "clk-domain reset, asserted at once and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_clk_reset_sync.capture", "u_apb.u_clk_reset_sync.q", "u_pclk_reset.release_stage"]
+modes  = ["func"]
+reason = "pclk-domain reset, released through two pclk flops; it also clears the two stages that carry the clk reset into pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_reset.release_stage[1]"]
+modes  = ["func"]
+reason = "the clk domain's reset state, caught in pclk by one asynchronously set flop and passed through two pclk flops"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+reason = "scan inputs carry no data outside shift mode, where scan_en = 0 and no flop takes its scan input"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned; the byte address bits are ignored, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "an idle slave starts a transfer on apb_psel, so that an access begun while presetn's synchroniser releases completes; the access phase always follows the setup phase by the protocol"

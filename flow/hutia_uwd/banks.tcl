@@ -215,7 +215,7 @@ namespace eval ::uwd_banks {
             set source [[$register findITerm Q] getNet]
             # Plain names, and the buffer apart from its net: a netlist
             # reader refuses a cell named like a wire.
-            set name   "[string map {[ _ ] _ . _ $ _} [$register getName]]_channel"
+            set name   "[regsub -all {[^A-Za-z0-9_]+} [$register getName] _]channel"
             set buffer [odb::dbInst_create $block $driver_cell ${name}_buffer]
             set net    [odb::dbNet_create $block $name]
             [$buffer findITerm A] connect $source
