@@ -43,8 +43,8 @@ set_output_delay {*}$clk_outside -min 0.0  [get_ports {rpt_valid rpt_data[*]}]
 # here they only size their trees. The scan data ports have their budget in
 # the shift mode and a bound below.
 set_input_delay  {*}$clk_outside 0.0 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$clk_outside 0.0 [get_ports scan_in*]
-set_output_delay {*}$clk_outside 0.0 [get_ports scan_out*]
+set_input_delay  {*}$clk_outside 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$clk_outside 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ---------------------------------------------------------------- pclk interfaces
 set pclk_outside [at_mean_arrival pclk]
@@ -54,6 +54,10 @@ set_input_delay  {*}$pclk_outside -max 9.0 [get_ports {apb_psel apb_penable apb_
 set_input_delay  {*}$pclk_outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$pclk_outside -max 9.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# test: chain 7 holds the pclk flops
+set_input_delay  {*}$pclk_outside 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$pclk_outside 0.0 [get_ports scan_out[7]]
 
 # ---------------------------------------------------------------- crossings
 # clk and pclk are asynchronous. Every path between them ends in a two-stage
