@@ -82,7 +82,7 @@ own-checks:
 # with the clock latency report, in build/handoff.
 HANDOFF = $(ROOT)/build/handoff
 
-handoff: signoff-hutia_uwd
+handoff: uwd_tile-abstract hutia_uwd-final clock-latency
 	mkdir -p $(HANDOFF)/uwd_tile $(HANDOFF)/hutia_uwd
 	cp $(ROOT)/build/uwd_tile/results/6_final.gds $(HANDOFF)/uwd_tile/uwd_tile.gds
 	cp $(ROOT)/build/uwd_tile/results/6_final.v $(HANDOFF)/uwd_tile/uwd_tile.v
