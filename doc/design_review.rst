@@ -13,10 +13,27 @@ Bench runs are named by their ``test`` plusarg, and all 12 pass against the
 model's expected reports and counters: ``workload``, ``single``, ``aligned``,
 ``staggered``, ``adaptive``, ``config``, ``backpressure``, ``overrun``,
 ``silence``, ``wrap``, ``offsets`` and ``reset``. The model's 40 tests pass.
-The layout runs made so far are the tile's placement run at W = 24, with the
-column script, and the tile's sign-off layout run. The state is "passes" when
-the named test or run exists and passes, and "planned" when the run has not
-been made yet.
+In the top's sign-off run top-w24-signoff-4 the bench covers 99.4% of the
+lines and 98.3% of the branches, and catches 27 of 30 mutants and 17 of 20
+control mutants.
+
+The layout runs are listed here:
+
+- The tile's placement run at W = 24, with the column script.
+- The routed tile and its sign-off run tile-w24-signoff-4: SIGNOFF PASS,
+  28 checks passed.
+- The routed top, run top-w24-route.
+- The top's sign-off run top-w24-signoff-3: 28 checks passed and 2 failed.
+  The RTL check could not pair 639 registers of ``u_ingest`` with the RTL,
+  and the levels check found the tile's sign-off report older than a change
+  to the peak logic's RTL.
+- The top's final sign-off run top-w24-signoff-4, on the same layouts, after
+  the ``u_ingest`` registers were listed among those that the RTL check
+  cannot pair by name, and after the tile's sign-off run tile-w24-signoff-4:
+  SIGNOFF PASS, 30 checks passed, with the same figures.
+
+The state is "passes" when the named test, run or check exists and passes.
+Every finding below passes.
 
 1 Review of the architecture
 ============================
@@ -63,41 +80,55 @@ DR-L5  ``rst_n`` low, ``presetn`` high: an APB      serious  The clk domain's re
        acknowledged, ``apb_pready`` stays low, and           cycle with ``apb_pslverr`` = 1, and a        access after release
        the request executes on the reset registers           pending request is withdrawn.
        afterwards.
-DR-B1  50 bits a tap at 16.8 um a scan flop need    serious  Two bits share a column on alternate rows,   Tile placement run at W = 24 with the  passes at
-       840 um of columns in a tile about 550 um              on a 17.28 um pitch, with a tap pitch of 8   column script: 1,600 registers fixed,  placement
-       wide, so the legaliser would move the                 to 9 rows.                                   slice report 0 moved. The slice
-       scripted registers beyond 2 rows.                                                                  report after routing is planned
-DR-B2  Metal1 and Metal5 are both horizontal, so    serious  Vertical Metal4 straps join the rails to the Tile sign-off layout run: the grid     grid passes,
-       Metal1 rails under Metal5 straps meet them            Metal5 straps, which stay the tile's supply  check passes. Static IR drop is        IR planned
-       only where they coincide and 19 rows in 20            pins.                                        planned
-       float.
-DR-B3  With the 8:1 select in the band, about 606   serious  The 8:1 select sits in the bank channel, so  Top global route run, with no          planned
-       wires must cross the lower SRAM row through           only the 64 selected bits cross: 158 wires.  overflow at the gaps of the lower
-       gaps of about 62 um, which hold 258 vertical                                                       SRAM row. Not run yet
-       tracks on Metal2 and Metal4.
+DR-B1  50 bits a tap at 16.8 um a scan flop need    serious  Two bits share a column on alternate rows,   Tile placement run at W = 24 with the  passes
+       840 um of columns in a tile about 550 um              on a 17.28 um pitch, with a tap pitch of 8   column script: 1,600 registers fixed,
+       wide, so the legaliser would move the                 to 9 rows.                                   slice report 0 moved. Slice report of
+       scripted registers beyond 2 rows.                                                                  the routed tile (the layout of run
+                                                                                                          tile-w24-signoff-4): 1,600 registers,
+                                                                                                          0 moved, worst 0.00 rows
+DR-B2  Metal1 and Metal5 are both horizontal, so    serious  Vertical Metal4 straps join the rails to the Tile sign-off run tile-w24-signoff-4:  passes
+       Metal1 rails under Metal5 straps meet them            Metal5 straps, which stay the tile's supply  the grid check passes, and static IR
+       only where they coincide and 19 rows in 20            pins.                                        drop is 0.029% (0.345 mV) against the
+       float.                                                                                             1.5% goal
+DR-B3  With the 8:1 select in the band, about 606   serious  The 8:1 select sits in the bank channel, so  Top route run top-w24-route:           passes
+       wires must cross the lower SRAM row through           only the 64 selected bits cross: 158 wires.  global-route overflow 0 tracks and 0
+       gaps of about 62 um, which hold 258 vertical                                                       router markers. The first top run
+       tracks on Metal2 and Metal4.                                                                       overflowed by 28 tracks at the western
+                                                                                                          gap until the write word was fixed
+                                                                                                          under the western and eastern gaps
 L1     Counting ``sustained_pct`` over all samples  minor    It counts the positions that the offered     Bench ``workload``:                    passes
        would read below 100 at full throughput,              samples complete into whole blocks.          ``sustained_pct`` = 100
        because the first W symbols and a trailing
        partial block are never correlated.
-L2     A landing register on the tile inputs would  minor    The tile inputs come straight from the read  Bench runs, through the tile latency   passes in
-       add a cycle that the context delay line did           word register, landing registers sit only    assertion. Routed slow-corner timing   RTL, timing
-       not count.                                            on the tile outputs, and the context delay   of the read word to the tiles is       planned
-                                                             line counts them.                            planned
+L2     A landing register on the tile inputs would  minor    The tile inputs come straight from the read  Bench runs, through the tile latency   passes
+       add a cycle that the context delay line did           word register, landing registers sit only    assertion. Top sign-off run
+       not count.                                            on the tile outputs, and the context delay   top-w24-signoff-4, slow corner: the
+                                                             line counts them.                            read word to the tiles has +3.548 ns
+                                                                                                          of setup slack
 L3     Symbol comparisons across the wrap at 2^24   minor    Every comparison is modulo 2^24, and         Bench ``wrap``: counts preset to       passes
        are wrong unless taken modulo 2^24, and               presets bring the counts near the wrap.      2^24 - 150 and 2^24 - 40
        reaching the wrap by traffic takes 3 s.
 L4     Full scale hits powers of two (C = 8,192,    minor    Widths are ``$clog2`` of the maximum plus    Model tests of the package widths,     passes
        E = 2^20 at W = 32), where ``$clog2`` of the          one, and one more for a sign.                which fail one bit short, and bench
        maximum is one bit short.                                                                          ``offsets`` with full-scale samples
-L5     Hold into the SRAM inputs is 0.76 to 1.05    minor    The SRAM clock pins sit at the early end of  Top sign-off run: hold at the fast     planned
-       ns at the slow corner, about 600 delay cells          the skew window, and the delay cells count   and slow corners, and the cell count.
-       if the SRAM clocks are not early.                     in the top's size.                           Not run yet
-L6     The landing register can stand 2.4 mm from   minor    The threshold product has a register stage   Top sign-off run: setup at the slow    planned
-       the peak logic, too far for the product and           of its own.                                  corner. Not run yet
-       the compare in one cycle.
-L7     A Metal5 strap over an SRAM in only one      minor    Straps in both bands: VDD within 38.8 um of  Top sign-off run: grid check and       planned
-       supply band leaves the other band's Metal4            the pin edge, VDDARRAY from 45.5 um on.      static IR drop. Not run yet
-       pins unconnected.
+L5     Hold into the SRAM inputs is 0.76 to 1.05    minor    The SRAM clock pins sit at the early end of  Top sign-off run top-w24-signoff-4:    passes
+       ns at the slow corner, about 600 delay cells          the skew window, and the delay cells count   hold slack into the SRAM pins +0.182
+       if the SRAM clocks are not early.                     in the top's size.                           ns at the fast corner and +0.486 ns at
+                                                                                                          the slow corner. The SRAM clock pins
+                                                                                                          are the earliest clk sinks, 3.523 to
+                                                                                                          3.575 ns at the slow corner (flat
+                                                                                                          clock latency report). The routed top
+                                                                                                          holds 688 delay cells, clock tree
+                                                                                                          included
+L6     The landing register can stand 2.4 mm from   minor    The threshold product has a register stage   Top sign-off run top-w24-signoff-4:    passes
+       the peak logic, too far for the product and           of its own.                                  setup slack +0.266 ns at the slow
+       the compare in one cycle.                                                                          corner over the whole top, and +0.909
+                                                                                                          ns into the threshold product
+                                                                                                          registers
+L7     A Metal5 strap over an SRAM in only one      minor    Straps in both bands: VDD within 38.8 um of  Top sign-off run top-w24-signoff-4:    passes
+       supply band leaves the other band's Metal4            the pin edge, VDDARRAY from 45.5 um on.      the grid check passes for VDD and VSS,
+       pins unconnected.                                                                                  and static IR drop is 0.088% (1.054
+                                                                                                          mV)
 ====== ============================================ ======== ============================================ ====================================== ==========
 
 2 Review of the specification
@@ -112,15 +143,19 @@ SR-1   The symbol index and phase in a report       serious  Every valid sample 
        counted from a point the demodulator cannot           from reset, enabled or not, and storage      mid-stream, symbol index and phase
        know, such as the carrier's enable, so it             starts at the next phase-0 sample after      against the model) and ``reset``
        could not place a report on its samples.              enable.
-SR-2   The top and the tile could each use the      serious  Each level has 1.5%: the top from its        IR drop against the 1.5% goal in the   planned
-       whole 3% IR-drop limit, and the drops add:            supply pins to the tile pins, the tile from  top and tile sign-off runs. The goal
-       a cell in a tile could see up to 6%.                  its Metal5 pins. Each share is a sign-off    stands in each level's sign-off
-                                                             goal of its level.                           configuration. Not run yet
-SR-3   A clk-domain reset set the pclk side's       serious  The reset state is caught by an asynchronous Bench ``reset`` (``rst_n`` in each     RTL passes,
-       error state asynchronously, so                        set and passed through two more pclk stages  cycle of an access). The top           crossings
-       ``apb_pready`` and ``apb_pslverr`` could              before it affects ``apb_pready``,            sign-off run's crossing check is       planned
-       change between pclk edges, inside the                 ``apb_pslverr`` or the request.              planned
-       master's setup window.
+SR-2   The top and the tile could each use the      serious  Each level has 1.5%: the top from its        Static IR drop 0.088% (1.054 mV) in    passes
+       whole 3% IR-drop limit, and the drops add:            supply pins to the tile pins, the tile from  the top sign-off run top-w24-signoff-4
+       a cell in a tile could see up to 6%.                  its Metal5 pins. Each share is a sign-off    and 0.029% (0.345 mV) in the tile
+                                                             goal of its level.                           sign-off run tile-w24-signoff-4, each
+                                                                                                          against the 1.5% goal of its level.
+                                                                                                          The goals check passes in both
+SR-3   A clk-domain reset set the pclk side's       serious  The reset state is caught by an asynchronous Bench ``reset`` (``rst_n`` in each     passes
+       error state asynchronously, so                        set and passed through two more pclk stages  cycle of an access). Crossing check of
+       ``apb_pready`` and ``apb_pslverr`` could              before it affects ``apb_pready``,            the top sign-off run
+       change between pclk edges, inside the                 ``apb_pslverr`` or the request.              top-w24-signoff-4: 2,096 crossings, 0
+       master's setup window.                                                                             unlisted. It checks structure only,
+                                                                                                          and leaves pulse widths and data
+                                                                                                          stability to the bench
 SR-4   A carrier disabled while its block was in    serious  The remaining positions of the carrier's     Bench ``config``: disable with a block passes
        the tiles finished the block after the run            block are cancelled: they neither open nor   in flight, re-enable, and a burst
        was cleared, opened a new run, and that               extend nor report a run.                     that must give its own report

@@ -29,7 +29,9 @@ to come nearest the planned size of 82,000 cells. The first synthesis at
 W = 32 gave 18,699 cells a tile (2,453 registers) and 29,772 cells for the
 top's own logic (9,960 registers), about 105,000 in all. The tile's synthesis
 at W = 24 gave 14,724 cells (1,893 registers), the smallest tile the range
-allows.
+allows. The top's sign-off run top-w24-signoff-4 counts 86,290 logic cells in
+all levels: 27,486 in the top (9,612 registers) and 14,701 in each of the
+four tiles.
 
 The data flow of the top is:
 
@@ -503,7 +505,9 @@ e + 4       Metric output register     Root sign, output register   Running sum,
 The squares keep their bits from ``METRIC_SHIFT`` - 1 up, with the carry of
 the bits below, so the metric output register takes a short sum. In the
 tile's placement run at W = 24 the setup slack was +0.969 ns at the slow
-corner with 5% OCV, with ideal clocks.
+corner with 5% OCV, with ideal clocks. In the tile's sign-off run
+tile-w24-signoff-4, on the routed tile, the setup slack is +1.394 ns at the
+slow corner and the hold slack +0.057 ns at the fast corner.
 
 6.3 Tile behaviour
 ------------------
@@ -785,10 +789,10 @@ to ``scan_en``, which is buffered as a tree with a fan-out of at most 8. The
 SRAMs are outside the chains, and ``A_MEN`` is held off while ``scan_en`` is
 1.
 
-The chains are listed in the following table. The tile's chains of 946 and
-947 flops come from the tile's synthesis at W = 24. The top's counts are
-estimates from the top's synthesis at W = 32 (9,960 registers). The 87 pclk
-flops are counted in the RTL (``uwd_apb`` and the pclk reset synchroniser).
+The chains are listed in the following table. The counts are those of the
+final netlists, read by the scan flush of the routed top and the routed
+tile. The tile's chains hold 946 and 947 flops. The 87 pclk flops are
+``uwd_apb`` and the pclk reset synchroniser.
 
 ===== ========================================== ====================
 Chain Contents                                   Flops
@@ -797,17 +801,17 @@ Chain Contents                                   Flops
 1     ``u_tile1``, likewise                      1,893
 2     ``u_tile2``, likewise                      1,893
 3     ``u_tile3``, likewise                      1,893
-4     Top clk flops, first third by location     3,300 (estimate)
-5     Top clk flops, second third                3,300 (estimate)
-6     Top clk flops, last third                  3,300 (estimate)
+4     Top clk flops, first third by location     3,175
+5     Top clk flops, second third                3,175
+6     Top clk flops, last third                  3,175
 7     Top pclk flops                             87
 ===== ========================================== ====================
 
 Each chain holds flops of one clock, so no chain needs a lockup latch. No
 chain ends on a synchroniser's first stage, because that stage can go
 metastable and would then drive a ``scan_out`` pin, which the crossing check
-rejects. The longest chain needs about 3,300 shift cycles, 132 us at
-25 MHz (estimate).
+rejects. The longest chain needs 3,175 shift cycles, 127 us at 25 MHz. The
+flush shifts every chain of both final netlists with 0 wrong bits.
 
 12 Internal interfaces
 ======================
@@ -849,84 +853,104 @@ them, and their ``scan_out`` bits are tied low in the RTL.
 ============
 
 The tile's sizes in this section come from the tile's placement run at
-W = 24. The top's sizes are estimates from that tile and from the top's
-synthesis at W = 32. No top floorplan or placement run has been made yet,
-and its first run replaces them. The aspect ratios, utilizations and rules
-stay.
+W = 24 and from the routed tile of its sign-off run tile-w24-signoff-4. The
+top's sizes come from its first floorplan and global route (run top-w24-grt,
+record *Top at W = 24, through global route*), from the routed top (run
+top-w24-route, record *Top at W = 24, routed and signed off*) and from its
+sign-off run top-w24-signoff-4.
 
 13.1 Top partition
 ------------------
 
 The core is 3:2 at 53% utilization at first placement, counted as
-(standard cells + SRAMs + tiles) / core area. The area is estimated in the
+(standard cells + SRAMs + tiles) / core area. The floorplan script sizes it
+from the top's synthesis, with the scan swap and one tie cell a load. The
+core is 3,247.20 um (6,765 sites of 0.48 um) by 2,165.94 um (573 rows of
+3.78 um), 7.033 mm2, in a die of 3,267.36 x 2,188.62 um.
+
+The areas at global placement (run top-w24-grt) and after routing (run
+top-w24-signoff-4) are given in the following table.
+
+================================== ================ ================
+Item                               Global placement Routed
+================================== ================ ================
+Eight SRAMs, 784.48 x 118.78 um    0.745 mm2        0.745 mm2
+Four tiles, 519.84 x 1,039.50 um   2.161 mm2        2.161 mm2
+Top standard cells                 0.833 mm2        1.047 mm2
+Total                              3.740 mm2        3.953 mm2
+Utilization of the 7.033 mm2 core  53.2%            56.2%
+================================== ================ ================
+
+The top's synthesis gave 28,570 cells and 9,610 registers for run
+top-w24-grt, and 28,516 cells and 9,612 registers for the sign-off run. The
+routed top holds 48,931 placed cells, 688 of them delay cells, the clock
+tree's included.
+
+The floorplan of the routed top, from north to south, is listed in the
 following table.
-
-================================== ===============
-Item                               Area (estimate)
-================================== ===============
-Eight SRAMs, 784.48 x 118.78 um    0.745 mm2
-Four tiles, 515.0 x 1,031.9 um     2.126 mm2
-Top logic, 29,772 cells            0.870 mm2
-Total                              3.741 mm2
-Core at 53%                        7.06 mm2
-================================== ===============
-
-The top logic's estimate counts 9,960 scan flops of 63.5 um2 and 19,812
-other cells of 12 um2. The about 600 delay cells for hold into the SRAMs are
-not in the synthesis count and add about 0.01 mm2. A 3:2 core of 7.06 mm2 is
-3,254 um (6,779 sites of 0.48 um) by 2,169.7 um (574 rows of 3.78 um).
-
-The floorplan, from north to south, is listed in the following table.
 
 ============== ================ ==========================================
 Region         Height           Contents
 ============== ================ ==========================================
 Upper SRAM row 118.78 um        SRAM0 to SRAM3, R0, pin edge south
-Bank channel   75.6 um, 20 rows Bank registers, 8:1 select, write fan-out
+Bank channel   183.62 um        Bank registers, 8:1 select, write fan-out
 Lower SRAM row 118.78 um        SRAM4 to SRAM7, MX, pin edge north
-Band           824 um           Ingest, APB and configuration in the west;
+Band           703.08 um        Ingest, APB and configuration in the west;
                                 scheduler, read word register and profile
                                 in the centre; peak, CORDIC and report in
                                 the east
-Tile row       1,031.9 um       ``u_tile0`` to ``u_tile3``, R0, ports north
+Tile row       1,039.50 um      ``u_tile0`` to ``u_tile3``, R0, ports north
 ============== ================ ==========================================
 
-SRAMs. Each row of four SRAMs is 3,137.9 um wide. The rows are flush with the
-west and east core edges, so the three gaps between SRAMs are 38.7 um each.
+SRAMs. The four SRAMs of a row are 3,137.9 um wide together. The rows are
+flush with the west and east core edges, so the three gaps between SRAMs are
+36.4 um each.
 Both pin edges face the bank channel. The gaps are placement blockages and
 carry the wires between the channel and the band. Every SRAM has a keep-out
 of one row (3.78 um) on its channel side.
 
 Bank channel. It holds the 512 bank-register flops at the SRAMs' ``A_DOUT``
 pins, the 64 8:1 selects, the write fan-out to both rows and the hold delay
-cells, about 41,000 um2 of cells in 243,000 um2 (17%). Its height is set by
-the wires rather than the cells: the write bus and the controls, about 100
-wires, run along the whole channel, and its 20 rows give 180 horizontal
-tracks on each of Metal3 and Metal5.
+cells. It is 183.62 um high between the two rows' pin edges, and cells stand
+only in the six rows beside each pin edge. With cells allowed in the whole
+channel, the CORDIC settled there and the crossings overflowed by 3,228
+tracks in global route (run top-w24-grt).
 
 The wires that cross the lower row are 64 read-word bits upward and, downward,
 64 write-data bits, 8 write-address bits, 8 read-address bits and about 14
-bank controls: 158 wires. The gaps give 116.1 um of Metal2 and Metal4 at a
-0.48 um pitch, 483 vertical tracks, of which the wires take 33%. A row of four
-needs a core at least 3,192 um wide, which keeps the wires at 70% of the
-tracks. If the top's floorplan gives a narrower core, the SRAMs go in
-rows of three, the upper and lower rows facing the channel and the last two
-facing the band.
+bank controls: 158 wires. The three gaps give 109.3 um of Metal2 and Metal4
+at a 0.48 um pitch, 455 vertical tracks, of which the wires take 35%. A row
+of four needs a core at least 3,192 um wide, which keeps the wires at 70% of
+the tracks; the core is 3,247.20 um wide. The write word is fixed in blocks
+under the western and eastern gaps and drives each SRAM pin through a buffer
+fixed in the channel, so each bit crosses once, and the read word register is
+fixed under the middle gap. Global route of the routed top (run
+top-w24-route) has 0 overflow.
 
 Tiles. The four tiles stand in a row along the south core edge, 30 um apart
-(the rule allows 20 to 40 um), so the row is 2,150 um wide and stands
-centred, from x = 552 to 2,702 um. Each tile's landing registers sit in the
-band directly above its east half, where its outputs are. The tile inputs
-come straight from the read word register, with no register between. The
-south-west and south-east corners beside the tiles, 552 um wide, take the
-logic nearest the pins.
+(the rule allows 20 to 40 um), so the row is 2,169.36 um wide and stands
+centred on the core, from x = 549.00 to 2,718.36 um. Each tile's landing
+registers sit in the band directly above its east half, where its outputs
+are. The tile inputs come straight from the read word register, with no
+register between. The south-west and south-east corners beside the tiles,
+538.9 um wide, take the logic nearest the pins.
 
-Pins. The pins are on Metal3, at a pitch of at least 3.36 um. On the west
-edge there are 124 pins. The samples (21) and ``clk`` stand at the band's
-height, about y = 1,450 to 1,530 um. ``rst_n`` is next to ``clk``, and the
-APB (81), ``pclk`` and ``presetn`` are below them. The test ports (18) are
-lowest. On the east edge, the 66 report pins stand at the band's height. The
-supply pins are the TopMetal2 straps.
+Pins. The pins are on Metal3, 0.84 um apart within a group. Their positions
+in the routed top are given in the following table.
+
+========================================== ====== =====================
+Pins                                       Edge   y (um)
+========================================== ====== =====================
+Samples (21)                               west   1,473.78 to 1,636.74
+``clk``                                    west   1,411.62
+``pclk``, ``presetn``, ``rst_n``           west   1,393.14 to 1,394.82
+APB (81)                                   west   1,285.62 to 1,352.82
+Test ports (18)                            west   1,168.86 to 1,284.78
+Reports and ``rpt_ready`` (66)             east   1,464.54 to 1,519.14
+========================================== ====== =====================
+
+All of them stand at the band's height. The supply pins are the TopMetal2
+straps.
 
 Layers. Top signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and
 TopMetal2. No top Metal5 runs over a tile.
@@ -938,7 +962,10 @@ The tile is 1:2 at 50% utilization. The floorplan script sizes the core from
 the netlist and counts the area that the scan flops and the tie cells add
 before placement. In the tile's placement run at W = 24 the core is
 515.0 x 1,031.9 um (1,073 sites by 273 rows), with 15,861 placed cells at
-49.0%. Its signals use Metal1 to Metal4. Its ports are on the north edge. The
+49.0%, and 50.6% at global placement. The routed tile of run
+tile-w24-signoff-4 holds 16,504 placed cells at 50.3%, in a die of
+519.84 x 1,039.50 um. Its signals use Metal1 to Metal4. Its ports are on the
+north edge. The
 ``in``, ``prof`` and test groups (99 ports at W = 24) are on the west half,
 and the ``out`` group (79) is on the east half.
 
@@ -958,6 +985,8 @@ one's distance.
 
 In the tile's placement run at W = 24 the script fixed 1,600 registers, and
 the slice report gave 0 registers moved and a worst distance of 0.00 rows.
+The slice report of the routed tile, the layout of run tile-w24-signoff-4,
+gives the same: 1,600 registers, 0 moved, worst 0.00 rows.
 
 13.3 Power grid and IR drop
 ---------------------------
@@ -976,20 +1005,23 @@ The top grid is:
 - over every SRAM, Metal5 straps that cross its Metal4 supply pins, in both
   of its supply bands.
 
-The planned straps are 2.2 um wide on TopMetal1 and 5.0 um wide on
-TopMetal2, both 75.6 um apart, VDD and VSS in turn. The estimate of the drop
-along the TopMetal2 straps shows that they take little of the share. About 28
-VDD straps, fed from both ends, share the block's current. At an assumed
-50 mW (no power figure exists yet) a strap carries 1.5 mA. Its 3.2 mm have
-9.3 ohm at the 0.0145 ohm a square of the kit's technology LEF, so its drop is
-1.5 mA x 9.3 ohm / 8 = 1.7 mV, 0.15% of 1.2 V. The rest of the 1.5% is left
-for the via stacks and the rails.
+The straps are 2.2 um wide on TopMetal1 and on TopMetal2, both 75.6 um
+apart, VDD and VSS in turn. The top has 28 VDD and 29 VSS pin shapes on
+TopMetal2.
+
+The sign-off runs give the static drop with ideal supplies at the pins, on
+the workload's activity at the typical corner. The top's run
+top-w24-signoff-4 gives 0.088% (1.054 mV) at 65.4 mW, and the tile's run
+tile-w24-signoff-4 gives 0.029% (0.345 mV) at 9.7 mW. Each is within its
+1.5% share.
 
 The SRAM's VDD pins run 38.8 um from its pin edge, its VDDARRAY pins from
 45.5 um to its far edge, and VSS across the whole height. Each SRAM therefore
 gets a VDD and a VSS strap within 38.8 um of the pin edge, and VDDARRAY and
-VSS straps from 45.5 um on. VDDARRAY is joined to VDD. TopMetal1 joins the
-Metal5 straps over the SRAMs, and the tiles' Metal5 straps.
+VSS straps from 45.5 um on: Metal5 straps 2.2 um wide, a VDD and VSS pair
+every 19.6 um. VDDARRAY is joined to VDD. TopMetal1 joins the Metal5 straps
+over the SRAMs, and the tiles' Metal5 straps. The grid check of run
+top-w24-signoff-4 passes for VDD and VSS.
 
 The tile grid is:
 
@@ -1002,15 +1034,19 @@ The tile grid is:
 Metal1 and Metal5 are both horizontal in the kit's technology LEF. Without the
 Metal4 straps, the rails would meet the Metal5 straps only where they
 coincide, so 19 rows in 20 would float. The tile's grid passes the grid
-check of the tile's sign-off layout run. No IR-drop figure exists yet.
+check of run tile-w24-signoff-4.
 
 14 Clocking
 ===========
 
 ``clk`` enters on the west edge at the band's height. The top tree is a
-designed trunk along the band to four branches: the four tile clock ports, the
-bank channel (through the west gap of the lower SRAM row), and the band's
-leaves. The tree is bounded by these figures at the slow corner with OCV:
+designed trunk: three repeaters at 400 um steps from the ``clk`` pin to a
+node under the middle gap of the lower SRAM row. Three balanced branches
+leave it: an H-tree over the band with a north and a south tap in each of
+four columns; a riser into the bank channel with a tap for each register
+strip and a buffer for each SRAM clock pin; and an H-tree to a buffer at each
+tile clock port. The tree is bounded by these figures at the slow corner
+with OCV:
 
 - Insertion delay from the ``clk`` pin to every flop and SRAM clock pin,
   tiles included, at most 4.6 ns.
@@ -1022,34 +1058,42 @@ leaves. The tree is bounded by these figures at the slow corner with OCV:
   views and flat timing.
 - Fanout at most 8 on every net, clock nets included.
 
-The trunk reaches each tile's clock port earlier than the top's own flops by
-the tile's insertion delay, taken from the tile's timing views at each corner.
-The tile's flops then land in the same skew window as the top's flops. The
-SRAM clock pins are placed at the early end of the window, which helps the
-5.2 ns read into the bank registers and the hold of about 1 ns into the SRAM
-inputs.
+Delay cells set each tile's clock port to the top flops' mean arrival less
+the tile's own latency. In the routed tile that latency is 1.201 to 1.315 ns
+from the tile's clock port to its flops at the slow corner, late arrivals
+with the 5% derate, within the 1.6 ns bound. The tile's flops then land in
+the same skew window as the top's flops. The SRAM clock pins are set ahead
+of the earliest flop: in the clock latency report below they take the clock
+at 3.523 to 3.575 ns, and the first flop at 3.592 ns. The early SRAM clocks
+help the read into the bank registers, which has +1.312 ns of setup slack at
+the slow corner, and the hold into the SRAM inputs, +0.182 ns at the fast
+corner (run top-w24-signoff-4).
 
-The planned latencies are listed in the following table. They are estimates,
-to be replaced by the clock latency report. The tile's clock tree run at
-W = 32 gave 1.28 to 1.33 ns from the tile's clock port to its flops, with a
-skew of 45 ps.
+The clock latency report is flat timing of the routed top with the four
+tiles' final netlists and parasitics, at the slow corner with max RC and at
+the fast corner with min RC. It gives the late arrival of the rising ``clk``
+edge at every flop and SRAM clock pin, with the 5% late derate. Its figures
+are given in the following table.
 
-==================================== ======================
-Sink                                 Insertion (estimate)
-==================================== ======================
-SRAM clock pins                      3.0 ns
-Top flops                            3.2 to 3.6 ns
-Tile clock ports                     2.1 ns
-Tile flops (port plus 1.3 ns)        3.4 to 3.5 ns
-==================================== ======================
+==================================== ================= =================
+Sink                                 slow, max RC      fast, min RC
+==================================== ================= =================
+SRAM clock pins (8)                  3.523 to 3.575 ns 1.524 to 1.549 ns
+Top flops (9,525)                    3.592 to 3.994 ns 1.557 to 1.719 ns
+Tile flops (4 x 1,893)               3.679 to 3.815 ns 1.573 to 1.634 ns
+Insertion delay (limit 4.6 ns)       3.994 ns          1.719 ns
+Skew (limit 0.7 ns)                  0.471 ns          0.195 ns
+==================================== ================= =================
 
-The clock latency report is flat timing of the top with the four tiles' final
-netlists and parasitics, at each corner. It gives the insertion delay and the
-skew to every flop and SRAM clock pin.
+Within each tile the flat arrivals spread by 0.112 ns at the slow corner,
+within the tile's 0.3 ns. The latest pin, at 3.994 ns, is within the 4.4 ns
+bound.
 
 ``pclk`` has its own tree in the west of the band. Its flops are few (87, in
-``uwd_apb`` and the pclk reset synchroniser), and it is timed to its own period with the crossings bounded by a
-maximum delay of one clk period.
+``uwd_apb`` and the pclk reset synchroniser), and it is timed to its own
+period with the crossings bounded by a maximum delay of one clk period. In
+run top-w24-signoff-4 its mean arrival at the port registers is 0.518 ns at
+the slow corner.
 
 15 Tile port budgets
 ====================
@@ -1089,6 +1133,11 @@ Ports                                       Mode   Budget         In tile
 Every port                                  shift  10 ns          29.78 ns
 =========================================== ====== ============== ==========
 
+In the top's sign-off run top-w24-signoff-4, with the tiles timed by their
+Liberty views at the slow corner, the tile inputs have at least +3.287 ns of
+setup slack, ``rst_n`` at the tiles +1.533 ns, and the tile outputs +3.080
+ns.
+
 The tile's constraints also limit the slew to 1.0 ns on every net. The
 library allows 2.5 ns, under which the wires of up to 0.9 mm from the tree
 nodes to the roots stayed unbuffered. A tile placement run gave -1.00 ns of
@@ -1097,16 +1146,24 @@ slack without the limit and +0.50 ns with it.
 16 Open points
 ==============
 
-No rule of this document is open. The following figures rest on runs that
-have not been made yet, and stand as estimates until then:
+No rule of this document is open. The figures that stood as estimates are
+now measured, each in the run named beside it:
 
-1. The top's floorplan, area and pin positions (section 13.1), from the top's
-   first floorplan and placement run.
-2. The top's global route without overflow at the gaps of the lower SRAM row.
-3. Routed slow-corner timing of the SRAM read into the bank registers and of
-   the read word to the four tiles.
-4. The clock latencies of section 14, from the flat clock latency report.
-5. Static IR drop of both levels against their 1.5% shares.
+1. The top's floorplan, area and pin positions (section 13.1), from runs
+   top-w24-grt, top-w24-route and top-w24-signoff-4.
+2. The top's global route with 0 overflow at the gaps of the lower SRAM row,
+   from run top-w24-route.
+3. Routed slow-corner timing of the SRAM read into the bank registers
+   (+1.312 ns) and of the read word to the four tiles (+3.548 ns), from run
+   top-w24-signoff-4.
+4. The clock latencies of section 14, from the flat clock latency report of
+   the routed layouts.
+5. Static IR drop of both levels against their 1.5% shares, from runs
+   top-w24-signoff-4 and tile-w24-signoff-4.
+
+The estimates of the top's part of the tile port paths (section 15) stay;
+the sign-off slack of those paths is given there. What
+the runs do not check is listed in *Hutia-UWD integration notes*, section 1.
 
 17 Design review
 ================

@@ -8,9 +8,12 @@ Runs
 
 Each run below is named by its record, where one exists. Slack is at the slow
 corner (1.08 V, 125 C) with 5% OCV; hold at the fast corner where the run
-reached sign-off, else at the slow corner. Overflow is in global-route tracks;
-DRC counts the kit's deck markers, or the router's where the deck was not run.
-Area is standard-cell area without the SRAMs and tiles.
+reached sign-off, else at the slow corner. Slack and hold are the worst over
+the functional and scan shift modes. The routed top's row, top-w24-route,
+takes them from flat timing of the routed top with its four tiles (project
+script). Overflow is in global-route tracks; DRC counts the kit's deck
+markers, or the router's where the deck was not run. Area is standard-cell
+area without the SRAMs and tiles.
 
 The runs are listed in the following table.
 
@@ -21,8 +24,13 @@ tile-w32-place          uwd_tile  detailed route   +0.690    0       +0.285   32
 tile-w24-signoff-1      uwd_tile  sign-off         +1.394    0       +0.057   0        0      267,370      `tile-w24`_
 tile-w24-signoff-3      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `tile-w24`_
 top-w24-grt             hutia_uwd global route     +0.14     0       +0.29    28       n/a    832,891      `top-w24-grt`_
+tile-w24-signoff-4      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `tile-w24`_
+top-w24-route           hutia_uwd detailed route   +0.251    0       +0.002   0        0      1,046,555    `top-w24-route`_
+top-w24-signoff-3       hutia_uwd sign-off (FAIL)  +0.266    0       +0.007   0        0      1,046,555    `top-w24-route`_
+top-w24-signoff-4       hutia_uwd sign-off (PASS)  +0.266    0       +0.007   0        0      1,046,555    `top-w24-route`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
 .. _tile-w24: tile_w24_signoff.rst
 .. _top-w24-grt: top_w24_grt.rst
+.. _top-w24-route: top_w24_route.rst

@@ -56,3 +56,9 @@ figures are in ``runs/signoff.csv``: setup slack +1.394 ns, hold slack
     SIGNOFF PASS uwd_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 The DRC ran without the density rules (``note: density was not checked``).
+
+A fourth run (``tile-w24-signoff-4``, ``--record``) followed the RTL change in
+the peak logic, which is part of the top's bench in which the tile is tested
+where it stands; the tile's layout was unchanged. It gave ``SIGNOFF PASS
+uwd_tile: 28 passed`` with the same figures, and the top's levels check then
+accepted it.

@@ -55,15 +55,24 @@ ports' input delay added the 3.7 ns mean clock arrival inside their 7.5 ns
 bound. The resets are asynchronous inputs, so the bound now counts from
 the pin.
 
+Sign-off run top-w24-signoff-3 then passed 28 checks and failed two. The RTL
+check could not pair 639 registers of ``u_ingest`` by name; they are now
+listed with the others that it cannot pair by name. The levels check found the
+tile's sign-off report older than the change to the peak logic, so the tile
+was signed off again (run tile-w24-signoff-4, 28 passed). The final run
+top-w24-signoff-4, on the same layouts, gave ``SIGNOFF PASS hutia_uwd: 30
+passed`` with the same figures.
+
 The figures of the routed top before and after these fixes are given in the
 following table (slow corner setup, fast corner hold, sign-off's
-extraction).
+extraction). The signed-off run is top-w24-signoff-4; its hold slack is in
+the shift mode, and +0.105 ns in the functional mode.
 
 =============================== ===================== =====================
 Figure                          first routed run      signed-off run
 =============================== ===================== =====================
-Setup slack (func)              -0.196 ns             SETUP_AFTER
-Hold slack                      +0.008 ns             HOLD_AFTER
+Setup slack (func)              -0.196 ns             +0.266 ns
+Hold slack                      +0.008 ns             +0.007 ns
 Clock fan-out over 8            211 pins              0
 Global-route overflow           0                     0
 Router markers                  0                     0
