@@ -28,9 +28,11 @@ tile-w24-signoff-4      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0 
 top-w24-route           hutia_uwd detailed route   +0.251    0       +0.002   0        0      1,046,555    `top-w24-route`_
 top-w24-signoff-3       hutia_uwd sign-off (FAIL)  +0.266    0       +0.007   0        0      1,046,555    `top-w24-route`_
 top-w24-signoff-4       hutia_uwd sign-off (PASS)  +0.266    0       +0.007   0        0      1,046,555    `top-w24-route`_
+clean-rebuild           hutia_uwd sign-off (FAIL)  +0.155    0       +0.015   0        0      1,046,423    `clean-rebuild`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
 .. _tile-w24: tile_w24_signoff.rst
 .. _top-w24-grt: top_w24_grt.rst
 .. _top-w24-route: top_w24_route.rst
+.. _clean-rebuild: clean_rebuild.rst

@@ -36,13 +36,20 @@ figures. Layout and sign-off figures are from the design at commit
 | Static IR drop | 3% per rail, 1.5% to each level | tile 0.029%; top 0.088% | tile-w24-signoff-4; top-w24-signoff-4 |
 | Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | tile-w24 |
 | Size | about 82,000 placed cells | 86,290 logic cells over all levels (top 27,486, each tile 14,701); placed: top 48,931, each tile 16,504 | window length record |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS | tile-w24-signoff-4; top-w24-signoff-4 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS in its build folder, record fails on a clean rebuild | tile-w24-signoff-4; top-w24-signoff-4 |
 
 ## Status
 
-Both levels are signed off: one whole run of the sign-off command gave
-SIGNOFF PASS for `uwd_tile` (28 checks, run tile-w24-signoff-4) and then for
-`hutia_uwd` (30 checks, run top-w24-signoff-4), on commit 5cc5957. The
+One whole run of the sign-off command gave SIGNOFF PASS for `uwd_tile`
+(28 checks, run tile-w24-signoff-4) and then for `hutia_uwd` (30 checks, run
+top-w24-signoff-4), on commit 5cc5957, in the build folder where the layouts
+were made. A rebuild from a clean checkout with `make signoff` then gave
+SIGNOFF PASS for the tile, with the same figures, and at the top passed 30
+checks and failed `record`: its layout equals the recorded one through
+placement and differs from the clock tree stage on, which gave setup
++0.155 ns, hold +0.015 ns and 18,234 excepted endpoints against the recorded
++0.266 ns, +0.007 ns and 18,236. Until the cause is found the top is not
+signed off from a clean checkout; the miss stands in `signoff/pending`. The
 project's own checks pass on the same layouts: flat timing of the hierarchy
 in both modes at the slow and fast corners, the clock latency report, the
 slice report, the floorplan and scan check, the scan flush of all ten chains
@@ -58,6 +65,7 @@ Closed:
 - CI on every landing (`bash .ci/run`, about 10 minutes).
 
 Open or left out, each with its reason:
+- The top's layout is not repeated exactly by a rebuild in another folder (see above); the cause, in the clock tree stage, is open.
 - Size: the design has 86,290 logic cells against the planned 82,000, and the top's own logic 27,486 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed, with clock, hold and antenna buffers, the total is 114,947.
 - The write-queue bound of 6 entries rests on two searches of adversarial traffic, not on a proof; an assertion in the RTL and a check in every bench run hold it.
 - The kit's extra DRC rules ran on the tile but not on the top, as a release of over 10,000 cells leaves them out; the density rules were not checked at either level.
