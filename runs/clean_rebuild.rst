@@ -2,9 +2,9 @@
 .. clean_rebuild.rst  --  make signoff from a clean checkout
 .. ==========================================================================
 
-===========================
+=============================
 Rebuild from a clean checkout
-===========================
+=============================
 
 ``make -k signoff`` ran in a fresh clone of commit 7cac2d9, with an empty
 build folder: the tile from RTL to GDS and its sign-off, then the top and its
