@@ -34,7 +34,7 @@ TOP_THREADS = 6
 hutia_uwd-synth: $(TOP_SYNTH)/hutia_uwd.v
 
 $(TOP_STAMPS)/synth.in: FORCE
-	$(call stamp,$@,$(addprefix $(ROOT)/,$(TOP_RTL)) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(TOP_TILE_LIB))
+	$(call stamp,$@,$(addprefix $(ROOT)/,$(TOP_RTL)) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(TOP_TILE_LIB) $(TOP_TILE_LEF) $(TOP_SRAM_LIB) $(TOP_SRAM_LEF))
 
 $(TOP_SYNTH)/hutia_uwd.v: THREADS = $(TOP_THREADS)
 $(TOP_SYNTH)/hutia_uwd.v: $(TOP_STAMPS)/synth.in
@@ -57,12 +57,18 @@ $(TOP_TILE_LATENCY): $(TOP_STAMPS)/tile_latency.in
 	  TILE_SDC=$(ROOT)/constraints/uwd_tile_func.sdc TILE_LATENCY_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR_IHP))
 
 # ------------------------------------------------------------- layout stages
-# Each stage runs when the content of its database input, its settings or its
-# hooks changed, and leaves its database as .odb and .def.
+# Each stage runs when the content of its database input, its settings, its
+# hooks or any view that it reads changed, and leaves its database as .odb
+# and .def. Every stage reads the tile's and the SRAM's LEF and Liberty at
+# each corner (repair at the fast corner reads the fast views), the flow's
+# constraints and this file's own settings.
+TOP_VIEW_FILES = $(TOP_TILE_LEF) $(foreach corner,slow typ fast,$(TOP_TILE_VIEWS)/uwd_tile_$(corner).lib) \
+                 $(TOP_SRAM_LEF) $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(PLATFORM_DIR_IHP)/lib/$(TOP_SRAM)_$(corner).lib)
+TOP_STAGE_FILES = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(ROOT)/flow/hutia_uwd.mk $(ROOT)/tools/flow.mk
 TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(1) THREADS=$(TOP_THREADS) NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TOP_TILE_VIEWS))
 
 $(TOP_STAMPS)/1_synth.in: $(TOP_SYNTH)/hutia_uwd.v FORCE
-	$(call stamp,$@,$(TOP_SYNTH)/hutia_uwd.v $(TOP_SDC) $(TOP_CONFIG))
+	$(call stamp,$@,$(TOP_SYNTH)/hutia_uwd.v $(TOP_STAGE_FILES))
 
 $(TOP_RESULTS)/1_synth.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/1_synth.in
@@ -73,7 +79,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/1_synth.in
 	$(call TOP_ORFS,do-1_synth)
 
 $(TOP_STAMPS)/floorplan.in: $(TOP_RESULTS)/1_synth.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_TILE_LEF) \
+	$(call stamp,$@,$(TOP_RESULTS)/1_synth.odb $(TOP_STAGE_FILES) \
 	  $(addprefix $(TOP_HOOKS)/,floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl fastroute.tcl pdn.tcl) \
 	  $(ROOT)/flow/scripts/scan_swap.tcl)
 
@@ -83,7 +89,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.in
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TOP_STAMPS)/place.in: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
+	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_STAGE_FILES) \
 	  $(addprefix $(TOP_HOOKS)/,banks.tcl pins.tcl scan_stitch.tcl) $(ROOT)/flow/scripts/scan_stitch.tcl)
 
 $(TOP_RESULTS)/3_place.odb: THREADS = $(TOP_THREADS)
@@ -96,7 +102,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.in
 	$(call odb_to_def,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def)
 
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,trunk.tcl cts.tcl) $(ROOT)/tools/tree_options.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_TILE_LATENCY) $(TOP_STAGE_FILES) $(addprefix $(TOP_HOOKS)/,trunk.tcl cts.tcl) $(ROOT)/tools/tree_options.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
@@ -104,7 +110,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TOP_STAMPS)/grt.in: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,grt.tcl grt_layers.tcl))
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_STAGE_FILES) $(addprefix $(TOP_HOOKS)/,grt.tcl grt_layers.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.in
@@ -112,7 +118,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.in
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TOP_STAMPS)/route.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_HOOKS)/route.tcl $(ROOT)/tools/route_repair.tcl $(ROOT)/flow/scripts/unique_names.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/5_1_grt.odb $(TOP_STAGE_FILES) $(TOP_HOOKS)/route.tcl $(ROOT)/tools/route_repair.tcl $(ROOT)/flow/scripts/unique_names.tcl)
 
 $(TOP_RESULTS)/5_route.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.in
@@ -121,7 +127,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.in
 
 # The tile's GDS is merged in as a macro, so a new tile layout redoes it.
 $(TOP_STAMPS)/final.in: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_TILE_RESULTS)/6_final.gds)
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_STAGE_FILES) $(TOP_TILE_RESULTS)/6_final.gds $(PLATFORM_DIR_IHP)/gds/$(TOP_SRAM).gds)
 
 $(TOP_RESULTS)/6_final.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.in

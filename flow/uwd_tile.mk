@@ -38,15 +38,17 @@ uwd_tile-equiv: $(TILE_SYNTH)/uwd_tile.v
 	$(call equivalence,uwd_tile,$(TILE_SYNTH),$(TILE_RTL),,$(ROOT)/build/synth/uwd_tile_equiv)
 
 # ------------------------------------------------------------- layout stages
-# Each stage runs when the content of its database input, its settings or
-# its hooks changed, and leaves its database as .odb and .def.
+# Each stage runs when the content of its database input, its settings, its
+# hooks or the make files that call it changed, and leaves its database as
+# .odb and .def.
+TILE_MAKE_FILES      = $(ROOT)/flow/uwd_tile.mk $(ROOT)/tools/flow.mk
 TILE_FLOORPLAN_HOOKS = $(addprefix $(TILE_HOOKS)/,floorplan.tcl scan_map.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl) \
                        $(ROOT)/flow/scripts/scan_swap.tcl
 TILE_PLACE_HOOKS     = $(addprefix $(TILE_HOOKS)/,columns.tcl scan_stitch.tcl pins.tcl) $(ROOT)/flow/scripts/scan_stitch.tcl
 TILE_CTS_HOOKS       = $(TILE_HOOKS)/cts.tcl
 
 $(TILE_STAMPS)/1_synth.in: $(TILE_SYNTH)/uwd_tile.v FORCE
-	$(call stamp,$@,$(TILE_SYNTH)/uwd_tile.v $(TILE_SDC) $(TILE_CONFIG))
+	$(call stamp,$@,$(TILE_SYNTH)/uwd_tile.v $(TILE_SDC) $(TILE_CONFIG) $(TILE_MAKE_FILES))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/1_synth.in
 	mkdir -p $(TILE_RESULTS)
@@ -56,14 +58,14 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/1_synth.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-1_synth)
 
 $(TILE_STAMPS)/floorplan.in: $(TILE_RESULTS)/1_synth.odb FORCE
-	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS))
+	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_MAKE_FILES) $(TILE_FLOORPLAN_HOOKS))
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-floorplan)
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TILE_STAMPS)/place.in: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_PLACE_HOOKS))
+	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_MAKE_FILES) $(TILE_PLACE_HOOKS))
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-place)
@@ -71,28 +73,28 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.in
 	$(call odb_to_def,$(TILE_RESULTS)/3_3_place_gp.odb,$(TILE_RESULTS)/3_3_place_gp.def)
 
 $(TILE_STAMPS)/cts.in: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_CTS_HOOKS))
+	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_MAKE_FILES) $(TILE_CTS_HOOKS))
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-cts)
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TILE_STAMPS)/grt.in: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_HOOKS)/fastroute.tcl)
+	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_MAKE_FILES) $(TILE_HOOKS)/fastroute.tcl)
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-grt)
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TILE_STAMPS)/route.in: $(TILE_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG))
+	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_MAKE_FILES))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call odb_to_def,$@,$(@:.odb=.def))
 
 $(TILE_STAMPS)/final.in: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG))
+	$(call stamp,$@,$< $(<:.odb=.sdc) $(TILE_CONFIG) $(TILE_MAKE_FILES))
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/final.in
 	$(call orfs,$(TILE_CONFIG),$(TILE_BUILD),do-finish do-gds)

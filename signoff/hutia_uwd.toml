@@ -35,11 +35,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The drops of the two levels add, so each takes half of the 3% limit: this one in the top grid, from the supply pins to the tile pins.
-[[goal]]
-figure = "ir_drop_pct"
-max    = 1.5
-
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -33,11 +33,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The drops of the two levels add, so each takes half of the 3% limit: this one inside the tile, from its Metal5 pins.
-[[goal]]
-figure = "ir_drop_pct"
-max    = 1.5
-
 # The tile is tested where it stands, in the top's bench, which holds the SRAMs.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -32,12 +32,13 @@ export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TI
 export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds $(UWD_ROOT)/build/uwd_tile/results/6_final.gds
 
 # ------------------------------------------------------------- floorplan
-# Width 3 to height 2 at 53% at the first placement: standard cells, SRAMs
-# and tiles over the core. floorplan.tcl derives the core from the netlist
-# with the scan flops, tie cells and port buffers that come before placement.
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 10.0
+# Fixed outline, derived once in the specification's floorplan section from
+# the frozen netlist: width 3 to height 2 at 53% at the first placement
+# (standard cells with scan and ties, SRAMs and tiles over the core), 6,765
+# sites by 573 rows, with a 10 um margin snapped to 21 sites and 3 rows.
+# floorplan.tcl reports the utilization that the netlist gives in it.
+export DIE_AREA  = 0 0 3267.360 2188.620
+export CORE_AREA = 10.080 11.340 3257.280 2177.280
 
 export PRE_FLOORPLAN_TCL   = $(UWD_TOP)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(UWD_TOP)/scan_swap.tcl

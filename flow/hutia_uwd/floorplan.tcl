@@ -1,16 +1,14 @@
 # ============================================================================
-# floorplan.tcl  --  top outline from the netlist, macros and scan
+# floorplan.tcl  --  starting utilization of the fixed top outline
 # ============================================================================
 
-# Utilization counts the standard cells, the eight SRAMs and the four tiles
-# over the core, as the flow reports it at the first placement. The stock
-# sizing sees the netlist before the scan swap (3.84 um more on every flop)
-# and before every tied pin gets its own tie cell, so the outline is derived
-# here with both counted.
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set margin      $::env(CORE_MARGIN)
+# The outline is fixed in config.mk (DIE_AREA, CORE_AREA), derived once in
+# the specification's floorplan section from the frozen netlist, so that a
+# netlist change moves neither the outline nor the pins and macros. This
+# hook reports the utilization that the netlist gives in that core, with the
+# scan swap (3.84 um more on every flop) and a tie cell for every tied pin
+# counted, as the flow reports it at the first placement: standard cells,
+# the eight SRAMs and the four tiles over the core.
 
 source $::env(UWD_ROOT_DIR)/flow/uwd_tile/scan_map.tcl
 
@@ -46,22 +44,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core snapped to whole sites and rows
-set site      [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
-set site_w    [expr {double([$site getWidth]) / $dbu}]
-set row_h     [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_w    [expr {sqrt($core_area / $aspect)}]
-set sites     [expr {int(round($core_w / $site_w))}]
-set rows      [expr {int(round($core_w * $aspect / $row_h))}]
-set core_w    [expr {$sites * $site_w}]
-set core_h    [expr {$rows * $row_h}]
-set margin_x  [expr {ceil($margin / $site_w) * $site_w}]
-set margin_y  [expr {ceil($margin / $row_h) * $row_h}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $core_w}] [expr {2 * $margin_y + $core_h}]]
-unset ::env(CORE_UTILIZATION)
-
-puts [format "top outline: cells %.0f um2 with scan and ties, macros %.0f um2, core %.2f x %.2f um (%.0f um2), %d rows of %d sites" \
-          $cell_area $macro_area $core_w $core_h [expr {$core_w * $core_h}] $rows $sites]
+# Core from the fixed outline
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_w    [expr {$core_x1 - $core_x0}]
+set core_h    [expr {$core_y1 - $core_y0}]
+set core_area [expr {$core_w * $core_h}]
+puts [format "top outline: cells %.0f um2 with scan and ties, macros %.0f um2, core %.2f x %.2f um (%.0f um2), %.1f%% utilization" \
+          $cell_area $macro_area $core_w $core_h $core_area \
+          [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

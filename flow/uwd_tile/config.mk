@@ -20,10 +20,13 @@ export UWD_FLOW_SDC    = $(SDC_FILE)
 export CORNERS         = slow fast
 
 # ------------------------------------------------------------- floorplan
-# Width 1:2 height at 50%, counted with the scan flops that the swap adds.
-export CORE_UTILIZATION  = 50
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN       = 2.0
+# Fixed outline, derived once in the specification's floorplan section from
+# the frozen netlist: width 1 to height 2 at 50%, counted with the scan flops
+# that the swap adds and the tie cells, 1,073 sites by 273 rows, with a 2 um
+# margin snapped to 5 sites and 1 row. floorplan.tcl reports the utilization
+# that the netlist gives in it.
+export DIE_AREA  = 0 0 519.840 1039.500
+export CORE_AREA = 2.400 3.780 517.440 1035.720
 
 export PRE_FLOORPLAN_TCL  = $(UWD_TILE)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(UWD_TILE)/scan_swap.tcl

@@ -1,16 +1,14 @@
 # ============================================================================
-# floorplan.tcl  --  tile outline from the netlist with scan counted
+# floorplan.tcl  --  starting utilization of the fixed tile outline
 # ============================================================================
 
-# The core is sized for the cells that the floorplan stage adds: the scan
-# swap adds 3.84 um to every flop (about 11% of the area), and the flow gives
-# every tied pin a tie cell of its own (every flop's unused reset, about 6%).
-# The stock sizing by utilization sees neither, so an explicit outline
-# replaces it.
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set margin      $::env(CORE_MARGIN)
+# The outline is fixed in config.mk (DIE_AREA, CORE_AREA), derived once in
+# the specification's floorplan section from the frozen netlist, so that a
+# netlist change moves neither the outline nor the tile's abstract. This
+# hook reports the utilization that the netlist gives in that core, with the
+# cells that the floorplan stage adds counted: the scan swap adds 3.84 um to
+# every flop (about 11% of the area), and the flow gives every tied pin a
+# tie cell of its own (every flop's unused reset, about 6%).
 
 source $::env(UWD_TILE_DIR)/scan_map.tcl
 
@@ -41,22 +39,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core snapped to whole sites and rows
-set site       [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
-set site_w     [expr {double([$site getWidth]) / $dbu}]
-set row_h      [expr {double([$site getHeight]) / $dbu}]
-set core_area  [expr {$area / $utilization}]
-set core_w     [expr {sqrt($core_area / $aspect)}]
-set sites      [expr {int(round($core_w / $site_w))}]
-set rows       [expr {int(round($core_w * $aspect / $row_h))}]
-set core_w     [expr {$sites * $site_w}]
-set core_h     [expr {$rows * $row_h}]
-set margin_x   [expr {ceil($margin / $site_w) * $site_w}]
-set margin_y   [expr {ceil($margin / $row_h) * $row_h}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $core_w}] [expr {2 * $margin_y + $core_h}]]
-unset ::env(CORE_UTILIZATION)
-
-puts [format "tile outline: %.0f um2 of cells with scan and ties, core %.2f x %.2f um, %d rows of %d sites" \
-          $area $core_w $core_h $rows $sites]
+# Core from the fixed outline
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_w    [expr {$core_x1 - $core_x0}]
+set core_h    [expr {$core_y1 - $core_y0}]
+set core_area [expr {$core_w * $core_h}]
+puts [format "tile outline: %.0f um2 of cells with scan and ties, core %.2f x %.2f um, %.1f%% utilization" \
+          $area $core_w $core_h \
+          [expr {100.0 * $area / $core_area}]]
