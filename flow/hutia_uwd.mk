@@ -33,10 +33,19 @@ TOP_THREADS = 6
 # The tile is a macro here: its own netlist is made and placed once.
 hutia_uwd-synth: $(TOP_SYNTH)/hutia_uwd.v
 
+# Bits of unpacked arrays and structs are named by one count over the whole
+# array, as the sign-off command's RTL reading names them: with the default
+# naming by element, its RTL check paired registers of such arrays wrongly
+# and found 4,797 of 9,486 next states different.
+TOP_SYNTH_ARRAYS = registers
+
 $(TOP_STAMPS)/synth.in: FORCE
-	$(call stamp,$@,$(addprefix $(ROOT)/,$(TOP_RTL)) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(TOP_TILE_LIB) $(TOP_TILE_LEF) $(TOP_SRAM_LIB) $(TOP_SRAM_LEF))
+	@mkdir -p $(TOP_STAMPS)
+	@echo "arrays $(TOP_SYNTH_ARRAYS)" > $@.settings
+	$(call stamp,$@,$@.settings $(addprefix $(ROOT)/,$(TOP_RTL)) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(TOP_TILE_LIB) $(TOP_TILE_LEF) $(TOP_SRAM_LIB) $(TOP_SRAM_LEF))
 
 $(TOP_SYNTH)/hutia_uwd.v: THREADS = $(TOP_THREADS)
+$(TOP_SYNTH)/hutia_uwd.v: export SYNTH_ARRAYS = $(TOP_SYNTH_ARRAYS)
 $(TOP_SYNTH)/hutia_uwd.v: $(TOP_STAMPS)/synth.in
 	$(call synthesize,hutia_uwd,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),$(TOP_SRAM_LIB) $(TOP_TILE_LIB),$(TOP_SRAM_LEF) $(TOP_TILE_LEF),uwd_tile)
 

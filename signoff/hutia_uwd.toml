@@ -89,18 +89,6 @@ what   = "unread_input"
 names  = ["apb_penable"]
 reason = "an idle slave starts a transfer on apb_psel, so that an access begun while presetn's synchroniser releases completes; the access phase always follows the setup phase by the protocol"
 
-# ---------------------------------------------------------------- RTL check
-# Registers held in unpacked arrays and structs are named one way by the RTL
-# reader and another in the netlist, so the check pairs them wrongly or not
-# at all. The placed netlist is proved equal to the RTL at its outputs and
-# at every macro pin by the project's equivalence target at each landing,
-# with registers not paired one to one, and the bench passes on the final
-# netlist from random starts; what these registers feed rests on this
-# check's random runs.
-[[retimed]]
-registers = ["u_context.*", "u_ingest.*", "u_peak.*", "u_queue.*", "u_sched.*", "u_ring.command_valid"]
-reason    = "registers in unpacked arrays and structs are named apart in the RTL reading and the netlist; the placed netlist is proved equal to the RTL at outputs and macro pins"
-
 # ---------------------------------------------------------------- decks
 # The kit's extra rules run on one core each and take over an hour on a die
 # of this size; a release of over 10,000 cells leaves them out, and so does

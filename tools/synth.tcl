@@ -49,7 +49,15 @@ set_keep_registers
 foreach box [env_or SYNTH_BLACKBOXES {}] {
     read_rtl -blackbox $box
 }
-read_rtl -top $top -ignore_assertions {*}$files
+# A level may name the bits of its unpacked arrays and structs as one count
+# over the whole array, as the sign-off command's RTL reading does, so that
+# its RTL check pairs every register by name (SYNTH_ARRAYS = registers).
+set arrays [env_or SYNTH_ARRAYS {}]
+if {$arrays ne ""} {
+    read_rtl -top $top -ignore_assertions -arrays $arrays {*}$files
+} else {
+    read_rtl -top $top -ignore_assertions {*}$files
+}
 
 # ------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff $sdc
