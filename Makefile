@@ -13,7 +13,7 @@ include $(ROOT)/tools/checks.mk
 -include $(ROOT)/tools/timing.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad
 .DEFAULT_GOAL := all
 
 all: uwd_tile-abstract hutia_uwd-grt
@@ -75,29 +75,34 @@ own-checks:
 	$(MAKE) -C $(ROOT) uwd_tile-utilization TILE_STAGE=3_3_place_gp
 	$(MAKE) -C $(ROOT) hutia_uwd-check-levels
 	$(MAKE) -C $(ROOT) scan-flush-uwd_tile scan-flush-hutia_uwd four-state
-	$(MAKE) -C $(ROOT) flat-timing clock-latency
+	$(MAKE) -C $(ROOT) flat-timing clock-latency ir-tiles
+
+# Each tile's current in the top's IR analysis, at its supply pins, from
+# the last whole sign-off run of the top. The bad case removes one tile's
+# cuts from a copy of the analysis; the check must fail on it.
+IR_TILES_RUN = $(ROOT)/build/signoff/hutia_uwd
+IR_TILES_BAD = $(ROOT)/build/checks/bad/ir_tiles
+
+ir-tiles:
+	cd $(ROOT) && python3 scripts/ir_tiles.py $(IR_TILES_RUN)/layout/final.def $(IR_TILES_RUN)/ir build/uwd_tile/views/uwd_tile.lef
+
+ir-tiles-bad:
+	rm -rf $(IR_TILES_BAD) && mkdir -p $(IR_TILES_BAD)
+	cp $(IR_TILES_RUN)/ir/VDD.tcl $(IR_TILES_RUN)/ir/VSS.tcl $(IR_TILES_RUN)/ir/VSS.current.csv $(IR_TILES_BAD)/
+	python3 -c "import csv,sys,re; \
+	  place=[(float(m.group(1))/1000,float(m.group(2))/1000) for m in re.finditer(r'- u_tile1 uwd_tile \+ \S+ \( (\d+) (\d+) \)', open('$(IR_TILES_RUN)/layout/final.def').read())][0]; \
+	  rows=list(csv.reader(open('$(IR_TILES_RUN)/ir/VDD.current.csv'))); \
+	  keep=[r for r in rows if not ({r[0],r[3]}=={'Metal5','TopMetal1'} and place[0]<=float(r[1])<=place[0]+519.84 and place[1]<=float(r[2])<=place[1]+1039.5)]; \
+	  csv.writer(open('$(IR_TILES_BAD)/VDD.current.csv','w',newline='')).writerows(keep)"
+	cd $(ROOT) && if python3 scripts/ir_tiles.py $(IR_TILES_RUN)/layout/final.def $(IR_TILES_BAD) build/uwd_tile/views/uwd_tile.lef; \
+	  then echo "ir tiles passed an analysis without u_tile1's cuts"; exit 1; \
+	  else echo "ir tiles failed an analysis without u_tile1's cuts, as it must"; fi
+	cd $(ROOT) && if python3 scripts/ir_tiles.py $(IR_TILES_RUN)/layout/final.def $(IR_TILES_BAD)/missing build/uwd_tile/views/uwd_tile.lef; \
+	  then echo "ir tiles passed a missing analysis"; exit 1; \
+	  else echo "ir tiles failed a missing analysis, as it must"; fi
 
 # ------------------------------------------------------------- hand-off
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels,
-# with the clock latency report, in build/handoff.
-HANDOFF = $(ROOT)/build/handoff
-
-handoff: uwd_tile-abstract hutia_uwd-final clock-latency
-	mkdir -p $(HANDOFF)/uwd_tile $(HANDOFF)/hutia_uwd
-	cp $(ROOT)/build/uwd_tile/results/6_final.gds $(HANDOFF)/uwd_tile/uwd_tile.gds
-	cp $(ROOT)/build/uwd_tile/results/6_final.v $(HANDOFF)/uwd_tile/uwd_tile.v
-	cp $(ROOT)/build/uwd_tile/results/6_final.spef $(HANDOFF)/uwd_tile/uwd_tile.spef
-	cp $(ROOT)/build/uwd_tile/views/uwd_tile.lef $(ROOT)/build/uwd_tile/views/uwd_tile_*.lib $(HANDOFF)/uwd_tile/
-	cp $(ROOT)/constraints/uwd_tile_func.sdc $(ROOT)/constraints/uwd_tile_shift.sdc $(HANDOFF)/uwd_tile/
-	sed '/set_driving_cell/d' $(ROOT)/constraints/hutia_uwd.sdc > $(HANDOFF)/hutia_uwd/hutia_uwd_views.sdc
-	for corner in slow typ fast; do \
-	  $(call pnr_script,flow/hutia_uwd/abstract.tcl,$(HANDOFF)/hutia_uwd/abstract_$$corner.log,\
-	    ABSTRACT_ODB=$(ROOT)/build/hutia_uwd/results/6_final.odb ABSTRACT_SDC=$(HANDOFF)/hutia_uwd/hutia_uwd_views.sdc \
-	    ABSTRACT_DIR=$(HANDOFF)/hutia_uwd TILE_VIEWS=$(ROOT)/build/uwd_tile/views PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
-	    ABSTRACT_CORNER=$$corner) || exit 1; \
-	done
-	cp $(ROOT)/build/hutia_uwd/results/6_final.gds $(HANDOFF)/hutia_uwd/hutia_uwd.gds
-	cp $(ROOT)/build/hutia_uwd/results/6_final.v $(HANDOFF)/hutia_uwd/hutia_uwd.v
-	cp $(ROOT)/build/hutia_uwd/results/6_final.spef $(HANDOFF)/hutia_uwd/hutia_uwd.spef
-	cp $(ROOT)/constraints/hutia_uwd_func.sdc $(ROOT)/constraints/hutia_uwd_shift.sdc $(ROOT)/constraints/hutia_uwd.sdc $(HANDOFF)/hutia_uwd/
-	cp $(ROOT)/build/flat/clock_latency.txt $(HANDOFF)/
+# GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both levels
+# from their final databases, with the clock latency and slice reports and
+# a manifest, in build/handoff.
+include $(ROOT)/tools/handoff.mk

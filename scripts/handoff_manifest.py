@@ -1,0 +1,540 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py  --  provenance checks and manifest of the hand-off
+# ============================================================================
+"""Provenance of the hand-off views, the mode constraints, and the manifest.
+
+check     the stage stamps of both levels match their inputs, and the tile's
+          views are the ones that the top's stamps, signoff/hutia_uwd.toml
+          and any sign-off report name
+sdc       one file a sign-off mode, from the level's sign-off configuration
+manifest  the checks again, then the hand-off's own files, then MANIFEST.txt
+
+Every failure is printed and ends the run with exit 1; a file that is
+missing or a line that is not understood is a failure too.
+"""
+
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+LEVELS = ("uwd_tile", "hutia_uwd")
+CORNERS = ("slow", "typ", "fast")
+
+# The stage that each stamp guards (flow/uwd_tile.mk, flow/hutia_uwd.mk):
+# make redoes the stage when the stamp is newer than the stage's output, and
+# rewrites the stamp when an input's content changed.
+STAGES = {
+    "uwd_tile": {
+        "synth.in": "build/synth/uwd_tile/uwd_tile.v",
+        "1_synth.in": "build/uwd_tile/results/1_synth.odb",
+        "floorplan.in": "build/uwd_tile/results/2_floorplan.odb",
+        "place.in": "build/uwd_tile/results/3_place.odb",
+        "cts.in": "build/uwd_tile/results/4_cts.odb",
+        "grt.in": "build/uwd_tile/results/5_1_grt.odb",
+        "route.in": "build/uwd_tile/results/5_route.odb",
+        "final.in": "build/uwd_tile/results/6_final.odb",
+    },
+    "hutia_uwd": {
+        "synth.in": "build/hutia_uwd/synth/hutia_uwd.v",
+        "1_synth.in": "build/hutia_uwd/results/1_synth.odb",
+        "tile_latency.in": "build/hutia_uwd/reports/tile_latency.txt",
+        "floorplan.in": "build/hutia_uwd/results/2_floorplan.odb",
+        "place.in": "build/hutia_uwd/results/3_place.odb",
+        "cts.in": "build/hutia_uwd/results/4_cts.odb",
+        "grt.in": "build/hutia_uwd/results/5_1_grt.odb",
+        "route.in": "build/hutia_uwd/results/5_route.odb",
+        "final.in": "build/hutia_uwd/results/6_final.odb",
+    },
+}
+
+# The tile's views, by the corner key that signoff/hutia_uwd.toml uses
+TILE_VIEWS = {"lef": "uwd_tile.lef", "slow": "uwd_tile_slow.lib",
+              "typical": "uwd_tile_typ.lib", "fast": "uwd_tile_fast.lib"}
+
+# The flat parasitics' files for each hand-off corner, and the capacitance
+# scale that flat_timing.tcl writes into each, as sign-off scales its own.
+SPEF_RC = {"slow": ("max", "1.12"), "typ": ("nom", "1"), "fast": ("min", "0.88")}
+
+# Stamps list files of the checkout and views of the kit and the platform.
+KIT_FOLDERS = tuple(os.path.abspath(os.environ.get(name, default)) + os.sep
+                    for name, default in (("FLOW_HOME", "/opt/orfs/flow"), ("PDK_ROOT", "/opt/pdk")))
+
+STAMP_LINE = re.compile(r"^([0-9a-f]{64})  (/.+)$")
+SOURCE_LINE = re.compile(r"^(\S+), (\d{4}-\d\d-\d\d \d\d:\d\d:\d\d UTC), sha256 ([0-9a-f]{12})$")
+
+
+class Run:
+    """Report lines and failures of one run."""
+
+    def __init__(self, root):
+        self.root = root
+        self.lines = []
+        self.failures = []
+        self.hashes = {}
+
+    def say(self, text=""):
+        self.lines.append(text)
+
+    def fail(self, text):
+        self.failures.append(text)
+        self.lines.append("  FAILED: " + text)
+
+    def rel(self, path):
+        path = os.path.abspath(path)
+        return os.path.relpath(path, self.root) if path.startswith(self.root + os.sep) else path
+
+    def sha(self, path):
+        """sha256 of a file, or None (and a failure) where it is missing."""
+        path = os.path.abspath(path)
+        if not os.path.isfile(path):
+            self.fail(f"no file {self.rel(path)}")
+            return None
+        stat = os.stat(path)
+        key = (path, stat.st_size, stat.st_mtime_ns)
+        if key not in self.hashes:
+            digest = hashlib.sha256()
+            with open(path, "rb") as file:
+                for block in iter(lambda: file.read(1 << 20), b""):
+                    digest.update(block)
+            self.hashes[key] = digest.hexdigest()
+        return self.hashes[key]
+
+
+def short(digest):
+    return digest[:12] if digest else "missing"
+
+
+def read_toml(run, level):
+    path = os.path.join(run.root, "signoff", level + ".toml")
+    try:
+        with open(path, "rb") as file:
+            return tomllib.load(file)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        run.fail(f"signoff/{level}.toml not read: {error}")
+        return {}
+
+
+def plain_path(run, text, where):
+    """A configuration's path relative to the root; patterns and variables are not followed."""
+    if any(mark in text for mark in "$*?["):
+        run.fail(f"{where} names {text}, a pattern or variable that this script does not follow")
+        return None
+    return os.path.join(run.root, text)
+
+
+# ---------------------------------------------------------------- commit
+def check_commit(run):
+    run.say("Commit")
+    try:
+        head = subprocess.run(["git", "-C", run.root, "rev-parse", "HEAD"], check=True,
+                              capture_output=True, text=True).stdout.strip()
+        status = subprocess.run(["git", "-C", run.root, "status", "--porcelain"], check=True,
+                                capture_output=True, text=True).stdout.splitlines()
+    except (OSError, subprocess.CalledProcessError) as error:
+        run.fail(f"git did not answer: {error}")
+        return
+    run.say(f"  commit  {head}")
+    if not status:
+        run.say("  tree    clean (git status --porcelain prints nothing)")
+    else:
+        changed = sum(1 for line in status if not line.startswith("??"))
+        untracked = len(status) - changed
+        run.say(f"  tree    not clean: {changed} tracked files changed, {untracked} untracked (git status --porcelain)")
+        for line in status:
+            run.say(f"          {line}")
+    run.say()
+
+
+# ---------------------------------------------------------------- stage stamps
+def read_stamp(run, path):
+    """{path: sha256} of a stamp file."""
+    entries = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            match = STAMP_LINE.match(line.rstrip("\n"))
+            if not match:
+                run.fail(f"{run.rel(path)}:{number}: not a sha256sum line")
+                continue
+            entries[match.group(2)] = match.group(1)
+    return entries
+
+
+def check_stamps(run, level, folder):
+    """Each stage's stamp matches its inputs, and the stage ran after it was written."""
+    run.say(f"Stage stamps of {level} ({run.rel(folder)})")
+    stamps = {}
+    for name, output in STAGES[level].items():
+        path = os.path.join(folder, name)
+        if not os.path.isfile(path):
+            run.fail(f"no stamp {run.rel(path)}")
+            continue
+        entries = read_stamp(run, path)
+        stamps[name] = entries
+        changed = []
+        for listed, digest in entries.items():
+            if not listed.startswith(run.root + os.sep) and not listed.startswith(KIT_FOLDERS):
+                run.fail(f"{name} lists {listed}, outside this checkout and the kit")
+            elif run.sha(listed) != digest:
+                changed.append(run.rel(listed))
+        if changed:
+            run.fail(f"{name}: {', '.join(changed)} changed since the stage ran")
+        stage = os.path.join(run.root, output)
+        if not os.path.isfile(stage):
+            run.fail(f"{name}: no {output}")
+        elif os.path.getmtime(stage) < os.path.getmtime(path):
+            run.fail(f"{name}: {output} is older than its stamp, so make would redo the stage")
+        else:
+            run.say(f"  {name:16s} {len(entries):2d} inputs match   stage {output}")
+    others = sorted(set(os.listdir(folder)) - set(STAGES[level])) if os.path.isdir(folder) else []
+    others = [name for name in others if name.endswith(".in")]
+    if others:
+        run.say(f"  not layout stages, not read: {', '.join(others)}")
+    run.say()
+    return stamps
+
+
+# ---------------------------------------------------------------- sign-off runs
+def read_signoff(run, level):
+    """The report of build/signoff/LEVEL, {} where there is none, None where it can't be read."""
+    path = os.path.join(run.root, "build", "signoff", level, "report.json")
+    if not os.path.isfile(path):
+        return {}
+    try:
+        with open(path) as file:
+            report = json.load(file)
+        if not isinstance(report["verdict"], str) or not isinstance(report["inputs"], dict):
+            raise ValueError("verdict or inputs of another form")
+        return report
+    except (OSError, ValueError, KeyError) as error:
+        run.fail(f"build/signoff/{level}/report.json not read: {error}")
+        return None
+
+
+def check_signoff(run, level, report, expected):
+    """Verdict of build/signoff/LEVEL, and its inputs against the files as they stand."""
+    path = os.path.join(run.root, "build", "signoff", level, "report.json")
+    if report == {}:
+        run.say(f"  {level:10s} build/signoff/{level}/report.json not present")
+        return
+    if report is None:
+        return
+    verdict, inputs = report["verdict"], report["inputs"]
+    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    run.say(f"  {level:10s} SIGNOFF {verdict} (build/signoff/{level}/report.json, {stamp:%Y-%m-%d %H:%M} UTC, "
+            f"signoff {report.get('version', '?')}, release {str(report.get('release')).lower()}, "
+            f"not run: {', '.join(report.get('not_run') or []) or 'none'})")
+    changed = [name for name, digest in sorted(inputs.items())
+               if run.sha(os.path.join(run.root, name)) != digest]
+    if changed:
+        run.fail(f"sign-off of {level} judged other contents of {', '.join(changed)}")
+    else:
+        run.say(f"  {'':10s} its {len(inputs)} inputs match the files as they stand")
+    for name in expected:
+        if name not in inputs:
+            run.fail(f"sign-off of {level} names no {name}")
+
+
+# ---------------------------------------------------------------- tile views
+def check_tile_views(run, views, top_stamps, top_report, handoff):
+    """The tile's views against the top's stamps, its sign-off configuration and report, and the hand-off.
+
+    Each view must be vouched for: listed with its checksum by a stage stamp
+    of the top, which shows that the top was built on it, or by the top's
+    sign-off report, which shows that the top was signed off on it.
+    """
+    run.say("Tile views of the top (sha256, first 12 digits)")
+    config = read_toml(run, "hutia_uwd")
+    macro = next((entry for entry in config.get("macro", []) if entry.get("name") == "uwd_tile"), None)
+    if macro is None:
+        run.fail("signoff/hutia_uwd.toml has no [[macro]] uwd_tile")
+        macro = {}
+    named = {"lef": macro.get("lef")}
+    named.update(macro.get("lib", {}))
+    default = os.path.join(run.root, "build", "uwd_tile", "views")
+    run.say(f"  {'view':18s} {'views':13s} {'signoff/hutia_uwd.toml names':52s} {'top stage stamps':22s} "
+            f"{'top sign-off':13s} hand-off")
+    run.say(f"  {'':18s} {'':13s} {'':52s} {'that list it':22s}")
+    for key, name in TILE_VIEWS.items():
+        actual = run.sha(os.path.join(views, name))
+        cells = [short(actual)]
+        # signoff/hutia_uwd.toml
+        if not named.get(key):
+            run.fail(f"signoff/hutia_uwd.toml names no {key} view of uwd_tile")
+            cells.append("not named")
+        else:
+            path = plain_path(run, named[key], "signoff/hutia_uwd.toml")
+            digest = run.sha(path) if path else None
+            if digest != actual:
+                run.fail(f"signoff/hutia_uwd.toml names {named[key]}, which differs from {run.rel(views)}/{name}")
+            cells.append(f"{named[key]} {short(digest)}")
+        # the top's stamps that list the view where the top's flow reads it
+        listed = os.path.join(default, name)
+        found = [(stamp, entries[listed]) for stamp, entries in sorted(top_stamps.items()) if listed in entries]
+        for stamp, digest in found:
+            if digest != actual:
+                run.fail(f"the top's {stamp} recorded {name} as {short(digest)}, not {short(actual)}")
+        signed = (top_report or {}).get("inputs", {}).get(os.path.relpath(listed, run.root))
+        if signed and signed != actual:
+            run.fail(f"the top's sign-off judged {name} as {short(signed)}, not {short(actual)}")
+        if not found and not signed:
+            run.fail(f"nothing shows that the top was built on {name}: no stage stamp of the top lists it, "
+                     f"and no sign-off report of the top does")
+        digests = sorted(set(digest for _, digest in found))
+        cells.append(f"{len(found)} of {len(top_stamps)}, {', '.join(short(d) for d in digests)}" if found
+                     else "none")
+        cells.append(short(signed) if signed else "-")
+        # the hand-off's copy
+        if handoff:
+            copy = run.sha(os.path.join(handoff, "uwd_tile", name))
+            if copy != actual:
+                run.fail(f"the hand-off's uwd_tile/{name} differs from {run.rel(views)}/{name}")
+            cells.append(f"uwd_tile/{name} {short(copy)}")
+        else:
+            cells.append("-")
+        run.say(f"  {name:18s} {cells[0]:13s} {cells[1]:52s} {cells[2]:22s} {cells[3]:13s} {cells[4]}")
+    run.say(f"  views: {run.rel(views)}. The top's flow reads all four (flow/hutia_uwd/config.mk). The stamp")
+    run.say("  column counts the top's stage stamps that list the view, with the checksums that they recorded.")
+    try:
+        with open(os.path.join(views, "READY")) as file:
+            stage = file.read().strip()
+        run.say(f"  make uwd_tile-abstract wrote them from build/uwd_tile/results/{stage}.odb (views/READY), one")
+        run.say("  session a corner, with the wires extracted at nominal RC (flow/uwd_tile/abstract.tcl).")
+    except OSError:
+        run.fail(f"no {run.rel(views)}/READY, which make uwd_tile-abstract writes last")
+    run.say()
+
+
+# ---------------------------------------------------------------- check
+def run_checks(run, args, handoff=None):
+    check_commit(run)
+    stamps = {}
+    for level in LEVELS:
+        folder = os.path.join(run.root, "build", level, "stamps")
+        if level == "hutia_uwd" and args.top_stamps:
+            folder = os.path.abspath(args.top_stamps)
+        stamps[level] = check_stamps(run, level, folder)
+    reports = {level: read_signoff(run, level) for level in LEVELS}
+    views = os.path.abspath(args.tile_views) if args.tile_views else os.path.join(run.root, "build", "uwd_tile", "views")
+    check_tile_views(run, views, stamps["hutia_uwd"], reports["hutia_uwd"], handoff)
+    run.say("Sign-off runs (make handoff runs none)")
+    check_signoff(run, "uwd_tile", reports["uwd_tile"], ["build/uwd_tile/results/6_final.gds"])
+    check_signoff(run, "hutia_uwd", reports["hutia_uwd"], ["build/hutia_uwd/results/6_final.gds"] +
+                  [f"build/uwd_tile/views/{name}" for name in TILE_VIEWS.values()])
+    run.say()
+
+
+def finish(run):
+    print("\n".join(run.lines))
+    if run.failures:
+        print(f"\nhandoff: {len(run.failures)} failures", file=sys.stderr)
+        for text in run.failures:
+            print(f"handoff: {text}", file=sys.stderr)
+        sys.exit(1)
+
+
+def command_check(args):
+    run = Run(args.root)
+    run_checks(run, args, os.path.abspath(args.handoff) if args.handoff else None)
+    finish(run)
+
+
+# ---------------------------------------------------------------- mode constraints
+def command_sdc(args):
+    run = Run(args.root)
+    config = read_toml(run, args.level)
+    modes = config.get("mode", [])
+    if not modes:
+        run.fail(f"signoff/{args.level}.toml has no [[mode]]")
+    for mode in modes:
+        out = os.path.join(args.out, f"{args.level}_mode_{mode['name']}.sdc")
+        parts = []
+        for name in mode.get("sdc", []):
+            path = plain_path(run, name, f"signoff/{args.level}.toml")
+            if path is None or not os.path.isfile(path):
+                run.fail(f"mode {mode['name']}: no file {name}")
+                continue
+            with open(path) as file:
+                parts.append((name, file.read()))
+        if not parts:
+            run.fail(f"mode {mode['name']} has no constraints")
+            continue
+        with open(out, "w") as file:
+            file.write(f"# {args.level}, sign-off mode {mode['name']}: the files that signoff/{args.level}.toml\n"
+                       f"# lists for it, in its order. Written by scripts/handoff_manifest.py.\n")
+            for name, text in parts:
+                file.write(f"\n# ======== {name}\n{text}")
+        run.say(f"handoff: {run.rel(out)} from {', '.join(name for name, _ in parts)}")
+    finish(run)
+
+
+# ---------------------------------------------------------------- manifest
+def check_layouts(run, handoff):
+    run.say("Layouts")
+    digests = {}
+    for level in LEVELS:
+        odb = os.path.join(run.root, "build", level, "results", "6_final.odb")
+        digests[level] = run.sha(odb)
+        gds = run.sha(os.path.join(run.root, "build", level, "results", "6_final.gds"))
+        if run.sha(os.path.join(handoff, level, level + ".gds")) != gds:
+            run.fail(f"{level}/{level}.gds differs from build/{level}/results/6_final.gds")
+        run.say(f"  {level:10s} build/{level}/results/6_final.odb {short(digests[level])}, "
+                f"6_final.gds {short(gds)} as {level}/{level}.gds")
+    run.say()
+    return digests
+
+
+def check_parasitics(run, handoff, flat, digests):
+    run.say("Parasitics")
+    run.say("  Extracted by scripts/flat_timing.tcl (make clock-latency, same run) from each final database with")
+    run.say("  $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules and the technology LEF's via resistances;")
+    run.say("  max and min RC scale the nominal capacitance by 1.12 and 0.88, as sign-off's parasitics do.")
+    for level in LEVELS:
+        source = os.path.join(handoff, "logs", level + ".spef.source")
+        try:
+            with open(source) as file:
+                match = SOURCE_LINE.match(file.read().strip())
+        except OSError:
+            match = None
+        if not match:
+            run.fail(f"logs/{level}.spef.source missing or not understood")
+        elif match.group(1) != f"build/{level}/results/6_final.odb" or not (digests[level] or "").startswith(match.group(3)):
+            run.fail(f"the {level} parasitics come from {match.group(1)} {match.group(3)}, not the final database")
+        for corner in CORNERS:
+            rc, scale = SPEF_RC[corner]
+            name = f"{level}/{level}_{corner}.spef"
+            path = os.path.join(handoff, name)
+            digest = run.sha(path)
+            if digest != run.sha(os.path.join(flat, f"{level}.{rc}.spef")):
+                run.fail(f"{name} differs from {run.rel(flat)}/{level}.{rc}.spef")
+            header = {}
+            if digest:
+                with open(path) as file:
+                    for _, line in zip(range(20), file):
+                        key, _, value = line.strip().partition(" ")
+                        header[key] = value
+            if header.get("*DESIGN") != f'"{level}"' or header.get("*C_UNIT") != f"{scale} PF":
+                run.fail(f"{name}: design {header.get('*DESIGN')}, C_UNIT {header.get('*C_UNIT')}; "
+                         f"want \"{level}\" and {scale} PF")
+            run.say(f"  {name:30s} {corner:4s} {rc:3s} RC  *C_UNIT {header.get('*C_UNIT'):8s} from {run.rel(flat)}/{level}.{rc}.spef")
+    run.say()
+
+
+def check_clock_latency(run, handoff, digests):
+    run.say("Clock latency")
+    path = os.path.join(handoff, "clock_latency.txt")
+    seen = {"top": [], "tile": []}
+    try:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"^\s+(top|tile) layout\s+(.*)$", line.rstrip("\n"))
+                if match:
+                    seen[match.group(1)].append(match.group(2))
+    except OSError:
+        run.fail("no clock_latency.txt")
+    for key, level in (("top", "hutia_uwd"), ("tile", "uwd_tile")):
+        if not seen[key]:
+            run.fail(f"clock_latency.txt names no {key} layout")
+        for text in seen[key]:
+            match = SOURCE_LINE.match(text)
+            if not match or match.group(1) != f"build/{level}/results/6_final.odb" \
+                    or not (digests[level] or "").startswith(match.group(3)):
+                run.fail(f"clock_latency.txt times {text}, not the final {level}")
+    run.say(f"  clock_latency.txt, from make clock-latency (build/flat/clock_latency.txt); it times "
+            f"{len(seen['top'])} corners of the final top and tile databases above")
+    run.say()
+
+
+def check_views(run, handoff):
+    """The files that the sessions wrote are there and name their design."""
+    run.say("Views, netlists and constraints")
+    wanted = {"hutia_uwd/hutia_uwd.lef": "MACRO hutia_uwd", "uwd_tile/uwd_tile.lef": "MACRO uwd_tile"}
+    for corner in CORNERS:
+        wanted[f"hutia_uwd/hutia_uwd_{corner}.lib"] = f"library (hutia_uwd_{corner})"
+        wanted[f"uwd_tile/uwd_tile_{corner}.lib"] = f"library (uwd_tile_{corner})"
+    for level in LEVELS:
+        wanted[f"{level}/{level}.v"] = f"module {level} ("
+        wanted[f"{level}/{level}_pg.v"] = f"module {level} ("
+        for mode in read_toml(run, level).get("mode", []):
+            wanted[f"{level}/{level}_mode_{mode['name']}.sdc"] = "create_clock"
+    wanted["uwd_tile/uwd_tile_slice.txt"] = "SLICE PASS"
+    for name, text in sorted(wanted.items()):
+        path = os.path.join(handoff, name)
+        if not os.path.isfile(path):
+            run.fail(f"no {name}")
+            continue
+        with open(path, errors="replace") as file:
+            head = file.read(1 << 22)
+        if text not in head:
+            run.fail(f"{name} holds no '{text}'")
+    for level in LEVELS:
+        with open(os.path.join(handoff, level, f"{level}_pg.v"), errors="replace") as file:
+            if not re.search(r"^\s*inout VDD;", file.read(1 << 16), re.M):
+                run.fail(f"{level}/{level}_pg.v has no supply port")
+    run.say("  hutia_uwd views: one session a corner (logs/views_CORNER.log), constraints")
+    run.say("  constraints/hutia_uwd.sdc without set_driving_cell (logs/hutia_uwd_views.sdc), wires from the")
+    run.say("  corner's SPEF above; LEF from the slow session. uwd_tile views: copies of build/uwd_tile/views.")
+    run.say("  LEVEL.v leaves out fill and decap cells; LEVEL_pg.v holds every cell with its supply pins.")
+    for level in LEVELS:
+        for mode in read_toml(run, level).get("mode", []):
+            run.say(f"  {level}_mode_{mode['name']}.sdc: {', '.join(mode.get('sdc', []))}")
+    run.say()
+
+
+def command_manifest(args):
+    run = Run(args.root)
+    handoff = os.path.abspath(args.handoff)
+    written = datetime.datetime.now(datetime.timezone.utc)
+    run.say("Hutia-UWD hand-off")
+    run.say(f"Written by scripts/handoff_manifest.py (make handoff), {written:%Y-%m-%d %H:%M} UTC.")
+    run.say("Paths in the left column of the file list count from this folder; build/ paths from the checkout.")
+    run.say()
+    run_checks(run, args, handoff)
+    digests = check_layouts(run, handoff)
+    check_parasitics(run, handoff, os.path.abspath(args.flat), digests)
+    check_clock_latency(run, handoff, digests)
+    check_views(run, handoff)
+    names = []
+    for folder, _, files in os.walk(handoff):
+        for name in files:
+            names.append(os.path.relpath(os.path.join(folder, name), handoff))
+    names = sorted(name for name in names if name != "MANIFEST.txt")
+    run.say(f"Files: {len(names)}, each with its sha256 (sha256sum -c checks the lines below in this folder)")
+    for name in names:
+        run.say(f"{run.sha(os.path.join(handoff, name))}  {name}")
+    if run.failures:
+        finish(run)
+    with open(os.path.join(handoff, "MANIFEST.txt"), "w") as file:
+        file.write("\n".join(run.lines) + "\n")
+    print(f"handoff: MANIFEST.txt, {len(names)} files")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--root", required=True, help="the checkout")
+    commands = parser.add_subparsers(dest="command", required=True)
+    check = commands.add_parser("check")
+    check.add_argument("--handoff", help="a hand-off folder whose tile views are compared too")
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--level", required=True, choices=LEVELS)
+    sdc.add_argument("--out", required=True)
+    manifest = commands.add_parser("manifest")
+    manifest.add_argument("--handoff", required=True)
+    manifest.add_argument("--flat", required=True, help="the flat timing's folder, with the parasitics")
+    for sub in (check, manifest):
+        # Stand-ins for the bad-input runs of make handoff-check-bad
+        sub.add_argument("--tile-views", help="the tile's views, in place of build/uwd_tile/views")
+        sub.add_argument("--top-stamps", help="the top's stamps, in place of build/hutia_uwd/stamps")
+    args = parser.parse_args()
+    args.root = os.path.abspath(args.root)
+    {"check": command_check, "sdc": command_sdc, "manifest": command_manifest}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
