@@ -78,8 +78,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # ---------------------------------------------------------------- scan data ports
 # Outside shift, scan_en = 0 and no flop takes its scan input, so the scan
 # ports carry no data here: their paths are bounded to one clk period
-# instead of timed against a budget, and have no hold check.
+# instead of timed against a budget. The scan inputs keep their hold check:
+# its budget, 0 ns after the mean clock arrival, is the shift mode's, so the
+# flow repairs the shift mode's hold from scan_in to the chains' first flops.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 7.5 -ignore_clock_latency -to   [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to   [get_ports scan_out*]
