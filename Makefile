@@ -13,7 +13,7 @@ include $(ROOT)/tools/checks.mk
 -include $(ROOT)/tools/timing.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc
 .DEFAULT_GOAL := all
 
 all: uwd_tile-abstract hutia_uwd-grt
@@ -60,7 +60,7 @@ ci-equivalence:
 # Every level from the RTL to GDS, tile first, then the sign-off command on
 # each and the project's own checks. A failure is the next work: make -k
 # runs the rest and lists every miss.
-signoff: signoff-uwd_tile signoff-hutia_uwd own-checks
+signoff: signoff-uwd_tile signoff-hutia_uwd own-checks own-checks-bad
 
 signoff-uwd_tile:
 	$(MAKE) -C $(ROOT) uwd_tile-final uwd_tile-abstract
@@ -100,6 +100,18 @@ ir-tiles-bad:
 	cd $(ROOT) && if python3 scripts/ir_tiles.py $(IR_TILES_RUN)/layout/final.def $(IR_TILES_BAD)/missing build/uwd_tile/views/uwd_tile.lef; \
 	  then echo "ir tiles passed a missing analysis"; exit 1; \
 	  else echo "ir tiles failed a missing analysis, as it must"; fi
+
+# The kit's extra DRC rules on the routed top, which the sign-off
+# configuration leaves out as a release of over 10,000 cells does: the same
+# configuration with the extra rules on, its drc check alone, in a folder of
+# its own. It runs for over an hour, most of it on one core.
+EXTRA_DRC = $(ROOT)/build/signoff/hutia_uwd_extra_drc
+
+hutia_uwd-extra-drc:
+	mkdir -p $(ROOT)/build/extra_drc
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ROOT)/signoff/hutia_uwd.toml > $(ROOT)/build/extra_drc/hutia_uwd.toml
+	grep -q '^extra_rules = true$$' $(ROOT)/build/extra_drc/hutia_uwd.toml
+	cd $(ROOT) && signoff run build/extra_drc/hutia_uwd.toml --only drc -j 4 --out $(EXTRA_DRC)
 
 # ------------------------------------------------------------- hand-off
 # GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both levels

@@ -210,10 +210,10 @@ hutia_uwd-check-levels: hutia_uwd-check
 	  $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef
 
 hutia_uwd-check-bad:
-	cd $(ROOT) && if python3 scripts/check_floorplan.py hutia_uwd $(TOP_CONFIG) \
-	  tests/cases/floorplan_bad/hutia_uwd.def $(TOP_CHECK_LEFS) tests/cases/floorplan_bad/uwd_tile.lef; \
-	  then echo "check_floorplan passed a bad floorplan"; exit 1; \
-	  else echo "check_floorplan failed the bad floorplan, as it must"; fi
+	@cd $(ROOT) && $(call expect_fail,hutia_uwd-check-bad,$(ROOT)/build/checks/bad/check_floorplan.out,\
+	  ^floorplan checks of hutia_uwd: 8 of 14 pass,\
+	  python3 scripts/check_floorplan.py hutia_uwd $(TOP_CONFIG) tests/cases/floorplan_bad/hutia_uwd.def \
+	    $(TOP_CHECK_LEFS) tests/cases/floorplan_bad/uwd_tile.lef)
 
 # ------------------------------------------------------------- sign-off
 hutia_uwd-early: $(TOP_RESULTS)/$(TOP_STAGE).odb

@@ -5,6 +5,7 @@
 """Summarize the clk arrivals of the flat timing against the latency cap and skew window."""
 
 import argparse
+import math
 import statistics
 import sys
 
@@ -35,9 +36,13 @@ def read_arrivals(path):
                 continue
             try:
                 group, pin, early, late = fields
-                rows.append((group, pin, float(early), float(late)))
+                early, late = float(early), float(late)
             except ValueError:
                 raise ArrivalError(f"{path}:{number}: unparsed line: {line!r}") from None
+            # float() also reads nan and inf, which no limit can judge
+            if not (group and pin and math.isfinite(early) and math.isfinite(late)):
+                raise ArrivalError(f"{path}:{number}: unparsed line: {line!r}")
+            rows.append((group, pin, early, late))
     if "corner" not in notes:
         raise ArrivalError(f"{path}: names no corner")
     if not rows:

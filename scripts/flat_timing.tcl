@@ -3,7 +3,9 @@
 # ============================================================================
 # FLAT_STEP parasitics writes one level's netlist and corner parasitics from
 # its database; FLAT_STEP timing times the linked hierarchy at one corner in
-# one mode.
+# one mode. A timing run ends with "flat timing: PASS" when both setup and
+# hold slack are 0 ns or more; it ends with an error otherwise, and when an
+# input is missing, a loaded net lacks parasitics or no path is timed.
 
 set step     $::env(FLAT_STEP)
 set platform $::env(PLATFORM_DIR)
@@ -100,7 +102,9 @@ foreach {path what} [list $top_netlist "top netlist" $top_spef "top SPEF" \
                          $tile_netlist "tile netlist" $tile_spef "tile SPEF"] {
     need_file $path $what
 }
-foreach sdc $sdc_files { need_file $root/$sdc "constraints" }
+# Constraint files relative to the repository, or absolute
+set sdc_files [lmap sdc $sdc_files { file join $root $sdc }]
+foreach sdc $sdc_files { need_file $sdc "constraints" }
 file mkdir $out
 
 # ---------------------------------------------------------------- design
@@ -151,6 +155,7 @@ if {[llength $missing]} {
 set ::clock_tree_built 1
 cd $root
 foreach sdc $sdc_files { source $sdc }
+if {![llength [get_clocks -quiet clk]]} { error "flat timing: the constraints define no clock clk" }
 foreach clock [all_clocks] { set_propagated_clock $clock }
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
@@ -194,7 +199,7 @@ say "  tile netlist  [shown $tile_netlist]"
 say "  tile SPEF     [shown $tile_spef], read for [join $tile_names {, }]"
 say "  top layout    [source_of $top_netlist]"
 say "  tile layout   [source_of $tile_netlist]"
-say "  constraints   [join $sdc_files {, }]"
+say "  constraints   [join [lmap sdc $sdc_files { shown $sdc }] {, }]"
 say "  cells         [llength [get_cells -hierarchical *]]"
 
 with_output_to_variable worst_max { report_worst_slack -max -digits 3 }
@@ -260,4 +265,22 @@ if {$mode eq "func"} {
     close $arrivals
 }
 
+# ---------------------------------------------------------------- verdict
+# Negative slack of either kind fails the run; so does a run that times no
+# path, whose worst slack is unbounded.
+set faults {}
+foreach {kind flag} {setup -max hold -min} {
+    set slack [worst_slack $flag]
+    if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+        lappend faults "no $kind path timed"
+    } elseif {$slack < 0} {
+        lappend faults [format "%s slack %.3f ns" $kind $slack]
+    }
+    set worst($kind) $slack
+}
 puts "flat timing: $out/timing_${mode}_$corner.txt"
+if {[llength $faults]} {
+    error "flat timing: FAIL $mode $corner: [join $faults {, }]"
+}
+puts [format "flat timing: PASS %s %s, setup slack %.3f ns, hold slack %.3f ns" \
+          $mode $corner $worst(setup) $worst(hold)]

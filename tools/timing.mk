@@ -7,6 +7,7 @@ TOOLS_TIMING_MK = 1
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/checks.mk
 
 .PHONY: flat-parasitics flat-timing clock-latency flat-timing-bad clock-latency-bad
 
@@ -48,22 +49,26 @@ flat-parasitics:
 # ------------------------------------------------------------- flat timing
 # One run for each corner and mode. The slow corner takes max RC and the
 # fast one min RC. A SPEF line that names no object of the netlists fails the
-# run, as does an error of the timer.
+# run, as do an error of the timer, negative setup or hold slack, and a log
+# without the script's PASS line.
 FLAT_SDC_func  = constraints/hutia_uwd_func.sdc constraints/hutia_uwd.sdc
 FLAT_SDC_shift = constraints/hutia_uwd_shift.sdc
 FLAT_RC_slow_1p08V_125C = max
 FLAT_RC_fast_1p32V_m40C = min
 
-# $(call flat_run,CORNER,MODE,REPORT_DIR,TOP_NETLIST,TILE_NETLIST,TOP_SPEF,TILE_SPEF), one shell line
+# $(call flat_run,CORNER,MODE,REPORT_DIR,TOP_NETLIST,TILE_NETLIST,TOP_SPEF,TILE_SPEF[,SDC]), one
+# shell line; SDC replaces the mode's constraint files.
 define flat_run
 mkdir -p $(3) && cd $(ROOT) && rc=$(FLAT_RC_$(1)) && \
-  FLAT_STEP=timing FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC="$(FLAT_SDC_$(2))" FLAT_REPORT_DIR=$(3) \
+  FLAT_STEP=timing FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC="$(or $(8),$(FLAT_SDC_$(2)))" FLAT_REPORT_DIR=$(3) \
   FLAT_TOP_NETLIST=$(4) FLAT_TILE_NETLIST=$(5) FLAT_TOP_SPEF=$(6) FLAT_TILE_SPEF=$(7) \
   PLATFORM_DIR=$(PLATFORM_DIR_IHP) ROOT=$(ROOT) \
   $(FLAT_PNR) scripts/flat_timing.tcl > $(3)/timing_$(2)_$(1).log 2>&1 \
   || { tail -3 $(3)/timing_$(2)_$(1).log; echo "flat timing: $(2) $(1) failed"; exit 1; }; \
   if grep -E 'STA-16[0-9][0-9]|^\[ERROR' $(3)/timing_$(2)_$(1).log | sort | uniq -c | sort -rn | head -3 | grep .; then \
     echo "flat timing: $(2) $(1): the parasitics name objects that the netlists lack"; exit 1; fi; \
+  grep '^flat timing: PASS' $(3)/timing_$(2)_$(1).log \
+  || { echo "flat timing: $(2) $(1): no PASS line in $(3)/timing_$(2)_$(1).log"; exit 1; }; \
   sed -n '/^Summary/,/^  hold/p' $(3)/timing_$(2)_$(1).txt | sed 's/^/$(2) $(1): /'
 endef
 
@@ -74,43 +79,90 @@ flat-timing: flat-parasitics
 # ------------------------------------------------------------- clock latency
 # Arrivals from the functional runs, against the specification's 4.6 ns
 # insertion delay and 0.7 ns skew.
-CLOCK_LATENCY = python3 $(ROOT)/scripts/clock_latency.py --max-latency 4.6 --max-skew 0.7
+CLOCK_MAX_LATENCY = 4.6
+CLOCK_MAX_SKEW    = 0.7
+CLOCK_LATENCY     = python3 $(ROOT)/scripts/clock_latency.py
+CLOCK_ARRIVALS    = $(foreach corner,$(FLAT_CORNERS),$(FLAT_REPORTS)/clock_arrival_$(corner).tsv)
 
 clock-latency: flat-timing
-	$(CLOCK_LATENCY) --out $(FLAT_BUILD)/clock_latency.txt \
-	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_REPORTS)/clock_arrival_$(corner).tsv)
+	$(CLOCK_LATENCY) --max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) \
+	  --out $(FLAT_BUILD)/clock_latency.txt $(CLOCK_ARRIVALS)
 
 # ------------------------------------------------------------- bad inputs
-# Each must fail: the flow's own tile netlist, which lacks the antenna diodes
-# that the SPEF loads; a tile SPEF without its first net; arrivals against a
-# cap and window below the measured ones; a corner missing; an unparsed line.
-FLAT_BAD = $(FLAT_BUILD)/bad
+# Each case runs the check as its own target runs it, on inputs derived from
+# this build, and must fail with the line given (expect_fail, checks.mk).
+FLAT_BAD        = $(CHECKS_BAD)/flat
+FLAT_BAD_CORNER = slow_1p08V_125C
 
+# $(call flat_bad,CASE,TILE_NETLIST,TOP_SPEF,TILE_SPEF,SDC,PATTERN): the
+# functional run at the slow corner with the top netlist of this build
+flat_bad = $(call expect_fail,flat-timing-bad: $(1),$(FLAT_BAD)/$(1).out,$(6),\
+  $(call flat_run,$(FLAT_BAD_CORNER),func,$(FLAT_BAD)/$(1),$(FLAT_BUILD)/hutia_uwd.v,$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5))))
+
+# The flow's own tile netlist, which lacks the antenna diodes that the SPEF
+# loads; a tile SPEF without its first net; a tile SPEF whose first net's
+# capacitance is a word; no top SPEF; the mode's case analysis without the
+# constraints that define the clocks; the clk period 1.0 ns shorter, which
+# the top's setup slack of a few hundred ps cannot absorb.
 flat-timing-bad: flat-parasitics
-	mkdir -p $(FLAT_BAD)
-	awk '/^\*D_NET/ && !cut { cut = 1; skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	@mkdir -p $(FLAT_BAD)
+	@awk '/^\*D_NET/ && !cut { cut = 1; skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
 	  $(FLAT_BUILD)/uwd_tile.max.spef > $(FLAT_BAD)/uwd_tile_cut.max.spef
-	@for case in netlist spef; do \
-	  tile=$(FLAT_BUILD)/uwd_tile.v; spef=$(FLAT_BUILD)/uwd_tile.max.spef; \
-	  if [ $$case = netlist ]; then tile=$(ROOT)/build/uwd_tile/results/6_final.v; else spef=$(FLAT_BAD)/uwd_tile_cut.max.spef; fi; \
-	  if ( $(call flat_run,slow_1p08V_125C,func,$(FLAT_BAD)/$$case,$(FLAT_BUILD)/hutia_uwd.v,$$tile,$(FLAT_BUILD)/hutia_uwd.max.spef,$$spef) ); \
-	  then echo "flat timing passed the bad $$case"; exit 1; \
-	  else echo "flat timing failed the bad $$case, as it must"; fi; \
-	done
+	@awk '/^\*D_NET/ && !done { $$3 = "unparsed"; done = 1 } 1' \
+	  $(FLAT_BUILD)/uwd_tile.max.spef > $(FLAT_BAD)/uwd_tile_unparsed.max.spef
+	@rm -f $(FLAT_BAD)/hutia_uwd_missing.max.spef
+	@awk '$$1 == "create_clock" && / -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") { $$(i + 1) -= 1.0; cut = 1 } } 1; \
+	  END { exit !cut }' $(ROOT)/constraints/hutia_uwd.sdc > $(FLAT_BAD)/hutia_uwd_period.sdc \
+	  || { echo "flat-timing-bad: no clk period in constraints/hutia_uwd.sdc"; exit 1; }
+	@$(call flat_bad,netlist,$(ROOT)/build/uwd_tile/results/6_final.v,$(FLAT_BUILD)/hutia_uwd.max.spef,\
+	  $(FLAT_BUILD)/uwd_tile.max.spef,,the parasitics name objects that the netlists lack)
+	@$(call flat_bad,cut_spef,$(FLAT_BUILD)/uwd_tile.v,$(FLAT_BUILD)/hutia_uwd.max.spef,\
+	  $(FLAT_BAD)/uwd_tile_cut.max.spef,,flat timing: [0-9]+ loaded nets lack parasitics)
+	@$(call flat_bad,unparsed_spef,$(FLAT_BUILD)/uwd_tile.v,$(FLAT_BUILD)/hutia_uwd.max.spef,\
+	  $(FLAT_BAD)/uwd_tile_unparsed.max.spef,,STA-1670.* syntax error)
+	@$(call flat_bad,missing_spef,$(FLAT_BUILD)/uwd_tile.v,$(FLAT_BAD)/hutia_uwd_missing.max.spef,\
+	  $(FLAT_BUILD)/uwd_tile.max.spef,,flat timing: no top SPEF at)
+	@$(call flat_bad,no_clock,$(FLAT_BUILD)/uwd_tile.v,$(FLAT_BUILD)/hutia_uwd.max.spef,\
+	  $(FLAT_BUILD)/uwd_tile.max.spef,$(filter-out constraints/hutia_uwd.sdc,$(FLAT_SDC_func)),flat timing: the constraints define no clock clk)
+	@$(call flat_bad,period,$(FLAT_BUILD)/uwd_tile.v,$(FLAT_BUILD)/hutia_uwd.max.spef,\
+	  $(FLAT_BUILD)/uwd_tile.max.spef,$(patsubst constraints/hutia_uwd.sdc,$(FLAT_BAD)/hutia_uwd_period.sdc,$(FLAT_SDC_func)),flat timing: FAIL func $(FLAT_BAD_CORNER): setup slack -)
 
-# Each case keeps the other limit out of the way, so that it fails for its own reason.
-clock-latency-bad:
-	mkdir -p $(FLAT_BAD)
-	@slow=$(FLAT_REPORTS)/clock_arrival_slow_1p08V_125C.tsv; fast=$(FLAT_REPORTS)/clock_arrival_fast_1p32V_m40C.tsv; \
-	cp $$slow $(FLAT_BAD)/clock_arrival_unparsed.tsv; \
-	echo "u_tile0/x/CLK 1.0" >> $(FLAT_BAD)/clock_arrival_unparsed.tsv; \
-	for case in "cap:--max-latency 1.0 --max-skew 100 $$slow $$fast" "window:--max-latency 100 --max-skew 0.05 $$slow $$fast" \
-	            "corner:--max-latency 100 --max-skew 100 $$slow" \
-	            "unparsed:--max-latency 100 --max-skew 100 $(FLAT_BAD)/clock_arrival_unparsed.tsv $$fast"; do \
-	  if python3 $(ROOT)/scripts/clock_latency.py --out $(FLAT_BAD)/clock_latency.txt $${case#*:} > $(FLAT_BAD)/clock_latency.log 2>&1; \
-	  then echo "clock latency passed the bad $${case%%:*}"; exit 1; \
-	  else echo "clock latency failed the bad $${case%%:*}, as it must: $$(tail -1 $(FLAT_BAD)/clock_latency.log)"; fi; \
-	done
+# $(call latency_bad,CASE,OPTIONS AND FILES,PATTERN)
+latency_bad = $(call expect_fail,clock-latency-bad: $(1),$(FLAT_BAD)/clock_latency_$(1).out,$(3),\
+  $(CLOCK_LATENCY) --out $(FLAT_BAD)/clock_latency_$(1).txt $(2))
+
+# Limits 0.1 ns under the measured insertion delay and 0.05 ns under the
+# measured skew of the slow corner, each with the other limit as specified;
+# the fast corner missing; no arrival file; a line that does not parse; an
+# arrival that is not a number; an empty file.
+CLOCK_BAD_SLOW = $(FLAT_REPORTS)/clock_arrival_slow_1p08V_125C.tsv
+CLOCK_BAD_FAST = $(FLAT_REPORTS)/clock_arrival_fast_1p32V_m40C.tsv
+CLOCK_BAD_LATE = awk -F'\t' '!/^\#/ && $$1 != "group" { if (n++ == 0 || $$4 > high) high = $$4; if (n == 1 || $$4 < low) low = $$4 }
+
+clock-latency-bad: flat-timing
+	@mkdir -p $(FLAT_BAD)
+	@cp $(CLOCK_BAD_SLOW) $(FLAT_BAD)/clock_arrival_unparsed.tsv
+	@echo "u_tile0/x/CLK 1.0" >> $(FLAT_BAD)/clock_arrival_unparsed.tsv
+	@cp $(CLOCK_BAD_SLOW) $(FLAT_BAD)/clock_arrival_nan.tsv
+	@printf 'top\tu_x/CLK\tnan\tnan\n' >> $(FLAT_BAD)/clock_arrival_nan.tsv
+	@: > $(FLAT_BAD)/clock_arrival_empty.tsv
+	@rm -f $(FLAT_BAD)/clock_arrival_missing.tsv
+	@cap=$$($(CLOCK_BAD_LATE) END { printf "%.3f", high - 0.1 }' $(CLOCK_BAD_SLOW)); \
+	  $(call latency_bad,cap,--max-latency $$cap --max-skew $(CLOCK_MAX_SKEW) $(CLOCK_BAD_SLOW) $(CLOCK_BAD_FAST),\
+	    ^clock latency: slow_1p08V_125C: insertion delay [0-9.]+ ns over)
+	@window=$$($(CLOCK_BAD_LATE) END { printf "%.3f", high - low - 0.05 }' $(CLOCK_BAD_SLOW)); \
+	  $(call latency_bad,window,--max-latency $(CLOCK_MAX_LATENCY) --max-skew $$window $(CLOCK_BAD_SLOW) $(CLOCK_BAD_FAST),\
+	    ^clock latency: slow_1p08V_125C: skew [0-9.]+ ns over)
+	@$(call latency_bad,corner,--max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) $(CLOCK_BAD_SLOW),\
+	  ^clock latency: no arrivals for corner fast_1p32V_m40C)
+	@$(call latency_bad,missing,--max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) \
+	  $(FLAT_BAD)/clock_arrival_missing.tsv $(CLOCK_BAD_FAST),^clock latency: .*No such file)
+	@$(call latency_bad,unparsed,--max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) \
+	  $(FLAT_BAD)/clock_arrival_unparsed.tsv $(CLOCK_BAD_FAST),^clock latency: .*unparsed line)
+	@$(call latency_bad,nan,--max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) \
+	  $(FLAT_BAD)/clock_arrival_nan.tsv $(CLOCK_BAD_FAST),^clock latency: .*unparsed line.*nan)
+	@$(call latency_bad,empty,--max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) \
+	  $(FLAT_BAD)/clock_arrival_empty.tsv $(CLOCK_BAD_FAST),^clock latency: .*names no corner)
 
 define newline
 
