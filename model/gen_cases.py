@@ -909,13 +909,70 @@ def case_wrap(params):
                            phase=rng.uniform(0, 6.28), snr_db=18, rng=rng)
         tapes[carrier] = tape.words()
     schedule = list(range(8)) * (4 * symbols)
+    # Carrier 8 is enabled from the start and sends only after the others
+    selection[WRAP_PRESET] = 0
+    preset_at = preset_segment(params, profiles[0], schedule, tapes)
     traffic = interleave(tapes, schedule) + [None] * TAIL
     preset = [[0, WRITE, PRESET_VALUE, near[0]], [0, WRITE, PRESET_CMD, 0x0F],
               [0, WRITE, PRESET_VALUE, near[4]], [0, WRITE, PRESET_CMD, 0xF0]]
-    accesses = configure(params, profiles, selection, 0xFF, before_enable=preset)
+    accesses = configure(params, profiles, selection, 0xFF | (1 << WRAP_PRESET),
+                         before_enable=preset)
     # PRESET_VALUE keeps its value through the writes to other registers
     accesses.append([0, READ, PRESET_VALUE, 0])
+    accesses += [[preset_at, WRITE, PRESET_VALUE, WRAP_PRESET_VALUE],
+                 [preset_at, WRITE, PRESET_CMD, 1 << WRAP_PRESET],
+                 [preset_at, READ, PRESET_VALUE, 0]]
+
+    # The run of the first unique word is open when the preset lands
+    before = [list(access) for access in accesses if access[0] < preset_at]
+    model = run_case(params, traffic[:preset_at], before)
+    assert model.carriers[WRAP_PRESET].run_open
     return traffic, accesses, {}
+
+
+# Carrier of the wrap case that is preset while enabled, and its new count:
+# odd, and 29 symbols short of the wrap, so that the first block after the
+# preset reads across it
+WRAP_PRESET = 8
+WRAP_PRESET_VALUE = (1 << 24) - 29
+
+
+def preset_segment(params, profile, schedule, tapes):
+    """Carrier 8 alone: blocks 0 to 2, a preset with a run open, three blocks more.
+
+    The first unique word is aligned at the last position of block 2, so its
+    run is open when the block ends. The carrier stops at phase 2 of symbol
+    126, 6 symbols and 2 staged samples past the last word that block 2
+    reads, with too few words for block 3. The preset lands 256 cycles later,
+    with no sample of the carrier within 256 cycles on either side. The next
+    sample is phase 0 of symbol WRAP_PRESET_VALUE, and the second unique word
+    is aligned at the first position of the first block after the preset.
+    That block does not follow: its first position reports the open run and
+    opens a new one. A block that followed would extend the open run over
+    both words into one report. Returns the cycle of the preset.
+    """
+    rng = random.Random(1013)
+    span = params.span
+    old_symbols = span + 2 * params.block + 6
+    aligned = params.win + 2 * params.block + params.block - 1
+    old = Tape(old_symbols + 1)
+    old.noise(0, old_symbols + 1, 4.0, rng)
+    old.burst(aligned - params.win + 1, uw_symbols(params, profile, 0, rng), amplitude=60,
+              timing=0.25, omega=0.01, phase=0.7, snr_db=20, rng=rng)
+    new_symbols = span + 2 * params.block + 30
+    new = Tape(new_symbols)
+    new.noise(0, new_symbols, 4.0, rng)
+    # window of the first position: symbols 1 to W of the new numbering
+    new.burst(1, uw_symbols(params, profile, 24, rng), amplitude=60, timing=0.5,
+              omega=-0.01, phase=2.0, snr_db=18, rng=rng)
+    tapes[WRAP_PRESET] = old.words()[:4 * old_symbols + 2] + new.words()
+
+    schedule += [None] * 2 * ENABLE_QUIET
+    schedule += [WRAP_PRESET] * (4 * old_symbols + 2)
+    preset_at = len(schedule) + ENABLE_QUIET
+    schedule += [None] * (preset_at + ENABLE_QUIET - len(schedule))
+    schedule += [WRAP_PRESET] * (4 * new_symbols)
+    return preset_at
 
 
 def case_offsets(params):

@@ -521,3 +521,51 @@ def test_backpressure_run_open_across_first_block_boundary():
     first_position = model.blocks[1][0] + PARAMS.win + Model.LANDING_DELAY + Model.PEAK_STAGES
     cycles = [cycle for cycle, word in model.reports if word >> 60 == 0]
     assert cycles[0] < first_position < cycles[1]
+
+
+def test_wrap_preset_reports_open_run_at_first_block():
+    # Carrier 8 is preset while enabled, with the run of its first unique
+    # word open. The first block after the preset does not follow: its first
+    # position reports that run (symbol 96) and opens the run of the second
+    # word, which reports next, numbered from the preset. A first block that
+    # followed would extend the run over both words into one report.
+    traffic, accesses, _ = gen_cases.case_wrap(PARAMS)
+    carrier = gen_cases.WRAP_PRESET
+    second = (gen_cases.WRAP_PRESET_VALUE + 1) % (1 << PARAMS.sym_w)
+
+    def reports(model):
+        run_case(PARAMS, traffic, [list(access) for access in accesses], model)
+        return [(cycle, report_fields(word)["symbol"]) for cycle, word in model.reports
+                if word >> 60 == carrier]
+
+    model = Model(PARAMS)
+    closing = reports(model)
+    starts = [cycle for cycle, number, _ in model.blocks if number == carrier]
+    assert len(starts) == 6
+    first_position = starts[3] + PARAMS.win + Model.LANDING_DELAY + Model.PEAK_STAGES
+    assert closing[0] == (first_position, 96)
+    assert [symbol for _, symbol in closing] == [96, second]
+    assert [symbol for _, symbol in reports(Model(PARAMS, restart_closes_run=False))] == [second]
+
+
+def test_preset_of_enabled_carrier_restarts_storing():
+    # Carrier 0 enabled, preset at phase 2 of symbol 1: the two staged
+    # samples are discarded uncounted, the next sample is phase 0 of the
+    # preset count, and its word is the first of a new storing run
+    model = Model(PARAMS)
+    model.write(CARRIER_EN, 1)
+    model.write(CONTROL, 1)
+    for _ in range(6):
+        model.step((0, 0x0101))
+    model.write(0x014, 1000)
+    model.write(0x018, 1)
+    for _ in range(4):
+        model.step((0, 0x0202))
+    assert model.counters["samples_dropped"] == 0
+    assert [(symbol, first) for _, _, symbol, _, first in model.pending] == [(1000, True)]
+    while model.pending:
+        model.step()
+    assert model.carriers[0].commit == 1001
+    assert model.carriers[0].next_end == 1000 + PARAMS.span
+    assert model.carriers[0].first
+

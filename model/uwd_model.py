@@ -262,6 +262,8 @@ class Carrier:
         self.enabled = False
         self.storing = False
         self.staged = []
+        # the word being staged is the first of a storing run
+        self.first_word = False
 
         # scheduler
         self.started = False
@@ -310,7 +312,8 @@ class Model:
     - profile, threshold and CONTROL.hold writes: at least 48 cycles after a
       block start of an affected carrier, and at least 48 + 30 cycles before
       the next one;
-    - PRESET_CMD: before the carrier is enabled.
+    - PRESET_CMD: before the carrier is enabled, or, on an enabled carrier,
+      no sample of it within 256 cycles before or after the access.
     """
 
     # ingest register, queue entry, SRAM write
@@ -328,12 +331,17 @@ class Model:
     # a block stopped by a disable frees the tiles once its context has drained
     DRAIN = 10
 
-    def __init__(self, params, energy_subtract_from=None, detect_needs_energy=True):
+    def __init__(self, params, energy_subtract_from=None, detect_needs_energy=True,
+                 restart_closes_run=True):
         self.params = params
         self.carriers = [Carrier() for _ in range(params.carriers)]
         self.tiles = [Tile(params, energy_subtract_from) for _ in range(params.phases)]
         # False drops the DR-O2 rule, for its test
         self.detect_needs_energy = detect_needs_energy
+        # False lets the first block after a restart follow the block before
+        # it, so that a run open at a preset of an enabled carrier continues,
+        # for the test of that case
+        self.restart_closes_run = restart_closes_run
         self.ring = [[None] * params.ring for _ in range(params.carriers)]
         self.pending = deque()
         self.in_flight = deque()
@@ -374,11 +382,15 @@ class Model:
         elif address == PRESET_VALUE:
             self.preset_value = data & 0xFFFFFF
         elif address == PRESET_CMD:
+            # On an enabled carrier the storing run ends: the next sample,
+            # phase 0, starts a new one, whose first word restarts the
+            # scheduler. Runs, blocks and the ring are left as they are.
             for number, carrier in enumerate(self.carriers):
                 if (data >> number) & 1:
                     carrier.symbol = self.preset_value
                     carrier.phase = 0
                     carrier.staged = []
+                    carrier.storing = False
         elif PROFILE_BASE <= address < PROFILE_BASE + PROFILE_STRIDE * params.profiles:
             profile = self.profiles[(address - PROFILE_BASE) // PROFILE_STRIDE]
             offset = (address - PROFILE_BASE) % PROFILE_STRIDE
@@ -469,12 +481,15 @@ class Model:
         if carrier.enabled and not carrier.storing and carrier.phase == 0:
             carrier.storing = True
             carrier.staged = []
+            carrier.first_word = True
         if carrier.enabled and carrier.storing:
             carrier.staged.append(data)
             if carrier.phase == 3:
                 word = sum(part << (16 * phase) for phase, part in enumerate(carrier.staged))
-                self.pending.append((self.cycle + self.COMMIT_DELAY, number, carrier.symbol, word))
+                self.pending.append((self.cycle + self.COMMIT_DELAY, number, carrier.symbol, word,
+                                     carrier.first_word))
                 carrier.staged = []
+                carrier.first_word = False
         else:
             self.counters["samples_dropped"] += 1
             self.status |= STATUS_SAMPLE_DROP
@@ -483,15 +498,22 @@ class Model:
         if carrier.phase == 0:
             carrier.symbol = (carrier.symbol + 1) % (1 << self.params.sym_w)
 
-    def _commit(self, number, symbol, word):
+    def _commit(self, number, symbol, word, first):
         params = self.params
         carrier = self.carriers[number]
         self.ring[number][symbol % params.ring] = (symbol, word)
         carrier.commit = (symbol + 1) % (1 << params.sym_w)
-        carrier.stored += 1
-        if carrier.enabled and not carrier.started:
+        # The first word of a storing run restarts the carrier: after an
+        # enable, or after a preset of an enabled carrier, when the words
+        # stored before it end an episode of their own
+        if carrier.enabled and first:
+            if carrier.started:
+                self._close_episode(carrier)
             carrier.started = True
             carrier.next_end = (symbol + params.span) % (1 << params.sym_w)
+            carrier.gap = False
+            carrier.first = self.restart_closes_run
+        carrier.stored += 1
 
     # ------------------------------------------------------------- scheduler
 
@@ -645,8 +667,8 @@ class Model:
     def step(self, sample=None):
         """One clk cycle: due commits, the sample, the scheduler, then the positions due."""
         while self.pending and self.pending[0][0] <= self.cycle:
-            _, number, symbol, word = self.pending.popleft()
-            self._commit(number, symbol, word)
+            _, number, symbol, word, first = self.pending.popleft()
+            self._commit(number, symbol, word, first)
         if sample is not None:
             self._ingest(*sample)
         self._schedule()
