@@ -3,192 +3,221 @@ Hutia-UWD design review
 ==============================================
 
 The plan of Hutia-UWD was reviewed twice before design work: first the
-architecture, then the specification with its floorplan and clocking. Each
-finding below gives the case that failed, its severity, the fix in the
-design, and the test or run that shows the fix holds. A finding is serious
+architecture, then the specification with its floorplan and clocking. Two
+more faults of the plan were found while the RTL and the model were written.
+Each finding below gives the case that failed, its severity, the fix in the
+design, the test or run that covers it, and its state. A finding is serious
 when its case gives a wrong report, a hang or a layout that cannot pass
-sign-off, and minor when it would mislead a number or a later step.
+sign-off, and minor when it would mislead a number or a later step. The
+specification, *Hutia-UWD burst preamble correlator*, is cited as the
+Specification.
 
-Bench runs are named by their ``test`` plusarg, and all 12 pass against the
-model's expected reports and counters: ``workload``, ``single``, ``aligned``,
-``staggered``, ``adaptive``, ``config``, ``backpressure``, ``overrun``,
-``silence``, ``wrap``, ``offsets`` and ``reset``. The model's 40 tests pass.
-In the top's sign-off run top-w24-signoff-4 the bench covers 99.4% of the
-lines and 98.3% of the branches, and catches 27 of 30 mutants and 17 of 20
-control mutants.
+1 Tests and runs
+================
 
-The layout runs are listed here:
+A finding is closed when the tests and runs named beside it exist in the
+repository, cover its failing case, and passed in the run named. A finding
+is open when part of its case is not run or its fix rests on an argument
+that no run checks, and the reason is given beside it. Of the 25 findings,
+24 are closed and 1 is open.
 
-- The tile's placement run at W = 24, with the column script.
-- The routed tile and its sign-off run tile-w24-signoff-4: SIGNOFF PASS,
-  28 checks passed.
-- The routed top, run top-w24-route.
-- The top's sign-off run top-w24-signoff-3: 28 checks passed and 2 failed.
-  The RTL check could not pair 639 registers of ``u_ingest`` with the RTL,
-  and the levels check found the tile's sign-off report older than a change
-  to the peak logic's RTL.
-- The top's final sign-off run top-w24-signoff-4, on the same layouts, after
-  the ``u_ingest`` registers were listed among those that the RTL check
-  cannot pair by name, and after the tile's sign-off run tile-w24-signoff-4:
-  SIGNOFF PASS, 30 checks passed, with the same figures.
+The findings are covered by these tests and runs:
 
-The state is "passes" when the named test, run or check exists and passes.
-Every finding below passes.
+- Bench runs of the testbench ``hutia_uwd_tb``, named by their ``test``
+  plusarg: ``workload``, ``single``, ``aligned``, ``staggered``,
+  ``adaptive``, ``config``, ``backpressure``, ``overrun``, ``silence``,
+  ``wrap``, ``offsets`` and ``reset``. Their cases are generated from the
+  model and described in *Testbench cases*. All 12 gave ``BENCH PASS``
+  against the model's reports and counters, with the RTL's assertions
+  enabled, in the top's sign-off run top-w24-signoff-4. The RTL and the
+  testbench have not changed since that run. In the same run the bench
+  covers 99.4% of the lines and 98.3% of the branches, and catches 27 of 30
+  mutants and 17 of 20 control mutants. CI runs the bench, with coverage
+  and mutants, at every landing.
+- The model's 43 tests, run by ``make model``, which CI also runs at every
+  landing. All 43 pass.
+- The tile's placement at W = 24 with the column script, and its routed
+  layout with sign-off run tile-w24-signoff-4: ``SIGNOFF PASS``, 28 checks
+  passed. The slice report of the routed tile (project script) comes from
+  the same layout.
+- The top's routed layout, run top-w24-route, and its sign-off run
+  top-w24-signoff-4 on the same layouts: ``SIGNOFF PASS``, 30 checks passed.
+  The flat clock latency report (project script) comes from these layouts.
+- The rebuild of both levels from a clean checkout, run clean-rebuild. The
+  tile gave ``SIGNOFF PASS``. The top passed 30 checks and failed
+  ``record``, because its layout differs from the recorded one from the
+  clock tree stage on. The layout figures below are those of
+  top-w24-signoff-4.
 
-1 Review of the architecture
+The layout runs are listed in *Runs*, each with its record.
+
+2 Review of the architecture
 ============================
 
 The findings of the first review are listed in the following table.
 
-====== ============================================ ======== ============================================ ====================================== ==========
-ID     Failing case                                 Severity Fix                                          Covered by                             State
-====== ============================================ ======== ============================================ ====================================== ==========
-DR-O1  One carrier, W = 32: block 2 starts with     serious  The running sum subtracts the sample that    Bench ``single`` and ``workload``,     passes
-       symbols 32 to 63 of block 1 in the delay              leaves tap W - 1 only from the block's       energy of back-to-back blocks of one
-       line, the sum removes them again, and the             (W+1)-th sample on.                          and of 16 carriers against the model.
-       first position gets about 1/32 of its                                                              Model tests of back-to-back energy,
-       energy.                                                                                            which fail without the rule
-DR-O2  An enabled carrier of all-zero samples has   serious  A position detects only when its energy is   Bench ``silence``: zero gaps before    passes
-       metric 0 and energy 0, and 0 >= threshold             above 0, in the model and the RTL.           and between bursts, no report from
-       x 0 holds, so every position detects and a                                                         silence. Model tests of silence,
-       burst after silence lands in an open run.                                                          which fail without the rule
-DR-O3  A 14-iteration CORDIC errs by up to          serious  The specification defines the CORDIC step    Bench ``offsets``: best phases 0 to    passes
-       atan(2^-13), so about 4% of angles near a             by step, and the model runs the same steps   3, sums on the axes, in every quadrant
-       12-bit step land on the neighbouring code             and truncates their result.                  and at full scale. Model tests of the
-       against an ideal atan2.                                                                            CORDIC on the axes and within its
-                                                                                                          bound
-DR-L1  All 16 carriers at 31.75 symbols, then each  serious  The overrun rule acts at ``commit - b0`` >   Bench ``adaptive`` (that traffic at    passes
-       block's samples sent only to carriers not             120 and skips, flags and counts positions    W = 24, ``commit - b0`` up to 101, no
-       yet served: the last one starts at                    that would be overwritten. The model's       overrun) and ``overrun``
-       ``commit - b0`` = 130.5 symbols at W = 40,            worst case of that traffic reaches 120 at    (``CONTROL.hold`` with a run open, and
-       beyond the 128-symbol ring.                           W = 34 and 121 at W = 35, so W is allowed    blocks starting at 120 and at 121).
-                                                             from 24 to 34 (specification, section 5.2).  Model tests: no overrun up to W = 34,
-                                                                                                          overrun from W = 36, and the limit
-                                                                                                          probe
-DR-L3  Back-to-back blocks of carriers on           serious  The threshold is latched at block start and  Bench ``config``: alternating carriers passes
-       different profiles: the first block's last            carried in the block context to the peak     on profiles with different
-       positions meet the second block's threshold.          logic.                                       thresholds, and a threshold write
-       A threshold written mid-block lands the same                                                       during a block
-       way.
-DR-L4  A run open when its carrier is disabled      serious  A block that does not follow the carrier's   Bench ``config`` (disable and          passes
-       never ends, and after re-enable two                   last position is flagged, and the peak       re-enable with a run open) and
-       preambles give one report. An overrun or a            logic reports the open run before it.        ``overrun`` (overrun with a run open)
-       skipped block joins runs the same way.                Disabling a carrier clears its open run,
-                                                             counted as a dropped report.
-DR-L5  ``rst_n`` low, ``presetn`` high: an APB      serious  The clk domain's reset state is carried      Bench ``reset``: reads and writes      passes
-       write raises a request that is never                  into pclk, accesses end in their first       with ``rst_n`` held low, then normal
-       acknowledged, ``apb_pready`` stays low, and           cycle with ``apb_pslverr`` = 1, and a        access after release
-       the request executes on the reset registers           pending request is withdrawn.
-       afterwards.
-DR-B1  50 bits a tap at 16.8 um a scan flop need    serious  Two bits share a column on alternate rows,   Tile placement run at W = 24 with the  passes
-       840 um of columns in a tile about 550 um              on a 17.28 um pitch, with a tap pitch of 8   column script: 1,600 registers fixed,
-       wide, so the legaliser would move the                 to 9 rows.                                   slice report 0 moved. Slice report of
-       scripted registers beyond 2 rows.                                                                  the routed tile (the layout of run
-                                                                                                          tile-w24-signoff-4): 1,600 registers,
-                                                                                                          0 moved, worst 0.00 rows
-DR-B2  Metal1 and Metal5 are both horizontal, so    serious  Vertical Metal4 straps join the rails to the Tile sign-off run tile-w24-signoff-4:  passes
-       Metal1 rails under Metal5 straps meet them            Metal5 straps, which stay the tile's supply  the grid check passes, and static IR
-       only where they coincide and 19 rows in 20            pins.                                        drop is 0.029% (0.345 mV) against the
-       float.                                                                                             1.5% goal
-DR-B3  With the 8:1 select in the band, about 606   serious  The 8:1 select sits in the bank channel, so  Top route run top-w24-route:           passes
-       wires must cross the lower SRAM row through           only the 64 selected bits cross: 158 wires.  global-route overflow 0 tracks and 0
-       gaps of about 62 um, which hold 258 vertical                                                       router markers. The first top run
-       tracks on Metal2 and Metal4.                                                                       overflowed by 28 tracks at the western
-                                                                                                          gap until the write word was fixed
-                                                                                                          under the western and eastern gaps
-L1     Counting ``sustained_pct`` over all samples  minor    It counts the positions that the offered     Bench ``workload``:                    passes
-       would read below 100 at full throughput,              samples complete into whole blocks.          ``sustained_pct`` = 100
-       because the first W symbols and a trailing
-       partial block are never correlated.
-L2     A landing register on the tile inputs would  minor    The tile inputs come straight from the read  Bench runs, through the tile latency   passes
-       add a cycle that the context delay line did           word register, landing registers sit only    assertion. Top sign-off run
-       not count.                                            on the tile outputs, and the context delay   top-w24-signoff-4, slow corner: the
-                                                             line counts them.                            read word to the tiles has +3.548 ns
-                                                                                                          of setup slack
-L3     Symbol comparisons across the wrap at 2^24   minor    Every comparison is modulo 2^24, and         Bench ``wrap``: counts preset to       passes
-       are wrong unless taken modulo 2^24, and               presets bring the counts near the wrap.      2^24 - 150 and 2^24 - 40
-       reaching the wrap by traffic takes 3 s.
-L4     Full scale hits powers of two (C = 8,192,    minor    Widths are ``$clog2`` of the maximum plus    Model tests of the package widths,     passes
-       E = 2^20 at W = 32), where ``$clog2`` of the          one, and one more for a sign.                which fail one bit short, and bench
-       maximum is one bit short.                                                                          ``offsets`` with full-scale samples
-L5     Hold into the SRAM inputs is 0.76 to 1.05    minor    The SRAM clock pins sit at the early end of  Top sign-off run top-w24-signoff-4:    passes
-       ns at the slow corner, about 600 delay cells          the skew window, and the delay cells count   hold slack into the SRAM pins +0.182
-       if the SRAM clocks are not early.                     in the top's size.                           ns at the fast corner and +0.486 ns at
-                                                                                                          the slow corner. The SRAM clock pins
-                                                                                                          are the earliest clk sinks, 3.523 to
-                                                                                                          3.575 ns at the slow corner (flat
-                                                                                                          clock latency report). The routed top
-                                                                                                          holds 688 delay cells, clock tree
-                                                                                                          included
-L6     The landing register can stand 2.4 mm from   minor    The threshold product has a register stage   Top sign-off run top-w24-signoff-4:    passes
-       the peak logic, too far for the product and           of its own.                                  setup slack +0.266 ns at the slow
-       the compare in one cycle.                                                                          corner over the whole top, and +0.909
-                                                                                                          ns into the threshold product
-                                                                                                          registers
-L7     A Metal5 strap over an SRAM in only one      minor    Straps in both bands: VDD within 38.8 um of  Top sign-off run top-w24-signoff-4:    passes
-       supply band leaves the other band's Metal4            the pin edge, VDDARRAY from 45.5 um on.      the grid check passes for VDD and VSS,
-       pins unconnected.                                                                                  and static IR drop is 0.088% (1.054
-                                                                                                          mV)
-====== ============================================ ======== ============================================ ====================================== ==========
+====== ====================================== ======== ====================================== ================================================== ======
+ID     Failing case                           Severity Fix                                    Covered by                                         State
+====== ====================================== ======== ====================================== ================================================== ======
+DR-O1  One carrier, W = 32: block 2 starts    serious  The running sum subtracts the sample   Bench ``single`` (one carrier), ``silence`` (two   closed
+       with symbols 32 to 63 of block 1 in             that leaves tap W - 1 only from the    carriers in turn) and ``workload`` (16 carriers):
+       the delay line, the sum removes them            block's (W+1)-th sample on.            energy of back-to-back blocks against the model.
+       again, and the first position gets                                                     Model tests ``test_energy_back_to_back`` and
+       about 1/32 of its energy.                                                              ``test_energy_in_model_blocks``, and
+                                                                                              ``test_energy_check_fails_without_block_rule``,
+                                                                                              which shows the check failing without the rule
+DR-O2  (With DR-L2.) An enabled carrier of    serious  A position detects only when its       Bench ``silence``: zero gaps before and between    closed
+       all-zero samples has metric 0 and               energy is above 0, in the model and    bursts, no report from silence. Model tests
+       energy 0, and 0 >= threshold x 0                the RTL.                               ``test_silence_gives_no_report`` and
+       holds, so every position detects and a                                                 ``test_silence_check_fails_without_energy_rule``
+       burst after silence lands in an open
+       run.
+DR-O3  A 14-iteration CORDIC errs by up to    serious  The specification defines the CORDIC   Bench ``offsets``: best phases 0 to 3, sums on the closed
+       atan(2^-13), so about 4% of angles              step by step, and the model runs the   axes, in every quadrant and at full scale, offsets
+       near a 12-bit step land on the                  same steps and truncates their result. exact against the model. Model tests
+       neighbouring code against an ideal                                                     ``test_cordic_axes_exact``,
+       atan2.                                                                                 ``test_cordic_within_bound`` and
+                                                                                              ``test_cordic_check_fails_on_wrong_constant``
+DR-L1  All 16 carriers at 31.75 symbols, then serious  The overrun rule acts at               Bench ``adaptive`` (that traffic at W = 24,        closed
+       each block's samples sent only to               ``commit - b0`` > 120 and skips, flags ``commit - b0`` up to 101, no overrun) and
+       carriers not yet served: the last one           and counts positions that would be     ``overrun`` (``CONTROL.hold``, then blocks
+       starts at ``commit - b0`` = 130.5               overwritten. The model's worst case of starting at ``commit - b0`` = 120 and 121, the
+       symbols at W = 40, beyond the                   that traffic reaches 120 at W = 34 and second with one overrun step, flagged and
+       128-symbol ring.                                121 at W = 35, so W is allowed from 24 counted). Model tests
+                                                       to 34 (Specification, section 5.2),    ``test_ring_bound_holds_to_34``,
+                                                       not to 37 as first planned.            ``test_ring_bound_fails_from_36`` (W = 36 and 40),
+                                                                                              ``test_overrun_limit_probe`` and
+                                                                                              ``test_probe_check_fails_on_other_limit``
+DR-L3  Back-to-back blocks of carriers on     serious  The threshold is latched at block      Bench ``config``: carriers in turn on profiles     closed
+       different profiles: the first block's           start and carried in the block context with different thresholds, and a threshold write
+       last positions meet the second block's          to the peak logic.                     during a block that must still see the old
+       threshold. A threshold written                                                         threshold
+       mid-block lands the same way.
+DR-L4  A run open when its carrier is         serious  A block that does not follow the       Bench ``config`` (disable and re-enable with a run closed
+       disabled never ends, and after                  carrier's last position is flagged,    open, and a skipped block with a run open) and
+       re-enable two preambles give one                and the peak logic reports the open    ``overrun`` (an overrun step with a run open)
+       report. An overrun or a skipped block           run before it. Disabling a carrier
+       joins runs the same way.                        clears its open run, counted as a
+                                                       dropped report.
+DR-L5  ``rst_n`` low, ``presetn`` high: an    serious  The clk domain's reset state is        Bench ``reset``: reads and writes with ``rst_n``   closed
+       APB write raises a request that is              carried into pclk, accesses end in     held low, each ending at once with ``apb_pslverr``
+       never acknowledged, ``apb_pready``              their first cycle with ``apb_pslverr`` = 1 and no write taking effect, then normal access
+       stays low, and the request executes on          = 1, and a pending request is          after release
+       the reset registers afterwards.                 withdrawn.
+DR-B1  50 bits a tap at 16.8 um a scan flop   serious  Two bits share a column on alternate   The tile's placement at W = 24 with the column     closed
+       need 840 um of columns in a tile about          rows, on a 17.28 um pitch, with a tap  script: 1,600 registers fixed, none moved. Slice
+       550 um wide, so the legaliser would             pitch of 8 to 9 rows.                  report of the routed tile of run
+       move the scripted registers beyond 2                                                   tile-w24-signoff-4: 1,600 registers, 0 moved,
+       rows.                                                                                  worst 0.00 rows
+DR-B2  Metal1 and Metal5 are both horizontal, serious  Vertical Metal4 straps join the rails  Tile sign-off run tile-w24-signoff-4: the grid     closed
+       so Metal1 rails under Metal5 straps             to the Metal5 straps, which stay the   check passes, and static IR drop is 0.029% (0.345
+       meet them only where they coincide and          tile's supply pins.                    mV) against the 1.5% goal
+       19 rows in 20 float.
+DR-B3  With the 8:1 select in the band, about serious  The 8:1 select sits in the bank        Top route run top-w24-route: global-route overflow closed
+       606 wires must cross the lower SRAM             channel, so only the 64 selected bits  0 tracks and 0 router markers. The first top run,
+       row through gaps of about 62 um, which          cross: 158 wires.                      top-w24-grt, overflowed by 28 tracks at the
+       hold 258 vertical tracks on Metal2 and                                                 western gap until the write word was fixed under
+       Metal4.                                                                                the western and eastern gaps
+L1     Counting ``sustained_pct`` over all    minor    It counts the positions that the       Bench ``workload``: ``sustained_pct`` = 100 in run closed
+       samples would read below 100 at full            offered samples complete into whole    top-w24-signoff-4
+       throughput, because the first W                 blocks.
+       symbols and a trailing partial block
+       are never correlated.
+L2     A landing register on the tile inputs  minor    The tile inputs come straight from the Every bench run, through the RTL's tile latency    closed
+       would add a cycle that the context              read word register, landing registers  assertion. Top sign-off run top-w24-signoff-4,
+       delay line did not count.                       sit only on the tile outputs, and the  slow corner: the read word to the tiles has +3.548
+                                                       context delay line counts them.        ns of setup slack
+L3     Symbol comparisons across the wrap at  minor    Every comparison is modulo 2^24, and   Bench ``wrap``: counts preset to 2^24 - 151 and    closed
+       2^24 are wrong unless taken modulo              presets bring the counts near the      2^24 - 41, unique words before, across and after
+       2^24, and reaching the wrap by traffic          wrap.                                  symbol 0
+       takes 3 s.
+L4     Full scale hits powers of two (C =     minor    Widths are ``$clog2`` of the maximum   Model tests ``test_package_widths`` and            closed
+       8,192, E = 2^20 at W = 32), where               plus one, and one more for a sign.     ``test_width_check_fails_one_bit_short``. Bench
+       ``$clog2`` of the maximum is one bit                                                   ``offsets`` with full-scale samples
+       short.
+L5     Hold into the SRAM inputs is 0.76 to   minor    The SRAM clock pins sit at the early   Top sign-off run top-w24-signoff-4: hold slack     closed
+       1.05 ns at the slow corner, about 600           end of the skew window, and the delay  into the SRAM pins +0.182 ns at the fast corner
+       delay cells if the SRAM clocks are not          cells count in the top's size.         and +0.486 ns at the slow corner. The SRAM clock
+       early.                                                                                 pins are the earliest clk sinks, 3.523 to 3.575 ns
+                                                                                              at the slow corner (flat clock latency report).
+                                                                                              The routed top holds 688 delay cells, clock tree
+                                                                                              included
+L6     The landing register can stand 2.4 mm  minor    The threshold product has a register   Top sign-off run top-w24-signoff-4: setup slack    closed
+       from the peak logic, too far for the            stage of its own.                      +0.266 ns at the slow corner over the whole top,
+       product and the compare in one cycle.                                                  and +0.909 ns into the threshold product registers
+L7     A Metal5 strap over an SRAM in only    minor    Straps in both bands: VDD within 38.8  Top sign-off run top-w24-signoff-4: the grid check closed
+       one supply band leaves the other                um of the pin edge, VDDARRAY from 45.5 passes, and static IR drop is 0.088% (1.054 mV)
+       band's Metal4 pins unconnected.                 um on.
+====== ====================================== ======== ====================================== ================================================== ======
 
-2 Review of the specification
+3 Review of the specification
 =============================
 
 The findings of the second review are listed in the following table.
 
-====== ============================================ ======== ============================================ ====================================== ==========
-ID     Failing case                                 Severity Fix                                          Covered by                             State
-====== ============================================ ======== ============================================ ====================================== ==========
-SR-1   The symbol index and phase in a report       serious  Every valid sample of a carrier is counted   Bench ``config`` (carrier enabled      passes
-       counted from a point the demodulator cannot           from reset, enabled or not, and storage      mid-stream, symbol index and phase
-       know, such as the carrier's enable, so it             starts at the next phase-0 sample after      against the model) and ``reset``
-       could not place a report on its samples.              enable.
-SR-2   The top and the tile could each use the      serious  Each level has 1.5%: the top from its        Static IR drop 0.088% (1.054 mV) in    passes
-       whole 3% IR-drop limit, and the drops add:            supply pins to the tile pins, the tile from  the top sign-off run top-w24-signoff-4
-       a cell in a tile could see up to 6%.                  its Metal5 pins. Each share is a sign-off    and 0.029% (0.345 mV) in the tile
-                                                             goal of its level.                           sign-off run tile-w24-signoff-4, each
-                                                                                                          against the 1.5% goal of its level.
-                                                                                                          The goals check passes in both
-SR-3   A clk-domain reset set the pclk side's       serious  The reset state is caught by an asynchronous Bench ``reset`` (``rst_n`` in each     passes
-       error state asynchronously, so                        set and passed through two more pclk stages  cycle of an access). Crossing check of
-       ``apb_pready`` and ``apb_pslverr`` could              before it affects ``apb_pready``,            the top sign-off run
-       change between pclk edges, inside the                 ``apb_pslverr`` or the request.              top-w24-signoff-4: 2,096 crossings, 0
-       master's setup window.                                                                             unlisted. It checks structure only,
-                                                                                                          and leaves pulse widths and data
-                                                                                                          stability to the bench
-SR-4   A carrier disabled while its block was in    serious  The remaining positions of the carrier's     Bench ``config``: disable with a block passes
-       the tiles finished the block after the run            block are cancelled: they neither open nor   in flight, re-enable, and a burst
-       was cleared, opened a new run, and that               extend nor report a run.                     that must give its own report
-       stale run was reported after re-enable.
-SR-5   ``presetn`` alone, in the cycles when the    serious  Address and data are held in pclk registers  Bench ``reset``: ``presetn`` at its    passes
-       clk domain captured a write, changed the              without reset while a request is pending,    minimum length in each cycle of a
-       address or data under it, so a register               and ``presetn`` has a minimum length that    write, register holds the old or the
-       took part of a write.                                 covers the capture and the acknowledge.      new value, never a mix
-SR-6   A block whose profile was not valid either   serious  A skipped block advances the carrier's       Bench ``config``: profile invalid for  passes
-       stalled the scheduler on that carrier or              position by 32 with no read, is counted,     one block with a run open
-       let the run continue across the 32 skipped            and sets the carrier's gap flag, so the
-       positions, joining two runs.                          next block does not follow.
-====== ============================================ ======== ============================================ ====================================== ==========
+====== ====================================== ======== ====================================== ================================================== ======
+ID     Failing case                           Severity Fix                                    Covered by                                         State
+====== ====================================== ======== ====================================== ================================================== ======
+SR-1   The symbol index and phase in a report serious  Every valid sample of a carrier is     Bench ``config`` (carrier 10 enabled between two   closed
+       counted from a point the demodulator            counted from reset, enabled or not,    samples after 405 samples sent while disabled, its
+       cannot know, such as the carrier's              and storing starts at the next phase-0 first sample after the enable phase 1, symbol
+       enable, so it could not place a report          sample after enable.                   index and phase against the model) and ``reset``
+       on its samples.
+SR-2   The top and the tile could each use    serious  Each level has 1.5%: the top from its  Static IR drop 0.088% (1.054 mV) in the top        closed
+       the whole 3% IR-drop limit, and the             supply pins to the tile pins, the tile sign-off run top-w24-signoff-4 and 0.029% (0.345
+       drops add: a cell in a tile could see           from its Metal5 pins. Each share is a  mV) in the tile sign-off run tile-w24-signoff-4,
+       up to 6%.                                       sign-off goal of its level.            each against the 1.5% goal of its level. The goals
+                                                                                              check passes in both
+SR-3   A clk-domain reset set the pclk side's serious  The reset state is caught by an        Bench ``reset`` (``rst_n`` in each clk half-cycle  closed
+       error state asynchronously, so                  asynchronous set and passed through    around a write or a read crossing). Crossing check
+       ``apb_pready`` and ``apb_pslverr``              two more pclk stages before it affects of the top sign-off run top-w24-signoff-4: 2,096
+       could change between pclk edges,                ``apb_pready``, ``apb_pslverr`` or the crossings, 0 unlisted. It checks structure only,
+       inside the master's setup window.               request.                               and leaves pulse widths and data stability to the
+                                                                                              bench
+SR-4   A carrier disabled while its block was serious  The remaining positions of the         Bench ``config``: carriers 6 and 7 disabled while  closed
+       in the tiles finished the block after           carrier's block are cancelled: they    a block of theirs is in the tiles and in the peak
+       the run was cleared, opened a new run,          neither open nor extend nor report a   logic, then enabled again, with a burst that must
+       and that stale run was reported after           run.                                   give its own report. The generator moves each
+       re-enable.                                                                             disable over 20 cycles with the same reports.
+                                                                                              Model test
+                                                                                              ``test_config_disables_cancel_runs_in_flight``
+SR-5   ``presetn`` alone, in the cycles when  serious  Address and data are held in pclk      Bench ``reset``: ``presetn`` at its minimum length closed
+       the clk domain captured a write,                registers without reset while a        in each clk half-cycle of a write crossing,
+       changed the address or data under it,           request is pending, and ``presetn``    register holds the old or the new value, never a
+       so a register took part of a write.             has a minimum length that covers the   mix
+                                                       capture and the acknowledge.
+SR-6   A block whose profile was not valid    serious  A skipped block advances the carrier's Bench ``config``: carrier 8's profile not valid    closed
+       either stalled the scheduler on that            position by 32 with no read, is        for three of its blocks, the first of them with a
+       carrier or let the run continue across          counted, and sets the carrier's gap    run open, while carrier 9 is served and reports
+       the 32 skipped positions, joining two           flag, so the next block does not
+       runs.                                           follow.
+====== ====================================== ======== ====================================== ================================================== ======
 
-3 Faults found in implementation
+4 Faults found in implementation
 ================================
 
 Two faults of the plan were found while the RTL and the model were written.
 Both change figures of the architecture, and they are listed in the
 following table in the same form.
 
-====== ============================================ ======== ============================================ ====================================== ==========
-ID     Failing case                                 Severity Fix                                          Covered by                             State
-====== ============================================ ======== ============================================ ====================================== ==========
-IM-1   Sixteen carriers in round-robin order with   serious  The queue writes the oldest entry whose bank Every bench run: the RTL asserts at     passes
-       aligned phases and symbol counts s0 + 2c              is not read and that has no older entry of   most 6 entries, and the bench holds
-       (modulo 8): an in-order write queue reaches           its own carrier. Searches over adversarial   ``QUEUE_PEAK`` to at most 6 (it read
-       9 entries, and with 8 entries one word is             orders and over 16-word bursts give at most  1 to 4). The bound rests on searches,
-       lost.                                                 6 entries (specification, section 4.1).      not on a proof
-IM-2   ``MSQ_W`` taken from 2 (256 W)^2 is one bit  minor    ``MSQ_W`` is ``$clog2((256 W)^2 + 1)``,      Model tests of the package widths and  passes
-       wider than \|C\|^2 can reach, because                 since \|x conj(u)\| <= 256. At W = 24 it is  of the metric's shift, which fail on a
-       \|x conj(u)\| <= 256 already includes the             26 bits, ``METRIC_SHIFT`` 10 and             wrong shift. Bench ``offsets`` with
-       QPSK factor. The metric's top bit was then            ``THR_SHIFT`` 20.                            full-scale samples
-       always 0, and the metric lost one bit of
-       resolution.
-====== ============================================ ======== ============================================ ====================================== ==========
+====== ====================================== ======== ====================================== ================================================== ======
+ID     Failing case                           Severity Fix                                    Covered by                                         State
+====== ====================================== ======== ====================================== ================================================== ======
+IM-1   Sixteen carriers in round-robin order  serious  The queue writes the oldest entry      Every bench run: the RTL asserts at most 6         open
+       with aligned phases and symbol counts           whose bank is not read and that has no entries, and the bench holds ``QUEUE_PEAK`` to at
+       s0 + 2c (modulo 8): an in-order write           older entry of its own carrier.        most 6 (it read 1 to 4 in run top-w24-signoff-4).
+       queue reaches 9 entries, and with 8             Searches over adversarial orders and   Open: no bench case drives the failing case
+       entries one word is lost.                       over 16-word bursts give at most 6     (``aligned`` runs equal symbol counts), the
+                                                       entries (Specification, section 4.1).  searches that give the bound are not in the
+                                                                                              repository and cannot be run again, and the bound
+                                                                                              is not proven. No bench run puts two words of one
+                                                                                              carrier in the queue at once or fills it
+                                                                                              (uncovered lines of the queue in run
+                                                                                              top-w24-signoff-4)
+IM-2   ``MSQ_W`` taken from 2 (256 W)^2 is    minor    ``MSQ_W`` is                           Model tests ``test_package_widths`` and            closed
+       one bit wider than \|C\|^2 can reach,           ``$clog2((256 W)^2 + 1)``, since \|x   ``test_metric_check_fails_on_wrong_shift``, which
+       because \|x conj(u)\| <= 256 already            conj(u)\| <= 256. At W = 24 it is 26   fails on a wrong shift. Bench ``offsets`` with
+       includes the QPSK factor. The metric's          bits, ``METRIC_SHIFT`` 10 and          full-scale samples
+       top bit was then always 0, and the              ``THR_SHIFT`` 20.
+       metric lost one bit of resolution.
+====== ====================================== ======== ====================================== ================================================== ======

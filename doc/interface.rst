@@ -237,7 +237,8 @@ Fields:
   samples are still stored, and backlogs grow, so that the overrun rule can
   be reached.
 - ``PROFILE_SEL``: carrier c uses profile ``PROFILE_SEL[2c+1:2c]``. A block
-  takes its carrier's profile number and profile at its start.
+  takes its carrier's profile number at its launch and the profile's
+  registers one edge later, at its start (section 8.3).
 - ``STATUS``: each bit is set by its event and cleared by writing 1 to it.
   ``sample_drop``, ``overrun``, ``queue_overflow``, ``report_drop`` and
   ``block_skip`` are set whenever ``SAMPLES_DROPPED``,
@@ -250,15 +251,17 @@ Fields:
   count is loaded with ``PRESET_VALUE`` and its phase count with 0, so that
   its next sample is phase 0 of symbol ``PRESET_VALUE``. Presets serve to
   bring the counts near the wrap at 2^24 in tests. A preset is meant for a
-  disabled carrier. On an enabled carrier it restarts storage at the next
-  sample and the carrier's blocks from the first word stored after it; a run
-  open at the preset is reported before the first of those blocks, and no
-  open run is cleared or counted as dropped. A read returns 0.
+  disabled carrier. It acts at the clk edge after its access edge. On an
+  enabled carrier it restarts storage at the next sample and the carrier's
+  blocks from the first word stored after it. A run open at the preset is
+  reported before the first of those blocks, and no open run is cleared or
+  counted as dropped. A block of the old numbering that is still to read
+  can read words stored after the preset (section 8.3). A read returns 0.
 - Counters: 32 bits, modulo 2^32, cleared by ``rst_n`` only. Each counter
   follows its event by one clk cycle.
   ``OVERRUN_POSITIONS`` adds 32 for each 32 positions skipped.
   ``REPORTS_DROPPED`` counts reports dropped at a full FIFO and open runs
-  cleared by a disable (case 19 of section 8). ``POSITIONS`` counts the
+  cleared by a disable (section 8.1, row A6). ``POSITIONS`` counts the
   positions that reach the peak logic's landing registers without having
   been cancelled. The positions of a skipped block or of an overrun step are
   not counted.
@@ -318,9 +321,10 @@ The effects of ``presetn`` are:
 - The APB logic leaves reset after the second pclk edge after the rise. An
   access whose setup cycle fell before that, and that is still waiting with
   ``apb_psel`` = 1, is decided at the third edge, because the idle slave
-  starts on ``apb_psel`` alone, and is served as section 5 gives. With the clk domain out of reset, an access in the first
-  cycle after ``presetn`` ends is therefore served normally. The APB master
-  need not be reset with ``presetn``.
+  starts on ``apb_psel`` alone, and is served as section 5 gives. With the
+  clk domain out of reset, an access in the first cycle after ``presetn``
+  ends is therefore served normally. The APB master need not be reset with
+  ``presetn``.
 
 ``test_mode`` = 1 bypasses both synchronisers, so each reset then acts and
 releases directly. This is used in the scan shift mode only.
@@ -328,78 +332,296 @@ releases directly. This is used in the scan shift mode only.
 8 Concurrent requests
 =====================
 
-The outcomes where two requests meet on one register or resource are listed
-in the following table. A write executes at one clk edge (section 5), and the
-same-cycle cases refer to that edge.
+This section gives the outcome wherever two requests can meet on one
+register or resource, in one table for each interface and one for the ring.
+Where a row says that the order is free, every order gives the same outcome.
+The rows count clk edges from these references:
 
-=== ======================================= =========================================
-No. Case                                    Outcome
-=== ======================================= =========================================
-1   APB write to a profile register in the  The block takes the old value. Blocks
-    cycle a block of a carrier on that      that start later take the new value.
-    profile starts                          Each register is taken as it stands at
-                                            the start, so a profile rewritten
-                                            without clearing ``valid`` can give
-                                            one block old and new registers.
-2   Threshold rewritten while a block runs  The block keeps the threshold that it
-                                            took at its start.
-3   Write to ``CARRIER_EN`` or              The sample of that cycle is handled
-    ``CONTROL.enable`` in the cycle a       with the old enable. A word completed
-    carrier's word completes                by it is stored if the carrier was
-                                            enabled, and it does not restart a
-                                            carrier that the write disables. An
-                                            enable from that write takes effect at
-                                            the carrier's next phase-0 sample.
-4   Carrier disabled while its block is     Positions handled before the write's
-    read, in the tiles or in the peak logic edge count as usual. Later positions
-                                            of that block are cancelled: they
-                                            neither open nor extend nor report a
-                                            run. The open run is cleared and
-                                            counted in ``REPORTS_DROPPED``.
-5   ``STATUS`` written with 1 in the cycle  Set wins: the bit reads 1 afterwards.
-    its event sets the bit
-6   ``STATUS`` read in the cycle its event  The read returns the old value. The
-    sets a bit                              bit is 1 afterwards.
-7   Counter read in the cycle it            The read returns the value before the
-    increments                              increment. The increment is kept.
-8   Preset of a carrier while its samples   The sample of that cycle is numbered
-    arrive                                  with the old count. The next sample of
-                                            the carrier is phase 0 of symbol
-                                            ``PRESET_VALUE``. On an enabled
-                                            carrier storage restarts at that
-                                            sample; an open run is reported before
-                                            the carrier's next block.
-9   Read of a bank and a queued write to    The read wins. The write waits, and the
-    the same bank in one cycle              queue writes its oldest entry that is on
-                                            another bank and has no older entry of
-                                            its own carrier (Specification,
-                                            section 4).
-10  Word arrives at a full write queue in   The word is accepted, because the
-    the cycle the queue writes an entry     write frees an entry at the same edge.
-11  Two reports in one cycle                Cannot happen: a position makes at
-                                            most one report, and one position is
-                                            handled a cycle (Specification,
-                                            section 7).
-12  ``rpt_ready`` = 1 with a full FIFO and  The transfer frees an entry and the new
-    a new report at the same edge           report is accepted. Nothing is dropped.
-13  ``CONTROL.hold`` written in the cycle   The old value decides whether the
-    a block would start                     block starts.
-14  Two carriers ready with equal backlog   The lower carrier number starts first.
-15  Samples of different carriers           Any order is allowed. The outcome
-                                            depends only on each carrier's own
-                                            sample order.
-16  ``rst_n`` and ``presetn`` released      The order is free. Each domain leaves
-    together or in either order             reset as section 7 gives.
-17  View of the clk reset asserted at the   The view wins: the access ends with
-    edge at which the acknowledge is seen   ``apb_pslverr`` = 1.
-18  A queued write and the start of a block Cannot happen: the queue writes nothing
-    on the carrier state in one cycle       in the cycle in which the scheduler
-                                            acts on a block start (Specification,
-                                            section 4).
-19  Two carriers disabled by one write with Both runs are cleared. ``REPORTS_DROPPED``
-    runs open                               adds 2 in one cycle, and
-                                            ``STATUS.report_drop`` is set.
-=== ======================================= =========================================
+- E is the access edge of an APB access, the clk edge at which the register
+  is written or read (section 5). The access edges of two accesses are more
+  than 100 ns apart, at least 14 clk periods, because each handshake must
+  return to zero before the next request rises. Two APB requests therefore
+  never meet at one edge.
+- A sample is taken at a port edge (section 3). The ingest handles it at the
+  next edge, with the configuration as it stands after the port edge.
+- A block is launched at its launch edge L and starts at the next edge, its
+  start edge S = L + 1 (Specification, section 5.3). Its first read is issued
+  in the cycle after S.
+- A position's run update is the edge at which ``uwd_peak`` applies it to its
+  carrier's run. The report register loads at the same edge.
+
+8.1 APB and registers
+---------------------
+
+Each event is registered where it arises, and its counter and its
+``STATUS`` bit are updated together at the next edge. The edge at which each
+counter increments is given in the following table.
+
+================= ==============================================================
+Counter           Increments at
+================= ==============================================================
+SAMPLES_DROPPED   Port edge of the dropped sample + 2
+OVERRUN_POSITIONS S + 1 of the block that takes the overrun step
+QUEUE_OVERFLOWS   The edge at which the word is refused + 1 (section 8.5)
+REPORTS_SENT      Transfer edge + 1
+REPORTS_DROPPED   Edge at which the report is refused + 1; E + 2 of a disable
+                  that clears open runs
+BLOCKS_SKIPPED    S + 1 of the skipped block
+POSITIONS         Edge at which the position loads the landing registers + 2
+================= ==============================================================
+
+The outcomes at the APB port and the registers are listed in the following
+table.
+
+==== ================================== ====================================================
+No.  Requests                           Outcome
+==== ================================== ====================================================
+A1   ``STATUS`` written with 1 to a     Set wins, and the bit is 1 after E. Other bits
+     bit, with E at the edge at which   written with 1 are cleared at E unless their own
+     the bit's event sets it            events set them there. Bits written with 0 keep
+                                        their value.
+A2   ``STATUS`` read, with E at the     The read returns the value held before E. The bit is
+     edge at which an event sets a bit  1 after E and reads as 1 in the next access.
+A3   Counter or ``QUEUE_PEAK`` read,    The read returns the value held before E. All 32
+     with E at an edge at which it      bits are taken at E from one register, so a value is
+     changes                            never torn, and no counter spans two words. The
+                                        change at E is kept and shows in the next read. Two
+                                        registers are read by two accesses at edges at least
+                                        14 clk periods apart, so no two counters are read at
+                                        one edge.
+A4   Write to ``ID``, a counter or      The write has no effect and ends without error. The
+     ``QUEUE_PEAK``, with E at an edge  change at E is kept.
+     at which it changes
+A5   A report refused at the full FIFO  Both are counted: ``REPORTS_DROPPED`` adds 1 plus
+     and open runs cleared by a         the number of cleared runs at one edge, and
+     disable, at one edge               ``STATUS.report_drop`` is set.
+A6   Two carriers disabled by one       Both runs are cleared at E + 1. ``REPORTS_DROPPED``
+     write, each with a run open        adds 2 at E + 2, and ``STATUS.report_drop`` is set.
+A7   ``PRESET_CMD`` written at E, and   The preset acts at E + 1 with ``PRESET_VALUE`` as
+     any other access                   written by an earlier access. No other access
+                                        reaches the clk domain within 14 clk periods of E,
+                                        so none meets the preset.
+A8   Register read while a block takes  The order is free. A read changes no register.
+     the same profile register
+==== ================================== ====================================================
+
+8.2 Sample input
+----------------
+
+The outcomes where configuration meets the samples of a carrier c are listed
+in the following table.
+
+==== ================================== ====================================================
+No.  Requests                           Outcome
+==== ================================== ====================================================
+S1   ``CARRIER_EN`` or                  Samples taken at port edges up to E - 1 are handled
+     ``CONTROL.enable`` written at E,   with c enabled: they are stored as before, and a
+     disabling c, while samples of c    word that one of them completes is stored, written
+     arrive                             to the ring and committed. A first word committed
+                                        after E does not restart c's blocks. Samples taken
+                                        from E on are dropped. Each is counted in
+                                        ``SAMPLES_DROPPED``, the first at E + 2, and sets
+                                        ``STATUS.sample_drop``. The staged phases of c's
+                                        incomplete symbol are discarded at E + 1 and not
+                                        counted. The symbol and phase counts of c go on
+                                        advancing.
+S2   ``CARRIER_EN`` or                  Samples taken from E on see c enabled. Storing
+     ``CONTROL.enable`` written at E,   starts with the first of them whose phase is 0, and
+     enabling c, while samples of c     its word carries the first flag. Samples before it
+     arrive                             are dropped and counted.
+S3   ``PRESET_CMD`` written at E for c, The preset acts at E + 1. The sample taken at E is
+     while samples of c arrive          the last of the old numbering. It is handled with
+                                        c's old state: stored or staged, or dropped and
+                                        counted. A word that it completes is stored with its
+                                        old symbol number. Staged phases of the incomplete
+                                        symbol, including one staged at E + 1, are discarded
+                                        and not counted. The sample taken at E + 1 or later
+                                        is phase 0 of symbol ``PRESET_VALUE``. On an enabled
+                                        carrier storing restarts with it, and its word
+                                        carries the first flag.
+S4   Samples of different carriers      The order is free. Each carrier's outcome depends
+                                        only on its own samples and their order.
+S5   A sample taken as ``rst_n``'s      Samples taken up to the second clk edge after
+     synchroniser releases              ``rst_n`` rises are not taken and not counted. The
+                                        sample at the third edge is the first (section 3).
+==== ================================== ====================================================
+
+8.3 Blocks and runs
+-------------------
+
+The outcomes where configuration meets the scheduler and the peak logic are
+seen at the report port. They are listed in the following table.
+
+==== ================================== ====================================================
+No.  Requests                           Outcome
+==== ================================== ====================================================
+B1   ``PROFp_CTRL``,                    With E at L or earlier, the block takes the new
+     ``PROFp_THRESHOLD``,               value. With E at S, it takes the old one. The block
+     ``PROFp_SYMn`` or ``PROFp_MASKn``  keeps what it took until its last position, its
+     written at E, with a block on      threshold included. A profile rewritten without
+     profile p launched at L            clearing valid can give one block some old and some
+                                        new registers.
+B2   ``PROFILE_SEL`` written at E, with The profile number is taken at L, one edge before
+     a block of that carrier launched   the profile's registers. With E at L - 1 or earlier,
+     at L                               the block uses the new number. With E at L or S, it
+                                        uses the old number, with that profile's registers
+                                        as B1 gives.
+B3   ``PROFp_CTRL.valid`` written at E, The value after L decides between skip and start.
+     with a block on profile p launched With E at L or earlier, the new value decides. With
+     at L                               E at S, the old value decides. A skipped block is
+                                        counted in ``BLOCKS_SKIPPED`` at S + 1.
+B4   c disabled at E, with a block of c With E at L or earlier, the block neither starts nor
+     launched at L                      is skipped, nothing is counted, and no block is
+                                        launched at S + 1 and S + 2. With E at S, the block
+                                        starts or is skipped as if c were enabled. A skip is
+                                        counted. A start is stopped as B5 gives, after one
+                                        read.
+B5   c disabled at E while a block of c The read issued in the cycle after E is the last,
+     is read, in the tiles or in the    unless the block's last read was issued before it.
+     peak logic                         Every position of c in flight is cancelled at E + 1:
+                                        the run update at E is the last for c, and later
+                                        positions neither open nor extend nor report a run.
+                                        ``POSITIONS`` counts c's positions that loaded the
+                                        landing registers up to E, and none later. The open
+                                        run is cleared at E + 1 and counted in
+                                        ``REPORTS_DROPPED`` at E + 2. Reports made at E or
+                                        earlier, in the report register, the CORDIC or the
+                                        FIFO, are sent. A block stopped before its last read
+                                        keeps the scheduler from launching at edges E + 2 to
+                                        E + 11 (6 + ``UWD_LAT`` cycles), except as B7 gives.
+B6   ``CONTROL.hold`` written at E      A launch at L uses hold as it stands after L - 1. A
+                                        block launched at E starts at E + 1 whatever the
+                                        write. Blocks in progress complete.
+B7   A disable stops a block in the     The launch at E + 1 goes ahead. Another carrier's
+     cycle of its second-to-last read,  block then starts at E + 2, or the action stands
+     when a launch is due               down, after which the scheduler waits 2 cycles
+                                        instead of 6 + ``UWD_LAT``. The new block takes the
+                                        other slot of the block table, so the stopped
+                                        block's positions and the new ones never mix.
+B8   The first word of c's storing run  The action stands down: no start, no skip, nothing
+     committed at the launch edge L of  counted, and no launch at S + 1 and S + 2. The
+     a block of c                       carrier's blocks restart from that word.
+B9   ``PRESET_CMD`` written at E for an The preset reaches c's blocks at the commit R of the
+     enabled carrier c                  first word stored after it, at E + 8 or later. The
+                                        carrier's words stored before the preset are written
+                                        and committed before R with their old numbers.
+                                        Blocks of c that start before R use the old
+                                        numbering. From R on, the new words are written to
+                                        the ring slots of their new numbers, and a block of
+                                        the old numbering that reads such a slot after the
+                                        write gets the new word. Its positions and reports
+                                        keep the old numbering. The first block that starts
+                                        after R does not follow.
+B10  ``PRESET_CMD`` written at E for an The run stays open. Positions of blocks that start
+     enabled carrier c with a run open  before R extend or close it by the usual rules. If
+                                        it is still open, the first position of the first
+                                        block after R reports and closes it. No run is
+                                        cleared or counted as dropped.
+B11  Two carriers ready with equal      The lower carrier number starts first. Backlogs of
+     backlog                            255 symbols or more compare as equal.
+B12  Two reports in one cycle           Cannot happen: a position makes at most one report,
+                                        and one position reaches the run update a cycle
+                                        (Specification, section 7).
+==== ================================== ====================================================
+
+8.4 Reports
+-----------
+
+The outcomes at the report port are listed in the following table. A report
+enters the FIFO at its push edge P, 16 edges after its run update.
+
+==== ================================== ====================================================
+No.  Requests                           Outcome
+==== ================================== ====================================================
+R1   Report pushed at P into a full     The new report is dropped. The 8 held reports,
+     FIFO, with no transfer at P        ``rpt_valid`` and ``rpt_data`` do not change.
+                                        ``REPORTS_DROPPED`` increments and
+                                        ``STATUS.report_drop`` is set at P + 1. The run that
+                                        made the report is closed all the same.
+R2   Report pushed at P into a full     The transfer frees an entry and the report is
+     FIFO, with a transfer at P         accepted behind the 7 others. Nothing is dropped.
+R3   Report pushed at P while the head  The report loads the head register at P:
+     register is free at P (FIFO empty, ``rpt_valid`` is 1 and ``rpt_data`` holds it from P
+     or the head transfers at P with    on.
+     nothing behind it)
+R4   ``rpt_ready`` = 1 with             Nothing transfers and nothing changes.
+     ``rpt_valid`` = 0
+R5   Reports of one carrier, and of     Reports of one carrier leave in the order of their
+     different carriers                 positions. Reports of different carriers leave in
+                                        the order of their run updates.
+R6   c disabled with reports of c made  Reports made at E or earlier are sent (B5). Later
+                                        positions of c make none.
+==== ================================== ====================================================
+
+8.5 Ring and write queue
+------------------------
+
+The ring's eight SRAMs are single-port. The scheduler and the write queue
+share them, and their outcomes are seen in the reports and counters. A read
+issued by the scheduler in cycle t and the queue's choice of a write in
+cycle t both reach the SRAM at the edge that ends cycle t + 1. The outcomes
+are listed in the following table.
+
+==== ================================== ====================================================
+No.  Requests                           Outcome
+==== ================================== ====================================================
+Q1   Scheduler's read and a queued word The read wins: the bank performs the read alone. The
+     for the same bank in one cycle     queue does not choose that word in cycle t. It
+                                        chooses instead the oldest word that is on another
+                                        bank and has no older word of its own carrier in the
+                                        queue, or none. The waiting word is written in a
+                                        later cycle and committed then. No word is lost, and
+                                        the RTL asserts that a read and a write never meet
+                                        on one bank.
+Q2   A queued write and a block start   Cannot happen. The queue chooses no word in the
+     on the carrier state in one cycle  cycle that ends at a launch edge, so no word is
+                                        written or committed at a start edge (Specification,
+                                        section 4).
+Q3   Two queued words of one carrier,   Words of one carrier are written in symbol order.
+     or of different carriers           Among carriers the oldest word that may be written
+                                        goes first.
+Q4   Word arriving at a full queue in   The word is accepted into the entry that the write
+     the cycle in which the queue       frees.
+     writes an entry
+Q5   Word arriving at a full queue in a The word is refused at that edge:
+     cycle with no write                ``QUEUE_OVERFLOWS`` increments and
+                                        ``STATUS.queue_overflow`` is set one edge later. It
+                                        is never written or committed, so its ring slot
+                                        keeps its previous content, normally the carrier's
+                                        word of 128 symbols earlier, which the carrier's
+                                        blocks read in its place. The carrier's committed
+                                        count then stays one word behind its symbol numbers
+                                        until its next storing run, so each of its later
+                                        blocks waits for one more word. The occupancy is
+                                        bounded to 6 of the 8 entries (Specification,
+                                        section 4.1), so legal traffic does not reach this
+                                        row.
+Q6   A block's read of a symbol whose   Cannot happen. A block starts only when every word
+     word is still queued               that it reads is committed. Later words of the
+                                        carrier do not reach its unread slots, by the
+                                        overrun rule (Specification, section 5.2), except
+                                        after a preset (B9).
+==== ================================== ====================================================
+
+8.6 Resets
+----------
+
+The outcomes where a reset meets a request are listed in the following
+table. Sections 5 and 7 give the rest.
+
+==== ================================== ====================================================
+No.  Requests                           Outcome
+==== ================================== ====================================================
+X1   ``rst_n`` and ``presetn`` released The order is free. Each domain leaves reset as
+     together or in either order        section 7 gives.
+X2   View of the clk reset asserted at  The view wins: the access ends with ``apb_pslverr``
+     the pclk edge at which the         = 1, and the write, if performed, is cleared by the
+     acknowledge is seen                reset.
+X3   Access to an undefined address     The order is free. Both end the access in its first
+     while the view is asserted         access cycle with ``apb_pslverr`` = 1.
+X4   ``rst_n`` falls while a report     ``rpt_valid`` falls with ``rst_n``. The report is
+     transfers                          lost and not counted.
+==== ================================== ====================================================
 
 9 Test
 ======

@@ -88,7 +88,11 @@ ingest alone: storing restarts at the carrier's next sample, which is phase 0,
 and the scheduler restarts the carrier from the first word stored after the
 preset. A block already started finishes with the old numbering, and an open
 run stays open until the first block after the preset, which does not follow,
-closes and reports it.
+closes and reports it. Words stored after the preset go to the ring slots of
+their new symbol numbers, and nothing holds them back from slots that the
+started block has yet to read: that block reads what its slots hold when it
+reads them, which may be words of the new numbering, and its positions and
+any report keep the old numbering.
 
 The numbering gives the demodulator an origin that it can know: it counts the
 same valid samples from the same reset, so it can convert a report's symbol
@@ -121,8 +125,12 @@ the same cycle. Otherwise it is dropped, ``STATUS.queue_overflow`` is set and
 ``QUEUE_OVERFLOWS`` counts it. A dropped word is never committed. An
 assertion in the RTL holds the occupancy to the bound of section 4.1.
 
-A word is committed when it is written to its SRAM. Each write of carrier c,
-symbol s, sets the carrier's committed count to s + 1.
+A word is committed when it is written to its SRAM. Each write of carrier c
+adds 1 to the carrier's committed count, which equals s + 1 after the write
+of symbol s while no word of the carrier is dropped. A dropped word would
+leave the count one word behind the symbol numbers until the carrier's next
+restart; the bound of section 4.1 keeps legal traffic from dropping a
+word.
 
 The read path has a fixed timing of 4 cycles from the scheduler's read
 register to the read word register. The SRAM command register loads the read
@@ -369,13 +377,20 @@ read. After an action that starts no block (a skip, or a carrier that is no
 longer ready), no launch follows for 2 cycles, so that the choice sees the
 updated state. After a block is stopped by a disable, no launch follows for
 6 + ``UWD_LAT`` cycles, until the block's reads have left the context delay
-line.
+line. One case is shorter: a disable that lands in the cycle of a block's
+second-to-last read does not stop the launch of that cycle, and if the
+launched block then stands down, the wait is 2 cycles. The launched block
+takes the other context slot, so the stopped block's reads, which are
+cancelled by the live bit, meet no reads of the same slot.
 
 5.4 Block context
 -----------------
 
 With the block's first sample the tiles get ``in_first`` and the latched
-profile, held in registers that load at block start. Everything else about a
+profile, held in registers that load at block start. The profile number
+(``PROFILE_SEL`` of the block's carrier) is taken at the launch edge, one
+edge before the profile, its valid bit and its threshold, which are taken
+at the block's start edge. Everything else about a
 block travels beside the tiles in ``uwd_context``:
 
 - A block table of two slots holds each block's carrier, latched threshold,
@@ -863,10 +878,24 @@ sign-off run top-w24-signoff-4.
 ------------------
 
 The core is 3:2 at 53% utilization at first placement, counted as
-(standard cells + SRAMs + tiles) / core area. The floorplan script sizes it
-from the top's synthesis, with the scan swap and one tie cell a load. The
-core is 3,247.20 um (6,765 sites of 0.48 um) by 2,165.94 um (573 rows of
-3.78 um), 7.033 mm2, in a die of 3,267.36 x 2,188.62 um.
+(standard cells + SRAMs + tiles) / core area. The outline is derived once,
+here, from the frozen netlist, and fixed as numbers in the top's layout
+settings (``DIE_AREA``, ``CORE_AREA``), so that a netlist change moves
+neither the outline nor the pins and macros:
+
+- standard cells 819,278 um2, with the scan swap (3.84 um more on every
+  flop) and one tie cell a tied pin; SRAMs and tiles 2,906,939 um2;
+- core area (819,278 + 2,906,939) / 0.53 = 7,030,598 um2; at 3:2 its width
+  is 3,247.4 um;
+- 6,765 sites of 0.48 um (3,247.20 um) by 573 rows of 3.78 um
+  (2,165.94 um): 7,033,240 um2;
+- a 10 um margin, snapped to 21 sites (10.08 um) and 3 rows (11.34 um):
+  core from (10.08, 11.34) to (3,257.28, 2,177.28) um, die 3,267.36 x
+  2,188.62 um, 7,151,058 um2.
+
+The specification's goal on the die area is 7,152,000 um2 at most. The
+floorplan hook reports the utilization that the netlist gives in this core
+(53.0% for the netlist of RTL freeze).
 
 The areas at global placement (run top-w24-grt) and after routing (run
 top-w24-signoff-4) are given in the following table.
@@ -958,10 +987,20 @@ TopMetal2. No top Metal5 runs over a tile.
 13.2 Tile
 ---------
 
-The tile is 1:2 at 50% utilization. The floorplan script sizes the core from
-the netlist and counts the area that the scan flops and the tie cells add
-before placement. In the tile's placement run at W = 24 the core is
-515.0 x 1,031.9 um (1,073 sites by 273 rows), with 15,861 placed cells at
+The tile is 1:2 at 50% utilization. The outline is derived once, here,
+from the frozen netlist, and fixed as numbers in the tile's layout settings,
+so that a netlist change moves neither the outline nor the tile's abstract:
+
+- standard cells 265,385 um2, with the scan swap and one tie cell a tied
+  pin;
+- core area 265,385 / 0.50 = 530,770 um2; at 1:2 its width is 515.2 um;
+- 1,073 sites of 0.48 um (515.04 um) by 273 rows of 3.78 um (1,031.94 um):
+  531,487 um2;
+- a 2 um margin, snapped to 5 sites (2.40 um) and 1 row (3.78 um): core
+  from (2.40, 3.78) to (517.44, 1,035.72) um, die 519.84 x 1,039.50 um,
+  540,373 um2, within the specification's goal of 540,500 um2.
+
+In the tile's placement run at W = 24 the core holds 15,861 placed cells at
 49.0%, and 50.6% at global placement. The routed tile of run
 tile-w24-signoff-4 holds 16,504 placed cells at 50.3%, in a die of
 519.84 x 1,039.50 um. Its signals use Metal1 to Metal4. Its ports are on the
