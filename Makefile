@@ -11,6 +11,7 @@ include $(ROOT)/flow/hutia_uwd.mk
 include $(ROOT)/tools/checks.mk
 -include $(ROOT)/tools/equivalence.mk
 -include $(ROOT)/tools/timing.mk
+include $(ROOT)/tools/cells.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
 .PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc

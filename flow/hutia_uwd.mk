@@ -73,7 +73,7 @@ $(TOP_TILE_LATENCY): $(TOP_STAMPS)/tile_latency.in
 # constraints and this file's own settings.
 TOP_VIEW_FILES = $(TOP_TILE_LEF) $(foreach corner,slow typ fast,$(TOP_TILE_VIEWS)/uwd_tile_$(corner).lib) \
                  $(TOP_SRAM_LEF) $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(PLATFORM_DIR_IHP)/lib/$(TOP_SRAM)_$(corner).lib)
-TOP_STAGE_FILES = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(ROOT)/flow/hutia_uwd.mk $(ROOT)/tools/flow.mk
+TOP_STAGE_FILES = $(TOP_CONFIG) $(TOP_SDC) $(ROOT)/constraints/hutia_uwd_flow.sdc $(TOP_VIEW_FILES) $(ROOT)/flow/hutia_uwd.mk $(ROOT)/tools/flow.mk
 TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(1) THREADS=$(TOP_THREADS) NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(TOP_TILE_VIEWS))
 
 $(TOP_STAMPS)/1_synth.in: $(TOP_SYNTH)/hutia_uwd.v FORCE
@@ -84,7 +84,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/1_synth.in
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/hutia_uwd.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SYNTH)/hutia_uwd.v $(TOP_RESULTS)/1_synth.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(ROOT)/constraints/hutia_uwd_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call TOP_ORFS,do-1_synth)
 
 $(TOP_STAMPS)/floorplan.in: $(TOP_RESULTS)/1_synth.odb FORCE

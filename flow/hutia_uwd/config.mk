@@ -15,7 +15,7 @@ export DESIGN_NICKNAME = hutia_uwd
 export PLATFORM        = ihp-sg13g2
 
 export SDC_FILE        = $(UWD_ROOT)/constraints/hutia_uwd.sdc
-export UWD_FLOW_SDC    = $(SDC_FILE)
+export UWD_FLOW_SDC    = $(UWD_ROOT)/constraints/hutia_uwd_flow.sdc
 
 # Timed and repaired at both corners; the slow one binds setup, the fast one hold.
 export CORNERS         = slow fast

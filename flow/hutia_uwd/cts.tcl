@@ -134,6 +134,8 @@ read_sdc $::env(UWD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair pads only the ends that miss the margin, not those that meet
+# it narrowly.
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# grt.tcl  --  routing reserve, tile-edge buffers and diodes
+# grt.tcl  --  routing reserve, tile-edge buffers and diodes, hold repair
 # ============================================================================
 
 source $::env(UWD_TOP_DIR)/grt_layers.tcl
@@ -69,3 +69,9 @@ puts "antennas: $inputs buffers and $count diodes at the tiles' edges"
 global_connect
 detailed_placement
 check_placement
+
+# The stage's repair after global routing pads only the ends that miss the
+# hold margin: by default it also padded ends that met it, 1,637 hold cells
+# where no end missed (run top-w24-closure, cell classes).
+rename ::repair_timing_helper ::uwd_repair_timing_stock
+proc ::repair_timing_helper {args} { ::uwd_repair_timing_stock -hold_missed_only {*}$args }

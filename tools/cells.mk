@@ -1,0 +1,62 @@
+# ============================================================================
+# cells.mk  --  cell count and area by class, both levels, every stage
+# ============================================================================
+# scripts/cell_classes.py reads each level's synthesized netlist and DEFs and
+# needs no layout tool. CELLS_BUILD names another complete build folder.
+
+ifndef TOOLS_CELLS_MK
+TOOLS_CELLS_MK = 1
+
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/tools/flow.mk
+
+.PHONY: cell-classes cell-classes-bad
+
+CELLS_BUILD ?= $(ROOT)/build
+CELLS_OUT   ?= $(ROOT)/build/cells
+
+# Areas from the LEF sizes; pin directions and cell functions from the
+# slow-corner Liberty, which names the same pins at every corner.
+CELLS_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+CELLS_LEFS = $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR_IHP)/lef/$(CELLS_SRAM).lef \
+             $(CELLS_BUILD)/uwd_tile/views/uwd_tile.lef
+CELLS_LIBS = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+CELL_CLASSES = python3 $(ROOT)/scripts/cell_classes.py --lef $(CELLS_LEFS) --lib $(CELLS_LIBS)
+
+cell-classes:
+	$(CELL_CLASSES) --out $(CELLS_OUT) $(CELLS_BUILD)
+
+# ------------------------------------------------------------- bad inputs
+# Each case must fail for its own reason: a copy of the tile's build with an
+# unknown cell added to its 4_cts.def (COMPONENTS count raised to match, so
+# that only the class is missing), and one without its 5_1_grt.def.
+CELLS_BAD = $(CELLS_OUT)/bad
+CELLS_BAD_CELL = - uwd_unknown_cell_1 sg13g2_buf_2 + PLACED ( 0 0 ) N ;
+
+cell-classes-bad:
+	rm -rf $(CELLS_BAD) && mkdir -p $(CELLS_BAD)
+	@for case in unknown missing; do \
+	  mkdir -p $(CELLS_BAD)/$$case/uwd_tile/results && \
+	  for file in $(CELLS_BUILD)/uwd_tile/results/1_synth.v $(CELLS_BUILD)/uwd_tile/results/1_synth.sdc \
+	              $(CELLS_BUILD)/uwd_tile/results/3_place.def $(CELLS_BUILD)/uwd_tile/results/4_cts.def \
+	              $(CELLS_BUILD)/uwd_tile/results/5_1_grt.def $(CELLS_BUILD)/uwd_tile/results/5_route.def \
+	              $(CELLS_BUILD)/uwd_tile/results/6_final.def; do \
+	    test -f $$file || { echo "cell classes bad: no $$file"; exit 1; }; \
+	    ln -s $$file $(CELLS_BAD)/$$case/uwd_tile/results/; \
+	  done; \
+	done
+	rm $(CELLS_BAD)/unknown/uwd_tile/results/4_cts.def
+	awk '/^COMPONENTS / { print "COMPONENTS " $$2 + 1 " ;"; print "    $(CELLS_BAD_CELL)"; next } { print }' \
+	  $(CELLS_BUILD)/uwd_tile/results/4_cts.def > $(CELLS_BAD)/unknown/uwd_tile/results/4_cts.def
+	rm $(CELLS_BAD)/missing/uwd_tile/results/5_1_grt.def
+	@for case in "unknown:uwd_unknown_cell_1 (sg13g2_buf_2): unclassified" "missing:no DEF .*5_1_grt.def"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if $(CELL_CLASSES) --levels uwd_tile --out $(CELLS_BAD)/$$name $(CELLS_BAD)/$$name > $(CELLS_BAD)/$$name.log 2>&1; \
+	  then echo "cell classes passed the bad case $$name"; exit 1; fi; \
+	  if ! grep -q "$$expect" $(CELLS_BAD)/$$name.log; then \
+	    echo "cell classes failed the bad case $$name for another reason:"; tail -3 $(CELLS_BAD)/$$name.log; exit 1; fi; \
+	  echo "cell classes failed the bad case $$name, as it must: $$(grep -m1 -e "$$expect" $(CELLS_BAD)/$$name.log | sed 's/^ *//')"; \
+	done
+
+endif
