@@ -29,25 +29,40 @@ The findings are covered by these tests and runs:
   ``wrap``, ``offsets`` and ``reset``. Their cases are generated from the
   model and described in *Testbench cases*. All 12 gave ``BENCH PASS``
   against the model's reports and counters, with the RTL's assertions
-  enabled, in the top's sign-off run top-w24-signoff-4. The RTL and the
+  enabled, in the top's sign-off run top-w24-signoff-5. The RTL and the
   testbench have not changed since that run. In the same run the bench
   covers 99.4% of the lines and 98.3% of the branches, and catches 27 of 30
-  mutants and 17 of 20 control mutants. CI runs the bench, with coverage
-  and mutants, at every landing.
-- The model's 43 tests, run by ``make model``, which CI also runs at every
-  landing. All 43 pass.
-- The tile's placement at W = 24 with the column script, and its routed
-  layout with sign-off run tile-w24-signoff-4: ``SIGNOFF PASS``, 28 checks
-  passed. The slice report of the routed tile (project script) comes from
+  mutants and 18 of 20 control mutants. The surviving mutants are three in
+  entry 7 of ``u_queue`` (one of them a control mutant), the missing reset
+  of ``u_sched.read_symbol``, and the term ``~act_restarted`` of ``u_sched``
+  held at 1 (a control mutant). CI runs the bench, with coverage and
+  mutants, at every landing.
+- The model's 45 tests, run by ``make model``, which CI also runs at every
+  landing. All 45 pass.
+- The tile's routed layout at W = 24, placed with the column script, and its
+  sign-off run tile-w24-signoff-5: ``SIGNOFF PASS``, 28 checks passed. The
+  slice report of the routed tile, run slice-5 (project script), comes from
   the same layout.
-- The top's routed layout, run top-w24-route, and its sign-off run
-  top-w24-signoff-4 on the same layouts: ``SIGNOFF PASS``, 30 checks passed.
-  The flat clock latency report (project script) comes from these layouts.
+- The top's routed layout and its sign-off run top-w24-signoff-5 on the
+  same tile layout: 30 checks passed, 3 did not apply, and ``record``
+  failed. It failed because the sign-off's list of open items held a row
+  for the figure ``excepted_endpoints`` under which nothing failed any
+  more. That row has since been removed. The flat clock latency report, run
+  clock-latency-5 (project script), comes from the same layouts.
 - The rebuild of both levels from a clean checkout, run clean-rebuild. The
   tile gave ``SIGNOFF PASS``. The top passed 30 checks and failed
-  ``record``, because its layout differs from the recorded one from the
-  clock tree stage on. The layout figures below are those of
-  top-w24-signoff-4.
+  ``record``, because its layout differed from the recorded one from the
+  clock tree stage on. The cause was found (*Closure of both levels from a
+  clean checkout*, section 2): the recorded top layout was stale. No stage
+  stamp of the top held the tile's Liberty views, so the top was not
+  rebuilt when the tile's fast view was rewritten, and the clock tree
+  stage's hold repair reads that view. The top's stamps now hold the tile's
+  and the SRAM's LEF and Liberty views. A new build of both levels from a
+  clean checkout is recorded in the same document, section 5.
+
+The layout figures below are those of runs tile-w24-signoff-5 and
+top-w24-signoff-5 and of the reports made from their layouts. A row that
+cites run top-w24-signoff-5 cites checks that passed in it.
 
 The layout runs are listed in *Runs*, each with its record.
 
@@ -94,59 +109,62 @@ DR-L3  Back-to-back blocks of carriers on     serious  The threshold is latched 
        threshold. A threshold written                                                         threshold
        mid-block lands the same way.
 DR-L4  A run open when its carrier is         serious  A block that does not follow the       Bench ``config`` (disable and re-enable with a run closed
-       disabled never ends, and after                  carrier's last position is flagged,    open, and a skipped block with a run open) and
-       re-enable two preambles give one                and the peak logic reports the open    ``overrun`` (an overrun step with a run open)
-       report. An overrun or a skipped block           run before it. Disabling a carrier
-       joins runs the same way.                        clears its open run, counted as a
-                                                       dropped report.
+       disabled never ends, and after                  carrier's last position is flagged,    open, and a skipped block with a run open),
+       re-enable two preambles give one                and the peak logic reports the open    ``overrun`` (an overrun step with a run open) and
+       report. An overrun or a skipped block           run before it. Disabling a carrier     ``wrap`` (carrier 8 preset while enabled with a
+       joins runs the same way.                        clears its open run, counted as a      run open: the first block after the preset reports
+                                                       dropped report.                        that run and opens a new one)
 DR-L5  ``rst_n`` low, ``presetn`` high: an    serious  The clk domain's reset state is        Bench ``reset``: reads and writes with ``rst_n``   closed
        APB write raises a request that is              carried into pclk, accesses end in     held low, each ending at once with ``apb_pslverr``
        never acknowledged, ``apb_pready``              their first cycle with ``apb_pslverr`` = 1 and no write taking effect, then normal access
        stays low, and the request executes on          = 1, and a pending request is          after release
        the reset registers afterwards.                 withdrawn.
-DR-B1  50 bits a tap at 16.8 um a scan flop   serious  Two bits share a column on alternate   The tile's placement at W = 24 with the column     closed
-       need 840 um of columns in a tile about          rows, on a 17.28 um pitch, with a tap  script: 1,600 registers fixed, none moved. Slice
-       550 um wide, so the legaliser would             pitch of 8 to 9 rows.                  report of the routed tile of run
-       move the scripted registers beyond 2                                                   tile-w24-signoff-4: 1,600 registers, 0 moved,
-       rows.                                                                                  worst 0.00 rows
-DR-B2  Metal1 and Metal5 are both horizontal, serious  Vertical Metal4 straps join the rails  Tile sign-off run tile-w24-signoff-4: the grid     closed
+DR-B1  50 bits a tap at 16.8 um a scan flop   serious  Two bits share a column on alternate   Slice report of the routed tile, run slice-5, on   closed
+       need 840 um of columns in a tile about          rows, on a 17.28 um pitch, with a tap  the layout of run tile-w24-signoff-5: 1,600
+       550 um wide, so the legaliser would             pitch of 8 to 9 rows.                  scripted registers, 0 missing, 0 moved, 0 beyond 2
+       move the scripted registers beyond 2                                                   rows, worst 0.00 rows
+       rows.
+DR-B2  Metal1 and Metal5 are both horizontal, serious  Vertical Metal4 straps join the rails  Tile sign-off run tile-w24-signoff-5: the grid     closed
        so Metal1 rails under Metal5 straps             to the Metal5 straps, which stay the   check passes, and static IR drop is 0.029% (0.345
-       meet them only where they coincide and          tile's supply pins.                    mV) against the 1.5% goal
+       meet them only where they coincide and          tile's supply pins.                    mV) against the 1.5% limit
        19 rows in 20 float.
-DR-B3  With the 8:1 select in the band, about serious  The 8:1 select sits in the bank        Top route run top-w24-route: global-route overflow closed
-       606 wires must cross the lower SRAM             channel, so only the 64 selected bits  0 tracks and 0 router markers. The first top run,
-       row through gaps of about 62 um, which          cross: 158 wires.                      top-w24-grt, overflowed by 28 tracks at the
-       hold 258 vertical tracks on Metal2 and                                                 western gap until the write word was fixed under
-       Metal4.                                                                                the western and eastern gaps
+DR-B3  With the 8:1 select in the band, about serious  The 8:1 select sits in the bank        Top sign-off run top-w24-signoff-5: the routing    closed
+       606 wires must cross the lower SRAM             channel, so only the 64 selected bits  check finds 0 violations, 0 shorts and 0 of 44,939
+       row through gaps of about 62 um, which          cross: 158 wires.                      signal nets open. The first top run, top-w24-grt,
+       hold 258 vertical tracks on Metal2 and                                                 overflowed by 28 tracks at the western gap until
+       Metal4.                                                                                the write word was fixed under the western and
+                                                                                              eastern gaps
 L1     Counting ``sustained_pct`` over all    minor    It counts the positions that the       Bench ``workload``: ``sustained_pct`` = 100 in run closed
-       samples would read below 100 at full            offered samples complete into whole    top-w24-signoff-4
+       samples would read below 100 at full            offered samples complete into whole    top-w24-signoff-5
        throughput, because the first W                 blocks.
        symbols and a trailing partial block
        are never correlated.
 L2     A landing register on the tile inputs  minor    The tile inputs come straight from the Every bench run, through the RTL's tile latency    closed
-       would add a cycle that the context              read word register, landing registers  assertion. Top sign-off run top-w24-signoff-4,
-       delay line did not count.                       sit only on the tile outputs, and the  slow corner: the read word to the tiles has +3.548
+       would add a cycle that the context              read word register, landing registers  assertion. Top sign-off run top-w24-signoff-5,
+       delay line did not count.                       sit only on the tile outputs, and the  slow corner: the read word to the tiles has +3.788
                                                        context delay line counts them.        ns of setup slack
 L3     Symbol comparisons across the wrap at  minor    Every comparison is modulo 2^24, and   Bench ``wrap``: counts preset to 2^24 - 151 and    closed
        2^24 are wrong unless taken modulo              presets bring the counts near the      2^24 - 41, unique words before, across and after
-       2^24, and reaching the wrap by traffic          wrap.                                  symbol 0
-       takes 3 s.
+       2^24, and reaching the wrap by traffic          wrap.                                  symbol 0, and carrier 8 preset to 2^24 - 29 while
+       takes 3 s.                                                                             enabled, whose first block after the preset reads
+                                                                                              across the wrap
 L4     Full scale hits powers of two (C =     minor    Widths are ``$clog2`` of the maximum   Model tests ``test_package_widths`` and            closed
        8,192, E = 2^20 at W = 32), where               plus one, and one more for a sign.     ``test_width_check_fails_one_bit_short``. Bench
        ``$clog2`` of the maximum is one bit                                                   ``offsets`` with full-scale samples
        short.
-L5     Hold into the SRAM inputs is 0.76 to   minor    The SRAM clock pins sit at the early   Top sign-off run top-w24-signoff-4: hold slack     closed
-       1.05 ns at the slow corner, about 600           end of the skew window, and the delay  into the SRAM pins +0.182 ns at the fast corner
-       delay cells if the SRAM clocks are not          cells count in the top's size.         and +0.486 ns at the slow corner. The SRAM clock
-       early.                                                                                 pins are the earliest clk sinks, 3.523 to 3.575 ns
-                                                                                              at the slow corner (flat clock latency report).
-                                                                                              The routed top holds 688 delay cells, clock tree
-                                                                                              included
-L6     The landing register can stand 2.4 mm  minor    The threshold product has a register   Top sign-off run top-w24-signoff-4: setup slack    closed
-       from the peak logic, too far for the            stage of its own.                      +0.266 ns at the slow corner over the whole top,
-       product and the compare in one cycle.                                                  and +0.909 ns into the threshold product registers
-L7     A Metal5 strap over an SRAM in only    minor    Straps in both bands: VDD within 38.8  Top sign-off run top-w24-signoff-4: the grid check closed
-       one supply band leaves the other                um of the pin edge, VDDARRAY from 45.5 passes, and static IR drop is 0.088% (1.054 mV)
+L5     Hold into the SRAM inputs is 0.76 to   minor    The SRAM clock pins sit at the early   Top sign-off run top-w24-signoff-5: hold slack     closed
+       1.05 ns at the slow corner, about 600           end of the skew window, and the delay  into the SRAM pins +0.093 ns at the fast corner
+       delay cells if the SRAM clocks are not          cells count in the top's size.         and +0.352 ns at the slow corner. The SRAM clock
+       early.                                                                                 pins are the earliest clk sinks, 3.704 to 3.744 ns
+                                                                                              at the slow corner (run clock-latency-5). At
+                                                                                              6_final the top holds 1,747 hold buffers and delay
+                                                                                              cells and 3,125 clock tree cells (*Closure of both
+                                                                                              levels from a clean checkout*, section 4.3)
+L6     The landing register can stand 2.4 mm  minor    The threshold product has a register   Top sign-off run top-w24-signoff-5: setup slack    closed
+       from the peak logic, too far for the            stage of its own.                      +0.207 ns at the slow corner over the whole top,
+       product and the compare in one cycle.                                                  and +0.934 ns into the threshold product registers
+L7     A Metal5 strap over an SRAM in only    minor    Straps in both bands: VDD within 38.8  Top sign-off run top-w24-signoff-5: the grid check closed
+       one supply band leaves the other                um of the pin edge, VDDARRAY from 45.5 passes, and static IR drop is 0.107% (1.28 mV)
        band's Metal4 pins unconnected.                 um on.
 ====== ====================================== ======== ====================================== ================================================== ======
 
@@ -163,14 +181,13 @@ SR-1   The symbol index and phase in a report serious  Every valid sample of a c
        cannot know, such as the carrier's              and storing starts at the next phase-0 first sample after the enable phase 1, symbol
        enable, so it could not place a report          sample after enable.                   index and phase against the model) and ``reset``
        on its samples.
-SR-2   The top and the tile could each use    serious  Each level has 1.5%: the top from its  Static IR drop 0.088% (1.054 mV) in the top        closed
-       the whole 3% IR-drop limit, and the             supply pins to the tile pins, the tile sign-off run top-w24-signoff-4 and 0.029% (0.345
-       drops add: a cell in a tile could see           from its Metal5 pins. Each share is a  mV) in the tile sign-off run tile-w24-signoff-4,
-       up to 6%.                                       sign-off goal of its level.            each against the 1.5% goal of its level. The goals
-                                                                                              check passes in both
+SR-2   The top and the tile could each use    serious  Each level has 1.5%: the top from its  Static IR drop 0.107% (1.28 mV) in the top         closed
+       the whole 3% IR-drop limit, and the             supply pins to the tile pins, the tile sign-off run top-w24-signoff-5 and 0.029% (0.345
+       drops add: a cell in a tile could see           from its Metal5 pins. Each share is a  mV) in the tile sign-off run tile-w24-signoff-5.
+       up to 6%.                                       locked sign-off limit of its level.    The IR check of each run holds its level to 1.5%
 SR-3   A clk-domain reset set the pclk side's serious  The reset state is caught by an        Bench ``reset`` (``rst_n`` in each clk half-cycle  closed
        error state asynchronously, so                  asynchronous set and passed through    around a write or a read crossing). Crossing check
-       ``apb_pready`` and ``apb_pslverr``              two more pclk stages before it affects of the top sign-off run top-w24-signoff-4: 2,096
+       ``apb_pready`` and ``apb_pslverr``              two more pclk stages before it affects of the top sign-off run top-w24-signoff-5: 2,096
        could change between pclk edges,                ``apb_pready``, ``apb_pslverr`` or the crossings, 0 unlisted. It checks structure only,
        inside the master's setup window.               request.                               and leaves pulse widths and data stability to the
                                                                                               bench
@@ -205,15 +222,15 @@ ID     Failing case                           Severity Fix                      
 ====== ====================================== ======== ====================================== ================================================== ======
 IM-1   Sixteen carriers in round-robin order  serious  The queue writes the oldest entry      Every bench run: the RTL asserts at most 6         open
        with aligned phases and symbol counts           whose bank is not read and that has no entries, and the bench holds ``QUEUE_PEAK`` to at
-       s0 + 2c (modulo 8): an in-order write           older entry of its own carrier.        most 6 (it read 1 to 4 in run top-w24-signoff-4).
+       s0 + 2c (modulo 8): an in-order write           older entry of its own carrier.        most 6 (it read 1 to 4 in run top-w24-signoff-5).
        queue reaches 9 entries, and with 8             Searches over adversarial orders and   Open: no bench case drives the failing case
        entries one word is lost.                       over 16-word bursts give at most 6     (``aligned`` runs equal symbol counts), the
                                                        entries (Specification, section 4.1).  searches that give the bound are not in the
                                                                                               repository and cannot be run again, and the bound
                                                                                               is not proven. No bench run puts two words of one
                                                                                               carrier in the queue at once or fills it
-                                                                                              (uncovered lines of the queue in run
-                                                                                              top-w24-signoff-4)
+                                                                                              (uncovered lines of the queue, and three surviving
+                                                                                              mutants of its entry 7, in run top-w24-signoff-5)
 IM-2   ``MSQ_W`` taken from 2 (256 W)^2 is    minor    ``MSQ_W`` is                           Model tests ``test_package_widths`` and            closed
        one bit wider than \|C\|^2 can reach,           ``$clog2((256 W)^2 + 1)``, since \|x   ``test_metric_check_fails_on_wrong_shift``, which
        because \|x conj(u)\| <= 256 already            conj(u)\| <= 256. At W = 24 it is 26   fails on a wrong shift. Bench ``offsets`` with

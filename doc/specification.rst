@@ -29,8 +29,8 @@ to come nearest the planned size of 82,000 cells. The first synthesis at
 W = 32 gave 18,699 cells a tile (2,453 registers) and 29,772 cells for the
 top's own logic (9,960 registers), about 105,000 in all. The tile's synthesis
 at W = 24 gave 14,724 cells (1,893 registers), the smallest tile the range
-allows. The top's sign-off run top-w24-signoff-4 counts 86,290 logic cells in
-all levels: 27,486 in the top (9,612 registers) and 14,701 in each of the
+allows. The top's sign-off run top-w24-signoff-5 counts 86,308 logic cells in
+all levels: 27,504 in the top (9,612 registers) and 14,701 in each of the
 four tiles.
 
 The data flow of the top is:
@@ -521,7 +521,7 @@ The squares keep their bits from ``METRIC_SHIFT`` - 1 up, with the carry of
 the bits below, so the metric output register takes a short sum. In the
 tile's placement run at W = 24 the setup slack was +0.969 ns at the slow
 corner with 5% OCV, with ideal clocks. In the tile's sign-off run
-tile-w24-signoff-4, on the routed tile, the setup slack is +1.394 ns at the
+tile-w24-signoff-5, on the routed tile, the setup slack is +1.394 ns at the
 slow corner and the hold slack +0.057 ns at the fast corner.
 
 6.3 Tile behaviour
@@ -868,11 +868,11 @@ them, and their ``scan_out`` bits are tied low in the RTL.
 ============
 
 The tile's sizes in this section come from the tile's placement run at
-W = 24 and from the routed tile of its sign-off run tile-w24-signoff-4. The
+W = 24 and from the routed tile of its sign-off run tile-w24-signoff-5. The
 top's sizes come from its first floorplan and global route (run top-w24-grt,
 record *Top at W = 24, through global route*), from the routed top (run
 top-w24-route, record *Top at W = 24, routed and signed off*) and from its
-sign-off run top-w24-signoff-4.
+sign-off run top-w24-signoff-5.
 
 13.1 Top partition
 ------------------
@@ -891,29 +891,31 @@ neither the outline nor the pins and macros:
   (2,165.94 um): 7,033,240 um2;
 - a 10 um margin, snapped to 21 sites (10.08 um) and 3 rows (11.34 um):
   core from (10.08, 11.34) to (3,257.28, 2,177.28) um, die 3,267.36 x
-  2,188.62 um, 7,151,058 um2.
+  2,188.62 um, 7,151,009 um2.
 
 The specification's goal on the die area is 7,152,000 um2 at most. The
 floorplan hook reports the utilization that the netlist gives in this core
 (53.0% for the netlist of RTL freeze).
 
-The areas at global placement (run top-w24-grt) and after routing (run
-top-w24-signoff-4) are given in the following table.
+The areas at global placement (run top-w24-grt, an earlier netlist of the
+same RTL) and after routing (run top-w24-signoff-5) are given in the
+following table.
 
 ================================== ================ ================
 Item                               Global placement Routed
 ================================== ================ ================
 Eight SRAMs, 784.48 x 118.78 um    0.745 mm2        0.745 mm2
 Four tiles, 519.84 x 1,039.50 um   2.161 mm2        2.161 mm2
-Top standard cells                 0.833 mm2        1.047 mm2
-Total                              3.740 mm2        3.953 mm2
-Utilization of the 7.033 mm2 core  53.2%            56.2%
+Top standard cells                 0.833 mm2        1.025 mm2
+Total                              3.740 mm2        3.931 mm2
+Utilization of the 7.033 mm2 core  53.2%            55.9%
 ================================== ================ ================
 
 The top's synthesis gave 28,570 cells and 9,610 registers for run
-top-w24-grt, and 28,516 cells and 9,612 registers for the sign-off run. The
-routed top holds 48,931 placed cells, 688 of them delay cells, the clock
-tree's included.
+top-w24-grt, and 28,535 cells and 9,612 registers for the sign-off run. The
+routed top holds 44,857 placed cells without fill: 1,747 of them hold
+buffers and delay cells and 3,125 clock tree cells (run top-w24-signoff-5,
+cells by class).
 
 The floorplan of the routed top, from north to south, is listed in the
 following table.
@@ -995,14 +997,14 @@ so that a netlist change moves neither the outline nor the tile's abstract:
   pin;
 - core area 265,385 / 0.50 = 530,770 um2; at 1:2 its width is 515.2 um;
 - 1,073 sites of 0.48 um (515.04 um) by 273 rows of 3.78 um (1,031.94 um):
-  531,487 um2;
+  531,490 um2;
 - a 2 um margin, snapped to 5 sites (2.40 um) and 1 row (3.78 um): core
   from (2.40, 3.78) to (517.44, 1,035.72) um, die 519.84 x 1,039.50 um,
   540,373 um2, within the specification's goal of 540,500 um2.
 
 In the tile's placement run at W = 24 the core holds 15,861 placed cells at
 49.0%, and 50.6% at global placement. The routed tile of run
-tile-w24-signoff-4 holds 16,504 placed cells at 50.3%, in a die of
+tile-w24-signoff-5 holds 16,504 placed cells at 50.3%, in a die of
 519.84 x 1,039.50 um. Its signals use Metal1 to Metal4. Its ports are on the
 north edge. The
 ``in``, ``prof`` and test groups (99 ports at W = 24) are on the west half,
@@ -1024,7 +1026,7 @@ one's distance.
 
 In the tile's placement run at W = 24 the script fixed 1,600 registers, and
 the slice report gave 0 registers moved and a worst distance of 0.00 rows.
-The slice report of the routed tile, the layout of run tile-w24-signoff-4,
+The slice report of the routed tile, the layout of run tile-w24-signoff-5,
 gives the same: 1,600 registers, 0 moved, worst 0.00 rows.
 
 13.3 Power grid and IR drop
@@ -1050,8 +1052,9 @@ TopMetal2.
 
 The sign-off runs give the static drop with ideal supplies at the pins, on
 the workload's activity at the typical corner. The top's run
-top-w24-signoff-4 gives 0.088% (1.054 mV) at 65.4 mW, and the tile's run
-tile-w24-signoff-4 gives 0.029% (0.345 mV) at 9.7 mW. Each is within its
+top-w24-signoff-5 gives 0.107% (1.283 mV) at 65.9 mW, with each tile's
+9.716 mW drawn at the tile's supply pins, and the tile's run
+tile-w24-signoff-5 gives 0.029% (0.345 mV) at 9.7 mW. Each is within its
 1.5% share.
 
 The SRAM's VDD pins run 38.8 um from its pin edge, its VDDARRAY pins from
@@ -1060,7 +1063,7 @@ gets a VDD and a VSS strap within 38.8 um of the pin edge, and VDDARRAY and
 VSS straps from 45.5 um on: Metal5 straps 2.2 um wide, a VDD and VSS pair
 every 19.6 um. VDDARRAY is joined to VDD. TopMetal1 joins the Metal5 straps
 over the SRAMs, and the tiles' Metal5 straps. The grid check of run
-top-w24-signoff-4 passes for VDD and VSS.
+top-w24-signoff-5 passes for VDD and VSS.
 
 The tile grid is:
 
@@ -1073,7 +1076,7 @@ The tile grid is:
 Metal1 and Metal5 are both horizontal in the kit's technology LEF. Without the
 Metal4 straps, the rails would meet the Metal5 straps only where they
 coincide, so 19 rows in 20 would float. The tile's grid passes the grid
-check of run tile-w24-signoff-4.
+check of run tile-w24-signoff-5.
 
 14 Clocking
 ===========
@@ -1103,10 +1106,10 @@ from the tile's clock port to its flops at the slow corner, late arrivals
 with the 5% derate, within the 1.6 ns bound. The tile's flops then land in
 the same skew window as the top's flops. The SRAM clock pins are set ahead
 of the earliest flop: in the clock latency report below they take the clock
-at 3.523 to 3.575 ns, and the first flop at 3.592 ns. The early SRAM clocks
-help the read into the bank registers, which has +1.312 ns of setup slack at
-the slow corner, and the hold into the SRAM inputs, +0.182 ns at the fast
-corner (run top-w24-signoff-4).
+at 3.704 to 3.744 ns, and the first flop at 3.773 ns. The early SRAM clocks
+help the read into the bank registers, which has +1.377 ns of setup slack at
+the slow corner, and the hold into the SRAM inputs, +0.093 ns at the fast
+corner (run top-w24-signoff-5).
 
 The clock latency report is flat timing of the routed top with the four
 tiles' final netlists and parasitics, at the slow corner with max RC and at
@@ -1117,21 +1120,22 @@ are given in the following table.
 ==================================== ================= =================
 Sink                                 slow, max RC      fast, min RC
 ==================================== ================= =================
-SRAM clock pins (8)                  3.523 to 3.575 ns 1.524 to 1.549 ns
-Top flops (9,525)                    3.592 to 3.994 ns 1.557 to 1.719 ns
-Tile flops (4 x 1,893)               3.679 to 3.815 ns 1.573 to 1.634 ns
-Insertion delay (limit 4.6 ns)       3.994 ns          1.719 ns
-Skew (limit 0.7 ns)                  0.471 ns          0.195 ns
+SRAM clock pins (8)                  3.704 to 3.744 ns 1.609 to 1.623 ns
+Top flops (9,525)                    3.773 to 4.182 ns 1.623 to 1.822 ns
+Tile flops (4 x 1,893)               3.905 to 4.038 ns 1.670 to 1.725 ns
+Insertion delay (limit 4.6 ns)       4.182 ns          1.822 ns
+Skew (limit 0.7 ns)                  0.479 ns          0.214 ns
 ==================================== ================= =================
 
 Within each tile the flat arrivals spread by 0.112 ns at the slow corner,
-within the tile's 0.3 ns. The latest pin, at 3.994 ns, is within the 4.4 ns
-bound.
+within the tile's 0.3 ns. The latest pin, at 4.182 ns, is within the 4.4 ns
+bound. The figures are those of the report on the layouts of run
+top-w24-signoff-5 (run clock-latency-5).
 
 ``pclk`` has its own tree in the west of the band. Its flops are few (87, in
 ``uwd_apb`` and the pclk reset synchroniser), and it is timed to its own
 period with the crossings bounded by a maximum delay of one clk period. In
-run top-w24-signoff-4 its mean arrival at the port registers is 0.518 ns at
+run top-w24-signoff-5 its mean arrival at the port registers is 0.580 ns at
 the slow corner.
 
 15 Tile port budgets
@@ -1172,9 +1176,9 @@ Ports                                       Mode   Budget         In tile
 Every port                                  shift  10 ns          29.78 ns
 =========================================== ====== ============== ==========
 
-In the top's sign-off run top-w24-signoff-4, with the tiles timed by their
-Liberty views at the slow corner, the tile inputs have at least +3.287 ns of
-setup slack, ``rst_n`` at the tiles +1.533 ns, and the tile outputs +3.080
+In the top's sign-off run top-w24-signoff-5, with the tiles timed by their
+Liberty views at the slow corner, the tile inputs have at least +2.314 ns of
+setup slack, ``rst_n`` at the tiles +0.927 ns, and the tile outputs +3.103
 ns.
 
 The tile's constraints also limit the slew to 1.0 ns on every net. The
@@ -1189,16 +1193,16 @@ No rule of this document is open. The figures that stood as estimates are
 now measured, each in the run named beside it:
 
 1. The top's floorplan, area and pin positions (section 13.1), from runs
-   top-w24-grt, top-w24-route and top-w24-signoff-4.
+   top-w24-grt, top-w24-route and top-w24-signoff-5.
 2. The top's global route with 0 overflow at the gaps of the lower SRAM row,
    from run top-w24-route.
 3. Routed slow-corner timing of the SRAM read into the bank registers
-   (+1.312 ns) and of the read word to the four tiles (+3.548 ns), from run
-   top-w24-signoff-4.
+   (+1.377 ns) and of the read word to the four tiles (+3.788 ns), from run
+   top-w24-signoff-5.
 4. The clock latencies of section 14, from the flat clock latency report of
    the routed layouts.
 5. Static IR drop of both levels against their 1.5% shares, from runs
-   top-w24-signoff-4 and tile-w24-signoff-4.
+   top-w24-signoff-5 and tile-w24-signoff-5.
 
 The estimates of the top's part of the tile port paths (section 15) stay;
 the sign-off slack of those paths is given there. What
