@@ -14,7 +14,7 @@ include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/cells.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
 .DEFAULT_GOAL := all
 
 all: uwd_tile-abstract hutia_uwd-grt
@@ -76,7 +76,7 @@ own-checks:
 	$(MAKE) -C $(ROOT) uwd_tile-utilization TILE_STAGE=3_3_place_gp
 	$(MAKE) -C $(ROOT) hutia_uwd-check-levels
 	$(MAKE) -C $(ROOT) scan-flush-uwd_tile scan-flush-hutia_uwd four-state
-	$(MAKE) -C $(ROOT) flat-timing clock-latency ir-tiles
+	$(MAKE) -C $(ROOT) flat-timing clock-latency ir-tiles cell-classes
 
 # Each tile's current in the top's IR analysis, at its supply pins, from
 # the last whole sign-off run of the top. The bad case removes one tile's
@@ -113,6 +113,12 @@ hutia_uwd-extra-drc:
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(ROOT)/signoff/hutia_uwd.toml > $(ROOT)/build/extra_drc/hutia_uwd.toml
 	grep -q '^extra_rules = true$$' $(ROOT)/build/extra_drc/hutia_uwd.toml
 	cd $(ROOT) && signoff run build/extra_drc/hutia_uwd.toml --only drc -j 4 --out $(EXTRA_DRC)
+
+# Short excerpts of a whole make signoff run in runs/excerpts, paths made
+# relative: make excerpts SIGNOFF_LOG=FILE EXCERPT_HEADER="Run NAME: ..."
+excerpts:
+	test -n "$(SIGNOFF_LOG)" && test -n "$(EXCERPT_HEADER)"
+	python3 $(ROOT)/scripts/excerpts.py $(ROOT) $(SIGNOFF_LOG) $(ROOT)/runs/excerpts "$(EXCERPT_HEADER)"
 
 # ------------------------------------------------------------- hand-off
 # GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both levels

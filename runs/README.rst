@@ -29,6 +29,20 @@ top-w24-route           hutia_uwd detailed route   +0.251    0       +0.002   0 
 top-w24-signoff-3       hutia_uwd sign-off (FAIL)  +0.266    0       +0.007   0        0      1,046,555    `top-w24-route`_
 top-w24-signoff-4       hutia_uwd sign-off (PASS)  +0.266    0       +0.007   0        0      1,046,555    `top-w24-route`_
 clean-rebuild           hutia_uwd sign-off (FAIL)  +0.155    0       +0.015   0        0      1,046,423    `clean-rebuild`_
+rtl-words               hutia_uwd rtl check (FAIL) n/a       n/a     n/a      0        n/a    1,046,423    `closure`_
+rtl-bits                hutia_uwd rtl check (PASS) n/a       n/a     n/a      0        n/a    n/a          `closure`_
+rtl-registers           hutia_uwd rtl check (PASS) n/a       n/a     n/a      0        n/a    n/a          `closure`_
+top-slack-1             hutia_uwd slack (FAIL)     +0.187    0       -0.056   0        n/a    n/a          `closure`_
+top-slack-2             hutia_uwd slack (PASS)     +0.190    0       +0.098   0        n/a    1,055,868    `closure`_
+closure-f               hutia_uwd slack (PASS)     +0.086    0       +0.053   0        n/a    n/a          `closure`_
+closure-g               hutia_uwd slack (PASS)     +0.214    0       +0.064   0        n/a    n/a          `closure`_
+closure-h               hutia_uwd slack (PASS)     +0.108    0       +0.062   0        n/a    n/a          `closure`_
+closure-i               hutia_uwd slack (PASS)     +0.219    0       +0.055   0        n/a    n/a          `closure`_
+closure-j               hutia_uwd slack (PASS)     +0.169    0       +0.071   0        n/a    n/a          `closure`_
+closure-k               hutia_uwd slack (PASS)     +0.207    0       +0.093   0        n/a    1,024,515    `closure`_
+closure-m               hutia_uwd slack (PASS)     +0.203    0       +0.074   0        n/a    n/a          `closure`_
+tile-w24-signoff-5      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
+top-w24-signoff-5       hutia_uwd sign-off (FAIL)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -36,3 +50,4 @@ clean-rebuild           hutia_uwd sign-off (FAIL)  +0.155    0       +0.015   0 
 .. _top-w24-grt: top_w24_grt.rst
 .. _top-w24-route: top_w24_route.rst
 .. _clean-rebuild: clean_rebuild.rst
+.. _closure: closure.rst
