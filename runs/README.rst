@@ -43,6 +43,9 @@ closure-k               hutia_uwd slack (PASS)     +0.207    0       +0.093   0 
 closure-m               hutia_uwd slack (PASS)     +0.203    0       +0.074   0        n/a    n/a          `closure`_
 tile-w24-signoff-5      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
 top-w24-signoff-5       hutia_uwd sign-off (FAIL)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
+clean-signoff           uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
+clean-signoff           hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
+top-extra-drc           hutia_uwd drc, extra rules n/a       n/a     n/a      n/a      0      1,024,515    `closure`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst

@@ -254,4 +254,20 @@ hutia_uwd   shift +1.021 / +0.268    +3.525 / +0.169    +4.894 / +0.094
 6 Drawn checks on the top
 =========================
 
-EXTRA_DRC_SECTION
+Run top-extra-drc: ``make hutia_uwd-extra-drc`` ran the sign-off
+command's drc check alone, with the kit's extra rules on, on the final top
+(the DEF of run clean-signoff, sha256 9fef668fc1d644ff...), in its own
+folder, in 4,968 s (83 minutes, most of it in two extra-rule groups on one
+core each):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4968 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+862 rules ran; the marker databases of the main, front-end, back-end and
+well rules and of the six extra-rule groups hold 0 items. The tiles' cells
+were checked inside the top's GDS; only the kit's SRAM is a black box.
+The density rules were not run at either level: the layouts carry no
+metal fill. Excerpt: ``runs/excerpts/hutia_uwd_extra_drc.txt``.
