@@ -220,17 +220,17 @@ following table in the same form.
 ====== ====================================== ======== ====================================== ================================================== ======
 ID     Failing case                           Severity Fix                                    Covered by                                         State
 ====== ====================================== ======== ====================================== ================================================== ======
-IM-1   Sixteen carriers in round-robin order  serious  The queue writes the oldest entry      Every bench run: the RTL asserts at most 6         open
+IM-1   Sixteen carriers in round-robin order  serious  The queue writes the oldest entry      Every bench run: the RTL asserts at most 7         open
        with aligned phases and symbol counts           whose bank is not read and that has no entries, and the bench holds ``QUEUE_PEAK`` to at
-       s0 + 2c (modulo 8): an in-order write           older entry of its own carrier.        most 6 (it read 1 to 4 in run top-w24-signoff-5).
-       queue reaches 9 entries, and with 8             Searches over adversarial orders and   Open: no bench case drives the failing case
-       entries one word is lost.                       over 16-word bursts give at most 6     (``aligned`` runs equal symbol counts), the
-                                                       entries (Specification, section 4.1).  searches that give the bound are not in the
-                                                                                              repository and cannot be run again, and the bound
-                                                                                              is not proven. No bench run puts two words of one
-                                                                                              carrier in the queue at once or fills it
-                                                                                              (uncovered lines of the queue, and three surviving
-                                                                                              mutants of its entry 7, in run top-w24-signoff-5)
+       s0 + 2c (modulo 8): an in-order write           older entry of its own carrier.        most 7 (it read 1 to 4 in run top-w24-signoff-5).
+       queue reaches 9 entries, and with 8             Searches over adversarial orders and   A formal check (*Hutia-UWD formal checks*, section
+       entries one word is lost.                       over 16-word bursts give at most 6     3) refuted the earlier bound of 6: legal traffic
+                                                       entries (Specification, section 4.1).  reaches 7 entries, no word dropped, and the case
+                                                                                              also runs through the top's ports (``formal-
+                                                                                              queue7``). Open: that 7 is the bound, so that no
+                                                                                              word is ever dropped, is not proven; the bounded
+                                                                                              runs reached 21 of the 34 cycles needed
+
 IM-2   ``MSQ_W`` taken from 2 (256 W)^2 is    minor    ``MSQ_W`` is                           Model tests ``test_package_widths`` and            closed
        one bit wider than \|C\|^2 can reach,           ``$clog2((256 W)^2 + 1)``, since \|x   ``test_metric_check_fails_on_wrong_shift``, which
        because \|x conj(u)\| <= 256 already            conj(u)\| <= 256. At W = 24 it is 26   fails on a wrong shift. Bench ``offsets`` with

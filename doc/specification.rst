@@ -171,19 +171,24 @@ more, since the arrivals fall to one in four cycles.
 
 With the rule of section 4 the head can be passed, and the queue grows only
 in a cycle in which every entry that may be written has the read bank, or in
-the scheduler's action cycle, in which it writes nothing. The
-bound for this rule comes from two searches, not from a proof:
+the scheduler's action cycle, in which it writes nothing. Two searches had
+given 5 and 6 entries for this rule, and the bound had been taken as 6. A
+formal check of the write queue with the ingest, the ring and the scheduler
+(*Hutia-UWD formal checks*, section 3) refuted it: legal traffic reaches 7
+entries. A block's last read and the next block's first read fall on one
+bank in consecutive cycles, around the scheduler's write hold, while a
+burst of words of distinct carriers waits on that bank. The same case,
+played from reset through the top's ports on the RTL and the testbench,
+reaches ``QUEUE_PEAK`` = 7 with no word dropped (``make -f tools/formal.mk
+formal-queue7``).
 
-- A search over adversarial arrival orders and read phases reached 5
-  entries.
-- An exhaustive search over the banks of a 16-word burst of distinct
-  carriers, with one block boundary, gave 6 entries. The burst keeps all
-  entries on one bank, which the reads meet every few cycles.
-
-The bound is therefore taken as 6 entries, and 8 entries leave a margin of 2.
-The RTL asserts an occupancy of at most 6 in every simulation, and the
-testbench holds ``QUEUE_PEAK`` to at most 6 in every run. In the 12 bench runs
-``QUEUE_PEAK`` read 1 to 4.
+The bound is therefore 7 entries, and 8 entries leave a margin of 1. The
+RTL asserts an occupancy of at most 7 in every simulation, and the
+testbench holds ``QUEUE_PEAK`` to at most 7 in every run. In the 12 bench
+runs ``QUEUE_PEAK`` reads 1 to 4. That 7 is the bound, so that no word is
+ever dropped, is not proved: the formal check's bounded runs for 7 entries
+reached 21 of the 34 cycles that a proof needs before they were stopped, and
+the point stays open.
 
 Words of one carrier arrive at least four cycles apart, and a word waits only
 for the entries older than it and for the cycles in which its bank is read.

@@ -38,7 +38,7 @@ module uwd_queue
   localparam int WORD_W  = UWD_PHASES * SAMPLE_W;
 
   // Occupancy bound of the specification's section 4.1, for this queue rule
-  localparam int BOUND   = 6;
+  localparam int BOUND   = 7;
 
   // ---------------------------------------------------------------- entries
   // Entries stay in their slot; older[k][j] is set when slot j is older than k.
