@@ -12,6 +12,7 @@ include $(ROOT)/tools/checks.mk
 -include $(ROOT)/tools/equivalence.mk
 -include $(ROOT)/tools/timing.mk
 include $(ROOT)/tools/cells.mk
+include $(ROOT)/tools/formal.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
 .PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts

@@ -46,6 +46,8 @@ top-w24-signoff-5       hutia_uwd sign-off (FAIL)  +0.207    0       +0.093   0 
 clean-signoff           uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
 clean-signoff           hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
 top-extra-drc           hutia_uwd drc, extra rules n/a       n/a     n/a      n/a      0      1,024,515    `closure`_
+clean-signoff-2         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
+clean-signoff-2         hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst

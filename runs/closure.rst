@@ -239,6 +239,16 @@ at the slow corner, 1.822 and 0.214 ns at the fast one), the tiles' IR
 currents, and every bad-input target (``own-checks-bad``: each of the 9
 targets saw its check fail).
 
+Run clean-signoff-2 repeated ``make signoff`` in a fresh clone of commit
+d50a6f8, which changed only the write queue's RTL assertion (bound 7, not
+read by synthesis) and the bench's check of ``QUEUE_PEAK``: the top's
+netlist and both final DEFs came out the same (9fef668fc1d644ff,
+1f73c4c1106636aa), and it gave ``SIGNOFF PASS uwd_tile: 28 passed`` and
+``SIGNOFF PASS hutia_uwd: 30 passed`` in 24 minutes, every figure equal to
+run clean-signoff but the simulation's wall time, with the project's checks
+and every bad-input target passing. ``runs/excerpts`` is generated from
+this run.
+
 Per level, mode and corner (setup / hold, ns):
 
 =========== ===== ================== ================== ==================

@@ -10,69 +10,70 @@ carrier offset and energy on a 64-bit valid/ready port. Configuration is APB
 on its own clock. The top partition `hutia_uwd` holds the SRAMs and the
 feeders and instantiates the hardened tile `uwd_tile` four times.
 
-![The top partition after routing: SRAM rows north, the band, four tiles south](doc/pictures/hutia_uwd_6_final.png)
+<img src="doc/pictures/hutia_uwd_6_final.png" width="480" alt="The routed top: SRAM rows north, the band, four tiles south">
+
+## Status
+
+Both levels are signed off from a clean checkout. `make signoff` in a fresh
+clone of commit d50a6f8 (run clean-signoff-2, 24 minutes) built both levels
+from the RTL to GDS and gave **SIGNOFF PASS uwd_tile** (28 checks) and
+**SIGNOFF PASS hutia_uwd** (30 checks), with every figure equal to the
+recorded runs tile-w24-signoff-5 and top-w24-signoff-5; the project's own
+checks and every bad-input target passed in the same run. Two earlier clean
+clones, of commit 478624c, in folders of different names, built the same
+final DEFs byte for byte, and one of them signed off both levels (run
+clean-signoff; [closure record](runs/closure.rst), section 5).
+`signoff/pending` is empty. Excerpts of run clean-signoff-2 are in
+[runs/excerpts/](runs/excerpts/). The RTL is frozen at commit 917b03e; since
+then one assertion changed (the write-queue bound, commit d50a6f8), which
+synthesis does not read: the netlists and layouts are unchanged.
+
+Closed:
+- specification, interface (with the outcome wherever two requests meet), design review table and integration datasheet in `doc/`;
+- the bit-exact model and its 45 tests; the bench's 12 runs, with 99.4% of lines and 98.3% of branches covered and 27 of 30 and 18 of 20 mutants caught;
+- full-size RTL at W = 24, the value in the allowed 24 to 34 nearest the planned size;
+- constraints for each level and mode; both levels synthesized, placed, clocked, routed, with GDS, and signed off from a clean checkout with repeatable layouts;
+- fixed outlines of both levels, derived once in the specification; the RTL check pairs every register by name (no `[[retimed]]` entry);
+- cells by class at every stage, with the hold padding that the flow added to ends that met hold removed (4,222 cells);
+- the kit's extra DRC rules on the routed top: 0 markers in 862 rules (run top-extra-drc, 83 minutes);
+- hand-off views with a manifest (`make handoff`), every project check seen to fail on bad inputs (`make own-checks-bad`);
+- CI on every landing (`bash .ci/run`, about 10 minutes).
+
+Open or left out, each with its reason:
+- The write-queue bound. A formal check (`make formal`, [formal/README.rst](formal/README.rst)) refuted the earlier bound of 6: legal traffic reaches 7 entries, and the same case runs from reset through the top's ports (`make -f tools/formal.mk formal-queue7`, `QUEUE_PEAK` 7, no word dropped). The RTL assertion and the bench now hold 7; synthesis does not read the assertion, so the netlist and layouts are unchanged. That no word is ever dropped (a bound of 7 in 8 entries) is undecided: the bounded runs reached 21 of the 34 cycles that a proof needs. `make formal` therefore fails and stays in as a listed miss; it is not part of CI.
+- Size: the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
+- Five mutants survive at the top (27 of 30 and 18 of 20 caught). Three are in write-queue entry 7: the formal covers and the 7-entry case reach their conditions on legal traffic, but no bench run compares the outputs that they change, so they stay as a weakness of the bench. `read_symbol` never reset cannot change an output in the functional mode (proved by the formal task `sched prove`). The `~act_restarted` term of `act_ready` is redundant for any inputs, since a restart loads a negative backlog; that rests on reading the RTL, with no committed proof. At the tile three survive: a profile mask bit of a coherent-select leaf, and `out_valid` and `sample_position` never reset.
+- Flat timing and the top's hold into the SRAM inputs read the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
+- Two changes that saved 1,326 more cells (repair with `-few_cells` after global route, synthesis buffers removed at the floorplan) lost 0.019 ns of hold and were not taken (run closure-m).
+- The density rules of the kit's deck were not run at either level: the layouts carry no metal fill.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; the runs are
 recorded in [runs/](runs/README.rst), and runs/signoff.csv holds the sign-off
-figures. Layout and sign-off figures are from the design at commit
-5cc5957 (runs tile-w24-signoff-4 and top-w24-signoff-4).
+figures. Layout and sign-off figures are those of commit d50a6f8, signed
+off from a clean checkout by run clean-signoff-2; runs tile-w24-signoff-5
+and top-w24-signoff-5 recorded the same figures on the same layouts.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 7.5 ns at 1.08 V, 125 C with 5% OCV; hold also at the fast corner | tile: setup +1.394 ns, hold +0.057 ns; top: setup +0.266 ns, hold +0.105 ns (func) and +0.007 ns (shift) | tile-w24-signoff-4; top-w24-signoff-4 |
-| Clock `pclk` | 20 ns, asynchronous | crossings bounded to 7.5 ns and checked by scheme | top-w24-signoff-4 |
-| Modes | functional and scan shift (25 MHz) | both timed at every corner; flat timing of the hierarchy with the tiles' netlists: setup +0.251 ns, hold +0.108 ns (func); +1.446 / +0.002 ns (shift) | top-w24-signoff-4; flat timing |
-| Port budgets | samples 3.0 ns, reports 3.75 ns, APB 9 ns, every port 10 ns in shift | in the SDCs through the mean clock arrival; sign-off's sdc check passes | top-w24-signoff-4 |
-| Clock insertion delay | at most 4.6 ns to every flop and SRAM pin, tiles included | 4.035 ns (slow corner, flat) | clock latency report |
-| Clock skew | within 0.7 ns | 0.494 ns (slow corner, flat, late arrivals) | clock latency report |
+| Clock `clk` | 7.5 ns at 1.08 V, 125 C with 5% OCV; hold also at the fast corner | tile: setup +1.394 ns, hold +0.057 ns; top: setup +0.207 ns, hold +0.093 ns (func) and +0.094 ns (shift) | tile-w24-signoff-5; top-w24-signoff-5 |
+| Clock `pclk` | 20 ns, asynchronous | crossings bounded to 7.5 ns and checked by scheme | top-w24-signoff-5 |
+| Modes | functional and scan shift (25 MHz) | both timed at every corner; flat timing of the hierarchy with the tiles' netlists: setup +0.230 ns, hold +0.080 ns (func); +0.947 / +0.094 ns (shift) | flat-timing-5 |
+| Port budgets | samples 3.0 ns, reports 3.75 ns, APB 9 ns, every port 10 ns in shift | in the SDCs through the mean clock arrival; sign-off's sdc check passes | top-w24-signoff-5 |
+| Clock insertion delay | at most 4.6 ns to every flop and SRAM pin, tiles included | 4.182 ns (slow corner, flat); 1.822 ns (fast corner) | clock-latency-5 |
+| Clock skew | within 0.7 ns | 0.479 ns (slow corner, flat, late arrivals); 0.214 ns (fast corner) | clock-latency-5 |
 | Tile latency | at most 10 cycles, identical in all four tiles | 4 cycles, asserted in the RTL in every bench run | bench |
 | Throughput | one sample a cycle sustained | `sustained_pct` 100 | bench `workload` |
-| Top outline | 3:2 at 53% starting utilization | core 3,247.2 x 2,165.9 um (1.499), 53.2% at global placement, 56.2% routed | top-w24-signoff-4 |
-| Tile outline | 1:2 at 50% | core 515.0 x 1,031.9 um (0.499), 50.6% at global placement, 50.3% routed | tile-w24-signoff-4 |
-| Tile channels | at most 40 um | 30 um | top-w24-grt |
-| Routing layers | top signals Metal1 to Metal5, tiles Metal1 to Metal4 | held by the floorplan check and sign-off's routing check | CI; sign-off runs |
-| Static IR drop | 3% per rail, 1.5% to each level | tile 0.029%; top 0.088% | tile-w24-signoff-4; top-w24-signoff-4 |
-| Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | tile-w24 |
-| Size | about 82,000 placed cells | 86,290 logic cells over all levels (top 27,486, each tile 14,701); placed: top 48,931, each tile 16,504 | window length record |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS in its build folder, record fails on a clean rebuild | tile-w24-signoff-4; top-w24-signoff-4 |
-
-## Status
-
-One whole run of the sign-off command gave SIGNOFF PASS for `uwd_tile`
-(28 checks, run tile-w24-signoff-4) and then for `hutia_uwd` (30 checks, run
-top-w24-signoff-4), on commit 5cc5957, in the build folder where the layouts
-were made. A rebuild from a clean checkout with `make signoff` then gave
-SIGNOFF PASS for the tile, with the same figures, and at the top passed 30
-checks and failed `record`: its layout equals the recorded one through
-placement and differs from the clock tree stage on, which gave setup
-+0.155 ns, hold +0.015 ns and 18,234 excepted endpoints against the recorded
-+0.266 ns, +0.007 ns and 18,236. Until the cause is found the top is not
-signed off from a clean checkout; the miss stands in `signoff/pending`. The
-project's own checks pass on the same layouts: flat timing of the hierarchy
-in both modes at the slow and fast corners, the clock latency report, the
-slice report, the floorplan and scan check, the scan flush of all ten chains
-and the four-state reset check. The RTL is frozen at commit 917b03e; from
-there on an RTL change needs a reason from a report, a review or a failing
-test.
-
-Closed:
-- specification, interface, design review table and integration notes in `doc/`;
-- the bit-exact model and its 43 tests; the bench's 12 runs, with 99.4% of lines and 98.3% of branches covered and 27 of 30 and 17 of 20 mutants caught;
-- full-size RTL at W = 24, the value in the allowed 24 to 34 nearest the planned size;
-- constraints for each level and mode; both levels synthesized, placed, clocked, routed, with GDS and hand-off views (`make handoff`);
-- CI on every landing (`bash .ci/run`, about 10 minutes).
-
-Open or left out, each with its reason:
-- The top's layout is not repeated exactly by a rebuild in another folder (see above); the cause, in the clock tree stage, is open.
-- Size: the design has 86,290 logic cells against the planned 82,000, and the top's own logic 27,486 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed, with clock, hold and antenna buffers, the total is 114,947.
-- The write-queue bound of 6 entries rests on two searches of adversarial traffic, not on a proof; an assertion in the RTL and a check in every bench run hold it.
-- The kit's extra DRC rules ran on the tile but not on the top, as a release of over 10,000 cells leaves them out; the density rules were not checked at either level.
-- The RTL check of the top pairs registers of six units by random runs where their names differ between the RTL reading and the netlist (listed in its configuration); the placed netlists are proved equal to the RTL at outputs and macro pins at every landing.
-- Hold in shift mode at the fast corner is +0.007 ns at the top and +0.002 ns in the flat run.
-- Flat timing reads the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
-- Three mutants in write-queue entry 7 and the scheduler's read address cannot be reached by legal traffic, and one needs a preset of an enabled carrier with a run open.
+| Top outline | 3:2 at 53% starting utilization; die at most 7,152,000 um2 | die 3,267.36 x 2,188.62 um (7,151,009 um2), core 3,247.2 x 2,165.9 um, fixed in the settings; 53.0% at the floorplan, 55.9% routed | top-w24-signoff-5 |
+| Tile outline | 1:2 at 50%; die at most 540,500 um2 | die 519.84 x 1,039.50 um (540,374 um2), core 515.0 x 1,031.9 um; 50.6% at global placement, 50.3% routed | tile-w24-signoff-5 |
+| Tile channels | at most 40 um | 30 um | floorplan check |
+| Routing layers | top signals Metal1 to Metal5, tiles Metal1 to Metal4 | held by the floorplan check and sign-off's routing check | sign-off runs |
+| Static IR drop | 1.5% per rail at each level (the levels share 3%) | tile 0.029%; top 0.107%, with each tile's 9.716 mW drawn at its supply pins (`make ir-tiles`) | tile-w24-signoff-5; top-w24-signoff-5 |
+| Power | on the workload, typical corner | tile 9.72 mW; top 65.90 mW, the four tiles included | tile-w24-signoff-5; top-w24-signoff-5 |
+| Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | slice-5 |
+| Size | about 82,000 cells | 86,308 logic cells over all levels (top 27,504, each tile 14,701); placed without fill: top 44,857, each tile 16,504 | top-w24-signoff-5 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks, from a clean checkout | clean-signoff-2 |
 
 ## Build and test
 
@@ -91,8 +92,18 @@ KLayout and GNU make.
 | `make function` | The bench through the sign-off command at both levels |
 | `make uwd_tile-final` | The tile from RTL to GDS |
 | `make hutia_uwd-final` | The top from RTL to GDS, on the tile's views |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (slice, utilization, floorplan, scan flush, four-state, flat timing, clock latency) |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, with the clock latency report, in `build/handoff/` |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the project's own checks (slice, utilization, floorplan, scan flush, four-state, flat timing, clock latency, tiles' IR currents, cells by class) and every bad-input target |
+| `make own-checks-bad` | Every bad-input target below, each of which passes only if its check fails with its expected line |
+| `make uwd_tile-utilization-bad` | Utilization report on the routed tile with its core 10% smaller each way, 10% wider and 10% lower, no database, and a database cut short |
+| `make uwd_tile-slice-bad` | Slice report with one scripted register moved 5 rows, one register missing, no database, no sites file, an unparsed sites line, and no registers |
+| `make flat-timing-bad` | Flat timing with the flow's tile netlist, a tile SPEF without a net, an unparsed SPEF line, no top SPEF, no clocks, and the clk period 1.0 ns shorter |
+| `make clock-latency-bad` | Clock latency report against limits under the measured delay and skew, a corner missing, no arrival file, an unparsed line, a `nan` arrival, and an empty file |
+| `make hutia_uwd-check-bad`, `scan-flush-uwd_tile-bad`, `scan-flush-hutia_uwd-bad`, `four-state-bad`, `equiv-placed-bad`, `ir-tiles-bad`, `cell-classes-bad` | Floorplan check on a bad floorplan; scan flush with one chain link and one scan enable cut; four-state with each control output unknown and a lost reset; placed-netlist equivalence with one NAND made a NOR; the tiles' IR currents without one tile's cuts and without an analysis; cells by class with an unknown cell and a missing DEF |
+| `make cell-classes` | Cells of both levels by class and stage, from the DEFs |
+| `make ir-tiles` | Each tile's power and current at its supply pins in the top's IR analysis of the last sign-off run |
+| `make hutia_uwd-extra-drc` | The kit's extra DRC rules on the routed top, in a folder of its own (over an hour) |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlists with and without supply pins, SPEF per corner and SDC per mode of both levels, with the clock latency and slice reports and a manifest, in `build/handoff/` |
+| `make excerpts` | Short excerpts of a `make signoff` run in `runs/excerpts/`, paths made relative |
 
 `build/` holds every generated file and is never committed.
 
@@ -106,7 +117,7 @@ KLayout and GNU make.
 | `tests/` | Bench cases (generated), scan flush and four-state benches, a bad floorplan |
 | `constraints/` | SDC of each level: the flow's, and one for each mode |
 | `flow/` | Layout settings and stage scripts of each level |
-| `scripts/` | The project's own checks: floorplan, slice report, utilization, scan flush, flat timing, clock latency |
+| `scripts/` | The project's own checks: floorplan, slice report, utilization, scan flush, flat timing, clock latency, tiles' IR currents, cells by class, pin tables, hand-off manifest, excerpts |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | The table of runs, a record of each run that decided something, report excerpts |
