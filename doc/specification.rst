@@ -33,6 +33,40 @@ allows. The top's sign-off run top-w24-signoff-5 counts 86,308 logic cells in
 all levels: 27,504 in the top (9,612 registers) and 14,701 in each of the
 four tiles.
 
+Planned size. The requirements' 82,000 cells were an estimate made before
+the design. The design's own plan is the measured size at W = 24, by unit,
+in the following table. Registers are those of the top's synthesis (its
+register record, every register kept under its RTL name). Logic is each
+unit synthesized alone at W = 24 for area, with no timing and registers not
+kept, so its split is an estimate: the same units synthesized together with
+timing and kept registers give the top's 17,892 cells of logic beside its
+registers (27,504 - 9,612), buffers and ties aside.
+
+================= ========= ============ ==========================================
+Unit              Registers Logic alone  Function
+================= ========= ============ ==========================================
+``uwd_ingest``    1,332     1,780        Sample staging and numbering, 16 carriers
+``uwd_queue``     911       1,116        Write queue, 8 entries of 64-bit words
+``uwd_ring``      603       532          Bank registers, 8:1 read select, SRAM ports
+``uwd_context``   163       581          Block table and context delay line
+``uwd_sched``     1,108     3,322        Carrier state, choice, action, reads
+``uwd_peak``      2,575     3,708        Landing, threshold product, peak and runs
+``uwd_cordic``    1,588     3,497        Carrier offset, 14 stages
+``uwd_report``    524       440          Report FIFO and the 64-bit port
+``uwd_apb``       85        133          APB slave and the pclk side of the handshake
+``uwd_cfg``       719       1,451        Registers, counters, profiles
+Reset stages      4         0            Two synchronisers of two flops
+Top (measured)    9,612     17,892       27,504 logic cells (run top-w24-signoff-5)
+Tile (measured)   1,893     12,808       14,701 logic cells a tile (run tile-w24-signoff-5)
+================= ========= ============ ==========================================
+
+The planned size is therefore 27,504 + 4 x 14,701 = 86,308 logic cells,
+5.3% above the requirements' estimate of 82,000; the top's own logic is
+about twice the estimate of 14,000 that the requirements give it, and the
+tiles are at the smallest size that the allowed range of W gives. The
+per-unit logic comes from ``make unit-sizes``; nothing was padded or cut to
+meet either figure.
+
 The data flow of the top is:
 
 1. ``uwd_ingest`` registers the samples at the west pins, numbers them and

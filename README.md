@@ -72,7 +72,7 @@ and top-w24-signoff-5 recorded the same figures on the same layouts.
 | Static IR drop | 1.5% per rail at each level (the levels share 3%) | tile 0.029%; top 0.107%, with each tile's 9.716 mW drawn at its supply pins (`make ir-tiles`) | tile-w24-signoff-5; top-w24-signoff-5 |
 | Power | on the workload, typical corner | tile 9.72 mW; top 65.90 mW, the four tiles included | tile-w24-signoff-5; top-w24-signoff-5 |
 | Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | slice-5 |
-| Size | about 82,000 cells | 86,308 logic cells over all levels (top 27,504, each tile 14,701); placed without fill: top 44,857, each tile 16,504 | top-w24-signoff-5 |
+| Size | about 82,000 cells (the requirements' estimate); the specification's plan, derived by unit at W = 24: 86,308 | 86,308 logic cells over all levels (top 27,504, each tile 14,701), equal to the plan and 5.3% over the estimate; placed without fill: top 44,857, each tile 16,504 | top-w24-signoff-5; `make unit-sizes` |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks, from a clean checkout | clean-signoff-2 |
 
 ## Build and test
