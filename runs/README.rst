@@ -48,6 +48,8 @@ clean-signoff           hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0 
 top-extra-drc           hutia_uwd drc, extra rules n/a       n/a     n/a      n/a      0      1,024,515    `closure`_
 clean-signoff-2         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
 clean-signoff-2         hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
+release-1.0             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.0`_
+release-1.0             hutia_uwd release (PASS)   +0.207    0       +0.093   0        0      1,024,515    `release-1.0`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -56,3 +58,4 @@ clean-signoff-2         hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0 
 .. _top-w24-route: top_w24_route.rst
 .. _clean-rebuild: clean_rebuild.rst
 .. _closure: closure.rst
+.. _release-1.0: release_1_0.rst

@@ -12,6 +12,43 @@ feeders and instantiates the hardened tile `uwd_tile` four times.
 
 <img src="doc/pictures/hutia_uwd_6_final.png" width="480" alt="The routed top: SRAM rows north, the band, four tiles south">
 
+## Release 1.0
+
+Release 1.0 is commit d50a6f8. In a fresh clone of it, `make signoff` (run
+clean-signoff-2) and then the sign-off command with its release bars (run
+release-1.0, [record](runs/release_1_0.rst)) gave **SIGNOFF PASS** at both
+levels, with nothing open. The table below gives the targets against the
+measured figures of those runs. What the release does not sign off is
+listed under *Open or left out*.
+
+## Targets and results
+
+The figures below come from the runs named in the last column; the runs are
+recorded in [runs/](runs/README.rst), and runs/signoff.csv holds the sign-off
+figures. Layout and sign-off figures are those of commit d50a6f8, signed
+off from a clean checkout by run clean-signoff-2; runs tile-w24-signoff-5
+and top-w24-signoff-5 recorded the same figures on the same layouts.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock `clk` | 7.5 ns at 1.08 V, 125 C with 5% OCV; hold also at the fast corner | tile: setup +1.394 ns, hold +0.057 ns; top: setup +0.207 ns, hold +0.093 ns (func) and +0.094 ns (shift) | tile-w24-signoff-5; top-w24-signoff-5 |
+| Clock `pclk` | 20 ns, asynchronous | crossings bounded to 7.5 ns and checked by scheme | top-w24-signoff-5 |
+| Modes | functional and scan shift (25 MHz) | both timed at every corner; flat timing of the hierarchy with the tiles' netlists: setup +0.230 ns, hold +0.080 ns (func); +0.947 / +0.094 ns (shift) | flat-timing-5 |
+| Port budgets | samples 3.0 ns, reports 3.75 ns, APB 9 ns, every port 10 ns in shift | in the SDCs through the mean clock arrival; sign-off's sdc check passes | top-w24-signoff-5 |
+| Clock insertion delay | at most 4.6 ns to every flop and SRAM pin, tiles included | 4.182 ns (slow corner, flat); 1.822 ns (fast corner) | clock-latency-5 |
+| Clock skew | within 0.7 ns | 0.479 ns (slow corner, flat, late arrivals); 0.214 ns (fast corner) | clock-latency-5 |
+| Tile latency | at most 10 cycles, identical in all four tiles | 4 cycles, asserted in the RTL in every bench run | bench |
+| Throughput | one sample a cycle sustained | `sustained_pct` 100 | bench `workload` |
+| Top outline | 3:2 at 53% starting utilization; die at most 7,152,000 um2 | die 3,267.36 x 2,188.62 um (7,151,009 um2), core 3,247.2 x 2,165.9 um, fixed in the settings; 53.0% at the floorplan, 55.9% routed | top-w24-signoff-5 |
+| Tile outline | 1:2 at 50%; die at most 540,500 um2 | die 519.84 x 1,039.50 um (540,374 um2), core 515.0 x 1,031.9 um; 50.6% at global placement, 50.3% routed | tile-w24-signoff-5 |
+| Tile channels | at most 40 um | 30 um | floorplan check |
+| Routing layers | top signals Metal1 to Metal5, tiles Metal1 to Metal4 | held by the floorplan check and sign-off's routing check | sign-off runs |
+| Static IR drop | 1.5% per rail at each level (the levels share 3%) | tile 0.029%; top 0.107%, with each tile's 9.716 mW drawn at its supply pins (`make ir-tiles`) | tile-w24-signoff-5; top-w24-signoff-5 |
+| Power | on the workload, typical corner | tile 9.72 mW; top 65.90 mW, the four tiles included | tile-w24-signoff-5; top-w24-signoff-5 |
+| Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | slice-5 |
+| Size | about 82,000 cells (the requirements' estimate); the specification's plan, derived by unit at W = 24: 86,308 | 86,308 logic cells over all levels (top 27,504, each tile 14,701), equal to the plan and 5.3% over the estimate; placed without fill: top 44,857, each tile 16,504 | top-w24-signoff-5; `make unit-sizes` |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks, from a clean checkout, and again with the release bars | clean-signoff-2; release-1.0 |
+
 ## Status
 
 Both levels are signed off from a clean checkout. `make signoff` in a fresh
@@ -46,34 +83,6 @@ Open or left out, each with its reason:
 - Flat timing and the top's hold into the SRAM inputs read the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
 - Two changes that saved 1,326 more cells (repair with `-few_cells` after global route, synthesis buffers removed at the floorplan) lost 0.019 ns of hold and were not taken (run closure-m).
 - The density rules of the kit's deck were not run at either level: the layouts carry no metal fill.
-
-## Targets and results
-
-The figures below come from the runs named in the last column; the runs are
-recorded in [runs/](runs/README.rst), and runs/signoff.csv holds the sign-off
-figures. Layout and sign-off figures are those of commit d50a6f8, signed
-off from a clean checkout by run clean-signoff-2; runs tile-w24-signoff-5
-and top-w24-signoff-5 recorded the same figures on the same layouts.
-
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Clock `clk` | 7.5 ns at 1.08 V, 125 C with 5% OCV; hold also at the fast corner | tile: setup +1.394 ns, hold +0.057 ns; top: setup +0.207 ns, hold +0.093 ns (func) and +0.094 ns (shift) | tile-w24-signoff-5; top-w24-signoff-5 |
-| Clock `pclk` | 20 ns, asynchronous | crossings bounded to 7.5 ns and checked by scheme | top-w24-signoff-5 |
-| Modes | functional and scan shift (25 MHz) | both timed at every corner; flat timing of the hierarchy with the tiles' netlists: setup +0.230 ns, hold +0.080 ns (func); +0.947 / +0.094 ns (shift) | flat-timing-5 |
-| Port budgets | samples 3.0 ns, reports 3.75 ns, APB 9 ns, every port 10 ns in shift | in the SDCs through the mean clock arrival; sign-off's sdc check passes | top-w24-signoff-5 |
-| Clock insertion delay | at most 4.6 ns to every flop and SRAM pin, tiles included | 4.182 ns (slow corner, flat); 1.822 ns (fast corner) | clock-latency-5 |
-| Clock skew | within 0.7 ns | 0.479 ns (slow corner, flat, late arrivals); 0.214 ns (fast corner) | clock-latency-5 |
-| Tile latency | at most 10 cycles, identical in all four tiles | 4 cycles, asserted in the RTL in every bench run | bench |
-| Throughput | one sample a cycle sustained | `sustained_pct` 100 | bench `workload` |
-| Top outline | 3:2 at 53% starting utilization; die at most 7,152,000 um2 | die 3,267.36 x 2,188.62 um (7,151,009 um2), core 3,247.2 x 2,165.9 um, fixed in the settings; 53.0% at the floorplan, 55.9% routed | top-w24-signoff-5 |
-| Tile outline | 1:2 at 50%; die at most 540,500 um2 | die 519.84 x 1,039.50 um (540,374 um2), core 515.0 x 1,031.9 um; 50.6% at global placement, 50.3% routed | tile-w24-signoff-5 |
-| Tile channels | at most 40 um | 30 um | floorplan check |
-| Routing layers | top signals Metal1 to Metal5, tiles Metal1 to Metal4 | held by the floorplan check and sign-off's routing check | sign-off runs |
-| Static IR drop | 1.5% per rail at each level (the levels share 3%) | tile 0.029%; top 0.107%, with each tile's 9.716 mW drawn at its supply pins (`make ir-tiles`) | tile-w24-signoff-5; top-w24-signoff-5 |
-| Power | on the workload, typical corner | tile 9.72 mW; top 65.90 mW, the four tiles included | tile-w24-signoff-5; top-w24-signoff-5 |
-| Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | slice-5 |
-| Size | about 82,000 cells (the requirements' estimate); the specification's plan, derived by unit at W = 24: 86,308 | 86,308 logic cells over all levels (top 27,504, each tile 14,701), equal to the plan and 5.3% over the estimate; placed without fill: top 44,857, each tile 16,504 | top-w24-signoff-5; `make unit-sizes` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks, from a clean checkout | clean-signoff-2 |
 
 ## Build and test
 
