@@ -48,6 +48,9 @@ clean-signoff           hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0 
 top-extra-drc           hutia_uwd drc, extra rules n/a       n/a     n/a      n/a      0      1,024,515    `closure`_
 clean-signoff-2         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `closure`_
 clean-signoff-2         hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `closure`_
+flat-timing-5           hutia_uwd flat timing      +0.230    0       +0.080   n/a      n/a    1,024,515    `closure`_
+clock-latency-5         hutia_uwd clock latency    n/a       n/a     n/a      n/a      n/a    1,024,515    `closure`_
+slice-5                 uwd_tile  slice report     n/a       n/a     n/a      n/a      n/a    267,370      `closure`_
 release-1.0             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.0`_
 release-1.0             hutia_uwd release (PASS)   +0.207    0       +0.093   0        0      1,024,515    `release-1.0`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================

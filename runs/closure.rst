@@ -249,6 +249,12 @@ run clean-signoff but the simulation's wall time, with the project's checks
 and every bad-input target passing. ``runs/excerpts`` is generated from
 this run.
 
+The project's checks on the lead build of the same layouts are named by
+run: flat-timing-5 (flat timing), clock-latency-5 (the clock latency
+report: insertion delay 4.182 ns and skew 0.479 ns at the slow corner,
+1.822 and 0.214 ns at the fast one) and slice-5 (the tile's slice report:
+1,600 registers, 0 moved). Both clean-checkout runs gave the same figures.
+
 Per level, mode and corner (setup / hold, ns):
 
 =========== ===== ================== ================== ==================
