@@ -229,7 +229,7 @@ IM-1   Sixteen carriers in round-robin order  serious  The queue writes the olde
                                                                                               also runs through the top's ports (``formal-
                                                                                               queue7``). Open: that 7 is the bound, so that no
                                                                                               word is ever dropped, is not proven; the bounded
-                                                                                              runs reached 21 of the 34 cycles needed
+                                                                                              runs reached 22 of the 35 steps needed
 
 IM-2   ``MSQ_W`` taken from 2 (256 W)^2 is    minor    ``MSQ_W`` is                           Model tests ``test_package_widths`` and            closed
        one bit wider than \|C\|^2 can reach,           ``$clog2((256 W)^2 + 1)``, since \|x   ``test_metric_check_fails_on_wrong_shift``, which

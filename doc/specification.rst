@@ -221,7 +221,7 @@ RTL asserts an occupancy of at most 7 in every simulation, and the
 testbench holds ``QUEUE_PEAK`` to at most 7 in every run. In the 12 bench
 runs ``QUEUE_PEAK`` reads 1 to 4. That 7 is the bound, so that no word is
 ever dropped, is not proved: the formal check's bounded runs for 7 entries
-reached 21 of the 34 cycles that a proof needs before they were stopped, and
+reached 22 of the 35 steps that a proof needs before they were stopped, and
 the point stays open.
 
 Words of one carrier arrive at least four cycles apart, and a word waits only

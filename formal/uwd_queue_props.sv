@@ -33,11 +33,11 @@
 // With UWD_FORMAL_WAIT as well (window):
 //   a_tag_wait    it is chosen within TAG_WAIT cycles of its acceptance
 //
-// BOUND is 6 as the specification states; 7 is checked as well, and the
-// broken copy of the check sets it to 5.
+// BOUND is 7, the bound of the specification. The task that shows the bound
+// of 6 refuted sets it to 6, and the broken copy of the check to 5.
 
 module uwd_queue_props #(
-  parameter int BOUND = 6
+  parameter int BOUND = 7
 ) (
   input logic        clk,
   input logic        rst_n,

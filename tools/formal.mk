@@ -14,10 +14,11 @@
 #               its symbol plus 1); fails unless each one ends FAIL with a
 #               counterexample.
 #   formal-queue7
-#               plays the bound's counterexample from reset through the top's
-#               ports: writes the bench case of formal/uwd_queue7_case.py,
-#               runs the testbench on it with a log and a VCD of the queue,
-#               and prints the queue's peak; fails if the run leaves no peak.
+#               plays the case that takes the queue to 7 words from reset
+#               through the top's ports: writes the bench case of
+#               formal/uwd_queue7_case.py, runs the testbench on it with a log
+#               and a VCD of the queue, and prints the queue's peak and the
+#               bench's verdict; fails if the run leaves no peak.
 #
 # Each task runs one solver process; FORMAL_JOBS of them run at once.
 # Without the include in the Makefile: make -f tools/formal.mk formal
@@ -31,9 +32,10 @@ ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 FORMAL_BUILD = $(ROOT)/build/formal
 FORMAL_JOBS  = 4
-# The proofs took up to 78 s on this machine; the window checks bound7 and
-# wait end at their own limit of 1,800 s (formal/uwd_queue_bound.sby) as
-# undecided. A task past this outer limit is ended and counts as undecided.
+# The proofs took up to 49 s, the covers 118 s on this machine; the window
+# checks bound7 and wait end at their own limit of 1,800 s
+# (formal/uwd_queue_bound.sby) as undecided. A task past this outer limit is
+# ended and counts as undecided.
 FORMAL_TIMEOUT_S = 3600
 
 # The macro's Liberty view gives the SRAM's ports; the files section of each

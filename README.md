@@ -77,7 +77,7 @@ Closed:
 - CI on every landing (`bash .ci/run`, about 10 minutes).
 
 Open or left out, each with its reason:
-- The write-queue bound. A formal check (`make formal`, [formal/README.rst](formal/README.rst)) refuted the earlier bound of 6: legal traffic reaches 7 entries, and the same case runs from reset through the top's ports (`make -f tools/formal.mk formal-queue7`, `QUEUE_PEAK` 7, no word dropped). The RTL assertion and the bench now hold 7; synthesis does not read the assertion, so the netlist and layouts are unchanged. That no word is ever dropped (a bound of 7 in 8 entries) is undecided: the bounded runs reached 21 of the 34 cycles that a proof needs. `make formal` therefore fails and stays in as a listed miss; it is not part of CI.
+- The write-queue bound. A formal check (`make formal`, [formal/README.rst](formal/README.rst)) refuted the earlier bound of 6: legal traffic reaches 7 entries, and the same case runs from reset through the top's ports (`make -f tools/formal.mk formal-queue7`, `QUEUE_PEAK` 7, no word dropped). The RTL assertion and the bench now hold 7; synthesis does not read the assertion, so the netlist and layouts are unchanged. That no word is ever dropped (a bound of 7 in 8 entries) is undecided: the bounded runs reached 22 of the 35 steps that a proof needs. `make formal` therefore fails and stays in as a listed miss; it is not part of CI.
 - Size: the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
 - Five mutants survive at the top (27 of 30 and 18 of 20 caught). Three are in write-queue entry 7: the formal covers and the 7-entry case reach their conditions on legal traffic, but no bench run compares the outputs that they change, so they stay as a weakness of the bench. `read_symbol` never reset cannot change an output in the functional mode (proved by the formal task `sched prove`). The `~act_restarted` term of `act_ready` is redundant for any inputs, since a restart loads a negative backlog; that rests on reading the RTL, with no committed proof. At the tile three survive: a profile mask bit of a coherent-select leaf, and `out_valid` and `sample_position` never reset.
 - Flat timing and the top's hold into the SRAM inputs read the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
