@@ -13,9 +13,10 @@ include $(ROOT)/tools/checks.mk
 -include $(ROOT)/tools/timing.mk
 include $(ROOT)/tools/cells.mk
 include $(ROOT)/tools/formal.mk
+include $(ROOT)/tools/sizes.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts unit-sizes
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
 .DEFAULT_GOAL := all
 
 all: uwd_tile-abstract hutia_uwd-grt
@@ -114,22 +115,6 @@ hutia_uwd-extra-drc:
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(ROOT)/signoff/hutia_uwd.toml > $(ROOT)/build/extra_drc/hutia_uwd.toml
 	grep -q '^extra_rules = true$$' $(ROOT)/build/extra_drc/hutia_uwd.toml
 	cd $(ROOT) && signoff run build/extra_drc/hutia_uwd.toml --only drc -j 4 --out $(EXTRA_DRC)
-
-# Registers and logic of each top unit for the specification's size plan:
-# each unit synthesized alone for area, registers counted in the top's netlist.
-UNIT_SIZES = uwd_ingest uwd_queue uwd_ring uwd_context uwd_sched uwd_peak uwd_cordic uwd_report uwd_apb uwd_cfg
-UNIT_DIR   = $(ROOT)/build/unit_sizes
-
-unit-sizes: hutia_uwd-synth
-	mkdir -p $(UNIT_DIR)
-	cd $(ROOT) && for unit in $(UNIT_SIZES); do \
-	  $(GATESYN) --top $$unit --lib $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --lib $(PLATFORM_DIR_IHP)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-	    --lef $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef --threads 1 --same-polarity \
-	    --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dl*' -o $(UNIT_DIR)/$$unit.v $(TOP_RTL) \
-	    > $(UNIT_DIR)/$$unit.log 2>&1 || { tail -5 $(UNIT_DIR)/$$unit.log; exit 1; }; \
-	done
-	python3 $(ROOT)/scripts/unit_sizes.py $(ROOT)/build/hutia_uwd/synth/hutia_uwd.v $(UNIT_DIR) $(UNIT_SIZES)
 
 # Short excerpts of a whole make signoff run in runs/excerpts, paths made
 # relative: make excerpts SIGNOFF_LOG=FILE EXCERPT_HEADER="Run NAME: ..."

@@ -62,7 +62,7 @@ two differently named folders, with byte-identical final DEFs.
 The top listed ``u_context.*``, ``u_ingest.*``, ``u_peak.*``, ``u_queue.*``,
 ``u_sched.*`` and ``u_ring.command_valid`` under ``[[retimed]]``. Run
 rtl-words, the rtl check alone without that entry on the netlist named by
-element (gatesyn's default), failed:
+element (the synthesis tool's default), failed:
 
 ::
 
@@ -207,7 +207,7 @@ time a second fresh clone in a folder of another name and length
 (``yy_repeat_build_folder``) built both levels to GDS.
 
 ===================== ================ ================ ================
-Final DEF             x_signoff        yy_repeat        lead build
+Final DEF             x_signoff        yy_repeat        first build
 ===================== ================ ================ ================
 uwd_tile 6_final.def  1f73c4c1106636aa 1f73c4c1106636aa 1f73c4c1106636aa
 hutia_uwd 6_final.def 9fef668fc1d644ff 9fef668fc1d644ff 9fef668fc1d644ff
@@ -227,7 +227,8 @@ Verdicts (``runs/excerpts``, which this run generated with
     SIGNOFF PASS hutia_uwd: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 ``lock`` is not applicable in a clone without the specification's lock
-folder beside it; the lock was compared in the lead build's runs
+folder beside it; the lock was compared in the runs of the build where
+the layouts were made
 (``signoff lock``: LOCK PASS). Every figure of both reports equals that of
 runs tile-w24-signoff-5 and top-w24-signoff-5 but the simulation's wall
 time. The project's checks passed in the same make run: floorplan 14 of 14
@@ -249,7 +250,7 @@ run clean-signoff but the simulation's wall time, with the project's checks
 and every bad-input target passing. ``runs/excerpts`` is generated from
 this run.
 
-The project's checks on the lead build of the same layouts are named by
+The project's checks on the build where the layouts were made are named by
 run: flat-timing-5 (flat timing), clock-latency-5 (the clock latency
 report: insertion delay 4.182 ns and skew 0.479 ns at the slow corner,
 1.822 and 0.214 ns at the fast one) and slice-5 (the tile's slice report:

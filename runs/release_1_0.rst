@@ -29,7 +29,8 @@ hutia_uwd   SIGNOFF PASS hutia_uwd: 30 passed; not applicable: lock, frozen, reb
 Both reports say ``release: true`` and list no check left out. ``record``
 passed at both levels (16 of 16 and 17 of 17 items): every recorded figure
 of runs/signoff.csv was met again. ``lock`` is not applicable in a clone
-without the specification's lock folder beside it; in the lead build the
+without the specification's lock folder beside it; in the build where the
+layouts were made the
 lock compares clean (``signoff lock``: LOCK PASS, 0 of 2 locked files
 missing or changed). At a release of over 10,000 cells the command leaves
 out the kit's extra DRC rules; run top-extra-drc ran them on the same top
