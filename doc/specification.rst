@@ -216,18 +216,22 @@ played from reset through the top's ports on the RTL and the testbench,
 reaches ``QUEUE_PEAK`` = 7 with no word dropped (``make -f tools/formal.mk
 formal-queue7``).
 
-The bound is therefore 7 entries, and 8 entries leave a margin of 1. The
-RTL asserts an occupancy of at most 7 in every simulation, and the
-testbench holds ``QUEUE_PEAK`` to at most 7 in every run. In the 12 bench
-runs ``QUEUE_PEAK`` reads 1 to 4. That 7 is the bound, so that no word is
-ever dropped, is not proved: the formal check's bounded runs for 7 entries
-reached 22 of the 35 steps that a proof needs before they were stopped, and
-the point stays open.
+The bound is 7 entries, and 8 entries leave a margin of 1. It is proved:
+an explicit-state search of an abstract model of the ingest, the write
+queue and the scheduler, which has every behaviour of the RTL that reaches
+the queue, reaches its fixed point with at most 7 words held and no cycle
+that offers a word to a full queue without a write (*Hutia-UWD formal
+checks*, section 7; task ``reach bound`` of ``make formal``). Legal traffic
+therefore never drops a word. The same search shows at most 3 words of one
+carrier held at once. The RTL asserts an occupancy of at most 7 in every
+simulation, the testbench holds ``QUEUE_PEAK`` to at most 7 in every run, and
+the bench case ``queue7`` requires it to read 7.
 
 Words of one carrier arrive at least four cycles apart, and a word waits only
 for the entries older than it and for the cycles in which its bank is read.
 At most 5 words of one carrier are taken as queued at once, the figure of the
-in-order queue, whose words wait at most 19 cycles. The overrun margin of
+in-order queue, whose words wait at most 19 cycles; the queue of section 4
+holds at most 3 (proved above). The overrun margin of
 section 5.2 is sized for it.
 
 5 Scheduler and blocks
@@ -572,8 +576,9 @@ The tile follows these rules, which the top relies on:
   per-tap leaf controls are registered one cycle later, so the previous
   block's last windows still use the old profile, and blocks need no gap
   between them.
-- ``in_first`` restarts a block at any time. Samples that arrive before the
-  first ``in_first`` after reset count as a block.
+- ``in_first`` restarts a block at any time. The first ``in_valid`` after a
+  reset comes with ``in_first`` in ``hutia_uwd`` (*Hutia-UWD formal checks*,
+  section 8); samples before it are outside this contract.
 - A cycle without ``in_valid`` inside a block is tolerated: the delay lines
   and the pipeline hold.
 - ``out_metric`` and ``out_diff_*`` hold their values between valid windows,
@@ -749,7 +754,14 @@ clock 40 ns. Every flop is a mux-D scan flop, and clock gates are
 --------------------
 
 Every control flop (valids, counts, state, flags, counters, the report FIFO's
-pointers) is reset asynchronously. Data flops (delay-line taps, the bank and
+pointers) is reset asynchronously. Two control flops of the tile need their reset
+for no output: ``out_valid`` loads ``stage_window[3]``, which the reset
+clears, at the first clk edge of a reset, and the synchronised reset stays
+low for at least two clk edges after ``rst_n`` rises; ``sample_position`` is
+read only with ``stage0_valid``, and the first sample that the top gives a
+tile after a reset comes with ``in_first``, which loads 0. This holds for
+every reset that the synchroniser passes, so at the minimum length of
+section 11 (*Hutia-UWD formal checks*, section 8). Data flops (delay-line taps, the bank and
 read word registers, the FIFO's storage) may have no reset, because a reset
 valid qualifies them. A reset therefore needs no clock edge to clear its own
 domain. It needs clock edges only for the crossing between the domains.

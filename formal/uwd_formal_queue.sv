@@ -233,11 +233,13 @@ module uwd_formal_queue (
   end
 
 `ifdef UWD_FORMAL_WINDOW
+`ifndef UWD_FORMAL_UNBOUNDED
   always @(posedge clk) begin
     if (checking) begin
       a_busy : assert (busy < BUSY_MAX);
     end
   end
+`endif
 
   // Symmetry: the harness and the four units treat carriers alike (they
   // compare carrier numbers and index per-carrier state with them; the

@@ -11,6 +11,7 @@
 // With UWD_FORMAL_WINDOW (checked over a busy period, Hutia-UWD formal
 // checks, section 1.3):
 //   w_start       assumption: the busy period starts with the queue empty
+// With UWD_FORMAL_OCCUPANCY (over a busy period, or from reset):
 //   a_bound       occupancy at most BOUND entries (Specification, section 4.1)
 //   a_accept      every word offered by the ingest is accepted
 // and with UWD_FORMAL_ENTRY7 as well, covers of the conditions that the
@@ -20,6 +21,11 @@
 //   c_entry7_older  a word is placed elsewhere while entry 7 holds a word
 //                   and is older than another held word (the bit of
 //                   older[k] that the placement keeps)
+//
+// With UWD_FORMAL_ORDER (invariants for k-induction, proved from reset):
+//   a_order_self  a held word is not older than itself
+//   a_order_total of two held words, exactly one is older
+//   a_order_trans the age order of held words is transitive
 //
 // With UWD_FORMAL_ACCOUNT (proved from reset, harness uwd_formal_queue), on
 // one accepted word, chosen freely (the tag), held in entry tag_slot:
@@ -195,7 +201,24 @@ module uwd_queue_props #(
       a_place  : assert ((placed & valid & ~chosen & {8{accept}}) == '0);
       a_take   : assert (!take || (((chosen & valid) != '0) && ((chosen & (chosen - 8'd1)) == '0)));
 `endif
-`ifdef UWD_FORMAL_WINDOW
+`ifdef UWD_FORMAL_ORDER
+      for (int k = 0; k < 8; k++) begin
+        if (valid[k]) begin
+          assert (!older[k][k]);
+        end
+        for (int j = 0; j < 8; j++) begin
+          if (valid[k] && valid[j] && (j != k)) begin
+            assert (older[k][j] != older[j][k]);
+          end
+          for (int i = 0; i < 8; i++) begin
+            if (valid[k] && valid[j] && valid[i] && older[k][j] && older[j][i]) begin
+              assert (older[k][i]);
+            end
+          end
+        end
+      end
+`endif
+`ifdef UWD_FORMAL_OCCUPANCY
       a_bound  : assert (count <= 4'(BOUND));
       a_accept : assert (!push_valid || accept);
 `endif

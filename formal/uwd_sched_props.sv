@@ -26,6 +26,18 @@
 //                  that ended the reads
 // and the RTL assertion a_update_bus (no commit in the action cycle), which
 // the harness of the queue proves.
+//
+// Restart at launch (with UWD_FORMAL_RESTART, proved from reset, harness
+// uwd_formal_sched):
+//   a_restart_negative  in an action cycle whose launch met the carrier's
+//                       restart (act_restarted) and whose carrier is enabled
+//                       and started, act_backlog is negative. act_ready
+//                       therefore equals act_valid & act_enabled &
+//                       ~act_backlog[SYM_W-1] with or without its
+//                       ~act_restarted term: the term never decides an
+//                       action.
+// The broken copy (UWD_FORMAL_RESTART_BAD) claims the opposite sign, so it
+// must fail at a reachable restart.
 
 module uwd_sched_props (
   input logic        clk,
@@ -37,7 +49,10 @@ module uwd_sched_props (
   input logic        reading,
   input logic [5:0]  read_index,
   input logic [23:0] read_symbol,
-  input logic        write_valid
+  input logic        write_valid,
+  input logic        act_restarted,
+  input logic        act_enabled,
+  input logic [23:0] act_backlog
 );
 
   localparam int LAST  = 55;      // UWD_WIN + UWD_BLOCK - 1 at W = 24
@@ -96,6 +111,22 @@ module uwd_sched_props (
       a_act_holdoff : assert (inv_act_holdoff);
     end
   end
+
+`ifdef UWD_FORMAL_RESTART
+  logic restart_sign;
+
+`ifdef UWD_FORMAL_RESTART_BAD
+  assign restart_sign = !act_backlog[23];
+`else
+  assign restart_sign = act_backlog[23];
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_restart_negative : assert (!(act_valid && act_restarted && act_enabled) || restart_sign);
+    end
+  end
+`endif
 `endif
 
 endmodule
@@ -110,5 +141,8 @@ bind uwd_sched uwd_sched_props u_sched_props (
   .reading     (reading),
   .read_index  (read_index),
   .read_symbol (read_symbol),
-  .write_valid (write_valid)
+  .write_valid (write_valid),
+  .act_restarted (act_restarted),
+  .act_enabled (act_enabled),
+  .act_backlog (act_backlog)
 );

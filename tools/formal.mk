@@ -1,18 +1,25 @@
 # ============================================================================
 # formal.mk  --  formal checks of the write queue and the scheduler's reads
 # ============================================================================
-# SymbiYosys runs each task of formal/uwd_queue_bound.sby and
-# formal/uwd_sched_read.sby in its own folder under build/formal. What each
-# task proves, under which assumptions, and its last result are in
-# Hutia-UWD formal checks.
+# SymbiYosys runs each task of formal/uwd_queue_bound.sby,
+# formal/uwd_sched_read.sby, formal/uwd_tile_reset.sby and
+# formal/uwd_queue_drop.sby in its own folder under build/formal, and
+# formal/uwd_queue_reach.cpp, built with g++, searches the write queue's
+# reachable states. What each task proves, under which assumptions, and its
+# last result are in Hutia-UWD formal checks.
 #
-#   formal      every proof; fails unless each one ends PASS. A
-#               counterexample, a time-out, an unknown result or an error is
-#               a failure, and the summary names it.
+#   formal      every proof; fails unless each one ends PASS and the
+#               refuted bound of 6 ends FAIL. A counterexample, a time-out,
+#               an unknown result or an error is a failure, and the summary
+#               names it.
 #   formal-bad  the same properties on broken copies (bound 5, a read check
 #               that never sees a block start, a word expected back with
-#               its symbol plus 1); fails unless each one ends FAIL with a
-#               counterexample.
+#               its symbol plus 1, a restart with the wrong sign, a queue of
+#               6 entries and a bound of 6 in the search, the tile checks'
+#               broken copies); fails unless each one ends FAIL.
+#   formal-attempts
+#               the unbounded attempts at the queue's bound that ended
+#               undecided, each with the limit that it ran with (hours).
 #   formal-queue7
 #               plays the case that takes the queue to 7 words from reset
 #               through the top's ports: writes the bench case of
@@ -28,14 +35,13 @@ TOOLS_FORMAL_MK = 1
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-.PHONY: formal formal-bad formal-queue7
+.PHONY: formal formal-bad formal-attempts formal-queue7
 
 FORMAL_BUILD = $(ROOT)/build/formal
 FORMAL_JOBS  = 4
-# The proofs took up to 49 s, the covers 118 s on this machine; the window
-# checks bound7 and wait end at their own limit of 1,800 s
-# (formal/uwd_queue_bound.sby) as undecided. A task past this outer limit is
-# ended and counts as undecided.
+# The proofs took up to 70 s, the covers 118 s and the state search about
+# 4 minutes (5.4 GB) on this machine. A task past this outer limit is ended
+# and counts as undecided.
 FORMAL_TIMEOUT_S = 3600
 
 # The macro's Liberty view gives the SRAM's ports; the files section of each
@@ -43,12 +49,29 @@ FORMAL_TIMEOUT_S = 3600
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
-# FILE+TASK names of each target's tasks (FILE: queue or sched)
-FORMAL_PROOFS = sched+prove queue+local queue+account queue+bound6 queue+bound7 queue+wait \
-                queue+entry7
-FORMAL_BAD    = sched+bad queue+bad queue+account_bad
+# FILE+TASK names of each target's tasks (FILE: queue, sched, tile, or reach
+# for the explicit-state search of formal/uwd_queue_reach.cpp)
+FORMAL_PROOFS  = sched+prove sched+restart queue+local drop+order queue+account queue+entry7 \
+                 reach+bound tile+first tile+position tile+valid
+# Refuted claims: each must end FAIL, with a counterexample
+FORMAL_REFUTED = queue+bound6
+FORMAL_BAD     = sched+bad sched+restart_bad queue+bad queue+account_bad reach+queue6 reach+bound6 \
+                 tile+first_bad tile+position_bad tile+valid_bad
+# Unbounded attempts at the bound that ended undecided (Hutia-UWD formal
+# checks, section 6); make formal-attempts repeats them with the limit that
+# they ran with.
+FORMAL_ATTEMPTS = queue+bound7 queue+wait drop+reach7 drop+reach_accept drop+window7 drop+kind7
+FORMAL_ATTEMPT_S = 8100
 FORMAL_SBY_queue = formal/uwd_queue_bound.sby
 FORMAL_SBY_sched = formal/uwd_sched_read.sby
+FORMAL_SBY_tile  = formal/uwd_tile_reset.sby
+FORMAL_SBY_drop  = formal/uwd_queue_drop.sby
+
+# Arguments of the explicit-state search: queue entries, occupancy bound.
+# The broken copies: a queue of 6 entries, and a bound of 6.
+FORMAL_REACH_bound  = 8 7
+FORMAL_REACH_queue6 = 6 7
+FORMAL_REACH_bound6 = 8 6
 
 # $(call formal_task,FILE,TASK): runs the task in build/formal/FILE_TASK and
 # writes its status word (PASS, FAIL, UNKNOWN, TIMEOUT, ERROR), return code
@@ -81,11 +104,32 @@ endef
 formal-task-%:
 	@cd $(ROOT) && $(call formal_task,$(word 1,$(subst +, ,$*)),$(word 2,$(subst +, ,$*)))
 
+# The explicit-state search: exit 0 PASS, 1 FAIL (a drop, or the occupancy
+# above the bound), 2 UNKNOWN (state limit), anything else ERROR.
+$(FORMAL_BUILD)/uwd_queue_reach: $(ROOT)/formal/uwd_queue_reach.cpp
+	@mkdir -p $(FORMAL_BUILD)
+	g++ -O2 -std=c++17 -Wall -o $@ $<
+
+formal-task-reach+%: $(FORMAL_BUILD)/uwd_queue_reach
+	@dir=$(FORMAL_BUILD)/reach_$*; rm -f $$dir.result; \
+	start=$$(date +%s); \
+	timeout $(FORMAL_TIMEOUT_S) $(FORMAL_BUILD)/uwd_queue_reach $(FORMAL_REACH_$*) > $$dir.log 2>&1; \
+	rc=$$?; seconds=$$(( $$(date +%s) - start )); \
+	case $$rc in 0) status=PASS;; 1) status=FAIL;; 2) status=UNKNOWN;; 124) status=TIMEOUT;; *) status=ERROR;; esac; \
+	echo "$$status $$rc $$seconds" > $$dir.result; \
+	echo "formal: reach $*: $$status in $$seconds s (rc $$rc); log $$dir.log"; \
+	grep -E '^(fixed point|stopped|largest|most words|DROP|NO DROP|BOUND|UNDECIDED)' $$dir.log
+
 formal:
 	@mkdir -p $(FORMAL_BUILD)
 	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
-	  $(addprefix formal-task-,$(FORMAL_PROOFS))
-	@cd $(ROOT) && $(call formal_expect,$(FORMAL_PROOFS),PASS)
+	  $(addprefix formal-task-,$(FORMAL_PROOFS) $(FORMAL_REFUTED))
+	@cd $(ROOT) && $(call formal_expect,$(FORMAL_PROOFS),PASS) && $(call formal_expect,$(FORMAL_REFUTED),FAIL)
+
+formal-attempts:
+	@mkdir -p $(FORMAL_BUILD)
+	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
+	  FORMAL_TIMEOUT_S=$(FORMAL_ATTEMPT_S) $(addprefix formal-task-,$(FORMAL_ATTEMPTS))
 
 formal-bad:
 	@mkdir -p $(FORMAL_BUILD)
@@ -106,9 +150,9 @@ formal-queue7:
 	  $(QUEUE7_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(QUEUE7_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	  tests/scan/sg13g2_slgcp_1.v $(QUEUE7_RTL) tb/hutia_uwd_tb.sv \
 	  formal/uwd_queue7_probe.sv formal/uwd_queue7_dump.sv \
-	  +test=single +cases=$(QUEUE7_BUILD)/ +period_ns=7.5 +queue7_vcd=$(QUEUE7_BUILD)/queue7.vcd \
+	  +test=queue7 +cases=$(QUEUE7_BUILD)/ +period_ns=7.5 +queue7_vcd=$(QUEUE7_BUILD)/queue7.vcd \
 	  > $(QUEUE7_BUILD)/sim.log 2>&1; \
-	  grep -E '^(ERROR|write queue peak|test single|BENCH)' $(QUEUE7_BUILD)/sim.log; \
+	  grep -E '^(ERROR|write queue peak|test queue7|BENCH)' $(QUEUE7_BUILD)/sim.log; \
 	  grep -q '^write queue peak' $(QUEUE7_BUILD)/sim.log
 
 endif
