@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=single",
+      "+test=queue7 +then=single",
       "+test=aligned",
       "+test=staggered",
       "+test=adaptive",

@@ -44,7 +44,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=single",
+      "+test=queue7 +then=single",
       "+test=aligned",
       "+test=staggered",
       "+test=adaptive",

@@ -875,8 +875,12 @@ def case_silence(params):
                    omega=0.0, snr_db=18, rng=rng)
         tapes[carrier] = tape.words()
     schedule += [1, 2] * (4 * 300)
+
+    # carrier 3 alone: a clean unique word in silence, with its masked
+    # symbols sent opposite to the reference
+    profiles[2] = masked_segment(params, schedule, tapes)
     traffic = interleave(tapes, schedule) + [None] * TAIL
-    accesses = configure(params, profiles, {0: 0, 1: 1, 2: 1}, 0b111)
+    accesses = configure(params, profiles, {0: 0, 1: 1, 2: 1, SILENCE_MASKED: 2}, 0b1111)
 
     # hold from 48 cycles after block 3 of carrier 0 until its backlog is
     # about 44 symbols past the next window end (two blocks, no overrun)
@@ -885,6 +889,50 @@ def case_silence(params):
     release = starts[3] + 4 * (44 + 32) - 12
     accesses += [[hold, WRITE, CONTROL, 3], [release, WRITE, CONTROL, 1]]
     return traffic, accesses, {}
+
+
+# Carrier of the silence case that sends the masked word, and the masked
+# symbols of its profile: 21 is odd, so its pi/2-BPSK quadrant has bit 0 set
+# and the tile takes it through the Q select of tap W - 1 - 21; 20 is even
+# and takes the I select.
+SILENCE_MASKED = 3
+SILENCE_MASK = (1 << 20) | (1 << 21)
+
+
+def masked_segment(params, schedule, tapes):
+    """Carrier 3 alone: one block of noiseless rectangular symbols, a word in silence.
+
+    The pi/2-BPSK profile masks symbols 20 and 21, and the word is sent with
+    those two symbols negated, at 100 on I or Q in all four phases, so that the
+    phases tie and phase 0 reports. With n = W - 2 symbols enabled, a tile
+    that also enabled one masked symbol would sum n - 1 instead of n, and its
+    ratio |C|^2 / E would be (n - 1)^2 / n^2 of the clean one (0.91 at
+    W = 24). The threshold lies halfway between the two: the word detects
+    only while the mask holds. The aligned window starts at symbol 8,
+    position 7 of block 0, and zero samples fill the block, so the next
+    position ends the run. Returns the profile.
+    """
+    # a seed of its own keeps the case's other tapes as they were
+    rng = random.Random(913)
+    profile = make_profile(params, rng, bpsk=1)
+    profile.mask = SILENCE_MASK
+    enabled = params.win - bin(SILENCE_MASK).count("1")
+    profile.threshold = threshold_for(params, 1, SILENCE_MASK,
+                                      (1 + ((enabled - 1) / enabled) ** 2) / 2)
+    start = 8
+    # a part of 100 fits the signed 8 bits with no saturation
+    amplitude = 100
+    tape = Tape(params.span)
+    for k in range(params.win):
+        bit = (profile.symbols >> (2 * k)) & 1
+        value = (1 - 2 * bit) * (1 if k % 2 == 0 else 1j) * amplitude
+        if (SILENCE_MASK >> k) & 1:
+            value = -value
+        for phase in range(4):
+            tape.values[4 * (start + k) + phase] = value
+    schedule += [SILENCE_MASKED] * (4 * params.span)
+    tapes[SILENCE_MASKED] = tape.words()
+    return profile
 
 
 def case_wrap(params):
