@@ -53,6 +53,8 @@ clock-latency-5         hutia_uwd clock latency    n/a       n/a     n/a      n/
 slice-5                 uwd_tile  slice report     n/a       n/a     n/a      n/a      n/a    267,370      `closure`_
 release-1.0             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.0`_
 release-1.0             hutia_uwd release (PASS)   +0.207    0       +0.093   0        0      1,024,515    `release-1.0`_
+reach-bound             hutia_uwd queue bound PASS n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+entry7-mutants          hutia_uwd mutants 28/30    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -62,3 +64,4 @@ release-1.0             hutia_uwd release (PASS)   +0.207    0       +0.093   0 
 .. _clean-rebuild: clean_rebuild.rst
 .. _closure: closure.rst
 .. _release-1.0: release_1_0.rst
+.. _queue-bound: queue_bound.rst

@@ -12,7 +12,14 @@ feeders and instantiates the hardened tile `uwd_tile` four times.
 
 <img src="doc/pictures/hutia_uwd_6_final.png" width="480" alt="The routed top: SRAM rows north, the band, four tiles south">
 
-## Release 1.0
+## Release 1.0, and the work towards 1.1
+
+Release 1.1 is not made: its clean-checkout sign-off and release runs on
+the new bench were not run (see *Status*). The layouts and sign-off figures
+below are those of release 1.0. Since then the write queue's bound of 7 is
+proved (no word is ever dropped), and bench cases and formal tasks answer
+every mutant that survived at release 1.0 but one (top mutant 17); the RTL,
+constraints and flow are unchanged.
 
 Release 1.0 is commit d50a6f8. In a fresh clone of it, `make signoff` (run
 clean-signoff-2) and then the sign-off command with its release bars (run
@@ -67,19 +74,22 @@ synthesis does not read: the netlists and layouts are unchanged.
 
 Closed:
 - specification, interface (with the outcome wherever two requests meet), design review table and integration datasheet in `doc/`;
-- the bit-exact model and its 45 tests; the bench's 12 runs, with 99.4% of lines and 98.3% of branches covered and 27 of 30 and 18 of 20 mutants caught;
+- the bit-exact model and its 45 tests; the bench's 12 runs (coverage 99.4% of lines and 98.3% of branches at release 1.0; not measured again on the new bench);
 - full-size RTL at W = 24, the value in the allowed 24 to 34 nearest the planned size;
 - constraints for each level and mode; both levels synthesized, placed, clocked, routed, with GDS, and signed off from a clean checkout with repeatable layouts;
 - fixed outlines of both levels, derived once in the specification; the RTL check pairs every register by name (no `[[retimed]]` entry);
 - cells by class at every stage, with the hold padding that the flow added to ends that met hold removed (4,222 cells);
 - the kit's extra DRC rules on the routed top: 0 markers in 862 rules (run top-extra-drc, 83 minutes);
 - hand-off views with a manifest (`make handoff`), every project check seen to fail on bad inputs (`make own-checks-bad`);
-- CI on every landing (`bash .ci/run`, about 10 minutes).
+- CI on every landing (`bash .ci/run`, about 10 minutes);
+- the write-queue bound of 7, so that legal traffic never drops a word: proved by an explicit-state search of a sound abstraction of the ingest, queue and scheduler, which reaches its fixed point (26,421,926 states, 34 steps, 195 s) with at most 7 words held and no drop, and at most 3 words of one carrier ([formal/README.rst](formal/README.rst), sections 6 and 7). The refuted bound of 6 stays shown, and 7 is reached from reset through the top's ports (bench case `queue7`, `QUEUE_PEAK` 7). Eight earlier attempts (window BMC, PDR from reset and over windows, interpolation, `dprove`, k-induction with invariants, the search with a busy count) stayed undecided and are recorded there. `make formal` passes every proof (run of 2026-12-24); it is not part of CI (about 5 minutes, 5.4 GB);
+- mutants: the bench case `queue7` (played first in the run `test=queue7,then=single`) kills top mutants 2 and 98; an extended `silence` case kills tile mutant 24; formal tasks prove top mutant 110 (`sched restart`) and 23 (`sched prove`) and tile mutants 105 and 106 (`tile first`, `tile position`, `tile valid`, under the reset rule now written in the specification, section 11.1) unable to change an output. Mutant runs entry7_mutants and entry7_tile_mutants (2026-12-24): top 28 of 30 and 19 of 20, tile 30 of 30 and 18 of 20 caught.
 
 Open or left out, each with its reason:
-- The write-queue bound. A formal check (`make formal`, [formal/README.rst](formal/README.rst)) refuted the earlier bound of 6: legal traffic reaches 7 entries, and the same case runs from reset through the top's ports (`make -f tools/formal.mk formal-queue7`, `QUEUE_PEAK` 7, no word dropped). The RTL assertion and the bench now hold 7; synthesis does not read the assertion, so the netlist and layouts are unchanged. That no word is ever dropped (a bound of 7 in 8 entries) is undecided: the bounded runs reached 22 of the 35 steps that a proof needs. `make formal` therefore fails and stays in as a listed miss; it is not part of CI.
+- Release 1.1 is not made. The bench changed (cases `queue7` and `silence`), so the sign-off's function checks must be run again from a clean checkout with the release bars; that run did not fit this work's time. The layouts are those of release 1.0 (the RTL, constraints and flow are unchanged), and the last whole sign-off is run clean-signoff-2.
+- Top mutant 17 survives (`older[k] & ~placed`, the copy of entry 3): the case `queue7` fills entry 7 but no bench case fills entry 3 behind it while both wait; listed weakness of the bench.
+- No bound on the cycles that a word waits in the queue is proved (the window task `wait` and the search with a busy count stayed undecided); the overrun margin rests on the words of one carrier held at once, which is proved.
 - Size: the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
-- Five mutants survive at the top (27 of 30 and 18 of 20 caught). Three are in write-queue entry 7: the formal covers and the 7-entry case reach their conditions on legal traffic, but no bench run compares the outputs that they change, so they stay as a weakness of the bench. `read_symbol` never reset cannot change an output in the functional mode (proved by the formal task `sched prove`). The `~act_restarted` term of `act_ready` is redundant for any inputs, since a restart loads a negative backlog; that rests on reading the RTL, with no committed proof. At the tile three survive: a profile mask bit of a coherent-select leaf, and `out_valid` and `sample_position` never reset.
 - Flat timing and the top's hold into the SRAM inputs read the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
 - Two changes that saved 1,326 more cells (repair with `-few_cells` after global route, synthesis buffers removed at the floorplan) lost 0.019 ns of hold and were not taken (run closure-m).
 - The density rules of the kit's deck were not run at either level: the layouts carry no metal fill.
