@@ -74,7 +74,7 @@ synthesis does not read: the netlists and layouts are unchanged.
 
 Closed:
 - specification, interface (with the outcome wherever two requests meet), design review table and integration datasheet in `doc/`;
-- the bit-exact model and its 45 tests; the bench's 12 runs (coverage 99.4% of lines and 98.3% of branches at release 1.0; not measured again on the new bench);
+- the bit-exact model and its 45 tests; the bench's 12 runs, with 99.4% of lines and 98.3% of branches covered and 28 of 30 and 19 of 20 top mutants caught (`bash .ci/run` on a clean clone of commit e80ea41);
 - full-size RTL at W = 24, the value in the allowed 24 to 34 nearest the planned size;
 - constraints for each level and mode; both levels synthesized, placed, clocked, routed, with GDS, and signed off from a clean checkout with repeatable layouts;
 - fixed outlines of both levels, derived once in the specification; the RTL check pairs every register by name (no `[[retimed]]` entry);
