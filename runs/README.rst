@@ -55,6 +55,11 @@ release-1.0             uwd_tile  release (PASS)   +1.394    0       +0.057   0 
 release-1.0             hutia_uwd release (PASS)   +0.207    0       +0.093   0        0      1,024,515    `release-1.0`_
 reach-bound             hutia_uwd queue bound PASS n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 entry7-mutants          hutia_uwd mutants 28/30    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+drop-reach7             hutia_uwd PDR undecided    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+drop-window7            hutia_uwd PDR undecided    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+kind7                   hutia_uwd k-ind. undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+reach-busy              hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+entry7-tile-mutants     uwd_tile  mutants 30/30    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
