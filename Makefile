@@ -17,6 +17,7 @@ include $(ROOT)/tools/sizes.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
 .PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
+.PHONY: power-breakdown power-breakdown-bad
 .DEFAULT_GOAL := all
 
 all: uwd_tile-abstract hutia_uwd-grt
@@ -103,6 +104,45 @@ ir-tiles-bad:
 	cd $(ROOT) && if python3 scripts/ir_tiles.py $(IR_TILES_RUN)/layout/final.def $(IR_TILES_BAD)/missing build/uwd_tile/views/uwd_tile.lef; \
 	  then echo "ir tiles passed a missing analysis"; exit 1; \
 	  else echo "ir tiles failed a missing analysis, as it must"; fi
+
+# The top's power on the workload and its placed cells, by unit, class and
+# kind, from the last whole sign-off run of both levels and their final
+# DEFs, with the causes of the repair buffers and the clock tree from the
+# flow logs. The registers' clock-pin share comes from openroad runs of the
+# script's own in POWER_WORK. The bad cases damage a copy of the top's power
+# table: one SRAM's power raised by 1 mW, so that the rows no longer sum to
+# the analysis total, and the column total_w renamed; each must fail.
+POWER_BUILD = $(ROOT)/build
+POWER_WORK  = $(ROOT)/build/power_breakdown
+POWER_BAD   = $(ROOT)/build/checks/bad/power_breakdown
+POWER_BREAKDOWN = python3 $(ROOT)/scripts/power_breakdown.py --lef $(CELLS_LEFS) --lib $(CELLS_LIBS) \
+                  --typ-lib $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --openroad $(OPENROAD)
+POWER_BAD_SRAM = u_ring.g_bank[0].u_sram.u_macro
+
+power-breakdown:
+	$(POWER_BREAKDOWN) --clock-pins $(POWER_WORK)/clock_pins $(POWER_BUILD)
+
+power-breakdown-bad:
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	@for case in sum column; do \
+	  mkdir -p $(POWER_BAD)/$$case/signoff/hutia_uwd/power && \
+	  ln -s $(POWER_BUILD)/hutia_uwd $(POWER_BUILD)/uwd_tile $(POWER_BAD)/$$case/ && \
+	  ln -s $(POWER_BUILD)/signoff/uwd_tile $(POWER_BAD)/$$case/signoff/ && \
+	  ln -s $(POWER_BUILD)/signoff/hutia_uwd/report.json $(POWER_BUILD)/signoff/hutia_uwd/activity \
+	        $(POWER_BAD)/$$case/signoff/hutia_uwd/ || exit 1; \
+	done
+	awk -F'\t' -v OFS='\t' '$$1 == "$(POWER_BAD_SRAM)" { $$6 = $$6 + 0.001; n++ } { print } END { exit n != 1 }' \
+	  $(POWER_BUILD)/signoff/hutia_uwd/power/instances.tsv > $(POWER_BAD)/sum/signoff/hutia_uwd/power/instances.tsv
+	sed '1s/\ttotal_w$$/\ttotal/' $(POWER_BUILD)/signoff/hutia_uwd/power/instances.tsv \
+	  > $(POWER_BAD)/column/signoff/hutia_uwd/power/instances.tsv
+	@for case in "sum:rows sum to" "column:missing column total_w"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if $(POWER_BREAKDOWN) $(POWER_BAD)/$$name > $(POWER_BAD)/$$name.txt; \
+	  then echo "power breakdown passed a power table with a damaged $$name"; exit 1; \
+	  elif ! grep -q "power breakdown: FAIL.*$$expect" $(POWER_BAD)/$$name.txt; \
+	  then echo "power breakdown failed the damaged $$name for another reason: `cat $(POWER_BAD)/$$name.txt`"; exit 1; \
+	  else echo "power breakdown failed a power table with a damaged $$name, as it must: `cat $(POWER_BAD)/$$name.txt`"; fi; \
+	done
 
 # The kit's extra DRC rules on the routed top, which the sign-off
 # configuration leaves out as a release of over 10,000 cells does: the same
