@@ -60,6 +60,9 @@ drop-window7            hutia_uwd PDR undecided    n/a       n/a     n/a      n/
 kind7                   hutia_uwd k-ind. undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 reach-busy              hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 entry7-tile-mutants     uwd_tile  mutants 30/30    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+older-any               hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+older-first             hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+power-breakdown-1       hutia_uwd power breakdown  n/a       n/a     n/a      n/a      n/a    1,024,515    `power-cells`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -70,3 +73,4 @@ entry7-tile-mutants     uwd_tile  mutants 30/30    n/a       n/a     n/a      n/
 .. _closure: closure.rst
 .. _release-1.0: release_1_0.rst
 .. _queue-bound: queue_bound.rst
+.. _power-cells: power_cells.rst

@@ -46,5 +46,23 @@ uwd_tile  27 of 30, 18 of 20 caught     30 of 30, 18 of 20 caught     105 and 10
                                                                       rule: ``tile first``, ``position``, ``valid``)
 ========= ============================= ============================= ===============================================
 
-Release 1.1 was not made: no clean-checkout sign-off or release run was
-made with this bench.
+The release runs of this bench are recorded in *Release 1.1 of
+Hutia-UWD*.
+
+3 Mutant 17
+===========
+
+Searches for a state in which mutant 17 chooses differently from the RTL
+(*Hutia-UWD formal checks*, section 5.1; ``make formal-attempts``, tasks
+``older any`` and ``older first``), one thread each:
+
+================ ================================== ========= ======================================================
+Run              Method                             Time      Result
+================ ================================== ========= ======================================================
+older-any        Slot classes guessed at slot 7     1,609 s   undecided: a target after 19 steps, 214,654,205
+                 (over-approximation)                         states; spurious when replayed with its path's slots
+older-first      Slot classes of the first path     398 s     undecided: fixed point, 44,715,901 states, no target
+                 (under-approximation)                        on those paths
+================ ================================== ========= ======================================================
+
+Mutant 17 stays a listed weakness of the bench.

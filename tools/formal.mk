@@ -19,7 +19,9 @@
 #               broken copies); fails unless each one ends FAIL.
 #   formal-attempts
 #               the unbounded attempts at the queue's bound that ended
-#               undecided, each with the limit that it ran with (hours).
+#               undecided, each with the limit that it ran with (hours),
+#               and the two searches of formal/uwd_queue_older.cpp for a
+#               state where mutant 17 chooses differently (undecided).
 #   formal-queue7
 #               plays the case that takes the queue to 7 words from reset
 #               through the top's ports: writes the bench case of
@@ -60,7 +62,8 @@ FORMAL_BAD     = sched+bad sched+restart_bad queue+bad queue+account_bad reach+q
 # Unbounded attempts at the bound that ended undecided (Hutia-UWD formal
 # checks, section 6); make formal-attempts repeats them with the limit that
 # they ran with.
-FORMAL_ATTEMPTS = queue+bound7 queue+wait drop+reach7 drop+reach_accept drop+window7 drop+kind7
+FORMAL_ATTEMPTS = queue+bound7 queue+wait drop+reach7 drop+reach_accept drop+window7 drop+kind7 \
+                  older+any older+first
 FORMAL_ATTEMPT_S = 8100
 FORMAL_SBY_queue = formal/uwd_queue_bound.sby
 FORMAL_SBY_sched = formal/uwd_sched_read.sby
@@ -72,6 +75,11 @@ FORMAL_SBY_drop  = formal/uwd_queue_drop.sby
 FORMAL_REACH_bound  = 8 7
 FORMAL_REACH_queue6 = 6 7
 FORMAL_REACH_bound6 = 8 6
+
+# Arguments of the search for mutant 17 (formal/uwd_queue_older.cpp): mode
+# and state limit. 380,000,000 states fill about 30 GB.
+FORMAL_OLDER_any   = any 380000000
+FORMAL_OLDER_first = first 400000000
 
 # $(call formal_task,FILE,TASK): runs the task in build/formal/FILE_TASK and
 # writes its status word (PASS, FAIL, UNKNOWN, TIMEOUT, ERROR), return code
@@ -119,6 +127,22 @@ formal-task-reach+%: $(FORMAL_BUILD)/uwd_queue_reach
 	echo "$$status $$rc $$seconds" > $$dir.result; \
 	echo "formal: reach $*: $$status in $$seconds s (rc $$rc); log $$dir.log"; \
 	grep -E '^(fixed point|stopped|largest|most words|DROP|NO DROP|BOUND|UNDECIDED)' $$dir.log
+
+$(FORMAL_BUILD)/uwd_queue_older: $(ROOT)/formal/uwd_queue_older.cpp
+	@mkdir -p $(FORMAL_BUILD)
+	g++ -O2 -std=c++17 -Wall -o $@ $<
+
+# Exit 0 PASS (mode any, fixed point, no target), 1 FAIL (a target in mode
+# first), 2 UNKNOWN, anything else ERROR.
+formal-task-older+%: $(FORMAL_BUILD)/uwd_queue_older
+	@dir=$(FORMAL_BUILD)/older_$*; rm -f $$dir.result; \
+	start=$$(date +%s); \
+	timeout $(FORMAL_TIMEOUT_S) $(FORMAL_BUILD)/uwd_queue_older $(FORMAL_OLDER_$*) > $$dir.log 2>&1; \
+	rc=$$?; seconds=$$(( $$(date +%s) - start )); \
+	case $$rc in 0) status=PASS;; 1) status=FAIL;; 2) status=UNKNOWN;; 124) status=TIMEOUT;; *) status=ERROR;; esac; \
+	echo "$$status $$rc $$seconds" > $$dir.result; \
+	echo "formal: older $*: $$status in $$seconds s (rc $$rc); log $$dir.log"; \
+	grep -E '^(fixed point|stopped|largest|words placed|PROVED|REACHED|DROP|BOUND|UNDECIDED)' $$dir.log
 
 formal:
 	@mkdir -p $(FORMAL_BUILD)

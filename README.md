@@ -123,6 +123,11 @@ KLayout and GNU make.
 | `make hutia_uwd-extra-drc` | The kit's extra DRC rules on the routed top, in a folder of its own (over an hour) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists with and without supply pins, SPEF per corner and SDC per mode of both levels, with the clock latency and slice reports and a manifest, in `build/handoff/` |
 | `make excerpts` | Short excerpts of a `make signoff` run in `runs/excerpts/`, paths made relative |
+| `make power-breakdown` | The top's power on the workload and its placed cells by unit, class and kind, with the causes of repair buffers and clock-tree cells, from the last whole sign-off run (record: *Power and cells of the top at release 1.0*) |
+| `make power-breakdown-bad` | The power breakdown on a power table whose rows no longer sum to the analysis total, and on one without its `total_w` column; each must fail |
+| `make formal` | Every formal proof of `formal/` (about 5 minutes, 5.4 GB); fails unless each ends PASS and the refuted bound of 6 ends FAIL |
+| `make formal-bad` | The same properties on broken copies; each must end FAIL |
+| `make formal-attempts` | The attempts that ended undecided, each with its limit (hours; the mutant-17 search needs about 30 GB) |
 
 `build/` holds every generated file and is never committed.
 
@@ -136,7 +141,8 @@ KLayout and GNU make.
 | `tests/` | Bench cases (generated), scan flush and four-state benches, a bad floorplan |
 | `constraints/` | SDC of each level: the flow's, and one for each mode |
 | `flow/` | Layout settings and stage scripts of each level |
-| `scripts/` | The project's own checks: floorplan, slice report, utilization, scan flush, flat timing, clock latency, tiles' IR currents, cells by class, pin tables, hand-off manifest, excerpts |
+| `scripts/` | The project's own checks: floorplan, slice report, utilization, scan flush, flat timing, clock latency, tiles' IR currents, cells by class, power breakdown, pin tables, hand-off manifest, excerpts |
+| `formal/` | Formal harnesses, properties and tasks, the explicit-state searches of the write queue, and their record (*Hutia-UWD formal checks*) |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | The table of runs, a record of each run that decided something, report excerpts |
