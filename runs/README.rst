@@ -63,6 +63,10 @@ entry7-tile-mutants     uwd_tile  mutants 30/30    n/a       n/a     n/a      n/
 older-any               hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 older-first             hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 power-breakdown-1       hutia_uwd power breakdown  n/a       n/a     n/a      n/a      n/a    1,024,515    `power-cells`_
+clean-signoff-3         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `release-1.1`_
+clean-signoff-3         hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `release-1.1`_
+release-1.1             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.1`_
+release-1.1             hutia_uwd release (PASS)   +0.207    0       +0.093   0        0      1,024,515    `release-1.1`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -72,5 +76,6 @@ power-breakdown-1       hutia_uwd power breakdown  n/a       n/a     n/a      n/
 .. _clean-rebuild: clean_rebuild.rst
 .. _closure: closure.rst
 .. _release-1.0: release_1_0.rst
+.. _release-1.1: release_1_1.rst
 .. _queue-bound: queue_bound.rst
 .. _power-cells: power_cells.rst

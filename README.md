@@ -12,29 +12,27 @@ feeders and instantiates the hardened tile `uwd_tile` four times.
 
 <img src="doc/pictures/hutia_uwd_6_final.png" width="480" alt="The routed top: SRAM rows north, the band, four tiles south">
 
-## Release 1.0, and the work towards 1.1
+## Release 1.1
 
-Release 1.1 is not made: its clean-checkout sign-off and release runs on
-the new bench were not run (see *Status*). The layouts and sign-off figures
-below are those of release 1.0. Since then the write queue's bound of 7 is
-proved (no word is ever dropped), and bench cases and formal tasks answer
-every mutant that survived at release 1.0 but one (top mutant 17); the RTL,
-constraints and flow are unchanged.
-
-Release 1.0 is commit d50a6f8. In a fresh clone of it, `make signoff` (run
-clean-signoff-2) and then the sign-off command with its release bars (run
-release-1.0, [record](runs/release_1_0.rst)) gave **SIGNOFF PASS** at both
-levels, with nothing open. The table below gives the targets against the
-measured figures of those runs. What the release does not sign off is
-listed under *Open or left out*.
+Release 1.1 is commit f27c749. In a fresh clone of it, `make signoff` (run
+clean-signoff-3, 26 minutes) and then the sign-off command with its release
+bars (run release-1.1, [Release 1.1 of Hutia-UWD](runs/release_1_1.rst))
+gave **SIGNOFF PASS** at both levels, with nothing open. Its final DEFs are
+byte for byte those of release 1.0 (commit d50a6f8, run clean-signoff-2),
+and every recorded figure was met again: since release 1.0 only formal
+checks, bench cases, scripts and documents changed. The table below gives
+the targets against the measured figures. What the release does not sign
+off is listed under *Open or left out*.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column; the runs are
-recorded in [runs/](runs/README.rst), and runs/signoff.csv holds the sign-off
-figures. Layout and sign-off figures are those of commit d50a6f8, signed
-off from a clean checkout by run clean-signoff-2; runs tile-w24-signoff-5
-and top-w24-signoff-5 recorded the same figures on the same layouts.
+recorded in the table of runs ([Runs](runs/README.rst)), and runs/signoff.csv
+holds the sign-off figures. The layouts were made at commit d50a6f8 and
+signed off from a clean checkout by run clean-signoff-2; runs
+tile-w24-signoff-5 and top-w24-signoff-5 recorded the same figures on the
+same layouts, and runs clean-signoff-3 and release-1.1 (commit f27c749)
+rebuilt the same final DEFs and met every recorded figure again.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -54,42 +52,45 @@ and top-w24-signoff-5 recorded the same figures on the same layouts.
 | Power | on the workload, typical corner | tile 9.72 mW; top 65.90 mW, the four tiles included | tile-w24-signoff-5; top-w24-signoff-5 |
 | Slice report | every scripted register within 2 rows of its site after routing | 1,600 registers, 0 rows moved | slice-5 |
 | Size | about 82,000 cells (the requirements' estimate); the specification's plan, derived by unit at W = 24: 86,308 | 86,308 logic cells over all levels (top 27,504, each tile 14,701), equal to the plan and 5.3% over the estimate; placed without fill: top 44,857, each tile 16,504 | top-w24-signoff-5; `make unit-sizes` |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks, from a clean checkout, and again with the release bars | clean-signoff-2; release-1.0 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 30 checks, from a clean checkout, and again with the release bars | clean-signoff-3; release-1.1 (also clean-signoff-2; release-1.0) |
 
 ## Status
 
-Both levels are signed off from a clean checkout. `make signoff` in a fresh
-clone of commit d50a6f8 (run clean-signoff-2, 24 minutes) built both levels
-from the RTL to GDS and gave **SIGNOFF PASS uwd_tile** (28 checks) and
-**SIGNOFF PASS hutia_uwd** (30 checks), with every figure equal to the
-recorded runs tile-w24-signoff-5 and top-w24-signoff-5; the project's own
-checks and every bad-input target passed in the same run. Two earlier clean
-clones, of commit 478624c, in folders of different names, built the same
-final DEFs byte for byte, and one of them signed off both levels (run
-clean-signoff; [closure record](runs/closure.rst), section 5).
-`signoff/pending` is empty. Excerpts of run clean-signoff-2 are in
-[runs/excerpts/](runs/excerpts/). The RTL is frozen at commit 917b03e; since
-then one assertion changed (the write-queue bound, commit d50a6f8), which
-synthesis does not read: the netlists and layouts are unchanged.
+Both levels are signed off from a clean checkout at release 1.1 (commit
+f27c749). `make signoff` in a fresh clone of it (run clean-signoff-3, 26
+minutes) built both levels from the RTL to GDS and gave **SIGNOFF PASS
+uwd_tile** (28 checks) and **SIGNOFF PASS hutia_uwd** (30 checks); the
+project's own checks and every bad-input target passed in the same run, and
+make ended with status 0. The release runs in the same clone (run
+release-1.1) gave the same verdicts with `release: true`, and `record`
+passed at both levels (16 of 16, 17 of 17). The final DEFs equal release
+1.0's (SHA-256), and the GDS files differ only in date stamps (KLayout
+layout comparison: identical). `signoff/pending` is empty. Excerpts of runs
+clean-signoff-3 and release-1.1 are in runs/excerpts/. The RTL is frozen
+at commit 917b03e; since then one assertion changed (the write-queue bound,
+commit d50a6f8), which synthesis does not read.
 
-Closed:
+Closed since release 1.0 (commit d50a6f8):
+- the write-queue bound of 7, so that legal traffic never drops a word: proved by an explicit-state search of a sound abstraction of the ingest, queue and scheduler, which reaches its fixed point (26,421,926 states, 34 steps, 195 s) with at most 7 words held and no drop, and at most 3 words of one carrier (*Hutia-UWD formal checks*, sections 6 and 7). The refuted bound of 6 stays shown, and 7 is reached from reset through the top's ports (bench case `queue7`, `QUEUE_PEAK` 7). `make formal` passes every proof (run of 2026-12-24); it is not part of CI (about 5 minutes, 5.4 GB);
+- mutants: the bench case `queue7` (played first in the run `test=queue7,then=single`) kills top mutants 2 and 98; an extended `silence` case kills tile mutant 24; formal tasks prove top mutants 110 (`sched restart`) and 23 (`sched prove`) and tile mutants 105 and 106 (`tile first`, `tile position`, `tile valid`, under the reset rule of the specification, section 11.1) unable to change an output. Run release-1.1: top 28 of 30 and 19 of 20 caught (release 1.0: 27 of 30, 18 of 20), tile 30 of 30 and 18 of 20 (release 1.0: 27 of 30, 18 of 20); coverage of the top 99.436% of lines and 98.311% of branches, of the tile 100% and 100%;
+- where the top's power and cells go, measured on the released databases (run power-breakdown-1, *Power and cells of the top at release 1.0*): the four tiles take 39.19 mW of the 65.90 mW; the clock network takes 34.83 mW (52.9%: trees, gates and register clock pins of the top and the tiles); 3,222 of the 8,037 repair buffers sit on the clk reset and `scan_en` trees, which do not switch on the workload. The record ends with three changes that the figures point to (clock gates on 927 quiet ungated registers, about 4.7 mW; no gated tree across the band, at most 2.30 mW and 340 cells; planned fan-out trees for the reset and `scan_en`, about 2,350 cells), none of them made.
+
+Closed at release 1.0 and kept:
 - specification, interface (with the outcome wherever two requests meet), design review table and integration datasheet in `doc/`;
-- the bit-exact model and its 45 tests; the bench's 12 runs, with 99.4% of lines and 98.3% of branches covered and 28 of 30 and 19 of 20 top mutants caught (`bash .ci/run` on a clean clone of commit e80ea41);
+- the bit-exact model and its 45 tests; the bench's 12 runs (`bash .ci/run` on a clean clone passes them with coverage and mutants);
 - full-size RTL at W = 24, the value in the allowed 24 to 34 nearest the planned size;
 - constraints for each level and mode; both levels synthesized, placed, clocked, routed, with GDS, and signed off from a clean checkout with repeatable layouts;
 - fixed outlines of both levels, derived once in the specification; the RTL check pairs every register by name (no `[[retimed]]` entry);
 - cells by class at every stage, with the hold padding that the flow added to ends that met hold removed (4,222 cells);
-- the kit's extra DRC rules on the routed top: 0 markers in 862 rules (run top-extra-drc, 83 minutes);
-- hand-off views with a manifest (`make handoff`), every project check seen to fail on bad inputs (`make own-checks-bad`);
-- CI on every landing (`bash .ci/run`, about 10 minutes);
-- the write-queue bound of 7, so that legal traffic never drops a word: proved by an explicit-state search of a sound abstraction of the ingest, queue and scheduler, which reaches its fixed point (26,421,926 states, 34 steps, 195 s) with at most 7 words held and no drop, and at most 3 words of one carrier ([formal/README.rst](formal/README.rst), sections 6 and 7). The refuted bound of 6 stays shown, and 7 is reached from reset through the top's ports (bench case `queue7`, `QUEUE_PEAK` 7). Eight earlier attempts (window BMC, PDR from reset and over windows, interpolation, `dprove`, k-induction with invariants, the search with a busy count) stayed undecided and are recorded there. `make formal` passes every proof (run of 2026-12-24); it is not part of CI (about 5 minutes, 5.4 GB);
-- mutants: the bench case `queue7` (played first in the run `test=queue7,then=single`) kills top mutants 2 and 98; an extended `silence` case kills tile mutant 24; formal tasks prove top mutant 110 (`sched restart`) and 23 (`sched prove`) and tile mutants 105 and 106 (`tile first`, `tile position`, `tile valid`, under the reset rule now written in the specification, section 11.1) unable to change an output. Mutant runs entry7_mutants and entry7_tile_mutants (2026-12-24): top 28 of 30 and 19 of 20, tile 30 of 30 and 18 of 20 caught.
+- the kit's extra DRC rules on the routed top: 0 markers in 862 rules (run top-extra-drc, 83 minutes, on the same layout);
+- hand-off views with a manifest (`make handoff`; run handoff-1.1 names commit f27c749 and both release verdicts), every project check seen to fail on bad inputs (`make own-checks-bad`);
+- CI on every landing (`bash .ci/run`, about 12 minutes).
 
 Open or left out, each with its reason:
-- Release 1.1 is not made. The bench changed (cases `queue7` and `silence`), so the sign-off's function checks must be run again from a clean checkout with the release bars; that run did not fit this work's time. The layouts are those of release 1.0 (the RTL, constraints and flow are unchanged), and the last whole sign-off is run clean-signoff-2.
-- Top mutant 17 survives (`older[k] & ~placed`, the copy of entry 3): the case `queue7` fills entry 7 but no bench case fills entry 3 behind it while both wait; listed weakness of the bench.
+- Top mutant 17 survives and is undecided (`older[k] & ~placed`, the copy of entry 3): no bench case fills entry 3 behind entry 7 while both wait. Three searches of the queue model with slot classes neither reach nor exclude a state where the mutant chooses differently (*Hutia-UWD formal checks*, section 5.1): an over-approximation reached a target after 19 steps and 214,654,205 states that is spurious on replay (run older-any); an under-approximation reached its fixed point (44,715,901 states) with no target on the paths it keeps (run older-first); the exact search stopped at 110,149,391 states after 15 steps. What limits it: keeping every word's slot class multiplies the states about 8 times by step 13 and more after, beyond the machine's 47 GB. Listed weakness of the bench.
 - No bound on the cycles that a word waits in the queue is proved (the window task `wait` and the search with a busy count stayed undecided); the overrun margin rests on the words of one carrier held at once, which is proved.
 - Size: the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
+- The three power and cell changes of the breakdown are not made: each needs an RTL or flow change, a new layout and a whole sign-off.
 - Flat timing and the top's hold into the SRAM inputs read the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
 - Two changes that saved 1,326 more cells (repair with `-few_cells` after global route, synthesis buffers removed at the floorplan) lost 0.019 ns of hold and were not taken (run closure-m).
 - The density rules of the kit's deck were not run at either level: the layouts carry no metal fill.
