@@ -62,6 +62,8 @@ reach-busy              hutia_uwd search undecided n/a       n/a     n/a      n/
 entry7-tile-mutants     uwd_tile  mutants 30/30    n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 older-any               hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 older-first             hutia_uwd search undecided n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+older-exact             hutia_uwd search stopped   n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
+older-binary            hutia_uwd search stopped   n/a       n/a     n/a      n/a      n/a    n/a          `queue-bound`_
 power-breakdown-1       hutia_uwd power breakdown  n/a       n/a     n/a      n/a      n/a    1,024,515    `power-cells`_
 clean-signoff-3         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `release-1.1`_
 clean-signoff-3         hutia_uwd sign-off (PASS)  +0.207    0       +0.093   0        0      1,024,515    `release-1.1`_

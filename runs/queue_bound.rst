@@ -63,6 +63,10 @@ older-any        Slot classes guessed at slot 7     1,609 s   undecided: a targe
                  (over-approximation)                         states; spurious when replayed with its path's slots
 older-first      Slot classes of the first path     398 s     undecided: fixed point, 44,715,901 states, no target
                  (under-approximation)                        on those paths
+older-exact      Every slot class in every state    stopped   undecided: 110,149,391 states after 15 steps, and
+                 (exact)                                      29,541,724 after 13 in a second run; program not kept
+older-binary     Below slot 3 or not, exact in      stopped   undecided: 36,747,003 states after 14 steps, then the
+                 every state; slot 3 guessed                  limit of 40,000,000; program not kept
 ================ ================================== ========= ======================================================
 
 Mutant 17 stays a listed weakness of the bench.
