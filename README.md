@@ -81,15 +81,15 @@ Closed at release 1.0 and kept:
 - full-size RTL at W = 24, the value in the allowed 24 to 34 nearest the planned size;
 - constraints for each level and mode; both levels synthesized, placed, clocked, routed, with GDS, and signed off from a clean checkout with repeatable layouts;
 - fixed outlines of both levels, derived once in the specification; the RTL check pairs every register by name (no `[[retimed]]` entry);
-- cells by class at every stage, with the hold padding that the flow added to ends that met hold removed (4,222 cells);
+- cells by class at every stage, with the hold padding that the flow added to ends that met hold removed (4,222 cells against run top-slack-2; the layout of run clean-signoff-2, rebuilt by clean-signoff-3);
 - the kit's extra DRC rules on the routed top: 0 markers in 862 rules (run top-extra-drc, 83 minutes, on the same layout);
 - hand-off views with a manifest (`make handoff`; run handoff-1.1 names commit f27c749 and both release verdicts), every project check seen to fail on bad inputs (`make own-checks-bad`);
-- CI on every landing (`bash .ci/run`, about 12 minutes).
+- CI on every landing (`bash .ci/run`; on a clean clone of commit a1fdb02 it passed in 11.5 minutes with the bench, coverage and mutant checks).
 
 Open or left out, each with its reason:
 - Top mutant 17 survives and is undecided (`older[k] & ~placed`, the copy of entry 3): no bench case fills entry 3 behind entry 7 while both wait. Three searches of the queue model with slot classes neither reach nor exclude a state where the mutant chooses differently (*Hutia-UWD formal checks*, section 5.1): an over-approximation reached a target after 19 steps and 214,654,205 states that is spurious on replay (run older-any); an under-approximation reached its fixed point (44,715,901 states) with no target on the paths it keeps (run older-first); the exact search stopped at 110,149,391 states after 15 steps. What limits it: keeping every word's slot class multiplies the states about 8 times by step 13 and more after, beyond the machine's 47 GB. Listed weakness of the bench.
 - No bound on the cycles that a word waits in the queue is proved (the window task `wait` and the search with a busy count stayed undecided); the overrun margin rests on the words of one carrier held at once, which is proved.
-- Size: the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
+- Size (run release-1.1): the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
 - The three power and cell changes of the breakdown are not made: each needs an RTL or flow change, a new layout and a whole sign-off.
 - Flat timing and the top's hold into the SRAM inputs read the SRAM's -55 C fast view for the -40 C corner, the only fast view the kit has.
 - Two changes that saved 1,326 more cells (repair with `-few_cells` after global route, synthesis buffers removed at the floorplan) lost 0.019 ns of hold and were not taken (run closure-m).
