@@ -71,7 +71,7 @@ at commit 917b03e; since then one assertion changed (the write-queue bound,
 commit d50a6f8), which synthesis does not read.
 
 Closed since release 1.0 (commit d50a6f8):
-- the write-queue bound of 7, so that legal traffic never drops a word: proved by an explicit-state search of a sound abstraction of the ingest, queue and scheduler, which reaches its fixed point (26,421,926 states, 34 steps, 195 s) with at most 7 words held and no drop, and at most 3 words of one carrier (*Hutia-UWD formal checks*, sections 6 and 7). The refuted bound of 6 stays shown, and 7 is reached from reset through the top's ports (bench case `queue7`, `QUEUE_PEAK` 7). `make formal` passes every proof (run of 2026-12-24); it is not part of CI (about 5 minutes, 5.4 GB);
+- the write-queue bound of 7, so that legal traffic never drops a word: proved by an explicit-state search of a sound abstraction of the ingest, queue and scheduler, which reaches its fixed point (run reach-bound: 26,421,926 states, 34 steps, 195 s) with at most 7 words held and no drop, and at most 3 words of one carrier (*Hutia-UWD formal checks*, sections 6 and 7). The refuted bound of 6 stays shown, and 7 is reached from reset through the top's ports (bench case `queue7`, `QUEUE_PEAK` 7). `make formal` passes every proof (run of 2026-12-24); it is not part of CI (about 5 minutes, 5.4 GB);
 - mutants: the bench case `queue7` (played first in the run `test=queue7,then=single`) kills top mutants 2 and 98; an extended `silence` case kills tile mutant 24; formal tasks prove top mutants 110 (`sched restart`) and 23 (`sched prove`) and tile mutants 105 and 106 (`tile first`, `tile position`, `tile valid`, under the reset rule of the specification, section 11.1) unable to change an output. Run release-1.1: top 28 of 30 and 19 of 20 caught (release 1.0: 27 of 30, 18 of 20), tile 30 of 30 and 18 of 20 (release 1.0: 27 of 30, 18 of 20); coverage of the top 99.436% of lines and 98.311% of branches, of the tile 100% and 100%;
 - where the top's power and cells go, measured on the released databases (run power-breakdown-1, *Power and cells of the top at release 1.0*): the four tiles take 39.19 mW of the 65.90 mW; the clock network takes 34.83 mW (52.9%: trees, gates and register clock pins of the top and the tiles); 3,222 of the 8,037 repair buffers sit on the clk reset and `scan_en` trees, which do not switch on the workload. The record ends with three changes that the figures point to (clock gates on 927 quiet ungated registers, about 4.7 mW; no gated tree across the band, at most 2.30 mW and 340 cells; planned fan-out trees for the reset and `scan_en`, about 2,350 cells), none of them made.
 
@@ -87,7 +87,7 @@ Closed at release 1.0 and kept:
 - CI on every landing (`bash .ci/run`; on a clean clone of commit a1fdb02 it passed in 11.5 minutes with the bench, coverage and mutant checks).
 
 Open or left out, each with its reason:
-- Top mutant 17 survives and is undecided (`older[k] & ~placed`, the copy of entry 3): no bench case fills entry 3 behind entry 7 while both wait. Three searches of the queue model with slot classes neither reach nor exclude a state where the mutant chooses differently (*Hutia-UWD formal checks*, section 5.1): an over-approximation reached a target after 19 steps and 214,654,205 states that is spurious on replay (run older-any); an under-approximation reached its fixed point (44,715,901 states) with no target on the paths it keeps (run older-first); the exact search stopped at 110,149,391 states after 15 steps. What limits it: keeping every word's slot class multiplies the states about 8 times by step 13 and more after, beyond the machine's 47 GB. Listed weakness of the bench.
+- Top mutant 17 survives and is undecided (`older[k] & ~placed`, the copy of entry 3): no bench case fills entry 3 behind entry 7 while both wait. Three searches of the queue model with slot classes neither reach nor exclude a state where the mutant chooses differently (*Hutia-UWD formal checks*, section 5.1): an over-approximation reached a target after 19 steps and 214,654,205 states that is spurious on replay (run older-any); an under-approximation reached its fixed point (44,715,901 states) with no target on the paths it keeps (run older-first); the exact search stopped at 110,149,391 states after 15 steps (run older-exact). What limits it: keeping every word's slot class multiplies the states about 8 times by step 13 and more after, beyond the machine's 47 GB. Listed weakness of the bench.
 - No bound on the cycles that a word waits in the queue is proved (the window task `wait` and the search with a busy count stayed undecided); the overrun margin rests on the words of one carrier held at once, which is proved.
 - Size (run release-1.1): the design has 86,308 logic cells against the planned 82,000, and the top's own logic 27,504 against the estimate of 14,000 (the sign-off size check allows 1.5 times the specification's 28,000). Placed without fill, with clock, hold, repair and antenna cells, the total is 110,873 (top 44,857, four tiles of 16,504).
 - The three power and cell changes of the breakdown are not made: each needs an RTL or flow change, a new layout and a whole sign-off.
