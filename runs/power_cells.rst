@@ -350,8 +350,8 @@ Why the tree is deep and late (4_1_cts log):
   (flow's estimate at the slow corner).
 - The builder took ``sg13g2_buf_16`` for 2,328 of the 2,331 cells behind
   the gates; the flow gives it no buffer list.
-- The builder widened the buffer distance to 151.2 um (CTS-0916) and could
-  not keep it in the taps' trees (CTS-0945: cells up to 174 um apart).
+- The builder widened the buffer distance to 151.2 um and could
+  not keep it in the taps' trees (cells up to 174 um apart).
 
 Sign-off's clock latency report of the same layouts (run clock-latency-5)
 gives 4.182 ns of insertion delay and 0.479 ns of skew at the slow corner.

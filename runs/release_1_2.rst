@@ -166,7 +166,7 @@ and +0.724 ns (fast), over all 17,184 ``RESET_B`` pins, tiles included.
 =========================
 
 ``make power-breakdown`` on the release databases (run power-breakdown-2,
-excerpt ``runs/excerpts/power_breakdown.txt``):
+excerpt ``runs/excerpts/power_breakdown_1_2.txt``):
 
 Top, by unit (power in mW; a tile row adds the tile's own 9.716 mW):
 

@@ -19,7 +19,9 @@ Inputs under BUILD:
                                        leakage watts of every instance
   signoff/LEVEL/report.json            the analysis total (power_mw)
   signoff/hutia_uwd/activity/activity.tcl   the workload's pin activity
-  hutia_uwd/logs/*.log                 the flow's repair and tree messages
+  hutia_uwd/logs/*.log                 the flow's repair and tree messages,
+                                       found by the patterns of
+                                       tools/power_log_lines.tsv
 
 Cells are classed by scripts/cell_classes.py's rules on 6_final.def; its
 "logic from synthesis" is split here into registers, clock gates and
@@ -51,9 +53,15 @@ in WORK with the register pins other than CLK held still (their duty kept),
 so that each register's internal power is what its clock pin alone costs;
 the difference to the analysis is the data's share.
 
+The report quotes the flow's log lines on repair and on the clock tree
+word for word, as the logs' evidence. The patterns that find those lines
+and the tree builder's figures stand in tools/power_log_lines.tsv, with
+the other files that hold a tool's messages.
+
 Exit 1 with one line 'power breakdown: FAIL reason' on a missing file, a
-missing column, an unparsed line, an unknown unit or class, or rows that do
-not sum to the total.
+missing column, an unparsed line, a log line table that is missing,
+unparsed or incomplete, an unknown unit or class, or rows that do not sum
+to the total.
 """
 
 import argparse
@@ -401,52 +409,116 @@ def check_total(what, rows_w, total_mw):
 
 
 # ------------------------------------------------------------- logs
+# The patterns of the log lines that this report reads, by use. The table
+# stands under tools/ with the other files that hold a tool's messages.
+LOG_LINES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools",
+                                          "power_log_lines.tsv"))
+# Each use: the groups that its pattern must have (None: any), and whether
+# it may have more than one row. The code below reads the groups by number.
+# The two starts of a block have none, since re.split returns every group.
+LOG_USES = {
+    "repair quote": (None, True),
+    "repair start": (4, False),
+    "tree build": (0, False),
+    "tree report": (0, False),
+    "tree net": (2, False),
+    "tree buffers": (1, False),
+    "tree depth": (2, False),
+    "tree latency": (3, False),
+    "tree note": (None, True),
+}
+
+
+def read_log_lines(path):
+    """{use: [(label, compiled pattern)]} of the table, every use present."""
+    if not os.path.isfile(path):
+        raise Fail(f"no log line table {path}")
+    uses = collections.defaultdict(list)
+    labels = set()
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3 or not all(f.strip() for f in fields):
+                raise Fail(f"{path}:{number}: unparsed line {line[:80]!r}")
+            use, label, pattern = fields
+            if use not in LOG_USES:
+                raise Fail(f"{path}:{number}: unknown use {use!r}")
+            groups, repeats = LOG_USES[use]
+            if uses[use] and not repeats:
+                raise Fail(f"{path}:{number}: use {use!r} twice")
+            if label in labels:
+                raise Fail(f"{path}:{number}: label {label!r} twice")
+            try:
+                compiled = re.compile(pattern, flags=re.M)
+            except re.error as error:
+                raise Fail(f"{path}:{number}: bad pattern: {error}")
+            if groups is not None and compiled.groups != groups:
+                raise Fail(f"{path}:{number}: use {use!r}: {compiled.groups} groups in the pattern, {groups} wanted")
+            labels.add(label)
+            uses[use].append((label, compiled))
+    missing = [use for use in LOG_USES if not uses[use]]
+    if missing:
+        raise Fail(f"{path}: no row for {', '.join(missing)}")
+    return uses
+
+
 def log_text(build, stage):
     with open(need(os.path.join(build, TOP, "logs", f"{stage}.log")), errors="replace") as file:
         return file.read()
 
 
-def repair_log_lines(build):
+def repair_log_lines(build, patterns):
     """The flow's own counts of what each repair found and did."""
     lines = []
-    wanted = (r"RSZ-003[4-6]\] Found \d+ \w+ violations", r"RSZ-0094\] Found \d+ endpoints with setup",
-              r"RSZ-0046\] Found \d+ endpoints with hold", r"RSZ-00(38|40|59|32)\] \w+ \d+ (hold )?buffers",
-              r"RSZ-0051\] Resized \d+ instances.*", r"RSZ-0039\] Resized \d+ instances")
+    wanted = [pattern for _, pattern in patterns["repair quote"]]
+    start = patterns["repair start"][0][1]
     for stage in ("2_1_floorplan", "3_4_place_resized", "4_1_cts", "5_1_grt", "5_2_route"):
         text = log_text(build, stage)
         for line in text.splitlines():
-            if any(re.search(p, line) for p in wanted):
+            # Quoted from the text after the message's tag ("[INFO ...] ")
+            if any(p.search(line) for p in wanted):
                 lines.append(f"  {stage:18s} {line.split('] ', 1)[-1].strip()}")
         # setup repair's first row: worst slack and ends before repair
-        for found in re.finditer(r"^\s+0 \|.*?\|\s+(-?[\d.]+) \|\s+(-?[\d.]+) \|\s+(\d+) \| (\S+)\s*$", text, re.M):
+        for found in start.finditer(text):
             lines.append(f"  {stage:18s} setup repair starts at WNS {found.group(1)} ns, TNS {found.group(2)} ns, "
                          f"{found.group(3)} ends, worst {found.group(4)}")
     return lines
 
 
-def tree_log(build):
+def tree_log(build, patterns):
     """Per clock net that the tree builder built: (net, sinks, buffers, depth, latency min, max, build, wire)."""
     text = log_text(build, "4_1_cts")
+    # One row each, as read_log_lines ensures
+    run = patterns["tree build"][0][1]
+    report_label, report = patterns["tree report"][0]
+    head_line = patterns["tree net"][0][1]
+    made_line = patterns["tree buffers"][0][1]
+    depth_line = patterns["tree depth"][0][1]
+    latency_line = patterns["tree latency"][0][1]
+    # Blocks: each net's report, and each run of the tree builder, which
+    # numbers the runs that follow it
     nets, build_index = [], 0
-    for block in re.split(r"(?=\[INFO CTS-0010\])|(?=^clock_tree_synthesis )", text, flags=re.M):
-        if block.startswith("clock_tree_synthesis"):
+    for block in re.split(f"(?={report.pattern})|(?={run.pattern})", text, flags=re.M):
+        if run.match(block):
             build_index += 1
             continue
-        head = re.match(r'\[INFO CTS-0010\]\s+Clock net "([^"]+)" has (\d+) sinks', block)
+        head = head_line.match(block)
         if not head:
             continue
-        made = re.search(r"CTS-0018\]\s+Created (\d+) clock buffers", block)
-        depth = re.search(r"CTS-0102\]\s+Path depth (\d+) - (\d+)", block)
-        latency = re.search(r"CTS-0901\]\s+Latency ([\d.]+) - ([\d.]+) ps.*?wire (\d+) um", block)
+        made = made_line.search(block)
+        depth = depth_line.search(block)
+        latency = latency_line.search(block)
         if not (made and depth and latency):
             raise Fail(f"4_1_cts.log: unparsed tree report of {head.group(1)}")
         nets.append((head.group(1), int(head.group(2)), int(made.group(1)), int(depth.group(2)),
                      float(latency.group(1)), float(latency.group(2)), build_index, int(latency.group(3))))
     if not nets:
-        raise Fail("4_1_cts.log: no tree report (CTS-0010)")
+        raise Fail(f"4_1_cts.log: no tree report (pattern {report_label!r})")
     notes = [line.strip() for line in text.splitlines()
-             if re.match(r"(trunk|balance): ", line) or "CTS-0927" in line or "CTS-0911" in line
-             or "CTS-0916" in line or "CTS-0945" in line]
+             if any(pattern.search(line) for _, pattern in patterns["tree note"])]
     return nets, notes
 
 
@@ -598,6 +670,9 @@ def main():
     parser.add_argument("--clock-pins", metavar="WORK", help="folder for the openroad runs of the clock pins")
     parser.add_argument("--typ-lib", help="the cells' typical Liberty, which the power analysis read")
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--log-lines", default=LOG_LINES, metavar="TABLE",
+                        help="patterns of the flow log lines that the report reads"
+                             " (default: tools/power_log_lines.tsv)")
     args = parser.parse_args()
     try:
         out = report(os.path.abspath(args.build), args)
@@ -609,6 +684,7 @@ def main():
 
 
 def report(build, args):
+    log_patterns = read_log_lines(args.log_lines)
     lef = cell_classes.read_lef(args.lef)
     liberty = cell_classes.read_liberty(args.lib)
     macro_pins = read_macro_pins(args.lef)
@@ -625,8 +701,8 @@ def report(build, args):
     components, nets, classes = level_cells(build, TOP, lef, liberty)
     tile_components, tile_nets, tile_classes = level_cells(build, TILE, lef, liberty)
     tile_outputs, tile_loads, _ = connectivity(tile_components, tile_nets, liberty, macro_pins)
-    repair_lines = repair_log_lines(build)
-    cts_nets, tree_notes = tree_log(build)
+    repair_lines = repair_log_lines(build, log_patterns)
+    cts_nets, tree_notes = tree_log(build, log_patterns)
 
     for level, comps, power in ((TOP, components, top_power), (TILE, tile_components, tile_power)):
         missing = [n for n in comps if n not in power]

@@ -2,45 +2,14 @@
 # static_trees.tcl  --  placed fan-out trees of the clk reset and scan_en
 # ============================================================================
 
-# The clk reset (from the reset synchroniser's test bypass multiplexer to
-# every RESET_B pin of the clk domain and the tiles' rst_n pins) and scan_en
-# (from its port to every scan enable pin) do not switch on the workload.
-# Left to the flow, repair put 1,973 buffers on the reset and 1,249 on top
-# of the scan stitch hook's tree, whose loads the final global placement had
-# moved (Power and cells of the top at release 1.0, section 6). This hook
-# builds each as a placed tree of at most 8 loads a net, by region, after
-# the final global placement and before repair_design, and marks its nets
-# so that repair leaves them alone:
-#   source   reset: the net that serves the most RESET_B pins, traced back
-#            through buffers; scan_en: the port's net
-#   undo     every buffer behind the source goes (the scan hook's
-#            scan_en_tree_*), and its loads come back as sinks
-#   regions  the SRAM rows part the core; each side gets its own levels,
-#            and only the top levels cross a row, through its gaps
-#   levels   in each region the sinks are cut into groups of at most 8 by
-#            bisection across the longer side of their extent; a buffer
-#            stands at each group's centre, and the buffers are grouped
-#            again, up to a root buffer beside the source. A macro pin
-#            has a leaf buffer of its own.
-#   wires    each edge runs round the macros; a long one gets repeaters
-#            along its path
-#   sizes    each driver is sized from its estimated net's capacitance and
-#            wire, then upsized where a load's slew exceeds the tree's bound
-#   hold     tree nets and buffers are dont_touch, except the nets to macro
-#            pins: the global-route hook puts a buffer of its own at each
-#            tile input, and ODB-0373 refuses a connection to a dont_touch
-#            net
-# Cells are PREFIX_LEVEL_INDEX (leaves are level 0) and PREFIX_root, a
-# repeater PARENT_rCHILD_STEP; each drives the net of its own name with
-# _net added, so that no cell and net share a name.
-#
-# Sourced as PRE_RESIZE_TCL it builds the trees; sourced again where they
-# stand (POST_RESIZE_TCL, POST_DETAIL_PLACE_TCL, or a run of its own) it
-# checks them and reports each: sinks, levels, buffers by size, the longest
-# wire of each level, the worst slew and capacitance against their limits.
-# The check stops with an error where a foreign buffer stands on a tree,
-# a tree net lost its mark or drives more than 8 loads, or a tree pin breaks
-# a slew or capacitance limit.
+# The clk reset and scan_en do not switch on the workload. Left to the
+# flow, repair put 1,973 buffers on the reset and 1,249 on scan_en over
+# the scan stitch hook's tree (Power and cells of the top at release 1.0,
+# section 6). Before placement repair this hook replaces each by a placed
+# tree of at most 8 loads a net, whose nets repair leaves alone. Sourced
+# again where the trees stand, it reports them, and stops with an error
+# on a foreign buffer, a tree net that lost its mark or drives more than
+# 8 loads, or a tree pin over its slew or capacitance limit.
 
 namespace eval ::uwd_static_trees {
 
@@ -51,35 +20,30 @@ namespace eval ::uwd_static_trees {
     variable row_h [[[lindex [$block getRows] 0] getSite] getHeight]
     variable site_w [[[lindex [$block getRows] 0] getSite] getWidth]
 
-    # Liberty's fan-out limit of 8 binds every net of the kit.
+    # Loads a net: Liberty's fan-out limit
     variable fanout 8
     variable sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-    # Sizing load per unit of drive: at the slow corner buf_1 gives 0.30 ns
-    # of output slew into 0.050 pF, buf_2 into 0.100 pF and so on. The
-    # flop's recovery time grows by about 0.4 ns for each ns of RESET_B
-    # slew, so the trees' slew is held far under Liberty's 2.507 ns.
+    # Load per unit of drive, pF: buf_1 gives 0.30 ns of slew into 0.050 pF
+    # at the slow corner. Recovery time grows by about 0.4 ns for each ns
+    # of RESET_B slew, so the trees stay far under Liberty's 2.507 ns.
     variable load_per_drive 0.050
-    # Wire per unit of drive, um. A pulse that switching neighbours couple
-    # onto a reset net clears registers, and one on scan_en at a clock edge
-    # loads scan data. On release 1.1's final global placement, repair's
-    # estimate (RSZ-9971) found 17 reset nets that neighbours could flip
-    # (up to 0.65 of the supply) with drivers sized by capacitance alone,
-    # 4 with one unit of drive for each 100 um of a net's wire (the root's
-    # repeaters in the band, 400 um behind buf_4), and none with one unit
-    # for each 50 um, after repair and after legalisation.
+    # Wire per unit of drive, um. A coupled pulse on the reset clears
+    # registers; one on scan_en at a clock edge loads scan data. On release
+    # 1.1's final global placement, repair's crosstalk estimate found 17
+    # reset nets that neighbours could flip (up to 0.65 of the supply) with
+    # drivers sized by capacitance alone, 4 at 100 um a unit and none at
+    # 50 um, after repair and after legalisation.
     variable wire_per_drive 50
-    # Repeaters: a parent that drives several edges keeps each within
-    # 300 um (8 such edges with buf_8 come to 0.42 pF); a repeater that
-    # drives one edge reaches 400 um (0.07 pF of wire, 30 ps of RC delay),
-    # which the wire rule above gives buf_8.
+    # Repeater reach, um: 300 for each edge of a parent with several
+    # (8 such edges with buf_8 come to 0.42 pF), 400 on a single edge
+    # (0.07 pF of wire, 30 ps of RC delay; buf_8 by the wire rule).
     variable first_reach 300
     variable segment     400
-    # A load slew above this, at any corner, upsizes its driver.
+    # Load slew bound, ns, at any corner; above it a driver is upsized
     variable slew_bound 0.45
 
-    # Buffers behind the sources that are not the tree's own, and may stand:
-    # the global-route hook's buffer at each tile input.
+    # Foreign buffers allowed on a tree: the global-route hook's at tile inputs
     variable allowed_foreign {tile_input_*}
 
     # ------------------------------------------------------------- small procedures
@@ -104,7 +68,7 @@ namespace eval ::uwd_static_trees {
         list $x $y
     }
 
-    # Macros, each {xl yl xh yh}: wires go round them
+    # Macro boxes {xl yl xh yh}
     proc macro_boxes {} {
         variable block
         set found {}
@@ -116,7 +80,7 @@ namespace eval ::uwd_static_trees {
         return $found
     }
 
-    # Hard placement blockages: cells stand clear of them, wires may cross
+    # Hard placement blockage boxes; wires may cross them
     proc blockage_boxes {} {
         variable block
         set found {}
@@ -141,10 +105,8 @@ namespace eval ::uwd_static_trees {
         return 0
     }
 
-    # The nearest point to (x, y) in the core and two rows clear of every
-    # macro and blockage, on the site grid, with room for buf_8 (13 sites)
-    # before the core's edge; detailed placement then only has to legalise
-    # locally.
+    # Nearest point on the site grid in the core, two rows clear of macros
+    # and blockages, with room for buf_8 (13 sites) before the core's edge
     proc free_point {x y} {
         variable core
         variable row_h
@@ -174,10 +136,8 @@ namespace eval ::uwd_static_trees {
     }
 
     # ------------------------------------------------------------- regions
-    # A row of macros that spans three quarters of the core or more (the
-    # SRAM rows) lets wires through only at the gaps between its macros, so
-    # each side of it is a region with a tree of its own, and only edges of
-    # the top levels cross it. The tiles leave their sides open.
+    # A macro row over 3/4 of the core's width (an SRAM row) parts the core;
+    # only the top levels cross it, at its gaps. The tiles leave their sides open.
     proc barrier_rows {} {
         variable core
         variable macros
@@ -209,7 +169,7 @@ namespace eval ::uwd_static_trees {
     }
 
     # ------------------------------------------------------------- wire paths
-    # Whether an axis-parallel segment stays out of every macro
+    # Axis-parallel segment clear of every macro
     proc clear {x1 y1 x2 y2} {
         variable macros
         set xl [expr {min($x1, $x2)}]
@@ -223,7 +183,7 @@ namespace eval ::uwd_static_trees {
         return 1
     }
 
-    # The corner of a clear L from a to b, or "" where both Ls are blocked
+    # Corner of a clear L from a to b, or "" where both are blocked
     proc clear_l {a b} {
         lassign $a ax ay
         lassign $b bx by
@@ -232,9 +192,8 @@ namespace eval ::uwd_static_trees {
         return ""
     }
 
-    # Points of a wire from a to b that keeps out of the macros: an L where
-    # one is clear, else the shortest chain of Ls over the corners of the
-    # macros, two rows out (the gaps of the SRAM rows among them).
+    # Wire path from a to b round the macros: an L, else the shortest chain
+    # of Ls over the macros' corners two rows out
     proc route {a b} {
         variable corners
         set corner [clear_l $a $b]
@@ -264,7 +223,7 @@ namespace eval ::uwd_static_trees {
                 lset from $i $pick
             }
         }
-        # No way round: the straight L, which the estimates then lead round
+        # No way round: the straight L
         if {[lindex $from 1] < 0} { return [list $a [list [lindex $b 0] [lindex $a 1]] $b] }
         set chain [list 1]
         while {[lindex $chain 0] != 0} { set chain [linsert $chain 0 [lindex $from [lindex $chain 0]]] }
@@ -297,8 +256,8 @@ namespace eval ::uwd_static_trees {
         return [lindex $points end]
     }
 
-    # Rectilinear minimum spanning tree length of points {x y}, in DBU: the
-    # estimate of a net's wire (within 1.5 times the Steiner tree).
+    # Rectilinear minimum spanning tree length, DBU: a net's wire estimate,
+    # within 1.5 times the Steiner tree
     proc mst_length {points} {
         set count [llength $points]
         if {$count < 2} { return 0 }
@@ -337,8 +296,8 @@ namespace eval ::uwd_static_trees {
     }
 
     # ------------------------------------------------------------- sources
-    # The clk reset: each RESET_B pin traced back through buffers to the net
-    # that feeds them; the net that feeds the most is the reset.
+    # clk reset: the net behind buffers that feeds the most RESET_B pins,
+    # driven by the reset synchroniser's test bypass multiplexer
     proc reset_source {} {
         variable block
         set root_of {}
@@ -377,7 +336,7 @@ namespace eval ::uwd_static_trees {
         return [$bterm getNet]
     }
 
-    # Sinks behind a source net through buffers, and those buffers
+    # Sinks and buffers behind a source net
     proc behind {source} {
         set sinks {}
         set buffers {}
@@ -404,10 +363,8 @@ namespace eval ::uwd_static_trees {
     }
 
     # ------------------------------------------------------------- clusters
-    # Items {handle x y region}: groups of at most $fanout items that lie
-    # together, as many as the count needs. Each cut splits the items in
-    # proportion to the groups on either side, across the longer side of
-    # their extent.
+    # Groups of at most $fanout items {handle x y region}: bisection across
+    # the longer side, split in proportion to the groups on either side
     proc clusters {items} {
         variable fanout
         set count  [llength $items]
@@ -426,6 +383,8 @@ namespace eval ::uwd_static_trees {
     }
 
     # ------------------------------------------------------------- building
+    # Names: PREFIX_LEVEL_INDEX (leaves level 0), PREFIX_root, repeaters
+    # PARENT_rCHILD_STEP; each drives NAME_net, so no cell and net share a name
     proc new_buffer {name x y} {
         variable db
         variable block
@@ -443,10 +402,9 @@ namespace eval ::uwd_static_trees {
         return $inst
     }
 
-    # Connects a load at (x, y), the parent's child number child, to the
-    # parent's net along a path round the macros, with repeaters where the
-    # path is long. A repeater that would stand in a macro, a blockage or a
-    # gap of an SRAM row moves back along the path until it stands clear.
+    # Load to the parent's net along a path round the macros, repeaters on a
+    # long path. A repeater in a macro, blockage or SRAM row gap steps back
+    # along the path until it stands clear.
     proc connect_load {parent net child load x y several} {
         variable dbu
         variable macros
@@ -482,8 +440,7 @@ namespace eval ::uwd_static_trees {
         $load connect $net
     }
 
-    # A buffer at the centre of a group of items {handle x y region}, driving
-    # them; returns the item of its input.
+    # Buffer at a group's centre, driving it; returns its input's item
     proc group_buffer {name group} {
         set sx 0
         set sy 0
@@ -502,10 +459,9 @@ namespace eval ::uwd_static_trees {
         list [$inst findITerm A] $x $y [lindex $group 0 3]
     }
 
-    # Builds the tree of sinks under source; returns its level count. A
-    # macro pin gets a leaf buffer of its own beside it: a tile input wants
-    # a sharp edge from a near driver, and its net stays free for the
-    # global-route hook's buffer.
+    # Tree of sinks under source; returns its level count. Each macro pin
+    # gets a leaf buffer of its own: a tile input wants a sharp edge from a
+    # near driver, and its net stays free for the global-route hook's buffer.
     proc build {prefix source sinks root_x root_y} {
         variable fanout
         set items {}
@@ -523,8 +479,7 @@ namespace eval ::uwd_static_trees {
             set index 0
             set regions {}
             foreach item $items { dict lappend regions [lindex $item 3] $item }
-            # A region left with one item hands it up as it is; where every
-            # region is down to one, they are grouped across regions.
+            # A region's lone item goes up as it is; where all are lone, one region
             if {[llength $items] > $fanout && [dict size $regions] == [llength $items]} {
                 set regions [dict create all $items]
             }
@@ -582,10 +537,9 @@ namespace eval ::uwd_static_trees {
         return $worst
     }
 
-    # Each driver takes the smallest size that its net's estimated
-    # capacitance allows; twice, since a parent's load follows its
-    # children's sizes. Then drivers whose loads see more than the slew
-    # bound go one size up, until none does or all are buf_8.
+    # Smallest size for each net's capacitance and wire, twice (a parent's
+    # load follows its children's sizes); then one size up while a load's
+    # slew exceeds the bound, to buf_8 at most
     proc size_all {cells} {
         variable sizes
         variable dbu
@@ -625,8 +579,7 @@ namespace eval ::uwd_static_trees {
         return 0
     }
 
-    # A net that may stay free: one to a macro pin, or, once the global-route
-    # hook has stood its buffer at the pin, to that buffer
+    # Net that may stay free: to a macro pin, or to the global-route hook's buffer there
     proc may_be_free {net} {
         if {[reaches_macro $net]} { return 1 }
         foreach iterm [$net getITerms] {
@@ -639,6 +592,9 @@ namespace eval ::uwd_static_trees {
         expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}
     }
 
+    # Tree cells and nets dont_touch, but for nets to macro pins: the
+    # global-route hook connects a buffer at each tile input, and a
+    # dont_touch net refuses that connection.
     proc hold {source cells} {
         set free 0
         foreach net [concat [list $source] [lmap inst $cells { [$inst findITerm X] getNet }]] {
@@ -658,8 +614,7 @@ namespace eval ::uwd_static_trees {
         return 0
     }
 
-    # A cell that repair made: the resizer's names for buffers and
-    # inverters of design, timing and hold repair
+    # Repair's cell names: buffers and inverters of design, timing and hold repair
     proc tool_made {name} {
         regexp {^(rebuffer|split|fanout|load_slew|max_cap|max_length|wire|input|output|hold)\d+$} $name
     }
@@ -671,8 +626,7 @@ namespace eval ::uwd_static_trees {
         error "static trees: [$inst getName] has no output"
     }
 
-    # The tree as it stands behind its root: its cells, nets and sinks, and
-    # buffers of other names on it.
+    # The tree behind its root: cells, nets, sinks, foreign and allowed buffers
     proc walk {prefix} {
         variable block
         set root [$block findInst ${prefix}_root]
@@ -707,16 +661,14 @@ namespace eval ::uwd_static_trees {
         list $source $cells $nets $sinks $foreign $allowed
     }
 
-    # The level of the buffer that drives a tree net: its own, or its
-    # parent's for a repeater
+    # Level of a tree net's driver; a repeater's is its parent's
     proc level_of {prefix name} {
         if {[regexp "^${prefix}_root(_r|\$)" $name]} { return root }
         if {[regexp "^${prefix}_(\\d+)_\\d+" $name match level]} { return $level }
         return other
     }
 
-    # Limit, value, slack and verdict of the worst slew and capacitance pin
-    # of a net, as the timer reports them
+    # Worst slew and capacitance pin of a net: limit, value, slack, verdict
     proc limits {net} {
         set file [file tempfile path]
         close $file
@@ -769,8 +721,7 @@ namespace eval ::uwd_static_trees {
             }
             set slew [load_slew $net]
             if {$slew > [lindex $worst_slew 0]} { set worst_slew [list $slew $net] }
-            # The source's driver (the multiplexer, or the port) is not the
-            # tree's; the rest are counted by the level of their driver.
+            # The source's driver (multiplexer or port) is not the tree's
             if {$net eq $source} continue
             set driver [driver_of $net]
             if {$driver eq ""} {
@@ -785,8 +736,7 @@ namespace eval ::uwd_static_trees {
             if {![dict exists $longest $level] || $wire > [lindex [dict get $longest $level] 0]} {
                 dict set longest $level [list $wire [$net getName]]
             }
-            # The largest capacitance that each master drives, to be held
-            # against that master's limit
+            # Largest capacitance by driving master, for that master's limit
             set cap [get_property [get_nets [$net getName]] capacitance]
             set master [[[$driver getInst] getMaster] getName]
             if {![dict exists $worst_cap $master] || $cap > [lindex [dict get $worst_cap $master] 0]} {
@@ -806,8 +756,7 @@ namespace eval ::uwd_static_trees {
         puts "static trees: $prefix: $held nets dont_touch, $free nets to macro pins left free,\
               [llength $allowed] hook buffers at macro pins[expr {[llength $hooks] ? " ([join $hooks {, }])" : ""}]"
 
-        # Worst slew and capacitance as the timer reports them, against the
-        # limits it holds them to
+        # Worst slew and capacitance against the timer's limits
         lassign $worst_slew slew net
         if {$net ne ""} {
             lassign [dict get [limits $net] slew] limit value slack verdict
@@ -857,7 +806,8 @@ namespace eval ::uwd_static_trees {
         }
         puts "static trees: [llength $macros] macros, [llength $barriers] rows of them that part regions, [llength $corners] corners to route round"
         foreach {prefix source} [list reset_tree [reset_source] scan_en_tree [scan_source]] {
-            # The old buffers and their nets go; the sinks wait unconnected.
+            # Old buffers (the scan stitch hook's scan_en_tree_*) and nets go;
+            # sinks wait unconnected
             lassign [behind $source] sinks buffers
             foreach iterm $sinks { $iterm disconnect }
             set old_nets {}

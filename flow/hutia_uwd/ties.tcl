@@ -123,7 +123,7 @@ namespace eval ::uwd_ties {
             $tie setLocation {*}[on_site $x $y]
             $tie setPlacementStatus PLACED
             # Placement repair would give each macro pin its own tie again
-            # (RSZ-9912: 1,435 cells); a tie net carries no timing.
+            # (1,435 cells); a tie net carries no timing.
             if {[lindex $group 0 3] ne ""} { $net setDoNotTouch 1 }
             incr index
         }
