@@ -14,9 +14,11 @@ include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/cells.mk
 include $(ROOT)/tools/formal.mk
 include $(ROOT)/tools/sizes.mk
+include $(ROOT)/eco/eco1.mk
+include $(ROOT)/flow/hutia_uwd_eco1.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence ci-rtl
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
 .PHONY: power-breakdown power-breakdown-bad
 .DEFAULT_GOAL := all
 
@@ -38,8 +40,9 @@ function:
 # ------------------------------------------------------------- CI
 # What every landing must pass: model, bench with coverage and mutants, both
 # levels through placement with their constraints, floorplan and scan targets
-# checked, the placed netlists proved equal to the RTL.
-ci: model four-state four-state-bad ci-function ci-flow ci-floorplan ci-early ci-equivalence
+# checked, the placed netlists proved equal to the RTL, and revision 0x02's
+# bench on its patched RTL (eco/eco1.mk).
+ci: model four-state four-state-bad ci-function ci-flow ci-floorplan ci-early ci-equivalence eco1-function eco1-floor-bench eco1-floor-bench-bad
 
 ci-function:
 	cd $(ROOT) && signoff run signoff/hutia_uwd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_hutia_uwd
@@ -72,7 +75,7 @@ ci-rtl:
 # Every level from the RTL to GDS, tile first, then the sign-off command on
 # each and the project's own checks. A failure is the next work: make -k
 # runs the rest and lists every miss.
-signoff: signoff-uwd_tile signoff-hutia_uwd own-checks own-checks-bad
+signoff: signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 own-checks own-checks-bad own-checks-eco1
 
 signoff-uwd_tile:
 	$(MAKE) -C $(ROOT) uwd_tile-final uwd_tile-abstract
@@ -81,6 +84,11 @@ signoff-uwd_tile:
 signoff-hutia_uwd: signoff-uwd_tile
 	$(MAKE) -C $(ROOT) hutia_uwd-final
 	cd $(ROOT) && signoff run signoff/hutia_uwd.toml -j 8
+
+# Revision 0x02, the ECO on release 1.2's routed top (flow/hutia_uwd_eco1.mk)
+signoff-hutia_uwd_eco1: signoff-hutia_uwd
+	$(MAKE) -C $(ROOT) eco1-sources hutia_uwd_eco1-final
+	cd $(ROOT) && signoff run signoff/hutia_uwd_eco1.toml -j 8
 
 own-checks:
 	$(MAKE) -C $(ROOT) uwd_tile-slice uwd_tile-utilization TILE_STAGE=6_final
@@ -120,7 +128,8 @@ ir-tiles-bad:
 # flow logs. The registers' clock-pin share comes from openroad runs of the
 # script's own in POWER_WORK. The bad cases damage a copy of the top's power
 # table: one SRAM's power raised by 1 mW, so that the rows no longer sum to
-# the analysis total, and the column total_w renamed; each must fail.
+# the analysis total, and the column total_w renamed; a third case drops the
+# tree latency row from a copy of tools/power_log_lines.tsv. Each must fail.
 POWER_BUILD = $(ROOT)/build
 POWER_WORK  = $(ROOT)/build/power_breakdown
 POWER_BAD   = $(ROOT)/build/checks/bad/power_breakdown
@@ -152,6 +161,12 @@ power-breakdown-bad:
 	  then echo "power breakdown failed the damaged $$name for another reason: `cat $(POWER_BAD)/$$name.txt`"; exit 1; \
 	  else echo "power breakdown failed a power table with a damaged $$name, as it must: `cat $(POWER_BAD)/$$name.txt`"; fi; \
 	done
+	grep -v '^tree latency' $(ROOT)/tools/power_log_lines.tsv > $(POWER_BAD)/log_lines.tsv
+	@if $(POWER_BREAKDOWN) --log-lines $(POWER_BAD)/log_lines.tsv $(POWER_BUILD) > $(POWER_BAD)/log_lines.txt; \
+	then echo "power breakdown passed a log line table without its tree latency row"; exit 1; \
+	elif ! grep -q "power breakdown: FAIL.*no row for tree latency" $(POWER_BAD)/log_lines.txt; \
+	then echo "power breakdown failed the log line table for another reason: `cat $(POWER_BAD)/log_lines.txt`"; exit 1; \
+	else echo "power breakdown failed a log line table without its tree latency row, as it must: `cat $(POWER_BAD)/log_lines.txt`"; fi
 
 # The kit's extra DRC rules on the routed top, which the sign-off
 # configuration leaves out as a release of over 10,000 cells does: the same

@@ -26,6 +26,12 @@ and status bits.
 Widths that depend on the window length W (``UWD_WIN``, 24) are written with
 W. The ID register gives W.
 
+This document gives revision 0x01, that of release 1.2, and revision 0x02,
+that of release 1.3. The ID register gives the revision. Revision 0x02 adds
+the energy floor ``PROFp_FLOOR`` (section 6; Specification, section 19).
+Where the two differ, the text names the revision; everything else holds
+for both.
+
 2 Ports
 =======
 
@@ -150,9 +156,9 @@ The slave decides an access at the first pclk edge at which it is idle and
 ``apb_psel`` is 1. For an access that starts while the slave is idle, this
 is the setup edge. One of three outcomes follows:
 
-1. Undefined address (section 6). The access completes in its first access
-   cycle, with no wait state, and ``apb_pslverr`` = 1. A read returns 0, and a
-   write has no effect.
+1. Undefined address (section 6 lists them for each revision). The access
+   completes in its first access cycle, with no wait state, and
+   ``apb_pslverr`` = 1. A read returns 0, and a write has no effect.
 2. Clk domain in reset, as the pclk side sees it (below). The access
    completes in its first access cycle, with no wait state, and
    ``apb_pslverr`` = 1. A read returns 0, and a write has no effect.
@@ -190,7 +196,8 @@ register of this map.
 ===== ================= ==== ===============================================
 Addr  Name              Type Fields
 ===== ================= ==== ===============================================
-0x000 ID                RO   [31:16] 0x5557, [15:8] 0x01, [7:0] W
+0x000 ID                RO   [31:16] 0x5557, [15:8] revision (0x01 or
+                             0x02), [7:0] W
 0x004 CONTROL           RW   [0] enable, [1] hold: the scheduler starts no
                              block
 0x008 CARRIER_EN        RW   [15:0] carrier enable
@@ -216,11 +223,16 @@ Addr  Name              Type Fields
 0x110 PROF0_SYM2        RW   ``prof_sym`` [95:64], symbols 32 to 47
 0x114 PROF0_MASK0       RW   mask [31:0]
 0x118 PROF0_MASK1       RW   mask [63:32]
+0x11C PROF0_FLOOR       RW   [``ENERGY_W`` - 1:0] energy floor, [19:0] at
+                             W = 24; revision 0x02 only
 ===== ================= ==== ===============================================
 
-Profile p, from 0 to 3, has the same seven registers at 0x100 + 0x20 p to
-0x118 + 0x20 p. Every other address is undefined: 0x01C, 0x040 to 0x0FC,
-0x11C + 0x20 p, and 0x180 to 0xFFC.
+Profile p, from 0 to 3, has the same registers at 0x100 + 0x20 p to
+0x118 + 0x20 p, and at revision 0x02 ``PROFp_FLOOR`` at 0x11C + 0x20 p. Every
+other address is undefined:
+
+- revision 0x01: 0x01C, 0x040 to 0x0FC, 0x11C + 0x20 p, and 0x180 to 0xFFC;
+- revision 0x02: 0x01C, 0x040 to 0x0FC, and 0x180 to 0xFFC.
 
 The profile holds 2W symbol bits and W mask bits. Bits of ``prof_sym`` from
 2W up and of the mask from W up are not stored: they read as 0, and writes to
@@ -230,7 +242,8 @@ them have no effect. At W = 24, ``PROFp_SYM1`` holds symbols 16 to 23 in bits
 
 Fields:
 
-- ``ID``: 0x5557 reads as "UW", 0x01 is the version, and [7:0] is W.
+- ``ID``: 0x5557 reads as "UW", [15:8] is the revision, 0x01 or 0x02, and
+  [7:0] is W.
 - ``CONTROL.enable``: 0 disables every carrier, whatever ``CARRIER_EN``
   holds.
 - ``CONTROL.hold``: while 1, no block starts. Blocks in progress complete,
@@ -276,6 +289,13 @@ Fields:
   window energy (Specification, section 7.1).
 - ``PROFp_SYMn``: symbol k of the unique word at ``prof_sym[2k+1:2k]``.
 - ``PROFp_MASKn``: symbol k is masked when bit k is 1.
+- ``PROFp_FLOOR``, revision 0x02: the energy floor of the profile's blocks,
+  ``ENERGY_W`` bits, in the unit of the report's energy field (section 4).
+  A position detects only when its window energy E is at least the floor
+  (Specification, section 19.1). The bits from ``ENERGY_W`` up read 0, and
+  writes to them have no effect. The floor is 0 after ``rst_n``, which
+  gives the detection rule of revision 0x01. A block takes the floor with
+  its threshold (section 8.3, row B1).
 
 Software changes a profile by clearing ``valid``, rewriting the profile and
 setting ``valid``.
@@ -325,6 +345,31 @@ The effects of ``presetn`` are:
   clk domain out of reset, an access in the first cycle after ``presetn``
   ends is therefore served normally. The APB master need not be reset with
   ``presetn``.
+
+Accesses to ``PROFp_FLOOR`` (0x11C + 0x20 p) around the resets end as
+follows. At revision 0x01 the address is undefined, and every one of them
+ends in its first access cycle with ``apb_pslverr`` = 1 (section 5).
+
+================================= ============================================
+Access                            Outcome at revision 0x02
+================================= ============================================
+While ``rst_n`` is low, once the  First access cycle, ``apb_pslverr`` = 1. A
+pclk view of the reset is         read returns 0, and a write has no effect.
+asserted
+Setup edge at the first pclk edge The same: the view is released at the third
+after ``rst_n`` rises             pclk edge after the rise at the earliest.
+Setup cycle while ``presetn`` is  Decided at the third pclk edge after the
+low, ``apb_psel`` held            rise and served as section 5 gives:
+                                  ``apb_pslverr`` = 0, a write takes effect,
+                                  and a read returns the floor.
+Setup edge at the first pclk edge Served as section 5 gives, with
+after ``presetn`` rises, the clk  ``apb_pslverr`` = 0.
+domain out of reset
+Setup edge at the first pclk edge Decided at the third pclk edge after the
+after both resets rise together   rise, while the view is still asserted:
+                                  ``apb_pslverr`` = 1, and a write has no
+                                  effect.
+================================= ============================================
 
 ``test_mode`` = 1 bypasses both synchronisers, so each reset then acts and
 releases directly. This is used in the scan shift mode only.
@@ -457,10 +502,10 @@ No.  Requests                           Outcome
 ==== ================================== ====================================================
 B1   ``PROFp_CTRL``,                    With E at L or earlier, the block takes the new
      ``PROFp_THRESHOLD``,               value. With E at S, it takes the old one. The block
-     ``PROFp_SYMn`` or ``PROFp_MASKn``  keeps what it took until its last position, its
-     written at E, with a block on      threshold included. A profile rewritten without
-     profile p launched at L            clearing valid can give one block some old and some
-                                        new registers.
+     ``PROFp_SYMn``, ``PROFp_MASKn`` or keeps what it took until its last position, its
+     (revision 0x02) ``PROFp_FLOOR``    threshold and floor included. A profile rewritten
+     written at E, with a block on      without clearing valid can give one block some old
+     profile p launched at L            and some new registers.
 B2   ``PROFILE_SEL`` written at E, with The profile number is taken at L, one edge before
      a block of that carrier launched   the profile's registers. With E at L - 1 or earlier,
      at L                               the block uses the new number. With E at L or S, it
@@ -618,7 +663,9 @@ X2   View of the clk reset asserted at  The view wins: the access ends with ``ap
      the pclk edge at which the         = 1, and the write, if performed, is cleared by the
      acknowledge is seen                reset.
 X3   Access to an undefined address     The order is free. Both end the access in its first
-     while the view is asserted         access cycle with ``apb_pslverr`` = 1.
+     while the view is asserted         access cycle with ``apb_pslverr`` = 1. At revision
+                                        0x02, 0x11C + 0x20 p is defined, and an access there
+                                        ends so by the view alone (section 7).
 X4   ``rst_n`` falls while a report     ``rpt_valid`` falls with ``rst_n``. The report is
      transfers                          lost and not counted.
 ==== ================================== ====================================================

@@ -88,6 +88,11 @@ The data flow of the top is:
 
 ``uwd_apb`` (pclk) and ``uwd_cfg`` (clk) hold the configuration.
 
+This document gives revision 0x01 of the function, that of release 1.2, and
+revision 0x02, that of release 1.3, which adds an energy floor to the
+detection rule. ``ID[15:8]`` gives the revision. Section 19 gives what
+revision 0x02 changes; every other section holds for both.
+
 2 Ports
 =======
 
@@ -452,6 +457,10 @@ block travels beside the tiles in ``uwd_context``:
 - A symbol counter at the landing stage gives each position its window's
   first symbol.
 
+At revision 0x02 the block also takes its profile's energy floor at its
+start edge, with the threshold, and each slot of the block table holds it
+(section 19.2).
+
 6 Tile arithmetic
 =================
 
@@ -602,7 +611,9 @@ For each position the four tiles' results are compared. The best phase is the
 one with the largest metric, ties to the lowest phase. The position detects
 when the best phase's energy E is above 0 and
 ``metric * 2^THR_SHIFT >= threshold * E`` (exact, ``THR_SHIFT`` = 20 at
-W = 24), with the threshold latched for the block.
+W = 24), with the threshold latched for the block. At revision 0x02 the
+position also needs E at or above the floor latched for the block (section
+19.1).
 
 The peak logic is a pipeline of six register stages:
 
@@ -712,9 +723,10 @@ clk domain, in ``uwd_cfg``, so a reset of ``presetn`` alone keeps the whole
 configuration. ``uwd_apb`` decides each access at the first pclk edge at which
 it is idle and ``apb_psel`` is 1. An access to an undefined address, or one
 made while the clk domain is in reset as pclk sees it, completes in the next
-cycle with ``apb_pslverr`` = 1 and never reaches the clk domain. Every other
-access is carried to ``uwd_cfg`` by a four-phase request and acknowledge
-handshake:
+cycle with ``apb_pslverr`` = 1 and never reaches the clk domain; the
+undefined addresses of each revision are listed in *Hutia-UWD interface*,
+section 6. Every other access is carried to ``uwd_cfg`` by a four-phase
+request and acknowledge handshake:
 
 1. At the next pclk edge, once the acknowledge seen in pclk is low,
    ``uwd_apb`` loads the address, the write data and the direction into pclk
@@ -1351,3 +1363,152 @@ the runs do not check is listed in *Hutia-UWD integration notes*, section 1.
 
 The findings of the design review, their fixes and the tests or runs that
 cover them are listed in the table of *Hutia-UWD design review*.
+
+19 Revision 0x02: the energy floor
+==================================
+
+Revision 0x02 adds one rule to detection: a position detects only when its
+window energy E also reaches a floor of its block's profile. The metric is
+normalized by the energy, so on an idle or nearly silent carrier it is as
+noisy as on a live one, and a threshold alone cannot hold such a carrier
+quiet. A floor above the carrier's idle energy can. The tile does not
+change. The revision changes these points of revision 0x01:
+
+- ``PROFp_FLOOR`` at 0x11C + 0x20 p (p = 0 to 3): RW, bits
+  [``ENERGY_W`` - 1:0] (20 at W = 24), 0 after ``rst_n``; the bits above
+  read 0 (*Hutia-UWD interface*, section 6).
+- The pclk decode of ``uwd_apb`` takes 0x11C + 0x20 p: an access there takes
+  the request path with its wait states and ends without error.
+- ``ID[15:8]`` reads 0x02.
+- A position detects when E > 0, E >= floor and
+  ``metric * 2^THR_SHIFT >= threshold * E``.
+
+With every floor at 0 and no access to 0x11C + 0x20 p, the outputs are those
+of revision 0x01, cycle for cycle, apart from reads of ``ID``.
+
+19.1 Detection rule
+-------------------
+
+The floor is compared with the best phase's energy, the ``ENERGY_W``-bit
+value that the report carries, exactly. A floor of 0 holds for every E, so
+it gives the rule of revision 0x01. The rule E > 0 stays: a window of
+silence never detects, whatever the floor.
+
+Worked example, the window of section 7.1: W = 24, E = 172,800, metric
+2,025, threshold 0x3000, at which 2,025 x 2^20 = 12,288 x 172,800 =
+2,123,366,400, so the threshold comparison holds:
+
+- Floor 0: the position detects, as at revision 0x01.
+- Floor 172,800 (0x2A300): E >= floor, and the position detects.
+- Floor 172,801 (0x2A301): E < floor, and the position does not detect,
+  although it meets the threshold.
+- Floor 172,800 with threshold 0x3001: the threshold comparison fails
+  (12,289 x 172,800 = 2,123,539,200), and the position does not detect.
+
+A second example: a carrier that carries only noise, at threshold 0. Every
+position with E above 0 detects, so a run reports every W positions. Noise
+of 4 on each axis gives a window energy of about 24 x 2 x 4^2 = 768, and a
+burst of amplitude 60 about 24 x 60^2 = 86,400. With a floor of 20,000
+(0x4E20) no position of the noise detects, and those of the burst do. The
+bench case floor/silence plays this case (*Testbench cases*, floor cases).
+
+19.2 Where the floor travels
+----------------------------
+
+A block takes its floor with its threshold and carries it to the detection
+stage, in the registers of the following table. Each group of more than 8
+bits has a clock gate of its own, with its test enable on ``scan_en``, as
+section 16 requires.
+
+=============== ======================= ====== ==============================================
+Unit            Register                Bits   Loads
+=============== ======================= ====== ==============================================
+``uwd_cfg``     ``PROFp_FLOOR``         4 x 20 At the access edge of a write to its address
+``uwd_sched``   Block floor             20     At the block's start edge S, with the
+                                               threshold, from the profile that
+                                               ``PROFILE_SEL`` gave at the launch edge
+``uwd_context`` Floor of each slot      2 x 20 With the slot's other registers, at the
+                                               block's first read
+``uwd_peak``    Floor beside stages     2 x 20 With the registers of the best-phase and
+                2 and 3 of section 7           the partial-product stages
+=============== ======================= ====== ==============================================
+
+These are 180 registers at W = 24. The compare E >= floor is made on the
+energy and the floor of the partial-product stage, and enters the detection
+register (stage 4 of section 7) with the threshold comparison, off the path
+of the partial products. Two blocks of different
+profiles in flight at once, one read and one in the tiles or the peak
+logic, each keep their own floor.
+
+19.3 A floor written around a block's start
+-------------------------------------------
+
+A write to ``PROFp_FLOOR`` at the launch edge L of a block on profile p acts
+as a write to its threshold does (*Hutia-UWD interface*, section 8.3, row
+B1): with the access edge E at L or earlier, the block takes the new floor;
+with E at the start edge S = L + 1, it takes the old one. The block keeps the
+floor that it took until its last position.
+
+19.4 Accesses around the resets
+-------------------------------
+
+At revision 0x02, an access to 0x11C + 0x20 p ends as an access to any other
+profile register does (*Hutia-UWD interface*, sections 5 and 7):
+
+- While the pclk view of the clk reset is asserted, from ``rst_n``'s fall
+  and in the first pclk cycle after its rise: in the first access cycle,
+  with ``apb_pslverr`` = 1; a read returns 0, and a write has no effect.
+- While ``presetn`` is low, with ``apb_psel`` held: the access is decided at
+  the third pclk edge after the rise and served, with ``apb_pslverr`` = 0.
+- In the first pclk cycle after ``presetn`` rises, with the clk domain out of
+  reset: served, with ``apb_pslverr`` = 0.
+
+At revision 0x01 the same addresses are undefined, and every access to them
+ends in its first access cycle with ``apb_pslverr`` = 1, also after
+``presetn``.
+
+19.5 Patches and verification
+-----------------------------
+
+The RTL of release 1.2 stays frozen. Revision 0x02 is held in four patches,
+which ``make eco1-sources`` applies, with no fuzz and no offset, to a copy
+of ``rtl/``, ``model/`` and ``tb/`` in ``build/hutia_uwd_eco1/src/``:
+
+=================== ===========================================================
+Patch               Changes
+=================== ===========================================================
+``rtl.patch``       ``uwd_apb``'s decode; ``PROFp_FLOOR``, its read leg and
+                    ``ID`` in ``uwd_cfg``; the block floor in ``uwd_sched``;
+                    the slot floors in ``uwd_context``; the stage floors and
+                    the compare in ``uwd_peak``; their connections in
+                    ``hutia_uwd``
+``model.patch``     The model's floor register, detection rule and ``ID``
+                    revision, and the model's tests of them
+``cases.patch``     The floor cases floor/single and floor/silence, and the
+                    generator's options ``--revision`` and ``--folder``
+``bench.patch``     ``ID[15:8]`` = 0x02, and 0x11C and 0x17C off the bench's
+                    list of undefined addresses
+=================== ===========================================================
+
+The sign-off configuration of revision 0x02 reads the copy. Its bench plays
+release 1.2's cases as the patched generator writes them for revision 0x02,
+which are the same files but for the expected ``ID`` read, and the floor
+cases, in 12 runs (*Testbench cases*, floor cases). A second bench of the
+top, ``hutia_uwd_floor_tb``, plays the accesses of section 19.4 at the four
+floor registers; the configuration lists it as an extra bench, which the
+coverage and mutant checks run.
+
+The runs of 2026-12-25 give these results:
+
+- Run eco1-f1, lock, design and bench: 12 of 12 runs pass, with
+  ``bench_cycles`` = 35,643 and ``sustained_pct`` = 100.
+- Run eco1-f2, design, bench, coverage and mutants: lines 99.4% (936 of
+  942), branches 98.4% (316 of 321); 30 of 30 mutants caught over all
+  modules, one set aside by rule, and 19 of 20 in control logic, one set
+  aside by rule. The survivor inverts ``carrier_enable[7]`` in the
+  next-state logic of ``fresh[7]`` in ``uwd_sched``; only a preset of
+  enabled carrier 7 with a run open shows it, and no case makes one.
+- The patched model's tests: 56 pass, and the timing test leaves the case
+  floor/single out.
+- On the RTL and bench of release 1.2, floor/single ends with 15 errors,
+  floor/silence with 41, and the second bench with 337.

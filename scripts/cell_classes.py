@@ -21,6 +21,9 @@ A cell falls into the first class whose rule it meets:
   tie           the Liberty cell has outputs and no input (sg13g2_tiehi,
                 sg13g2_tielo): synthesis's and those that the floorplan's
                 tie repair and placement make, named after their loads.
+  added         a cell that an ECO added from its own synthesis, named in
+                the file that --added gives for the level (the ECO stage's
+                list of its terms' cells)
   logic         the instance name is a cell of the synthesized netlist:
                 gates, flops (scan-swapped ones keep their names), clock
                 gates and synthesis's buffers, whatever master they now have.
@@ -38,7 +41,7 @@ A cell falls into the first class whose rule it meets:
                 buffers). Hold repair may have resized one to a delay cell;
                 it stays in this class.
   restructured  a gate named remap<N>: logic that setup repair rebuilt in
-                place of synthesis's (RSZ-9903).
+                place of synthesis's.
   reset tree    a buffer named reset_tree_* (the static trees hook's placed
                 tree of the clk reset).
   scan          a buffer named scan_en_tree_* (the static trees hook's
@@ -55,14 +58,15 @@ A cell falls into the first class whose rule it meets:
 
 A cell that meets no rule, or whose name and function disagree (a hold<N>
 that is no buffer, say), stops the script with exit 1, as does a missing
-file, a DEF whose COMPONENTS count differs from the cells read, or a total
-that differs from it. The script fails on a bad input; the make target
-cell-classes-bad shows it.
+file, a DEF whose COMPONENTS count differs from the cells read, a total
+that differs from it, or a line of the log count table that it cannot read.
+The script fails on a bad input; the make target cell-classes-bad shows it.
 
 Output: OUT/cell_classes.txt (a table a level: classes as rows, stages as
 columns, count and area; cells added and removed between stages; the flow
-logs' own counts beside them) and OUT/cell_classes.rst (the count and area
-tables as an RST fragment).
+logs' own counts beside them, by the labels and patterns of
+tools/log_counts.tsv) and OUT/cell_classes.rst (the count and area tables
+as an RST fragment).
 """
 
 import argparse
@@ -88,6 +92,7 @@ STAGE_LOGS = {
 
 CLASSES = (
     ("logic", "logic from synthesis"),
+    ("added", "logic added by an ECO"),
     ("restructured", "logic rebuilt by setup repair"),
     ("repair", "timing repair buffers"),
     ("hold", "hold buffers and delay cells"),
@@ -103,6 +108,9 @@ CLASSES = (
 )
 
 SCAN_ENABLE_PORT = "scan_en"
+
+# Cells that an ECO added from its own synthesis, by level (--added)
+ADDED = {}
 
 # Names that the tools and the project's hooks give; each name class also
 # needs the master that its rule names (checked in classify).
@@ -346,7 +354,7 @@ def traced_nets(components, nets, liberty, start_ports, through_icg):
     return reached, pins_of
 
 
-def classify(components, nets, synth, lef, liberty, clock_ports, where):
+def classify(components, nets, synth, lef, liberty, clock_ports, where, added=frozenset()):
     """{instance: class}; ClassError on a cell that meets no rule."""
     clock_nets, pins_of = traced_nets(components, nets, liberty, clock_ports, True)
     scan_nets, _ = traced_nets(components, nets, liberty, [SCAN_ENABLE_PORT], False)
@@ -372,6 +380,8 @@ def classify(components, nets, synth, lef, liberty, clock_ports, where):
             found = "tie"
         elif name in synth:
             found = "logic"
+        elif name in added:
+            found = "added"
         elif buffer_like and drives & clock_nets:
             found = "clock"
         elif HOLD_NAME.match(name) and buffer_like:
@@ -402,22 +412,39 @@ def classify(components, nets, synth, lef, liberty, clock_ports, where):
 
 
 # ------------------------------------------------------------- logs
-LOG_PATTERNS = (
-    ("RSZ-0040 buffers inserted by repair_timing", r"RSZ-0040\] Inserted (\d+) buffers"),
-    ("RSZ-0059 buffers removed by repair_timing", r"RSZ-0059\] Removed (\d+) buffers"),
-    ("RSZ-0038 buffers inserted by repair_design", r"RSZ-0038\] Inserted (\d+) buffers"),
-    ("RSZ-0027/0028 port buffers", r"RSZ-002[78]\] Inserted (\d+) \S+ (?:in|out)put buffers"),
-    ("RSZ-0032 hold buffers", r"RSZ-0032\] Inserted (\d+) hold buffers"),
-    ("RSZ-0042 tie cells inserted", r"RSZ-0042\] Inserted (\d+) tie"),
-    ("RSZ-9910 tie cells removed", r"RSZ-9910\] Removed (\d+) tie cells"),
-    ("RSZ-9903 logic cones rebuilt", r"RSZ-9903\] Rebuilt (\d+) cones"),
-    ("CTS-0018 clock buffers", r"CTS-0018\]\s+Created (\d+) clock buffers"),
-    ("cts.tcl balancing delay cells", r"^balance: (\d+) delay cells"),
-    ("grt.tcl tile input buffers", r"^antennas: (\d+) buffers"),
-    ("grt.tcl tile edge diodes", r"^antennas: \d+ buffers and (\d+) diodes"),
-    ("GRT-0015 diodes", r"GRT-0015\] Inserted (\d+) diodes"),
-    ("ANT-9401 diodes", r"ANT-9401\] Inserted \d+ jumpers over \d+ nets, which are routed again, and (\d+) diodes"),
-)
+# The flow logs' counts by label and pattern. The table stands under tools/
+# with the other files that hold a tool's messages.
+LOG_COUNTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools", "log_counts.tsv")
+
+
+def read_log_patterns(path):
+    """[(label, compiled pattern)] of the table, in its order."""
+    if not os.path.isfile(path):
+        raise ClassError(f"no log count table {path}")
+    patterns, labels = [], set()
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 2 or not fields[0].strip() or not fields[1].strip():
+                raise ClassError(f"{path}:{number}: unparsed line {line[:80]!r}")
+            label, pattern = fields
+            try:
+                compiled = re.compile(pattern, flags=re.M)
+            except re.error as error:
+                raise ClassError(f"{path}:{number}: bad pattern: {error}")
+            # Group 1 is the count that each match adds
+            if compiled.groups < 1:
+                raise ClassError(f"{path}:{number}: pattern without a group")
+            if label in labels:
+                raise ClassError(f"{path}:{number}: label {label!r} twice")
+            labels.add(label)
+            patterns.append((label, compiled))
+    if not patterns:
+        raise ClassError(f"{path}: no pattern")
+    return patterns
 
 
 def cell_type_report(log_dir):
@@ -440,10 +467,10 @@ def cell_type_report(log_dir):
     return rows
 
 
-def log_counts(log_dir, stage):
+def log_counts(log_dir, stage, patterns):
     """[(what, total, files)] for the stage's logs; missing logs are named, not counted."""
     rows, missing = [], []
-    totals = collections.OrderedDict((what, [0, []]) for what, _ in LOG_PATTERNS)
+    totals = collections.OrderedDict((what, [0, []]) for what, _ in patterns)
     for log in STAGE_LOGS.get(stage, ()):
         path = os.path.join(log_dir, f"{log}.log")
         if not os.path.isfile(path):
@@ -451,8 +478,8 @@ def log_counts(log_dir, stage):
             continue
         with open(path, errors="replace") as file:
             text = file.read()
-        for what, pattern in LOG_PATTERNS:
-            for match in re.finditer(pattern, text, flags=re.M):
+        for what, pattern in patterns:
+            for match in pattern.finditer(text):
                 totals[what][0] += int(match.group(1))
                 if log not in totals[what][1]:
                     totals[what][1].append(log)
@@ -519,7 +546,8 @@ def level_report(build, level, lef, liberty):
     for stage in STAGES[1:]:
         path = os.path.join(results, f"{stage}.def")
         count, components, nets = read_def(path)
-        classes = classify(components, nets, synth, lef, liberty, clock_ports, f"{level} {stage}.def")
+        classes = classify(components, nets, synth, lef, liberty, clock_ports, f"{level} {stage}.def",
+                           ADDED.get(level, frozenset()))
         for name, cls in classes.items():
             counts[stage][cls] += 1
             areas[stage][cls] += area(components[name])
@@ -577,6 +605,10 @@ def main():
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
     parser.add_argument("--max-placed", nargs="+", default=[], metavar="LEVEL=COUNT",
                         help="target: placed cells without fill and macros at the last stage")
+    parser.add_argument("--added", nargs="+", default=[], metavar="LEVEL=FILE",
+                        help="cells that an ECO added from its own synthesis, one DEF name a line")
+    parser.add_argument("--log-counts", default=LOG_COUNTS, metavar="TABLE",
+                        help="labels and patterns of the flow logs' counts (default: tools/log_counts.tsv)")
     args = parser.parse_args()
     targets = {}
     for item in args.max_placed:
@@ -586,6 +618,18 @@ def main():
         targets[level] = int(count)
 
     try:
+        for item in args.added:
+            level, _, path = item.partition("=")
+            if level not in LEVELS or not path:
+                raise ClassError(f"--added {item}: LEVEL=FILE with a level of {', '.join(LEVELS)}")
+            if not os.path.isfile(path):
+                raise ClassError(f"--added {item}: no file {path}")
+            with open(path) as file:
+                names = {line.strip() for line in file if line.strip() and not line.startswith("#")}
+            if not names:
+                raise ClassError(f"--added {item}: names no cell")
+            ADDED[level] = frozenset(names)
+        patterns = read_log_patterns(args.log_counts)
         lef = read_lef(args.lef)
         liberty = read_liberty(args.lib)
         text, rst = [], []
@@ -639,7 +683,7 @@ def main():
             text.append(f"=== {level}: the flow logs' own counts, for comparison (not a check)")
             log_dir = os.path.join(build, level, "logs")
             for stage in STAGES[1:]:
-                rows, missing = log_counts(log_dir, stage)
+                rows, missing = log_counts(log_dir, stage, patterns)
                 text.append(f"{stage}:" + (f" logs missing: {' '.join(missing)}" if missing else ""))
                 for what, total, files in rows:
                     text.append(f"  {what:48s} {total:8d}  ({' '.join(files)})")

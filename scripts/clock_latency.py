@@ -67,6 +67,9 @@ def main():
     parser.add_argument("--mean-reference", type=float,
                         help="top flops' mean arrival at the slow corner that the port budgets count from, ns")
     parser.add_argument("--mean-window", type=float, default=0.05, help="allowed distance from that mean, ns")
+    parser.add_argument("--within", nargs=3, metavar=("PINS", "LOW", "HIGH"),
+                        help="file of clock pins (one a line, # comments) that must all arrive,"
+                             " late, at the slow corner within LOW to HIGH ns: an ECO's new flops")
     parser.add_argument("--out", required=True, help="report file")
     parser.add_argument("arrivals", nargs="+", help="clock_arrival_CORNER.tsv of each corner")
     options = parser.parse_args()
@@ -81,6 +84,22 @@ def main():
         missing = [corner for corner in CORNERS if corner not in corners]
         if missing:
             raise ArrivalError(f"no arrivals for corner {', '.join(missing)}")
+        within = None
+        if options.within:
+            path, low, high = options.within
+            try:
+                low, high = float(low), float(high)
+            except ValueError:
+                raise ArrivalError(f"--within {low} {high}: not a window in ns") from None
+            with open(path) as file:
+                pins = [line.strip() for line in file if line.strip() and not line.startswith("#")]
+            if not pins:
+                raise ArrivalError(f"{path}: names no pin")
+            slow = {row[1]: row[3] for row in corners["slow_1p08V_125C"][1]}
+            absent = [pin for pin in pins if pin not in slow]
+            if absent:
+                raise ArrivalError(f"{path}: {len(absent)} pins have no arrival, the first {absent[0]}")
+            within = (path, low, high, {pin: slow[pin] for pin in pins})
         for corner, (_, rows) in corners.items():
             groups = {group for group, *_ in rows}
             if not {"top", "sram"} <= groups or not any(group.startswith("u_tile") for group in groups):
@@ -140,10 +159,21 @@ def main():
             lines += ["", f"  {title}"]
             lines += [f"  {late:7.3f}  {group:8} {pin}" for group, pin, _, late in chosen]
 
+    if within:
+        path, low, high, chosen = within
+        values = list(chosen.values())
+        outside = sorted(pin for pin, late in chosen.items() if not low <= late <= high)
+        verdict = "met" if not outside else "missed"
+        lines += ["", f"Pins of {path}, slow corner: {len(values)}, {min(values):.3f} to {max(values):.3f} ns,"
+                      f" mean {statistics.fmean(values):.3f} ns, against {low} to {high} ns: {verdict}"]
+        if outside:
+            faults.append(f"slow_1p08V_125C: {len(outside)} pins of {path} outside {low} to {high} ns, the first {outside[0]}"
+                          f" at {chosen[outside[0]]:.3f} ns")
+
     lines += ["", "Verdict: " + ("; ".join(faults) if faults else "every corner within its limits and targets")]
     with open(options.out, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if "against" in line or line.startswith(("Corner", "Verdict"))))
+    print("\n".join(line for line in lines if "against" in line or line.startswith(("Corner", "Verdict", "Pins of"))))
     if faults:
         print(f"clock latency: {'; '.join(faults)}", file=sys.stderr)
         return 1

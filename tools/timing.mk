@@ -93,7 +93,7 @@ CLOCK_ARRIVALS    = $(foreach corner,$(FLAT_CORNERS),$(FLAT_REPORTS)/clock_arriv
 clock-latency: flat-timing
 	$(CLOCK_LATENCY) --max-latency $(CLOCK_MAX_LATENCY) --max-skew $(CLOCK_MAX_SKEW) \
 	  --budget-latency $(CLOCK_BUDGET) --mean-reference $(CLOCK_MEAN) --mean-window $(CLOCK_MEAN_WINDOW) \
-	  --out $(FLAT_BUILD)/clock_latency.txt $(CLOCK_ARRIVALS)
+	  $(CLOCK_WITHIN) --out $(FLAT_BUILD)/clock_latency.txt $(CLOCK_ARRIVALS)
 
 # ------------------------------------------------------------- bad inputs
 # Each case runs the check as its own target runs it, on inputs derived from

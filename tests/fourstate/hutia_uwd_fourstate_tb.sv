@@ -81,9 +81,15 @@ module hutia_uwd_fourstate_tb;
   int checks   = 0;
   int unknown  = 0;
 
+  // +netlist: a layout's netlist, where scan_out is the last flop of each
+  // chain, an inserted port that functional mode leaves as it may be
+  // (registers without reset end some chains); the RTL ties it to 0.
+  bit netlist = 1'b0;
+  initial netlist = $test$plusargs("netlist");
+
   task automatic check_controls(string where);
     checks++;
-    if ($isunknown({rpt_valid, apb_pready, apb_pslverr, scan_out, tile_valid})) begin
+    if ($isunknown({rpt_valid, apb_pready, apb_pslverr, netlist ? 8'h00 : scan_out, tile_valid})) begin
       unknown++;
       if (unknown <= 5)
         $display("four-state: %s at %0.3f ns: rpt_valid %b apb_pready %b apb_pslverr %b scan_out %b out_valid %b",
