@@ -142,6 +142,8 @@ ECO1_NEW_FLOPS = $(ECO1_BUILD)/reports/eco_new_flops.txt
 # clean-signoff-5, clock latency report)
 ECO1_NEW_LOW  = 3.714
 ECO1_NEW_HIGH = 4.121
+# The flops' mean within 10 ps of release 1.2's (architecture, Release 1.3)
+ECO1_MEAN_WINDOW = 0.010
 
 .PHONY: hutia_uwd_eco1-trees hutia_uwd_eco1-scan-flush hutia_uwd_eco1-four-state hutia_uwd_eco1-flat
 .PHONY: hutia_uwd_eco1-clock-latency-bad hutia_uwd_eco1-cells own-checks-eco1 hutia_uwd_eco1-four-state-bad
@@ -173,7 +175,7 @@ hutia_uwd_eco1-four-state-bad: $(CELL_MODELS) $(ECO1_RESULTS)/6_final.odb
 
 hutia_uwd_eco1-flat: $(ECO1_RESULTS)/6_final.odb
 	$(MAKE) -C $(ROOT) flat-timing clock-latency FLAT_BUILD=$(ECO1_FLAT) FLAT_TOP_ODB=$(ECO1_RESULTS)/6_final.odb \
-	  CLOCK_MEAN_WINDOW=0.010 CLOCK_WITHIN="--within $(ECO1_NEW_FLOPS) $(ECO1_NEW_LOW) $(ECO1_NEW_HIGH)"
+	  CLOCK_MEAN_WINDOW=$(ECO1_MEAN_WINDOW) CLOCK_WITHIN="--within $(ECO1_NEW_FLOPS) $(ECO1_NEW_LOW) $(ECO1_NEW_HIGH)"
 
 # The window must fail on a bad input: the new flops held to a window that
 # ends 100 ps under their spread's top.

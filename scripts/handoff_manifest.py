@@ -5,10 +5,15 @@
 """Provenance of the hand-off views, the mode constraints, and the manifest.
 
 check     the stage stamps of both levels match their inputs, and the tile's
-          views are the ones that the top's stamps, signoff/hutia_uwd.toml
-          and any sign-off report name
+          views are the ones that the top's stamps, its sign-off
+          configuration and any sign-off report name
 sdc       one file a sign-off mode, from the level's sign-off configuration
 manifest  the checks again, then the hand-off's own files, then MANIFEST.txt
+
+--config names the top's sign-off configuration, signoff/CONFIG.toml. Its
+layout is build/CONFIG, which the hand-off delivers as the level hutia_uwd,
+and its sign-off report build/signoff/CONFIG unless --top-signoff names
+another run's folder.
 
 Every failure is printed and ends the run with exit 1; a file that is
 missing or a line that is not understood is a failure too.
@@ -27,9 +32,19 @@ import tomllib
 LEVELS = ("uwd_tile", "hutia_uwd")
 CORNERS = ("slow", "typ", "fast")
 
-# The stage that each stamp guards (flow/uwd_tile.mk, flow/hutia_uwd.mk):
-# make redoes the stage when the stamp is newer than the stage's output, and
-# rewrites the stamp when an input's content changed.
+# The top's configurations that the hand-off can deliver, each with the
+# builds whose stamps lead to its layout, base first; the last is the build
+# handed off. Revision 0x02 is an ECO on release 1.2's routed top
+# (flow/hutia_uwd_eco1.mk), so release 1.2's stages are part of its chain.
+TOP_CONFIGS = {
+    "hutia_uwd": ("hutia_uwd",),
+    "hutia_uwd_eco1": ("hutia_uwd", "hutia_uwd_eco1"),
+}
+
+# The stage that each stamp guards (flow/uwd_tile.mk, flow/hutia_uwd.mk,
+# flow/hutia_uwd_eco1.mk): make redoes the stage when the stamp is newer
+# than the stage's output, and rewrites the stamp when an input's content
+# changed.
 STAGES = {
     "uwd_tile": {
         "synth.in": "build/synth/uwd_tile/uwd_tile.v",
@@ -52,6 +67,12 @@ STAGES = {
         "route.in": "build/hutia_uwd/results/5_route.odb",
         "final.in": "build/hutia_uwd/results/6_final.odb",
     },
+    "hutia_uwd_eco1": {
+        "synth.in": "build/hutia_uwd_eco1/synth/hutia_uwd.v",
+        "terms.in": "build/hutia_uwd_eco1/terms/cells.tcl",
+        "eco.in": "build/hutia_uwd_eco1/results/6_1_fill.odb",
+        "final.in": "build/hutia_uwd_eco1/results/6_final.odb",
+    },
 }
 
 # The tile's views, by the corner key that signoff/hutia_uwd.toml uses
@@ -71,13 +92,19 @@ SOURCE_LINE = re.compile(r"^(\S+), (\d{4}-\d\d-\d\d \d\d:\d\d:\d\d UTC), sha256 
 
 
 class Run:
-    """Report lines and failures of one run."""
+    """Report lines and failures of one run, and the top's configuration."""
 
-    def __init__(self, root):
+    def __init__(self, root, config="hutia_uwd", stamp_root=None):
         self.root = root
+        self.config = config
+        self.stamp_root = stamp_root or root
         self.lines = []
         self.failures = []
         self.hashes = {}
+
+    def build(self, level):
+        """The build folder of a hand-off level, relative to the root."""
+        return "build/" + (self.config if level == "hutia_uwd" else level)
 
     def say(self, text=""):
         self.lines.append(text)
@@ -111,13 +138,18 @@ def short(digest):
     return digest[:12] if digest else "missing"
 
 
-def read_toml(run, level):
-    path = os.path.join(run.root, "signoff", level + ".toml")
+def config_of(run, level):
+    """The sign-off configuration of a hand-off level: the tile's own, or the top's chosen one."""
+    return run.config if level == "hutia_uwd" else level
+
+
+def read_toml(run, config):
+    path = os.path.join(run.root, "signoff", config + ".toml")
     try:
         with open(path, "rb") as file:
             return tomllib.load(file)
     except (OSError, tomllib.TOMLDecodeError) as error:
-        run.fail(f"signoff/{level}.toml not read: {error}")
+        run.fail(f"signoff/{config}.toml not read: {error}")
         return {}
 
 
@@ -154,23 +186,32 @@ def check_commit(run):
 
 # ---------------------------------------------------------------- stage stamps
 def read_stamp(run, path):
-    """{path: sha256} of a stamp file."""
+    """{path: sha256} of a stamp file, with the checkout that wrote it read as this one.
+
+    Stamps name absolute paths. Where the build folder is shared between
+    checkouts (--stamp-root), a path under the writer's checkout is read at
+    the same place in this one, so that this checkout's files are judged.
+    """
     entries = {}
+    writer = run.stamp_root + os.sep
     with open(path) as file:
         for number, line in enumerate(file, 1):
             match = STAMP_LINE.match(line.rstrip("\n"))
             if not match:
                 run.fail(f"{run.rel(path)}:{number}: not a sha256sum line")
                 continue
-            entries[match.group(2)] = match.group(1)
+            listed = match.group(2)
+            if listed.startswith(writer):
+                listed = os.path.join(run.root, listed[len(writer):])
+            entries[listed] = match.group(1)
     return entries
 
 
-def check_stamps(run, level, folder):
+def check_stamps(run, build, folder):
     """Each stage's stamp matches its inputs, and the stage ran after it was written."""
-    run.say(f"Stage stamps of {level} ({run.rel(folder)})")
+    run.say(f"Stage stamps of {build} ({run.rel(folder)})")
     stamps = {}
-    for name, output in STAGES[level].items():
+    for name, output in STAGES[build].items():
         path = os.path.join(folder, name)
         if not os.path.isfile(path):
             run.fail(f"no stamp {run.rel(path)}")
@@ -192,7 +233,7 @@ def check_stamps(run, level, folder):
             run.fail(f"{name}: {output} is older than its stamp, so make would redo the stage")
         else:
             run.say(f"  {name:16s} {len(entries):2d} inputs match   stage {output}")
-    others = sorted(set(os.listdir(folder)) - set(STAGES[level])) if os.path.isdir(folder) else []
+    others = sorted(set(os.listdir(folder)) - set(STAGES[build])) if os.path.isdir(folder) else []
     others = [name for name in others if name.endswith(".in")]
     if others:
         run.say(f"  not layout stages, not read: {', '.join(others)}")
@@ -201,9 +242,14 @@ def check_stamps(run, level, folder):
 
 
 # ---------------------------------------------------------------- sign-off runs
+def signoff_report(run, level):
+    """The path of the level's sign-off report, from --tile-signoff or --top-signoff."""
+    return os.path.join(run.signoff[level], "report.json")
+
+
 def read_signoff(run, level):
-    """The report of build/signoff/LEVEL, {} where there is none, None where it can't be read."""
-    path = os.path.join(run.root, "build", "signoff", level, "report.json")
+    """The level's sign-off report, {} where there is none, None where it can't be read."""
+    path = signoff_report(run, level)
     if not os.path.isfile(path):
         return {}
     try:
@@ -213,23 +259,29 @@ def read_signoff(run, level):
             raise ValueError("verdict or inputs of another form")
         return report
     except (OSError, ValueError, KeyError) as error:
-        run.fail(f"build/signoff/{level}/report.json not read: {error}")
+        run.fail(f"{run.rel(path)} not read: {error}")
         return None
 
 
 def check_signoff(run, level, report, expected):
-    """Verdict of build/signoff/LEVEL, and its inputs against the files as they stand."""
-    path = os.path.join(run.root, "build", "signoff", level, "report.json")
+    """Verdict of the level's sign-off report, its configuration, and its inputs against the files as they stand."""
+    path = signoff_report(run, level)
+    config = config_of(run, level)
     if report == {}:
-        run.say(f"  {level:10s} build/signoff/{level}/report.json not present")
+        run.say(f"  {level:10s} {run.rel(path)} not present")
         return
     if report is None:
         return
     verdict, inputs = report["verdict"], report["inputs"]
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
-    run.say(f"  {level:10s} SIGNOFF {verdict} (build/signoff/{level}/report.json, {stamp:%Y-%m-%d %H:%M} UTC, "
+    run.say(f"  {level:10s} SIGNOFF {verdict} of {report.get('name')} ({run.rel(path)}, {stamp:%Y-%m-%d %H:%M} UTC, "
             f"signoff {report.get('version', '?')}, release {str(report.get('release')).lower()}, "
             f"not run: {', '.join(report.get('not_run') or []) or 'none'})")
+    # A report vouches only for the configuration that it ran: signoff/CONFIG.toml's
+    # name, or the file's own name where it sets none.
+    wanted = read_toml(run, config).get("name", config)
+    if report.get("name") != wanted:
+        run.fail(f"{run.rel(path)} is the report of {report.get('name')}, not of {wanted} (signoff/{config}.toml)")
     changed = [name for name, digest in sorted(inputs.items())
                if run.sha(os.path.join(run.root, name)) != digest]
     if changed:
@@ -250,29 +302,30 @@ def check_tile_views(run, views, top_stamps, top_report, handoff):
     sign-off report, which shows that the top was signed off on it.
     """
     run.say("Tile views of the top (sha256, first 12 digits)")
-    config = read_toml(run, "hutia_uwd")
+    toml = f"signoff/{run.config}.toml"
+    config = read_toml(run, run.config)
     macro = next((entry for entry in config.get("macro", []) if entry.get("name") == "uwd_tile"), None)
     if macro is None:
-        run.fail("signoff/hutia_uwd.toml has no [[macro]] uwd_tile")
+        run.fail(f"{toml} has no [[macro]] uwd_tile")
         macro = {}
     named = {"lef": macro.get("lef")}
     named.update(macro.get("lib", {}))
     default = os.path.join(run.root, "build", "uwd_tile", "views")
-    run.say(f"  {'view':18s} {'views':13s} {'signoff/hutia_uwd.toml names':52s} {'top stage stamps':22s} "
+    run.say(f"  {'view':18s} {'views':13s} {toml + ' names':52s} {'top stage stamps':22s} "
             f"{'top sign-off':13s} hand-off")
     run.say(f"  {'':18s} {'':13s} {'':52s} {'that list it':22s}")
     for key, name in TILE_VIEWS.items():
         actual = run.sha(os.path.join(views, name))
         cells = [short(actual)]
-        # signoff/hutia_uwd.toml
+        # the top's sign-off configuration
         if not named.get(key):
-            run.fail(f"signoff/hutia_uwd.toml names no {key} view of uwd_tile")
+            run.fail(f"{toml} names no {key} view of uwd_tile")
             cells.append("not named")
         else:
-            path = plain_path(run, named[key], "signoff/hutia_uwd.toml")
+            path = plain_path(run, named[key], toml)
             digest = run.sha(path) if path else None
             if digest != actual:
-                run.fail(f"signoff/hutia_uwd.toml names {named[key]}, which differs from {run.rel(views)}/{name}")
+                run.fail(f"{toml} names {named[key]}, which differs from {run.rel(views)}/{name}")
             cells.append(f"{named[key]} {short(digest)}")
         # the top's stamps that list the view where the top's flow reads it
         listed = os.path.join(default, name)
@@ -300,7 +353,8 @@ def check_tile_views(run, views, top_stamps, top_report, handoff):
             cells.append("-")
         run.say(f"  {name:18s} {cells[0]:13s} {cells[1]:52s} {cells[2]:22s} {cells[3]:13s} {cells[4]}")
     run.say(f"  views: {run.rel(views)}. The top's flow reads all four (flow/hutia_uwd/config.mk). The stamp")
-    run.say("  column counts the top's stage stamps that list the view, with the checksums that they recorded.")
+    run.say(f"  column counts the stage stamps of {', '.join(TOP_CONFIGS[run.config])} that list the view, with the")
+    run.say("  checksums that they recorded.")
     try:
         with open(os.path.join(views, "READY")) as file:
             stage = file.read().strip()
@@ -314,18 +368,28 @@ def check_tile_views(run, views, top_stamps, top_report, handoff):
 # ---------------------------------------------------------------- check
 def run_checks(run, args, handoff=None):
     check_commit(run)
-    stamps = {}
-    for level in LEVELS:
-        folder = os.path.join(run.root, "build", level, "stamps")
-        if level == "hutia_uwd" and args.top_stamps:
+    run.say("Top")
+    run.say(f"  configuration  signoff/{run.config}.toml, name {read_toml(run, run.config).get('name', run.config)}")
+    run.say(f"  layout         {run.build('hutia_uwd')}/results, handed off as the level hutia_uwd")
+    run.say(f"  sign-off       {run.rel(signoff_report(run, 'hutia_uwd'))}")
+    run.say()
+    check_stamps(run, "uwd_tile", os.path.join(run.root, "build", "uwd_tile", "stamps"))
+    # The top's stamps, of every build in its chain; --top-stamps stands in
+    # for those of the build handed off, the last.
+    chain = TOP_CONFIGS[run.config]
+    top_stamps = {}
+    for build in chain:
+        folder = os.path.join(run.root, "build", build, "stamps")
+        if build == chain[-1] and args.top_stamps:
             folder = os.path.abspath(args.top_stamps)
-        stamps[level] = check_stamps(run, level, folder)
+        for name, entries in check_stamps(run, build, folder).items():
+            top_stamps[f"{build}/{name}"] = entries
     reports = {level: read_signoff(run, level) for level in LEVELS}
     views = os.path.abspath(args.tile_views) if args.tile_views else os.path.join(run.root, "build", "uwd_tile", "views")
-    check_tile_views(run, views, stamps["hutia_uwd"], reports["hutia_uwd"], handoff)
+    check_tile_views(run, views, top_stamps, reports["hutia_uwd"], handoff)
     run.say("Sign-off runs (make handoff runs none)")
     check_signoff(run, "uwd_tile", reports["uwd_tile"], ["build/uwd_tile/results/6_final.gds"])
-    check_signoff(run, "hutia_uwd", reports["hutia_uwd"], ["build/hutia_uwd/results/6_final.gds"] +
+    check_signoff(run, "hutia_uwd", reports["hutia_uwd"], [f"{run.build('hutia_uwd')}/results/6_final.gds"] +
                   [f"build/uwd_tile/views/{name}" for name in TILE_VIEWS.values()])
     run.say()
 
@@ -339,24 +403,36 @@ def finish(run):
         sys.exit(1)
 
 
+def new_run(args):
+    run = Run(args.root, args.config, os.path.abspath(args.stamp_root) if args.stamp_root else None)
+    run.signoff = {
+        "uwd_tile": os.path.abspath(args.tile_signoff) if args.tile_signoff
+        else os.path.join(run.root, "build", "signoff", "uwd_tile"),
+        "hutia_uwd": os.path.abspath(args.top_signoff) if args.top_signoff
+        else os.path.join(run.root, "build", "signoff", args.config),
+    }
+    return run
+
+
 def command_check(args):
-    run = Run(args.root)
+    run = new_run(args)
     run_checks(run, args, os.path.abspath(args.handoff) if args.handoff else None)
     finish(run)
 
 
 # ---------------------------------------------------------------- mode constraints
 def command_sdc(args):
-    run = Run(args.root)
-    config = read_toml(run, args.level)
+    run = Run(args.root, args.config)
+    toml = f"signoff/{config_of(run, args.level)}.toml"
+    config = read_toml(run, config_of(run, args.level))
     modes = config.get("mode", [])
     if not modes:
-        run.fail(f"signoff/{args.level}.toml has no [[mode]]")
+        run.fail(f"{toml} has no [[mode]]")
     for mode in modes:
         out = os.path.join(args.out, f"{args.level}_mode_{mode['name']}.sdc")
         parts = []
         for name in mode.get("sdc", []):
-            path = plain_path(run, name, f"signoff/{args.level}.toml")
+            path = plain_path(run, name, toml)
             if path is None or not os.path.isfile(path):
                 run.fail(f"mode {mode['name']}: no file {name}")
                 continue
@@ -366,7 +442,7 @@ def command_sdc(args):
             run.fail(f"mode {mode['name']} has no constraints")
             continue
         with open(out, "w") as file:
-            file.write(f"# {args.level}, sign-off mode {mode['name']}: the files that signoff/{args.level}.toml\n"
+            file.write(f"# {args.level}, sign-off mode {mode['name']}: the files that {toml}\n"
                        f"# lists for it, in its order. Written by scripts/handoff_manifest.py.\n")
             for name, text in parts:
                 file.write(f"\n# ======== {name}\n{text}")
@@ -379,12 +455,12 @@ def check_layouts(run, handoff):
     run.say("Layouts")
     digests = {}
     for level in LEVELS:
-        odb = os.path.join(run.root, "build", level, "results", "6_final.odb")
-        digests[level] = run.sha(odb)
-        gds = run.sha(os.path.join(run.root, "build", level, "results", "6_final.gds"))
+        results = f"{run.build(level)}/results"
+        digests[level] = run.sha(os.path.join(run.root, results, "6_final.odb"))
+        gds = run.sha(os.path.join(run.root, results, "6_final.gds"))
         if run.sha(os.path.join(handoff, level, level + ".gds")) != gds:
-            run.fail(f"{level}/{level}.gds differs from build/{level}/results/6_final.gds")
-        run.say(f"  {level:10s} build/{level}/results/6_final.odb {short(digests[level])}, "
+            run.fail(f"{level}/{level}.gds differs from {results}/6_final.gds")
+        run.say(f"  {level:10s} {results}/6_final.odb {short(digests[level])}, "
                 f"6_final.gds {short(gds)} as {level}/{level}.gds")
     run.say()
     return digests
@@ -392,9 +468,10 @@ def check_layouts(run, handoff):
 
 def check_parasitics(run, handoff, flat, digests):
     run.say("Parasitics")
-    run.say("  Extracted by scripts/flat_timing.tcl (make clock-latency, same run) from each final database with")
-    run.say("  $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules and the technology LEF's via resistances;")
-    run.say("  max and min RC scale the nominal capacitance by 1.12 and 0.88, as sign-off's parasitics do.")
+    run.say(f"  Extracted by scripts/flat_timing.tcl (make clock-latency into {run.rel(flat)}, same run) from")
+    run.say("  each final database with $FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules and the technology")
+    run.say("  LEF's via resistances; max and min RC scale the nominal capacitance by 1.12 and 0.88, as")
+    run.say("  sign-off's parasitics do.")
     for level in LEVELS:
         source = os.path.join(handoff, "logs", level + ".spef.source")
         try:
@@ -404,7 +481,8 @@ def check_parasitics(run, handoff, flat, digests):
             match = None
         if not match:
             run.fail(f"logs/{level}.spef.source missing or not understood")
-        elif match.group(1) != f"build/{level}/results/6_final.odb" or not (digests[level] or "").startswith(match.group(3)):
+        elif match.group(1) != f"{run.build(level)}/results/6_final.odb" \
+                or not (digests[level] or "").startswith(match.group(3)):
             run.fail(f"the {level} parasitics come from {match.group(1)} {match.group(3)}, not the final database")
         for corner in CORNERS:
             rc, scale = SPEF_RC[corner]
@@ -426,7 +504,7 @@ def check_parasitics(run, handoff, flat, digests):
     run.say()
 
 
-def check_clock_latency(run, handoff, digests):
+def check_clock_latency(run, handoff, flat, digests):
     run.say("Clock latency")
     path = os.path.join(handoff, "clock_latency.txt")
     seen = {"top": [], "tile": []}
@@ -443,10 +521,10 @@ def check_clock_latency(run, handoff, digests):
             run.fail(f"clock_latency.txt names no {key} layout")
         for text in seen[key]:
             match = SOURCE_LINE.match(text)
-            if not match or match.group(1) != f"build/{level}/results/6_final.odb" \
+            if not match or match.group(1) != f"{run.build(level)}/results/6_final.odb" \
                     or not (digests[level] or "").startswith(match.group(3)):
                 run.fail(f"clock_latency.txt times {text}, not the final {level}")
-    run.say(f"  clock_latency.txt, from make clock-latency (build/flat/clock_latency.txt); it times "
+    run.say(f"  clock_latency.txt, from make clock-latency ({run.rel(flat)}/clock_latency.txt); it times "
             f"{len(seen['top'])} corners of the final top and tile databases above")
     run.say()
 
@@ -461,7 +539,7 @@ def check_views(run, handoff):
     for level in LEVELS:
         wanted[f"{level}/{level}.v"] = f"module {level} ("
         wanted[f"{level}/{level}_pg.v"] = f"module {level} ("
-        for mode in read_toml(run, level).get("mode", []):
+        for mode in read_toml(run, config_of(run, level)).get("mode", []):
             wanted[f"{level}/{level}_mode_{mode['name']}.sdc"] = "create_clock"
     wanted["uwd_tile/uwd_tile_slice.txt"] = "SLICE PASS"
     for name, text in sorted(wanted.items()):
@@ -477,18 +555,20 @@ def check_views(run, handoff):
         with open(os.path.join(handoff, level, f"{level}_pg.v"), errors="replace") as file:
             if not re.search(r"^\s*inout VDD;", file.read(1 << 16), re.M):
                 run.fail(f"{level}/{level}_pg.v has no supply port")
-    run.say("  hutia_uwd views: one session a corner (logs/views_CORNER.log), constraints")
+    run.say(f"  hutia_uwd views, of {run.build('hutia_uwd')}/results/6_final.odb: one session a corner")
+    run.say("  (logs/views_CORNER.log), constraints")
     run.say("  constraints/hutia_uwd.sdc without set_driving_cell (logs/hutia_uwd_views.sdc), wires from the")
     run.say("  corner's SPEF above; LEF from the slow session. uwd_tile views: copies of build/uwd_tile/views.")
     run.say("  LEVEL.v leaves out fill and decap cells; LEVEL_pg.v holds every cell with its supply pins.")
     for level in LEVELS:
-        for mode in read_toml(run, level).get("mode", []):
-            run.say(f"  {level}_mode_{mode['name']}.sdc: {', '.join(mode.get('sdc', []))}")
+        for mode in read_toml(run, config_of(run, level)).get("mode", []):
+            run.say(f"  {level}_mode_{mode['name']}.sdc: {', '.join(mode.get('sdc', []))} "
+                    f"(signoff/{config_of(run, level)}.toml)")
     run.say()
 
 
 def command_manifest(args):
-    run = Run(args.root)
+    run = new_run(args)
     handoff = os.path.abspath(args.handoff)
     written = datetime.datetime.now(datetime.timezone.utc)
     run.say("Hutia-UWD hand-off")
@@ -498,7 +578,7 @@ def command_manifest(args):
     run_checks(run, args, handoff)
     digests = check_layouts(run, handoff)
     check_parasitics(run, handoff, os.path.abspath(args.flat), digests)
-    check_clock_latency(run, handoff, digests)
+    check_clock_latency(run, handoff, os.path.abspath(args.flat), digests)
     check_views(run, handoff)
     names = []
     for folder, _, files in os.walk(handoff):
@@ -527,10 +607,17 @@ def main():
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--handoff", required=True)
     manifest.add_argument("--flat", required=True, help="the flat timing's folder, with the parasitics")
+    for sub in (check, sdc, manifest):
+        sub.add_argument("--config", default="hutia_uwd", choices=sorted(TOP_CONFIGS),
+                         help="the top's sign-off configuration, signoff/CONFIG.toml; its layout is build/CONFIG")
     for sub in (check, manifest):
+        sub.add_argument("--stamp-root", help="the checkout that wrote the stage stamps, where the build folder "
+                         "is shared with it; its paths are read in this checkout")
+        sub.add_argument("--tile-signoff", help="the tile's sign-off run folder, in place of build/signoff/uwd_tile")
+        sub.add_argument("--top-signoff", help="the top's sign-off run folder, in place of build/signoff/CONFIG")
         # Stand-ins for the bad-input runs of make handoff-check-bad
         sub.add_argument("--tile-views", help="the tile's views, in place of build/uwd_tile/views")
-        sub.add_argument("--top-stamps", help="the top's stamps, in place of build/hutia_uwd/stamps")
+        sub.add_argument("--top-stamps", help="the stamps of the top's build, in place of build/CONFIG/stamps")
     args = parser.parse_args()
     args.root = os.path.abspath(args.root)
     {"check": command_check, "sdc": command_sdc, "manifest": command_manifest}[args.command](args)

@@ -3,11 +3,18 @@
 # ============================================================================
 # make handoff reads each level's final database as it stands: it remakes no
 # layout stage and runs no sign-off. It stops where a stage stamp no longer
-# matches its inputs; where a tile view differs from the one that
-# signoff/hutia_uwd.toml names, or from the one that a top stage stamp or the
-# top's sign-off report recorded; where neither a stamp nor that report
-# records a view at all; or where a sign-off report in build/signoff judged
-# other contents than the files as they stand.
+# matches its inputs; where a tile view differs from the one that the top's
+# sign-off configuration names, or from the one that a top stage stamp or
+# the top's sign-off report recorded; where neither a stamp nor that report
+# records a view at all; where a sign-off report judged other contents than
+# the files as they stand; or where the top's report is that of another
+# configuration.
+#
+# The top is the layout of one sign-off configuration, HANDOFF_CONFIG:
+#   hutia_uwd_eco1  revision 0x02, the ECO on release 1.2's routed top
+#                   (release 1.3; flow/hutia_uwd_eco1.mk), the default
+#   hutia_uwd       release 1.2's top
+# Either is handed off as the level hutia_uwd, with the same tile.
 #
 # build/handoff/
 #   MANIFEST.txt                commit, sign-off verdicts, provenance, sha256 of every file
@@ -36,12 +43,35 @@ HANDOFF_BAD       = $(HANDOFF).bad
 HANDOFF_LEVELS    = uwd_tile hutia_uwd
 HANDOFF_CORNERS   = slow typ fast
 HANDOFF_TILE      = $(ROOT)/build/uwd_tile
-HANDOFF_TOP       = $(ROOT)/build/hutia_uwd
 HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE)/views/,uwd_tile.lef $(foreach c,$(HANDOFF_CORNERS),uwd_tile_$(c).lib))
+
+# The top's sign-off configuration (signoff/$(HANDOFF_CONFIG).toml), its
+# layout, its sign-off run and the flat timing that the hand-off writes. The
+# flat timing of the ECO keeps the settings of make hutia_uwd_eco1-flat: the
+# top flops' mean within 10 ps of release 1.2's, and the new flops inside
+# release 1.2's spread (flow/hutia_uwd_eco1.mk).
+HANDOFF_CONFIG      ?= hutia_uwd_eco1
+HANDOFF_TOP          = $(ROOT)/build/$(HANDOFF_CONFIG)
+HANDOFF_TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_CONFIG)
+HANDOFF_TILE_SIGNOFF ?= $(ROOT)/build/signoff/uwd_tile
+HANDOFF_FLAT        ?= $(HANDOFF_FLAT_$(HANDOFF_CONFIG))
+HANDOFF_FLAT_hutia_uwd           = $(ROOT)/build/flat
+HANDOFF_FLAT_hutia_uwd_eco1      = $(ECO1_FLAT)
+HANDOFF_FLAT_VARS_hutia_uwd      =
+HANDOFF_FLAT_VARS_hutia_uwd_eco1 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb CLOCK_MEAN_WINDOW=$(ECO1_MEAN_WINDOW) \
+                                   CLOCK_WITHIN="--within $(ECO1_NEW_FLOPS) $(ECO1_NEW_LOW) $(ECO1_NEW_HIGH)"
+
+# Stamps name the checkout that wrote them; a checkout that shares the build
+# folder with it names that one here, and its own files are then judged.
+HANDOFF_STAMP_ROOT ?= $(ROOT)
+
 HANDOFF_SCRIPT    = python3 $(ROOT)/scripts/handoff_manifest.py --root $(ROOT)
+HANDOFF_OPTIONS   = --config $(HANDOFF_CONFIG) --stamp-root $(HANDOFF_STAMP_ROOT) \
+                    --tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF)
 
 # The flat parasitics of timing.mk, written from the same databases in the
-# same make run, stand for the corners: max RC at slow, min RC at fast.
+# same make run into HANDOFF_FLAT, stand for the corners: max RC at slow,
+# min RC at fast.
 HANDOFF_RC_slow = max
 HANDOFF_RC_typ  = nom
 HANDOFF_RC_fast = min
@@ -53,13 +83,14 @@ HANDOFF_VIEW_VARS = VIEW_ODB=$(HANDOFF_TOP)/results/6_final.odb VIEW_SDC=$(HANDO
 # ------------------------------------------------------------- provenance
 # Stage stamps, tile views and sign-off inputs, before the long runs.
 handoff-check:
-	$(HANDOFF_SCRIPT) check
+	$(HANDOFF_SCRIPT) check $(HANDOFF_OPTIONS)
 
 # ------------------------------------------------------------- hand-off
 # Built in build/handoff.partial and moved into place only once the manifest
 # is written, so that build/handoff never holds a mixed or broken set.
 handoff: handoff-check
-	$(MAKE) -C $(ROOT) --no-print-directory clock-latency
+	@test -n "$(HANDOFF_FLAT)" || { echo "handoff: no flat timing folder for $(HANDOFF_CONFIG)"; exit 1; }
+	$(MAKE) -C $(ROOT) --no-print-directory clock-latency FLAT_BUILD=$(HANDOFF_FLAT) $(HANDOFF_FLAT_VARS_$(HANDOFF_CONFIG))
 	rm -rf $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_NEW)/logs $(addprefix $(HANDOFF_NEW)/,$(HANDOFF_LEVELS))
 	@echo "handoff: layouts, tile views and parasitics"
@@ -67,13 +98,14 @@ handoff: handoff-check
 	cp $(HANDOFF_TOP)/results/6_final.gds $(HANDOFF_NEW)/hutia_uwd/hutia_uwd.gds
 	cp $(HANDOFF_TILE_VIEW_FILES) $(HANDOFF_NEW)/uwd_tile/
 	for level in $(HANDOFF_LEVELS); do \
-	  $(foreach c,$(HANDOFF_CORNERS),cp $(FLAT_BUILD)/$$level.$(HANDOFF_RC_$(c)).spef $(HANDOFF_NEW)/$$level/$${level}_$(c).spef || exit 1;) \
-	  cp $(FLAT_BUILD)/$$level.source $(HANDOFF_NEW)/logs/$$level.spef.source || exit 1; \
+	  $(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_FLAT)/$$level.$(HANDOFF_RC_$(c)).spef $(HANDOFF_NEW)/$$level/$${level}_$(c).spef || exit 1;) \
+	  cp $(HANDOFF_FLAT)/$$level.source $(HANDOFF_NEW)/logs/$$level.spef.source || exit 1; \
 	done
 	@echo "handoff: netlists"
-	for level in $(HANDOFF_LEVELS); do \
+	for pair in uwd_tile:$(HANDOFF_TILE) hutia_uwd:$(HANDOFF_TOP); do \
+	  level=$${pair%%:*}; build=$${pair#*:}; \
 	  $(call pnr_script,flow/scripts/handoff_netlist.tcl,$(HANDOFF_NEW)/logs/netlist_$$level.log,\
-	    NETLIST_ODB=$(ROOT)/build/$$level/results/6_final.odb NETLIST_FILE=$(HANDOFF_NEW)/$$level/$$level.v \
+	    NETLIST_ODB=$$build/results/6_final.odb NETLIST_FILE=$(HANDOFF_NEW)/$$level/$$level.v \
 	    NETLIST_PG_FILE=$(HANDOFF_NEW)/$$level/$${level}_pg.v) || exit 1; \
 	done
 	@echo "handoff: top views, one session a corner"
@@ -89,10 +121,10 @@ handoff: handoff-check
 	$(call pnr_script,scripts/slice_report.tcl,$(HANDOFF_NEW)/uwd_tile/uwd_tile_slice.txt,\
 	  SLICE_ODB=$(HANDOFF_TILE)/results/6_final.odb SLICE_SITES=$(HANDOFF_TILE)/results/uwd_tile_sites.tsv)
 	for level in $(HANDOFF_LEVELS); do \
-	  $(HANDOFF_SCRIPT) sdc --level $$level --out $(HANDOFF_NEW)/$$level || exit 1; \
+	  $(HANDOFF_SCRIPT) sdc --config $(HANDOFF_CONFIG) --level $$level --out $(HANDOFF_NEW)/$$level || exit 1; \
 	done
-	cp $(FLAT_BUILD)/clock_latency.txt $(HANDOFF_NEW)/clock_latency.txt
-	$(HANDOFF_SCRIPT) manifest --handoff $(HANDOFF_NEW) --flat $(FLAT_BUILD)
+	cp $(HANDOFF_FLAT)/clock_latency.txt $(HANDOFF_NEW)/clock_latency.txt
+	$(HANDOFF_SCRIPT) manifest $(HANDOFF_OPTIONS) --handoff $(HANDOFF_NEW) --flat $(HANDOFF_FLAT)
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF_NEW) $(HANDOFF)
 	@echo "handoff: $(HANDOFF), $$(sed -n 's/^Files: \([0-9]*\),.*/\1/p' $(HANDOFF)/MANIFEST.txt) files"
@@ -100,29 +132,88 @@ handoff: handoff-check
 # ------------------------------------------------------------- bad inputs
 # Each must fail the provenance check, for its own reason: a tile view that
 # differs from the one that the top was built on, a copy in the hand-off
-# that differs from the tile's view, and a top stage stamp that no longer
-# matches its input.
+# that differs from the tile's view, a stage stamp of the top's build that no
+# longer matches its input, and a sign-off report of another configuration
+# given as the top's. The ECO adds its base: an ECO stamp that recorded
+# another release 1.2 top than the one that stands.
 HANDOFF_BAD_CASES = "view|--tile-views $(HANDOFF_BAD)/views|uwd_tile_fast.lib, which differs" \
                     "copy|--handoff $(HANDOFF_BAD)/handoff|uwd_tile/uwd_tile_slow.lib differs" \
-                    "stamp|--top-stamps $(HANDOFF_BAD)/stamps|final.in: .* changed since the stage ran"
+                    "stamp|--top-stamps $(HANDOFF_BAD)/stamps|final.in: .* changed since the stage ran" \
+                    "config|--top-signoff $(HANDOFF_BAD)/signoff|report.json is the report of uwd_tile, not of" \
+                    $(HANDOFF_BAD_CASES_$(HANDOFF_CONFIG))
+HANDOFF_BAD_CASES_hutia_uwd_eco1 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|eco.in: build/hutia_uwd/results/6_final.odb changed since the stage ran"
 
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/handoff/uwd_tile $(HANDOFF_BAD)/stamps
+	mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/handoff/uwd_tile $(HANDOFF_BAD)/stamps $(HANDOFF_BAD)/stamps_base $(HANDOFF_BAD)/signoff
 	cp -p $(HANDOFF_TILE_VIEW_FILES) $(HANDOFF_TILE)/views/READY $(HANDOFF_BAD)/views/
 	cp $(HANDOFF_TILE_VIEW_FILES) $(HANDOFF_BAD)/handoff/uwd_tile/
 	cp -p $(HANDOFF_TOP)/stamps/*.in $(HANDOFF_BAD)/stamps/
+	cp -p $(HANDOFF_TOP)/stamps/*.in $(HANDOFF_BAD)/stamps_base/
 	echo '/* changed after the top was built */' >> $(HANDOFF_BAD)/views/uwd_tile_fast.lib
 	echo '/* changed in the hand-off */' >> $(HANDOFF_BAD)/handoff/uwd_tile/uwd_tile_slow.lib
 	sed -i '1s/^[0-9a-f]\{8\}/00000000/' $(HANDOFF_BAD)/stamps/final.in
 	@! cmp -s $(HANDOFF_TOP)/stamps/final.in $(HANDOFF_BAD)/stamps/final.in || { echo "handoff: the bad stamp is unchanged"; exit 1; }
+	printf '{"name": "uwd_tile", "verdict": "PASS", "inputs": {}}\n' > $(HANDOFF_BAD)/signoff/report.json
+ifeq ($(HANDOFF_CONFIG),hutia_uwd_eco1)
+	sed -i '\:/build/hutia_uwd/results/6_final.odb$$:s/^[0-9a-f]\{8\}/00000000/' $(HANDOFF_BAD)/stamps_base/eco.in
+	@! cmp -s $(HANDOFF_TOP)/stamps/eco.in $(HANDOFF_BAD)/stamps_base/eco.in || { echo "handoff: the bad base stamp is unchanged"; exit 1; }
+endif
 	@for case in $(HANDOFF_BAD_CASES); do \
 	  name=$${case%%|*}; rest=$${case#*|}; options=$${rest%%|*}; reason=$${rest#*|}; \
-	  if $(HANDOFF_SCRIPT) check $$options > $(HANDOFF_BAD)/$$name.log 2>&1; \
+	  if $(HANDOFF_SCRIPT) check $(HANDOFF_OPTIONS) $$options > $(HANDOFF_BAD)/$$name.log 2>&1; \
 	  then echo "handoff check passed the bad $$name"; exit 1; fi; \
 	  if ! grep -E "^handoff: .*$$reason" $(HANDOFF_BAD)/$$name.log | head -1 | grep .; \
 	  then echo "handoff check failed the bad $$name, but not for its own reason: see $(HANDOFF_BAD)/$$name.log"; exit 1; fi; \
 	  echo "handoff check failed the bad $$name, as it must"; \
+	done
+
+# ------------------------------------------------------------- comparison
+# What this hand-off changes for integration against a base hand-off,
+# release 1.2's by default (make handoff HANDOFF_CONFIG=hutia_uwd
+# HANDOFF=build/handoff_1_2 makes it from the same build): the top's pins
+# and abstract, the tile's files and the top flops' mean clock arrival must
+# stay; the top's other views and the timing arcs are listed.
+# scripts/handoff_compare.py says what each comparison reads.
+HANDOFF_BASE    ?= $(ROOT)/build/handoff_1_2
+HANDOFF_COMPARE  = python3 $(ROOT)/scripts/handoff_compare.py
+
+.PHONY: handoff-compare handoff-compare-bad
+
+handoff-compare:
+	$(HANDOFF_COMPARE) --base $(HANDOFF_BASE) --new $(HANDOFF) --out $(HANDOFF).compare.txt > /dev/null
+	@tail -1 $(HANDOFF).compare.txt
+
+# Each case is the hand-off as links, with one file damaged, and must fail
+# for its own reason: a pin shape moved by 0.5 um in the LEF, a line added
+# to a tile view, the top flops' slow mean 20 ps later, and a group line of
+# the clock latency report that does not parse.
+HANDOFF_COMPARE_BAD = $(HANDOFF).compare_bad
+HANDOFF_COMPARE_BAD_CASES = "pin|hutia_uwd/hutia_uwd.lef|pin [^ ]+: shapes .* became" \
+                            "tile|uwd_tile/uwd_tile_fast.lib|uwd_tile/uwd_tile_fast.lib: [0-9a-f]+ against" \
+                            "clock|clock_latency.txt|top flops. mean at slow_1p08V_125C: .* outside" \
+                            "unparsed|clock_latency.txt|a group line not understood"
+
+handoff-compare-bad:
+	rm -rf $(HANDOFF_COMPARE_BAD)
+	@for case in $(HANDOFF_COMPARE_BAD_CASES); do \
+	  name=$${case%%|*}; rest=$${case#*|}; file=$${rest%%|*}; reason=$${rest#*|}; \
+	  mkdir -p $(HANDOFF_COMPARE_BAD)/$$name && cp -rs $(HANDOFF)/. $(HANDOFF_COMPARE_BAD)/$$name/ && \
+	  rm $(HANDOFF_COMPARE_BAD)/$$name/$$file || exit 1; \
+	  case $$name in \
+	    pin) awk '$$1 == "RECT" && !done { $$2 += 0.5; $$0 = "        " $$0; done = 1 } 1' $(HANDOFF)/$$file ;; \
+	    tile) cat $(HANDOFF)/$$file; echo '/* changed in the hand-off */' ;; \
+	    clock) awk '/^Corner slow_1p08V_125C/ { slow = 1 } /^Corner / && !/slow_1p08V_125C/ { slow = 0 } \
+	                slow && $$1 == "top" && NF == 6 { $$5 = sprintf("%.3f", $$5 + 0.020); $$0 = "  " $$0 } 1' $(HANDOFF)/$$file ;; \
+	    unparsed) awk '$$1 == "sram" && NF == 6 && !done { $$0 = "  sram " $$2 " " $$3; done = 1 } 1' $(HANDOFF)/$$file ;; \
+	  esac > $(HANDOFF_COMPARE_BAD)/$$name/$$file; \
+	  if cmp -s $(HANDOFF)/$$file $(HANDOFF_COMPARE_BAD)/$$name/$$file; then echo "handoff-compare-bad: the $$name case changed nothing"; exit 1; fi; \
+	  if $(HANDOFF_COMPARE) --base $(HANDOFF) --new $(HANDOFF_COMPARE_BAD)/$$name --out $(HANDOFF_COMPARE_BAD)/$$name.txt \
+	       > /dev/null 2> $(HANDOFF_COMPARE_BAD)/$$name.log; \
+	  then echo "handoff compare passed the bad $$name"; exit 1; fi; \
+	  if ! grep -E "^handoff compare: FAIL .*$$reason" $(HANDOFF_COMPARE_BAD)/$$name.log | head -1 | grep .; \
+	  then echo "handoff compare failed the bad $$name, but not for its own reason: see $(HANDOFF_COMPARE_BAD)/$$name.log"; exit 1; fi; \
+	  echo "handoff compare failed the bad $$name, as it must"; \
 	done
 
 endif

@@ -14,7 +14,7 @@
 #            for a load, chosen by arrival; behind it a root buffer and
 #            leaf buffers of at most 8 flops, as the unit's gated trees
 #   trees    the new RESET_B and SCE pins get placed fan-out-8 sub-trees
-#            from each tree's source, marked dont_touch like the trees
+#            from each tree's root buffer, marked dont_touch like the trees
 #   scan     each unit's new flops join the clk chain link nearest them
 #   repair   design and hold repair on the new nets only: every existing
 #            cell, every clock net and the trees are dont_touch
@@ -609,8 +609,11 @@ proc subtree {prefix source pins} {
     note "trees: $prefix: [llength $pins] new pins, $level levels, [llength $cells] buffers from [$source getName] ([loads_of $source] loads)"
     return $cells
 }
-set reset_source [[[inst reset_tree_root] findITerm A] getNet]
-set scan_source  [[[inst scan_en_tree_root] findITerm A] getNet]
+# Each sub-tree hangs on its tree's root buffer, beside the tree's source:
+# on the scan_en port's own net it would change the port's load and its
+# antenna figures in the LEF, which integration reads.
+set reset_source [[[inst reset_tree_root] findITerm X] getNet]
+set scan_source  [[[inst scan_en_tree_root] findITerm X] getNet]
 subtree reset_tree $reset_source $reset_pins
 subtree scan_en_tree $scan_source $scan_pins
 
