@@ -60,12 +60,12 @@
       "+test=queue7 +then=single",
       "+test=aligned +then=offsets",
       "+test=staggered",
-      "+test=adaptive",
+      "+test=adaptive +then=overrun",
       "+test=config",
       "+test=backpressure",
-      "+test=overrun",
       "+test=silence",
       "+test=silence +cases=tests/cases/masked14/",
+      "+test=queue7 +then=backpressure +cases=tests/cases/stress/",
       "+test=wrap",
       "+test=reset"
     ]

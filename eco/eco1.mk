@@ -52,6 +52,7 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(ECO1_BASE)
 	cp -r $(ROOT)/rtl $(ROOT)/model $(ROOT)/tb $(ECO1_SRC)/
 	rm -rf $(ECO1_SRC)/model/__pycache__
 	ln -s $(ROOT)/tests $(ECO1_SRC)/tests
+	ln -s $(ROOT)/formal $(ECO1_SRC)/formal
 	@set -e; for patch in $(ECO1_PATCHES); do $(call eco1_apply,$$patch,$(ECO1_SRC)); done
 	touch $@
 

@@ -14,6 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from uwd_model import (CARRIER_EN, CONTROL, ID, PRESET_CMD, PRESET_VALUE, PROFILE_SEL, READ,
                        STATUS, WRITE, Model, Params, Profile, Tile, profile_address, run_case)
+from uwd_model import cordic, report_fields
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -1198,6 +1199,113 @@ def check_mask_matters(params, traffic, accesses):
         assert reports(model) != expected, f"select {select} of phase 0 changes no report"
 
 
+# -----------------------------------------------------------------------------
+# The stress cases: folder stress/, one bench run (+test=queue7 +then=backpressure
+# +cases=tests/cases/stress/)
+# -----------------------------------------------------------------------------
+
+# The queue7 case's traffic, then more words of every carrier of its burst.
+# A word that stays in the write queue blocks every later word of its
+# carrier behind it, so 10 more words of that carrier fill the queue's 8
+# entries and the next word is dropped: QUEUE_OVERFLOWS leaves 0.
+STRESS_MORE_WORDS = 10
+# Idle cycles from the last word of the queue7 traffic to the first of the
+# extra words, so that carrier 0's last block and its report come first: in
+# the model the last report leaves at traffic cycle 1,945 and the extra
+# words start at 2,152.
+STRESS_QUEUE_GAP = 256
+
+
+def case_stress_queue7(params):
+    """The queue7 traffic from reset, then 10 more words of each of carriers 3 to 15.
+
+    The burst of the queue7 case fills entries 0 to 6 of the write queue, one
+    word of each of carriers 3 to 15 among them (formal/uwd_queue7_case.py).
+    Those carriers' profile 0 never detects, so their words reach no report;
+    the extra words, one sample a cycle in turn over the 13 carriers, make
+    every one of them reach the queue again. The bench plays this case first
+    in its run, from the start of the simulation, where the queue7 timing
+    holds, and requires QUEUE_PEAK 7.
+    """
+    import importlib.util
+    path = Path(__file__).resolve().parent.parent / "formal" / "uwd_queue7_case.py"
+    spec = importlib.util.spec_from_file_location("uwd_queue7_case", path)
+    queue7 = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(queue7)
+    stream, accesses = queue7.build(params, queue7.BURST_DEFAULT)
+    assert stream[-queue7.TAIL:] == [None] * queue7.TAIL
+    stream = stream[:-queue7.TAIL] + [None] * STRESS_QUEUE_GAP
+    # low-level samples: the words only take queue entries
+    rng = random.Random(2202)
+    carriers = list(range(3, 16))
+    for _ in range(4 * STRESS_MORE_WORDS):
+        for carrier in carriers:
+            stream.append((carrier, (rng.randint(-6, 6) & 0xFF) | ((rng.randint(-6, 6) & 0xFF) << 8)))
+    return stream + [None] * TAIL, accesses, {}
+
+
+# Full-scale words on the report FIFO's stored path: each carrier alone for
+# one block sends a noiseless QPSK word of rectangular symbols from symbol 8,
+# at 120 on each axis in phase 1 and 70 in phases 0, 2 and 3, in silence.
+STRESS_CARRIERS = 12
+STRESS_STRONG = 120
+STRESS_WEAK = 70
+# The profile masks the odd symbols, so no two enabled symbols are adjacent.
+STRESS_MASK = sum(1 << k for k in range(1, 24, 2))
+
+
+def case_stress_backpressure(params):
+    """Twelve carriers in turn, one full-scale word each, with the bench's backpressure.
+
+    Phase 1, the strongest, reports each word. Its energy is 24 x 2 x 120^2 =
+    691,200, above 2^19, so bit 19 of the energy (bit 43 of the report) is 1.
+    The bench holds rpt_ready low from the first sample until a report is
+    dropped: the first report waits in the head register, the next seven in
+    the FIFO's ring, and the ninth is dropped, so seven full-scale reports
+    leave through the ring. The profile enables only even symbols, so the
+    differential sums D_I and D_Q of every phase are 0, and every report
+    carries the offset of D = 0; a D_I of phase 1 off by 1 gives another.
+    """
+    rng = random.Random(2201)
+    profile = make_profile(params, rng)
+    profile.mask = STRESS_MASK & ((1 << params.win) - 1)
+    # 0.7 of the clean ratio of the 12 enabled symbols: the windows that hold
+    # part of a word stay below it, which the one report per word checks
+    profile.threshold = threshold_for(params, 0, profile.mask, 0.7)
+    word = stress_word(params, profile)
+    tapes = {}
+    schedule = []
+    for carrier in range(STRESS_CARRIERS):
+        tapes[carrier] = word
+        schedule += [carrier] * (4 * params.span)
+    traffic = interleave(tapes, schedule) + [None] * TAIL
+    accesses = configure(params, {0: profile}, {carrier: 0 for carrier in range(STRESS_CARRIERS)},
+                         (1 << STRESS_CARRIERS) - 1)
+    model = run_case(params, traffic, [list(access) for access in accesses])
+    fields = [report_fields(report) for _, report in model.reports]
+    assert len(fields) == STRESS_CARRIERS, "one report for each word"
+    assert all(f["phase"] == 1 and f["energy"] >> 19 & 1 and f["symbol"] == 8 for f in fields), \
+        "each word reports phase 1 at symbol 8, with bit 19 of its energy set"
+    # D = 0 in every report, and a D_I of 1 or -1 gives another offset
+    assert all(f["offset"] == cordic(0, 0, params) for f in fields), "D is not 0"
+    for diff_i in (-1, 1):
+        assert cordic(diff_i, 0, params) != cordic(0, 0, params), "D_I off by 1 keeps the offset"
+    return traffic, accesses, {"reports_unknown": True}
+
+
+def stress_word(params, profile):
+    """One block of samples: the word from symbol 8, phase 1 strongest, zeros around it."""
+    start = 8
+    tape = Tape(params.span)
+    for k in range(params.win):
+        bits = (profile.symbols >> (2 * k)) & 3
+        value = complex(1 - 2 * (bits & 1), 1 - 2 * (bits >> 1))
+        for phase in range(4):
+            amplitude = STRESS_STRONG if phase == 1 else STRESS_WEAK
+            tape.values[4 * (start + k) + phase] = value * amplitude
+    return tape.words()
+
+
 CASE_LIST = [
     ("workload", case_workload),
     ("single", case_single),
@@ -1215,6 +1323,10 @@ CASE_LIST = [
     # folder with +cases=DIR/: masked14 lies in a folder of its own, as
     # silence, the case whose masked segment it follows
     ("masked14/silence", case_masked14),
+    # Two cases in one run from the stress folder: the queue case first, from
+    # the start of the simulation, where its queue timing holds
+    ("stress/queue7", case_stress_queue7),
+    ("stress/backpressure", case_stress_backpressure),
 ]
 
 

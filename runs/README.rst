@@ -86,6 +86,10 @@ release-1.2             uwd_tile  release (PASS)   +1.394    0       +0.057   0 
 release-1.2             hutia_uwd release (PASS)   +0.238    0       +0.073   0        0      938,615      `release-1.2`_
 clean-signoff-6         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `release-1.2`_
 clean-signoff-6         hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0        0      938,615      `release-1.2`_
+draw2-base              hutia_uwd mutants 24/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+draw2-tile              uwd_tile  mutants 29/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+draw2-stress            hutia_uwd mutants 26/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+default-stress          hutia_uwd mutants 29/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -99,3 +103,4 @@ clean-signoff-6         hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0 
 .. _queue-bound: queue_bound.rst
 .. _power-cells: power_cells.rst
 .. _release-1.2: release_1_2.rst
+.. _mutants-draw2: mutants_draw2.rst

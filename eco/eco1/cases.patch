@@ -1,5 +1,5 @@
---- a/model/gen_cases.py	2026-12-25 05:05:02.293576242 +0000
-+++ b/model/gen_cases.py	2026-12-25 05:25:47.478547588 +0000
+--- a/model/gen_cases.py	2026-12-25 06:57:45.360927824 +0000
++++ b/model/gen_cases.py	2026-12-25 06:58:11.114564963 +0000
 @@ -3,6 +3,7 @@
  # gen_cases.py  --  testbench cases from the reference model
  # =============================================================================
@@ -8,15 +8,15 @@
  import cmath
  import math
  import random
-@@ -14,6 +15,7 @@
- 
+@@ -15,6 +16,7 @@
  from uwd_model import (CARRIER_EN, CONTROL, ID, PRESET_CMD, PRESET_VALUE, PROFILE_SEL, READ,
                         STATUS, WRITE, Model, Params, Profile, Tile, profile_address, run_case)
+ from uwd_model import cordic, report_fields
 +from uwd_model import PROFILE_FLOOR
  
  CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
  
-@@ -1219,6 +1221,255 @@
+@@ -1331,6 +1333,255 @@
  
  
  # -----------------------------------------------------------------------------
@@ -272,7 +272,7 @@
  # Files
  # -----------------------------------------------------------------------------
  
-@@ -1239,9 +1490,28 @@
+@@ -1351,9 +1602,28 @@
      return (cycle << 56) | (kind << 52) | ((address & 0xFFF) << 32) | (data & 0xFFFFFFFF)
  
  
@@ -303,7 +303,7 @@
      counters = model.counter_words()
      if notes.get("reports_unknown"):
          # backpressure decides which reports are sent and which dropped
-@@ -1267,13 +1537,20 @@
+@@ -1379,13 +1649,20 @@
  
  
  def main():
@@ -327,7 +327,7 @@
      print(f"W {params.win}, METRIC_SHIFT {params.metric_shift}, THR_SHIFT {params.thr_shift}")
      names = ["dropped", "overrun", "queue", "sent", "report_drop", "skipped", "positions",
               "expected"]
-@@ -1282,7 +1559,8 @@
+@@ -1394,7 +1671,8 @@
          if chosen and name not in chosen:
              continue
          case_began = time.time()

@@ -63,10 +63,10 @@
       "+test=staggered +then=adaptive +cases=build/hutia_uwd_eco1/cases/",
       "+test=config +cases=build/hutia_uwd_eco1/cases/",
       "+test=backpressure +cases=build/hutia_uwd_eco1/cases/",
-      "+test=overrun +cases=build/hutia_uwd_eco1/cases/",
+      "+test=wrap +then=overrun +cases=build/hutia_uwd_eco1/cases/",
       "+test=silence +cases=build/hutia_uwd_eco1/cases/",
       "+test=silence +cases=build/hutia_uwd_eco1/cases/masked14/",
-      "+test=wrap +cases=build/hutia_uwd_eco1/cases/",
+      "+test=queue7 +then=backpressure +cases=build/hutia_uwd_eco1/cases/stress/",
       "+test=reset +cases=build/hutia_uwd_eco1/cases/",
       "+test=single +then=silence +cases=tests/cases/floor/"
     ]
