@@ -1,5 +1,5 @@
---- a/model/uwd_model.py	2026-12-25 05:05:02.293757833 +0000
-+++ b/model/uwd_model.py	2026-12-25 05:05:15.938072933 +0000
+--- a/model/uwd_model.py	2026-12-25 07:02:03.580972146 +0000
++++ b/model/uwd_model.py	2026-12-25 07:02:03.596069517 +0000
 @@ -72,15 +72,17 @@
  # -----------------------------------------------------------------------------
  
@@ -109,8 +109,8 @@
  
          if closes_run and carrier.run_open:
              self._report(number)
---- a/model/test_model.py	2026-12-25 05:05:02.293691248 +0000
-+++ b/model/test_model.py	2026-12-25 05:12:58.796792810 +0000
+--- a/model/test_model.py	2026-12-25 07:02:03.580924167 +0000
++++ b/model/test_model.py	2026-12-25 07:02:03.912306573 +0000
 @@ -15,6 +15,7 @@
  import gen_cases
  from uwd_model import (CONTROL, CARRIER_EN, PROFILE_SEL, WRITE, Model, Params, Profile, Tile,
@@ -130,7 +130,7 @@
      reference = case_outcome(traffic, accesses, *REFERENCE)
      for timing in TIMINGS:
          assert case_outcome(traffic, accesses, *timing) == reference, (name, timing)
-@@ -569,3 +572,154 @@
+@@ -569,3 +572,156 @@
      assert model.carriers[0].next_end == 1000 + PARAMS.span
      assert model.carriers[0].first
  
@@ -271,7 +271,9 @@
 +        for kind in ("samples", "apb", "reports", "counters"):
 +            file = f"{name}.{kind}.hex"
 +            assert differs_only_in_id(kind, gen_cases.CASES / file, tmp_path / file), file
-+        assert id_read_entries(tmp_path / f"{name}.apb.hex")
++        # queue7's traffic, also in the stress folder, reads no ID
++        if name.split("/")[-1] != "queue7":
++            assert id_read_entries(tmp_path / f"{name}.apb.hex")
 +
 +
 +def test_revision_comparison_fails_on_changed_report(tmp_path):
