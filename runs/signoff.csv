@@ -14,6 +14,21 @@ hutia_uwd,setup_slack_ns,0.23754
 hutia_uwd,synth_cells,28278
 hutia_uwd,timed_endpoints,56324
 hutia_uwd,wire_length_um,3.46693e+06
+hutia_uwd-eco1,bench_cycles,35643
+hutia_uwd-eco1,bench_sustained_pct,100
+hutia_uwd-eco1,cell_area_um2,955026
+hutia_uwd-eco1,core_area_um2,7.03324e+06
+hutia_uwd-eco1,die_area_um2,7.15101e+06
+hutia_uwd-eco1,excepted_endpoints,18936
+hutia_uwd-eco1,exceptions,19
+hutia_uwd-eco1,hold_slack_ns,0.07304
+hutia_uwd-eco1,max_delays_ns,7.5
+hutia_uwd-eco1,period_ns,7.5
+hutia_uwd-eco1,power_mw,58.4632
+hutia_uwd-eco1,setup_slack_ns,0.237506
+hutia_uwd-eco1,synth_cells,28697
+hutia_uwd-eco1,timed_endpoints,57422
+hutia_uwd-eco1,wire_length_um,3.55932e+06
 uwd_tile,bench_cycles,35643
 uwd_tile,bench_sustained_pct,100
 uwd_tile,cell_area_um2,267370

@@ -3,7 +3,9 @@
 
 A reader without the machine sees what the run saw: each level's sign-off
 verdict lines, the flat timing summaries, the clock latency report, the
-tile's slice report, the cells by class and the tiles' IR currents. Paths
+tile's slice report, the cells by class and the tiles' IR currents, and the
+same for the ECO's top (revision 0x02) with the ECO stage's report and the
+nets that it rerouted. Paths
 are written relative to the repository: the checkout's folder and the real
 folder of build/ (a link, where it is one) are cut from every line.
 
@@ -62,10 +64,10 @@ def signoff_section(log, level):
     return "\n".join(keep) + "\n"
 
 
-def flat_summaries(root):
-    paths = sorted(glob.glob(os.path.join(root, "build/flat/reports/timing_*.txt")))
+def flat_summaries(root, folder="build/flat"):
+    paths = sorted(glob.glob(os.path.join(root, folder, "reports/timing_*.txt")))
     if not paths:
-        fail("no flat timing reports under build/flat/reports")
+        fail("no flat timing reports under %s/reports" % folder)
     parts = []
     for path in paths:
         text = read(path)
@@ -93,6 +95,20 @@ def main(argv):
                                        read(os.path.join(root, "build/uwd_tile/reports/slice_6_final.txt"))),
         "cell_classes.txt": ("cells by class and stage (scripts/cell_classes.py)",
                              read(os.path.join(root, "build/cells/cell_classes.txt"))),
+        # Revision 0x02, the ECO on the top (flow/hutia_uwd_eco1.mk)
+        "hutia_uwd_eco1_signoff.txt": ("hutia_uwd-eco1 sign-off, verdict lines", signoff_section(log, "hutia_uwd-eco1")),
+        "hutia_uwd_eco1_flat_timing.txt": ("flat timing of the ECO's top with its four tiles (scripts/flat_timing.tcl), "
+                                           "summary lines of build/hutia_uwd_eco1/flat/reports/timing_MODE_CORNER.txt",
+                                           flat_summaries(root, "build/hutia_uwd_eco1/flat")),
+        "hutia_uwd_eco1_clock_latency.txt": ("clock latency report of the ECO's top (scripts/clock_latency.py), "
+                                             "build/hutia_uwd_eco1/flat/clock_latency.txt",
+                                             read(os.path.join(root, "build/hutia_uwd_eco1/flat/clock_latency.txt"))),
+        "eco1_report.txt": ("the ECO stage's report (flow/hutia_uwd_eco1/eco.tcl), build/hutia_uwd_eco1/reports/eco_report.txt",
+                            read(os.path.join(root, "build/hutia_uwd_eco1/reports/eco_report.txt"))),
+        "eco1_rerouted.txt": ("existing nets whose wires the ECO changed, build/hutia_uwd_eco1/reports/eco_rerouted.txt",
+                              read(os.path.join(root, "build/hutia_uwd_eco1/reports/eco_rerouted.txt"))),
+        "eco1_cell_classes.txt": ("cells by class and stage with the ECO's final DEF (scripts/cell_classes.py)",
+                                  read(os.path.join(root, "build/hutia_uwd_eco1/cells/cell_classes.txt"))),
     }
     ir = [line for line in log.splitlines() if line.startswith("ir tiles: ")]
     if not ir or not ir[-1].startswith("ir tiles: every tile"):

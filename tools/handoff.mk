@@ -52,7 +52,11 @@ HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE)/views/,uwd_tile.lef $(fore
 # release 1.2's spread (flow/hutia_uwd_eco1.mk).
 HANDOFF_CONFIG      ?= hutia_uwd_eco1
 HANDOFF_TOP          = $(ROOT)/build/$(HANDOFF_CONFIG)
-HANDOFF_TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_CONFIG)
+# A whole sign-off run writes to build/signoff/NAME, NAME the configuration's
+# name: hutia_uwd-eco1 for signoff/hutia_uwd_eco1.toml.
+HANDOFF_SIGNOFF_NAME_hutia_uwd      = hutia_uwd
+HANDOFF_SIGNOFF_NAME_hutia_uwd_eco1 = hutia_uwd-eco1
+HANDOFF_TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_SIGNOFF_NAME_$(HANDOFF_CONFIG))
 HANDOFF_TILE_SIGNOFF ?= $(ROOT)/build/signoff/uwd_tile
 HANDOFF_FLAT        ?= $(HANDOFF_FLAT_$(HANDOFF_CONFIG))
 HANDOFF_FLAT_hutia_uwd           = $(ROOT)/build/flat
