@@ -287,32 +287,32 @@ recorded in *Release 1.3 of Hutia-UWD*. The ECO stage's own report
 (``build/hutia_uwd_eco1/reports/eco_report.txt``, excerpt
 ``runs/excerpts/eco1_report.txt``) gives the counts of the stage; the
 sign-off figures come from run record-1.3 and the project's reports on the
-ECO's layout from run eco1-own-2.
+ECO's layout from run eco1-own-3.
 
 ====== ====================================== ======== ====================================== ================================================== ======
 ID     Failing case                           Severity Fix                                    Covered by                                         State
 ====== ====================================== ======== ====================================== ================================================== ======
 R13-1  Copying the changed registers' whole   serious  The ECO adds only the new terms,       The sign-off command's ``[frozen]`` check and      closed
-       fan-in cones from a new synthesis                written against release 1.2's nets     goals (run record-1.3): 630 cells added, 0
+       fan-in cones from a new synthesis                written against release 1.2's nets     goals (run record-1.3): 598 cells added, 0
        leaves the old cones of ``u_cfg``'s              (``uwd_eco1_terms.sv``): a read leg    removed, 0 moved, 0 resized, placement kept. The
        read data and of ``detect_3`` dead:              and the ``ID`` bits behind the D       stage stops on a cell left without a load (its
-       removed cells fail ``[frozen]``, and             inputs of ``xfer_rdata[19:0]``, the    report: 23 cells with a new input, none left
+       removed cells fail ``[frozen]``, and             inputs of ``xfer_rdata[19:0]``, the    report: 22 cells with a new input, none left
        about 1,300 cells are added.                     decode term behind ``uwd_apb``'s       without a load). ``equiv`` proves the netlist
                                                         NAND4, the floor compare behind        against the patched RTL's synthesis, ``rtl``
                                                         ``detect_3``'s D input; nothing is     against the patched RTL
                                                         removed.
 R13-2  The reset and ``scan_en`` trees are    serious  A placed sub-tree of at most 8 loads   Trees check on the ECO's layout (``make            closed
-       full and held: 180 new ``RESET_B``               a net from each tree's source, named   hutia_uwd_eco1-trees``, run eco1-own-2): reset
+       full and held: 180 new ``RESET_B``               a net from each tree's source, named   hutia_uwd_eco1-trees``, run eco1-own-3): reset
        and about 190 ``SCE`` pins are                   and held as the tree's own.            8,135 sinks (release 1.2: 7,955), 27 new cells;
        refused, overload a leaf or get                                                         ``scan_en`` 9,807 sinks (9,618), 28 new cells;
        repair buffers.                                                                         both pass. Flat recovery and removal of the clk
                                                                                                reset, both corners (``make hutia_uwd_eco1-flat``)
 R13-3  New gates on leaf nets break           serious  Each new gate hangs on a band leaf net Flat clock latency report on the ECO (run          closed
-       insertion and skew.                              of its unit with room for a load,      eco1-own-2): the 180 new flops at 3.834 to 3.977
+       insertion and skew.                              of its unit with room for a load,      eco1-own-3): the 180 new flops at 3.835 to 3.966
                                                         chosen by measured arrival, with one   ns at the slow corner, inside release 1.2's 3.714
                                                         to three root buffers, and every new   to 4.121 ns (the report fails outside); insertion
-                                                        flop must arrive within the existing   4.121 ns, skew 0.421 ns; top flops' mean 3.881 ns
-                                                        spread.                                against 3.874 ns (+7 ps, within 10 ps)
+                                                        flop must arrive within the existing   4.121 ns, skew 0.421 ns; top flops' mean 3.880 ns
+                                                        spread.                                against 3.874 ns (+6 ps, within 10 ps)
 R13-4  The decode is in ``uwd_apb``, and the  serious  ``uwd_apb`` joins the patch; the       The patched bench (``bench.patch``: version and    closed
        equivalence claim was false: an                  claim holds with every floor at 0 and  undefined addresses only) on the patched RTL and
        access to 0x11C + 0x20 p ends with               no access to those addresses, ``ID``   on the ECO's netlist (``bench`` and ``gatesim``,
@@ -322,15 +322,15 @@ R13-4  The decode is in ``uwd_apb``, and the  serious  ``uwd_apb`` joins the pat
                                                                                                RTL)
 R13-5  Rerouting moves neighbours and clock   minor    Every clock net whose pins did not     The stage compares every clock net's wires, shape  closed
        trunks.                                          change is held as special wiring       by shape: of 2,885, the 7 taps of the new gates
-                                                        while the router works; the new nets   rewired and no other. 519 other nets rewired,
+                                                        while the router works; the new nets   rewired and no other. 478 other nets rewired,
                                                         keep to Metal2 and Metal3; every       listed with their cause (99 gained or lost a pin,
-                                                        other rerouted net is listed.          420 moved aside)
+                                                        other rerouted net is listed.          379 moved aside)
 R13-6  ``record`` cannot pass on a first      minor    A first ``--record`` run, committed    Run record-1.3 wrote the configuration's rows in   closed
        clean-checkout run without rows for              before the clean-checkout run.         ``runs/signoff.csv``
        ``hutia_uwd-eco1``.
 R13-7  A stage-2 compare loads the partial    minor    Two stage registers of the floor; the  ``rtl.patch`` (``uwd_peak``): the compare reads    closed
        products' inputs, the top's worst                compare at stage 3 on                  ``stage[2].energy`` and ``floor_2``. Setup at the
        path.                                            ``stage[2].energy``.                   detection register on the ECO: met (flat timing,
-                                                                                               run eco1-own-2); the top's worst sign-off setup
+                                                                                               run eco1-own-3); the top's worst sign-off setup
                                                                                                slack is unchanged
 ====== ====================================== ======== ====================================== ================================================== ======

@@ -1498,17 +1498,23 @@ top, ``hutia_uwd_floor_tb``, plays the accesses of section 19.4 at the four
 floor registers; the configuration lists it as an extra bench, which the
 coverage and mutant checks run.
 
-The runs of 2026-12-25 give these results:
+The runs of 2026-12-25 give these results (*Release 1.3 of Hutia-UWD*):
 
-- Run eco1-f1, lock, design and bench: 12 of 12 runs pass, with
+- Run eco1-function-3, lock, design and bench: 12 of 12 runs pass, with
   ``bench_cycles`` = 35,643 and ``sustained_pct`` = 100.
-- Run eco1-f2, design, bench, coverage and mutants: lines 99.4% (936 of
-  942), branches 98.4% (316 of 321); 30 of 30 mutants caught over all
-  modules, one set aside by rule, and 19 of 20 in control logic, one set
-  aside by rule. The survivor inverts ``carrier_enable[7]`` in the
-  next-state logic of ``fresh[7]`` in ``uwd_sched``; only a preset of
-  enabled carrier 7 with a run open shows it, and no case makes one.
-- The patched model's tests: 56 pass, and the timing test leaves the case
-  floor/single out.
+- Run record-1.3, the whole sign-off of the revision with its layout:
+  coverage and the default mutant draw pass; the default draw leaves one
+  survivor, which inverts ``carrier_enable[7]`` in the next-state logic of
+  ``fresh[7]`` in ``uwd_sched``; only a preset of enabled carrier 7 with a
+  run open shows it, and no case makes one.
+- The second mutant draw (``--seed 2``) on the revision's RTL: run
+  eco1-draw2 caught 25 of 30 before the floor/silence case got its bit
+  rounds (floors that differ from a word's energy in one bit, so that each
+  floor bit stuck at 0 or 1 changes a report); with them, 27 of 30 and 15
+  of 20 (run floor-mutants-2).
+- The patched model's tests: 59 pass, and the timing test leaves the case
+  floor/single out. The generator's check that each of the 40 stuck floor
+  bits changes a report of floor/silence fails, as a model test requires,
+  on the case without its bit rounds.
 - On the RTL and bench of release 1.2, floor/single ends with 15 errors,
-  floor/silence with 41, and the second bench with 337.
+  floor/silence with 130, and the second bench with 337.

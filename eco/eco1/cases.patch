@@ -1,5 +1,5 @@
---- a/model/gen_cases.py	2026-12-25 06:57:45.360927824 +0000
-+++ b/model/gen_cases.py	2026-12-25 06:58:11.114564963 +0000
+--- a/model/gen_cases.py	2026-12-25 07:22:43.706709850 +0000
++++ b/model/gen_cases.py	2026-12-25 07:45:17.341441385 +0000
 @@ -3,6 +3,7 @@
  # gen_cases.py  --  testbench cases from the reference model
  # =============================================================================
@@ -16,7 +16,7 @@
  
  CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
  
-@@ -1331,6 +1333,255 @@
+@@ -1331,6 +1333,372 @@
  
  
  # -----------------------------------------------------------------------------
@@ -41,6 +41,24 @@
 +# amplitude 60 about 24 x 3,600 = 86,400
 +NOISE_FLOOR = 20000
 +
++# The bit rounds: each of the ENERGY_W bits of the floor decides a detection,
++# as a stuck-at-0 and as a stuck-at-1. A round writes one floor to all four
++# profiles, so that the floor of every profile and of both context slots
++# passes the same bits, and each single carrier sends one word. Words of 89
++# and 118 on each axis have the energies 2 W 89^2 = 380,208 (0x5CD30) and
++# 2 W 118^2 = 668,352 (0xA32C0) at W = 24, whose bits 4 to 19 are each set in
++# one and clear in the other; bits 0 to 3 are clear in both, since 2 W A^2 is
++# a multiple of 16.
++FLOOR_BIT_AMPLITUDES = (89, 118)
++
++# Each round as (word, floor - its energy E):
++# - floor E: the words detect, and any bit clear in E, stuck at 1, raises the
++#   floor over E. The two energies leave every bit clear in one of them.
++# - floor E + 1, E + 2, E + 4, E + 8: no word detects, and bit 0, 1, 2 or 3,
++#   or a bit set in E, stuck at 0, lowers the floor to E or under it. The
++#   two energies set every bit from 4 to 19 in one of them.
++FLOOR_BIT_ROUNDS = [(0, 0), (1, 0), (0, 1), (1, 2), (0, 4), (1, 8)]
++
 +
 +def floor_write(number, value, cycle=0):
 +    return [cycle, WRITE, profile_address(number, PROFILE_FLOOR), value]
@@ -50,17 +68,22 @@
 +    return [cycle, READ, profile_address(number, PROFILE_FLOOR), 0]
 +
 +
-+def level_energy(params):
-+    return 2 * params.win * FLOOR_AMPLITUDE * FLOOR_AMPLITUDE
++def level_energy(params, amplitude=FLOOR_AMPLITUDE):
++    return 2 * params.win * amplitude * amplitude
 +
 +
-+def level_words(params, profile, starts, symbols):
-+    """A carrier's samples: the profile's QPSK word, noiseless, from each start symbol."""
++def level_words(params, profile, starts, symbols, amplitudes=None):
++    """A carrier's samples: the profile's QPSK word, noiseless, from each start symbol.
++
++    Each word has FLOOR_AMPLITUDE on each axis, or the amplitude that
++    amplitudes gives for its start.
++    """
 +    tape = Tape(symbols)
-+    for start in starts:
++    for index, start in enumerate(starts):
++        amplitude = amplitudes[index] if amplitudes else FLOOR_AMPLITUDE
 +        for k in range(params.win):
 +            bits = (profile.symbols >> (2 * k)) & 3
-+            value = complex(1 - 2 * (bits & 1), 1 - 2 * (bits >> 1)) * FLOOR_AMPLITUDE
++            value = complex(1 - 2 * (bits & 1), 1 - 2 * (bits >> 1)) * amplitude
 +            for phase in range(4):
 +                tape.values[4 * (start + k) + phase] = value
 +    return tape.words()
@@ -88,15 +111,16 @@
 +
 +
 +# The rules case: carriers of segments A and D (each alone, one word a
-+# block), of segment B (three in turn, blocks back to back) and of segment C
-+# (noise and one burst)
++# block), of segment B (three in turn, blocks back to back), of segment C
++# (noise and one burst) and of segment E (each alone, one word a block)
 +FLOOR_SINGLES = {5: 0, 6: 1, 7: 2, 12: 3}
 +FLOOR_CHAIN = {9: 3, 10: 0, 11: 1}
 +FLOOR_NOISE = (13, 2)
++FLOOR_BIT_CARRIERS = {1: 0, 2: 1, 4: 2, 8: 3}
 +
 +
 +def case_floor_rules(params):
-+    """Segments A to D, each after the last block of the one before.
++    """Segments A to E, each after the last block of the one before.
 +
 +    A. Carriers 5, 6, 7 and 12, on profiles 0 to 3, each alone for one block:
 +       the same word, aligned at position 7 of block 0, with E = E0. Profile
@@ -116,6 +140,12 @@
 +       E0 + 1; profile 2 keeps NOISE_FLOOR. Carriers 5, 6, 7 and 12 each send
 +       one more block, with the word at position 23 of block 1: carriers 5
 +       and 7 report, 6 and 12 do not.
++    E. The bit rounds of FLOOR_BIT_ROUNDS, after profile 2's threshold is
++       written back to the word's. Round r writes its floor to all four
++       profiles, and carriers 1, 2, 4 and 8, on profiles 0 to 3, each send
++       one block, with the round's word at position 23 of block r: all four
++       report at floor E, none at E + 1, E + 2, E + 4 and E + 8. Every bit
++       of the floor, stuck at 0 or at 1, changes the reports.
 +    """
 +    rng = random.Random(1501)
 +    word = make_profile(params, rng)
@@ -157,18 +187,43 @@
 +    # D: 32 symbols more of each single carrier
 +    for single in FLOOR_SINGLES:
 +        schedule += [single] * (4 * params.block)
++
++    # E: round r's word at symbols 32 r + W to 32 r + 2 W - 1, position
++    # W - 1 of block r, which holds all its symbols. Each round's floors are
++    # written in the middle of a quiet time, after the last block of the
++    # round before has taken its floor and before the first block of the
++    # round starts; then the symbols of block r of each carrier, span in
++    # round 0 and 32 in the others.
++    rounds = len(FLOOR_BIT_ROUNDS)
++    starts = [params.win + params.block * r for r in range(rounds)]
++    amplitudes = [FLOOR_BIT_AMPLITUDES[k] for k, _ in FLOOR_BIT_ROUNDS]
++    for single in FLOOR_BIT_CARRIERS:
++        tapes[single] = level_words(params, word, starts, span + params.block * (rounds - 1),
++                                    amplitudes)
++    segment_e = []
++    for r in range(rounds):
++        segment_e.append(len(schedule) + ENABLE_QUIET)
++        schedule += [None] * (2 * ENABLE_QUIET)
++        for single in FLOOR_BIT_CARRIERS:
++            schedule += [single] * (4 * (span if r == 0 else params.block))
 +    traffic = interleave(tapes, schedule) + [None] * TAIL
 +
-+    selection = {**FLOOR_SINGLES, **FLOOR_CHAIN, carrier: number}
++    selection = {**FLOOR_SINGLES, **FLOOR_CHAIN, carrier: number, **FLOOR_BIT_CARRIERS}
 +    enables = sum(1 << number for number in selection)
 +    accesses = floor_configure(params, profiles, floors, selection, enables)
 +    accesses += [[segment_c, WRITE, profile_address(number, 0x04), 0],
 +                 floor_write(number, NOISE_FLOOR, segment_c)]
 +    accesses += [floor_write(0, 0, segment_d), floor_write(1, energy + FLOOR_OVER, segment_d),
 +                 floor_write(3, energy + FLOOR_OVER, segment_d)]
++    accesses.append([segment_e[0], WRITE, profile_address(FLOOR_NOISE[1], 0x04), word.threshold])
++    for cycle, (k, offset) in zip(segment_e, FLOOR_BIT_ROUNDS):
++        floor = level_energy(params, FLOOR_BIT_AMPLITUDES[k]) + offset
++        accesses += [floor_write(profile, floor, cycle) for profile in range(params.profiles)]
++        accesses += [floor_read(profile, cycle) for profile in range(params.profiles)]
 +    end = len(traffic) - TAIL // 2
 +    accesses += [floor_read(number, end) for number in range(params.profiles)]
 +    check_floor_rules(params, traffic, accesses)
++    check_floor_bits(params, traffic, accesses)
 +    return traffic, accesses, {}
 +
 +
@@ -185,11 +240,14 @@
 +    """Each segment's outcome, and that it changes with every floor at 0."""
 +    span, block, win = params.span, params.block, params.win
 +    reports = floor_outcome(params, traffic, accesses)
-+    # A and D: window first symbols 8 and span; B: 2 x 32
++    # A and D: window first symbols 8 and span; B: 2 x 32; E: W + 32 r
++    rounds = [win + block * r for r in range(len(FLOOR_BIT_ROUNDS))]
++    at_floor = [symbol for symbol, (_, offset) in zip(rounds, FLOOR_BIT_ROUNDS) if offset == 0]
 +    assert reports.get(5) == [span], reports
 +    assert reports.get(6) == [8], reports
 +    assert reports.get(7) == [8, span], reports
 +    assert reports.get(12) == [8], reports
++    assert all(reports.get(single) == at_floor for single in FLOOR_BIT_CARRIERS), reports
 +    assert reports.get(9) == [2 * block] and reports.get(11) == [2 * block], reports
 +    assert 10 not in reports, reports
 +    noise = reports.get(FLOOR_NOISE[0], [])
@@ -202,8 +260,67 @@
 +    at_zero = floor_outcome(params, traffic, flat)
 +    assert at_zero != reports
 +    assert at_zero[5] == [8, span] and at_zero[10] == [2 * block]
++    assert all(at_zero[single] == rounds for single in FLOOR_BIT_CARRIERS), at_zero
 +    # at floor 0 the noise before the burst reports too
 +    assert [symbol for symbol in at_zero[FLOOR_NOISE[0]] if symbol < 150 - win], at_zero
++
++
++class StuckFloorModel(Model):
++    """The model with one bit of the floor stuck at 0 or 1, as a mutant would hold it.
++
++    With slot None the bit is stuck in the floor of every block, as in the
++    scheduler's block floor or its selection of the profile's floor. With
++    slot 0 or 1 it is stuck in the blocks of even or odd count only, as in
++    one of the context's two slot floors, which the RTL takes in turn at
++    each block's first read.
++    """
++
++    def __init__(self, params, bit, value, slot=None):
++        super().__init__(params)
++        self.stuck_bit = bit
++        self.stuck_value = value
++        self.stuck_slot = slot
++        self.block_reads = 0
++
++    def _start_block(self, number):
++        waiting = len(self.in_flight)
++        super()._start_block(number)
++        if len(self.in_flight) == waiting:
++            # a skipped block reads nothing and takes no slot
++            return
++        slot = self.block_reads % 2
++        self.block_reads += 1
++        if self.stuck_slot is not None and slot != self.stuck_slot:
++            return
++        for entry in list(self.in_flight)[waiting:]:
++            if self.stuck_value:
++                entry["floor"] |= 1 << self.stuck_bit
++            else:
++                entry["floor"] &= ~(1 << self.stuck_bit)
++
++
++# Cases that check_floor_bits has passed in this process. The sweep takes 120
++# runs of the case, and the model's tests build the case several times; a
++# case that differs in any sample or access is swept again.
++FLOOR_BITS_PASSED = set()
++
++
++def check_floor_bits(params, traffic, accesses):
++    """Each bit of the floor, stuck at 0 and at 1, in every block or in one
++    slot's, changes the reports."""
++    key = (params.win, params.block, params.energy_w, tuple(traffic),
++           tuple(tuple(access) for access in accesses))
++    if key in FLOOR_BITS_PASSED:
++        return
++    reports = floor_outcome(params, traffic, accesses)
++    for slot in (None, 0, 1):
++        for bit in range(params.energy_w):
++            for value in (0, 1):
++                model = StuckFloorModel(params, bit, value, slot)
++                where = "every block" if slot is None else ("even", "odd")[slot] + " blocks"
++                assert floor_outcome(params, traffic, accesses, model) != reports, \
++                    f"floor bit {bit} stuck at {value} in {where} changes no report"
++    FLOOR_BITS_PASSED.add(key)
 +
 +
 +# The launch-edge case: carrier 3 alone at full rate on profile 1, the word
@@ -272,7 +389,7 @@
  # Files
  # -----------------------------------------------------------------------------
  
-@@ -1351,9 +1602,28 @@
+@@ -1351,9 +1719,28 @@
      return (cycle << 56) | (kind << 52) | ((address & 0xFFF) << 32) | (data & 0xFFFFFFFF)
  
  
@@ -303,7 +420,7 @@
      counters = model.counter_words()
      if notes.get("reports_unknown"):
          # backpressure decides which reports are sent and which dropped
-@@ -1379,13 +1649,20 @@
+@@ -1379,13 +1766,20 @@
  
  
  def main():
@@ -327,7 +444,7 @@
      print(f"W {params.win}, METRIC_SHIFT {params.metric_shift}, THR_SHIFT {params.thr_shift}")
      names = ["dropped", "overrun", "queue", "sent", "report_drop", "skipped", "positions",
               "expected"]
-@@ -1394,7 +1671,8 @@
+@@ -1394,7 +1788,8 @@
          if chosen and name not in chosen:
              continue
          case_began = time.time()

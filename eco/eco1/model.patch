@@ -1,5 +1,5 @@
---- a/model/uwd_model.py	2026-12-25 07:02:03.580972146 +0000
-+++ b/model/uwd_model.py	2026-12-25 07:02:03.596069517 +0000
+--- a/model/uwd_model.py	2026-12-25 07:51:21.481798498 +0000
++++ b/model/uwd_model.py	2026-12-25 07:51:21.486860594 +0000
 @@ -72,15 +72,17 @@
  # -----------------------------------------------------------------------------
  
@@ -109,8 +109,8 @@
  
          if closes_run and carrier.run_open:
              self._report(number)
---- a/model/test_model.py	2026-12-25 07:02:03.580924167 +0000
-+++ b/model/test_model.py	2026-12-25 07:02:03.912306573 +0000
+--- a/model/test_model.py	2026-12-25 07:51:21.481653727 +0000
++++ b/model/test_model.py	2026-12-25 07:51:52.793129391 +0000
 @@ -15,6 +15,7 @@
  import gen_cases
  from uwd_model import (CONTROL, CARRIER_EN, PROFILE_SEL, WRITE, Model, Params, Profile, Tile,
@@ -130,7 +130,7 @@
      reference = case_outcome(traffic, accesses, *REFERENCE)
      for timing in TIMINGS:
          assert case_outcome(traffic, accesses, *timing) == reference, (name, timing)
-@@ -569,3 +572,156 @@
+@@ -569,3 +572,169 @@
      assert model.carriers[0].next_end == 1000 + PARAMS.span
      assert model.carriers[0].first
  
@@ -287,3 +287,16 @@
 +    apb = tmp_path / f"{name}.apb.hex"
 +    assert differs_only_in_id("apb", gen_cases.CASES / apb.name, apb)
 +    assert not differs_only_in_id("apb", gen_cases.CASES / apb.name, gen_cases.CASES / apb.name)
++
++
++def test_floor_bits_check_fails_without_bit_rounds():
++    # The generator's check that each floor bit decides a report must fail
++    # on floor/silence without its bit rounds (their floors written as 0)
++    traffic, accesses, _ = gen_cases.case_floor_rules(PARAMS)
++    rounds = {gen_cases.level_energy(PARAMS, gen_cases.FLOOR_BIT_AMPLITUDES[k]) + offset
++              for k, offset in gen_cases.FLOOR_BIT_ROUNDS}
++    for access in accesses:
++        if access[1] == WRITE and access[2] & 0x1F == gen_cases.PROFILE_FLOOR and access[3] in rounds:
++            access[3] = 0
++    with pytest.raises(AssertionError, match="floor bit 1 stuck at 0 in every block"):
++        gen_cases.check_floor_bits(PARAMS, traffic, accesses)
