@@ -265,7 +265,8 @@ R12-2  Removing the balancing delay moves the serious  The freed delay goes back
        not.                                                                                   before
 R12-3  Power split double-counted: 39.19 +    minor    The plan gives 38.87 mW of the tiles'  The sign-off command's ``power_mw``, a goal of the closed
        27.03 mW is 66.22 mW, not 65.90 mW.             own analysis plus 27.03 mW of the      top's configuration (at most 60.0 mW): 58.304 mW,
-                                                       top's cells, and names ``power_mw``.   of which 38.866 mW are the four tiles' own analysis
+                                                       top's cells, and names ``power_mw``.   of which 38.866 mW are the four tiles'
+                                                                                              own analysis
 R12-4  ``scan_en`` reaches about 9,800 pins,  minor    The sinks are recounted on the netlist Recount (run recovery-counts-1): 9,794 ``SCE``     closed
        not 4,943, so its tree needs about              before the tree is sized.              pins, 9,806 sinks with the tiles' and 8 logic
        1,400 cells.                                                                           pins; 1,404 buffers needed. The placed tree:
@@ -306,7 +307,8 @@ R13-2  The reset and ``scan_en`` trees are    serious  A placed sub-tree of at m
        and about 190 ``SCE`` pins are                   and held as the tree's own.            8,135 sinks (release 1.2: 7,955), 27 new cells;
        refused, overload a leaf or get                                                         ``scan_en`` 9,807 sinks (9,618), 28 new cells;
        repair buffers.                                                                         both pass. Flat recovery and removal of the clk
-                                                                                               reset, both corners (``make hutia_uwd_eco1-flat``)
+                                                                                               reset, both corners (``make
+                                                                                               hutia_uwd_eco1-flat``)
 R13-3  New gates on leaf nets break           serious  Each new gate hangs on a band leaf net Flat clock latency report on the ECO (run          closed
        insertion and skew.                              of its unit with room for a load,      eco1-own-3): the 180 new flops at 3.835 to 3.966
                                                         chosen by measured arrival, with one   ns at the slow corner, inside release 1.2's 3.714
@@ -317,9 +319,9 @@ R13-4  The decode is in ``uwd_apb``, and the  serious  ``uwd_apb`` joins the pat
        equivalence claim was false: an                  claim holds with every floor at 0 and  undefined addresses only) on the patched RTL and
        access to 0x11C + 0x20 p ends with               no access to those addresses, ``ID``   on the ECO's netlist (``bench`` and ``gatesim``,
        ``apb_pslverr`` at release 1.2.                  reads aside (Specification, section    run record-1.3); the floor bench's accesses at
-                                                        19).                                   the four floor registers around each reset (``make
-                                                                                               eco1-floor-bench``, which fails on release 1.2's
-                                                                                               RTL)
+                                                        19).                                   the four floor registers around each reset
+                                                                                               (``make eco1-floor-bench``, which fails on
+                                                                                               release 1.2's RTL)
 R13-5  Rerouting moves neighbours and clock   minor    Every clock net whose pins did not     The stage compares every clock net's wires, shape  closed
        trunks.                                          change is held as special wiring       by shape: of 2,885, the 7 taps of the new gates
                                                         while the router works; the new nets   rewired and no other. 478 other nets rewired,
@@ -334,3 +336,4 @@ R13-7  A stage-2 compare loads the partial    minor    Two stage registers of th
                                                                                                run eco1-own-3); the top's worst sign-off setup
                                                                                                slack is unchanged
 ====== ====================================== ======== ====================================== ================================================== ======
+

@@ -1511,7 +1511,7 @@ The runs of 2026-12-25 give these results (*Release 1.3 of Hutia-UWD*):
   eco1-draw2 caught 25 of 30 before the floor/silence case got its bit
   rounds (floors that differ from a word's energy in one bit, so that each
   floor bit stuck at 0 or 1 changes a report); with them, 27 of 30 and 15
-  of 20 (run floor-mutants-2).
+  of 20 (run eco1-draw2-b).
 - The patched model's tests: 59 pass, and the timing test leaves the case
   floor/single out. The generator's check that each of the 40 stuck floor
   bits changes a report of floor/silence fails, as a model test requires,

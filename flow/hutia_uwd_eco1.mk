@@ -6,7 +6,8 @@
 # make rebuilds from the frozen RTL and scripts:
 #   synth    the patched RTL's synthesis by the frozen script: files.synth
 #            of the ECO's configuration, against which equiv proves it
-#   terms    eco/eco1/uwd_eco1_terms.sv synthesised alone, and its cell list
+#   terms    eco/eco1/uwd_eco1_terms.sv synthesised alone (tools/eco.mk), and
+#            its cell list
 #   eco      flow/hutia_uwd_eco1/eco.tcl on release 1.2's final database:
 #            build/hutia_uwd_eco1/results/6_1_fill.odb
 #   final    the flow's report and GDS steps on it: 6_final.odb, .def, .gds,
@@ -15,6 +16,7 @@
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/eco.mk
 
 ECO1_BUILD   = $(ROOT)/build/hutia_uwd_eco1
 ECO1_SYNTH   = $(ECO1_BUILD)/synth
@@ -54,11 +56,7 @@ $(ECO1_STAMPS)/terms.in: FORCE
 
 $(ECO1_TERMS)/cells.tcl: $(ECO1_STAMPS)/terms.in
 	mkdir -p $(ECO1_TERMS)
-	cd $(ROOT) && nice $(GATESYN) --top uwd_eco1_terms --lib $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lef $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef --threads 4 $(addprefix --dont-use ,$(ECO1_DONT_USE)) \
-	  --sdc $(ECO1_TERMS_SDC) --same-polarity -o $(ECO1_TERMS)/terms.v $(ECO1_TERMS_SV) \
-	  > $(ECO1_TERMS)/synth.log 2>&1 || (tail -30 $(ECO1_TERMS)/synth.log; exit 1)
-	grep -E 'FLOW-040|PROOF-001' $(ECO1_TERMS)/synth.log
+	$(call synthesize_cells,uwd_eco1_terms,$(ECO1_TERMS)/terms.v,$(ECO1_TERMS_SDC),$(ECO1_DONT_USE),$(ECO1_TERMS_SV),$(ECO1_TERMS)/synth.log)
 	python3 $(ECO1_HOOKS)/terms_cells.py $(ECO1_TERMS)/terms.v $@
 
 hutia_uwd_eco1-terms: $(ECO1_TERMS)/cells.tcl

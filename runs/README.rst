@@ -90,6 +90,25 @@ draw2-base              hutia_uwd mutants 24/30    n/a       n/a     n/a      n/
 draw2-tile              uwd_tile  mutants 29/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
 draw2-stress            hutia_uwd mutants 26/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
 default-stress          hutia_uwd mutants 29/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+eco1-trial-1            hutia_uwd ECO, routed      n/a       n/a     n/a      n/a      0      n/a          `release-1.3`_
+eco1-trial-2            hutia_uwd ECO, routed      n/a       n/a     n/a      n/a      0      n/a          `release-1.3`_
+eco1-trial-3            hutia_uwd ECO, routed      n/a       n/a     n/a      n/a      0      n/a          `release-1.3`_
+eco1-trial-4            hutia_uwd ECO, routed      n/a       n/a     n/a      n/a      0      n/a          `release-1.3`_
+eco1-trial-5            hutia_uwd ECO, routed      n/a       n/a     n/a      n/a      0      n/a          `release-1.3`_
+eco1-trial-8            hutia_uwd ECO, routed      n/a       n/a     +0.121   n/a      0      n/a          `release-1.3`_
+eco1-full-1             hutia_uwd sign-off (FAIL)  +0.238    0       +0.080   0        0      955,230      `release-1.3`_
+eco1-draw2              hutia_uwd mutants 25/30    n/a       n/a     n/a      n/a      n/a    n/a          `release-1.3`_
+record-1.3              hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0        0      955,030      `release-1.3`_
+eco1-own-3              hutia_uwd own checks       +0.252    0       +0.074   n/a      n/a    n/a          `release-1.3`_
+eco1-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/a      0      n/a          `release-1.3`_
+eco1-draw2-b            hutia_uwd mutants 27/30    n/a       n/a     n/a      n/a      n/a    n/a          `release-1.3`_
+base-draw2              hutia_uwd mutants 26/30    n/a       n/a     n/a      n/a      n/a    n/a          `release-1.3`_
+clean-signoff-7         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `release-1.3`_
+clean-signoff-7         hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0        0      938,615      `release-1.3`_
+clean-signoff-7         hutia_uwd ECO sign-off     +0.238    0       +0.073   0        0      955,030      `release-1.3`_
+release-1.3             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.3`_
+release-1.3             hutia_uwd release (PASS)   +0.238    0       +0.073   0        0      938,615      `release-1.3`_
+release-1.3             hutia_uwd ECO release      +0.238    0       +0.073   0        0      955,030      `release-1.3`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -104,3 +123,4 @@ default-stress          hutia_uwd mutants 29/30    n/a       n/a     n/a      n/
 .. _power-cells: power_cells.rst
 .. _release-1.2: release_1_2.rst
 .. _mutants-draw2: mutants_draw2.rst
+.. _release-1.3: release_1_3.rst

@@ -3,8 +3,9 @@
 # ============================================================================
 # SymbiYosys runs each task of formal/uwd_queue_bound.sby,
 # formal/uwd_sched_read.sby, formal/uwd_tile_reset.sby,
-# formal/uwd_peak_land.sby and formal/uwd_queue_drop.sby in its own folder
-# under build/formal, and
+# formal/uwd_peak_land.sby, formal/uwd_queue_drop.sby,
+# formal/uwd_reset_free.sby, formal/uwd_gate_clock.sby and
+# formal/uwd_live.sby in its own folder under build/formal, and
 # formal/uwd_queue_reach.cpp, built with g++, searches the write queue's
 # reachable states. What each task proves, under which assumptions, and its
 # last result are in Hutia-UWD formal checks.
@@ -24,6 +25,12 @@
 #               undecided, each with the limit that it ran with (hours),
 #               and the two searches of formal/uwd_queue_older.cpp for a
 #               state where mutant 17 chooses differently (undecided).
+#   formal-draw2
+#               the proofs and broken copies that answer the survivors of
+#               the top's second mutant draw (--seed 2): uwd_reset_free.sby,
+#               uwd_gate_clock.sby and uwd_live.sby; fails unless each proof
+#               ends PASS and each broken copy FAIL. The other targets do
+#               not run them.
 #   formal-queue7
 #               plays the case that takes the queue to 7 words from reset
 #               through the top's ports: writes the bench case of
@@ -39,7 +46,7 @@ TOOLS_FORMAL_MK = 1
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-.PHONY: formal formal-bad formal-attempts formal-queue7
+.PHONY: formal formal-bad formal-attempts formal-queue7 formal-draw2
 
 FORMAL_BUILD = $(ROOT)/build/formal
 FORMAL_JOBS  = 4
@@ -74,6 +81,19 @@ FORMAL_SBY_sched = formal/uwd_sched_read.sby
 FORMAL_SBY_tile  = formal/uwd_tile_reset.sby
 FORMAL_SBY_peak  = formal/uwd_peak_land.sby
 FORMAL_SBY_drop  = formal/uwd_queue_drop.sby
+FORMAL_SBY_reset = formal/uwd_reset_free.sby
+FORMAL_SBY_gate  = formal/uwd_gate_clock.sby
+FORMAL_SBY_live  = formal/uwd_live.sby
+
+# The answers to the survivors of the top's second mutant draw (the record
+# Second mutant draw of release 1.2), run by formal-draw2 alone. The miters
+# of uwd_context with uwd_sched took 1,500 s (live live9) and 3,324 s (live
+# live7) with PDR in the runs of 2026-12-25 that the record gives, so the
+# target allows each task FORMAL_DRAW2_S.
+FORMAL_DRAW2_PROOFS = reset+strobe reset+started gate+gate live+pulse live+live9 live+live7
+FORMAL_DRAW2_BAD    = reset+strobe_bad reset+started_bad gate+gate_bad gate+gate_free \
+                      live+pulse_bad live+live9_raw live+live9_bad
+FORMAL_DRAW2_S      = 7200
 
 # Arguments of the explicit-state search: queue entries, occupancy bound.
 # The broken copies: a queue of 6 entries, and a bound of 6.
@@ -165,6 +185,12 @@ formal-bad:
 	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
 	  $(addprefix formal-task-,$(FORMAL_BAD))
 	@cd $(ROOT) && $(call formal_expect,$(FORMAL_BAD),FAIL)
+
+formal-draw2:
+	@mkdir -p $(FORMAL_BUILD)
+	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
+	  FORMAL_TIMEOUT_S=$(FORMAL_DRAW2_S) $(addprefix formal-task-,$(FORMAL_DRAW2_PROOFS) $(FORMAL_DRAW2_BAD))
+	@cd $(ROOT) && $(call formal_expect,$(FORMAL_DRAW2_PROOFS),PASS) && $(call formal_expect,$(FORMAL_DRAW2_BAD),FAIL)
 
 # ------------------------------------------------------------- reproduction
 QUEUE7_BUILD = $(FORMAL_BUILD)/queue7

@@ -1,0 +1,193 @@
+.. ==========================================================================
+.. mutants_draw2.rst  --  the second mutant draw of release 1.2
+.. ==========================================================================
+
+=====================================
+Second mutant draw of release 1.2
+=====================================
+
+Runs of 2026-12-25 on this machine, on release 1.2's RTL (commit ad28e34),
+which no run here changed. Only bench cases, formal checks and this record
+are new. Every sign-off run below used ``-j 4`` or fewer cores.
+
+1 The draw
+==========
+
+The figures 24 of 30 and 13 of 20 of *Release 1.2 of Hutia-UWD*, section 6,
+belong to the top, ``signoff/hutia_uwd.toml``. Run draw2-base repeats that
+draw:
+
+::
+
+    signoff run signoff/hutia_uwd.toml --only design,bench,mutants --seed 2 -j 4
+
+It caught 24 of 30 mutants (80%, bar 85%) and 14 of 20 control mutants
+(70%, bar 70%): the check failed on the first figure, with 12 survivors.
+The release record counts one control mutant fewer caught, and names the
+inverted clock of ``u_preset_carriers_gate`` as survivor 4 of its run, where
+it is survivor 5 here; no list of that run's survivors is kept, so the two
+draws cannot be compared mutant by mutant.
+
+The tile's draw, run draw2-tile (``signoff run signoff/uwd_tile.toml --only
+design,bench,mutants --seed 2 -j 4``), passes: 29 of 30 (96.667%) and 17 of
+20 (85%; one more proved equivalent by the sign-off, one set aside).
+
+2 Survivors of the top and their answers
+========================================
+
+The numbers are those of run draw2-base. A proof task is named as FILE
+TASK of ``tools/formal.mk`` (``make formal-draw2`` runs them all).
+
+======= ========================================= =========================================== ==============================
+Mutant  Place and change                          Why no bench run caught it                  Answer
+======= ========================================= =========================================== ==============================
+1       ``rtl/uwd_queue.sv:64``: entry 1 ignores  It changes the write order only when entry  Listed (section 4)
+        an older word of its carrier in entry 3   3 holds an older word of entry 1's carrier,
+        (``carrier[j] == carrier[k]`` stuck at 0, is blocked by its bank's read, and entry 1
+        copy k = 1, j = 3)                        is free. The scheduler counts commits, not
+                                                  symbols, so by its RTL an output changes
+                                                  only when the older word is a carrier's
+                                                  first word, whose restart then follows the
+                                                  younger word's commit (not proved). No case
+                                                  holds two words of one carrier in the queue
+                                                  with the older one blocked.
+5       ``rtl/uwd_clkgate.sv:13``: the CLK pin of The register ``preset_carriers`` loads at   Proved: ``gate gate``
+        ``u_cfg.u_preset_carriers_gate`` inverted the falling clk edge inside the write's
+                                                  cycle instead of the rising edge that ends
+                                                  it, with the same data; uwd_ingest reads it
+                                                  only with ``preset_strobe``, a cycle later.
+8       ``rtl/uwd_cfg.sv:117``:                   The register loads 0 at the first clk edge  Proved: ``reset strobe``
+        ``u_cfg.preset_strobe`` is never reset    of every reset; its one reader, uwd_ingest,
+                                                  is held in reset meanwhile.
+9       ``rtl/uwd_report.sv:116``: bit 43 of the  Bit 43 is bit 19 of the energy. Only the    New case fullscale: caught
+        FIFO ring's output held at 0              backpressure case stores reports in the
+                                                  ring, and its energies are at most 30,712;
+                                                  2^19 is 524,288.
+11      ``rtl/uwd_tile_tree.sv:46``: bit 0 of a   D_I of phase 1 is off by 1. In the model,   New case fullscale: caught
+        partial sum of ``u_tile1``'s D_I tree     the earlier cases' 209 phase-1 reports have
+        inverted                                  \|D\| of 1,620 or more, and D_I + 1 or
+                                                  D_I - 1 moves the offset code of 3 of them;
+                                                  with the mutant's sign every run passed.
+24      ``rtl/uwd_context.sv:128``: ``live[9]``   The landing stage is live whenever its      Proved: ``live live9`` with
+        stuck at 1 in stage 10's cancel           carrier is enabled: it differs only for a   ``live pulse``
+                                                  carrier enabled again within 10 cycles of
+                                                  its disable. APB accesses reach the clk
+                                                  domain at least 12 cycles apart.
+92      ``rtl/uwd_sched.sv:124``: one flop of     It loads 0 at the first clk edge of every   Proved: ``reset started``
+        ``u_sched.started`` is never reset        reset, since ``carrier_enable`` is 0 in
+                                                  reset; every other flop of uwd_sched is
+                                                  held in reset meanwhile.
+93      ``rtl/uwd_cfg.sv:393``: bit 17 of         The counter differs from the 131,073rd      Listed: long counter
+        ``REPORTS_SENT`` stuck at 0 in its        report on. The largest case makes 44.
+        increment
+101     ``rtl/uwd_context.sv:128``: ``live[7]``   As mutant 24, for stage 8.                  Proved: ``live live7`` with
+        stuck at 1 in stage 8's cancel                                                        ``live pulse``
+102     ``rtl/uwd_apb.sv:105``: ``apb_psel``      ``apb_prdata`` reads 0 between transfers    Listed: unspecified value
+        taken as 1 for ``apb_prdata`` in the      while the clk domain is in reset or the
+        state IDLE                                address is undefined. The bench samples it
+                                                  only with ``apb_pready``.
+103     ``rtl/uwd_queue.sv:64``: entry 4's view   It changes the choice only when entries 4   Listed (section 4)
+        of entry 7's age inverted                 and 7 hold words of one carrier. Entry 7
+        (``older[31]``)                           takes a word only when entries 0 to 6 are
+                                                  full (case queue7), and no case then holds
+                                                  a word of that carrier in entry 4.
+109     ``rtl/uwd_queue.sv:65``: entry 6 never    The case queue7 places a word in entry 6,   New case stress7: caught
+        eligible                                  but its carrier sends no more words, so the
+                                                  word that stays changes no output.
+======= ========================================= =========================================== ==============================
+
+3 Runs
+======
+
+The new bench run ``+test=queue7 +then=backpressure
++cases=tests/cases/stress/`` plays the cases stress7 and fullscale
+(*Testbench cases*). To stay within the sign-off's 12 runs, the runs
+``+test=adaptive`` and ``+test=overrun`` became one run, ``+test=adaptive
++then=overrun``, which passes.
+
+=================== ====================================================== ==========================================
+Run                 Command                                                Result
+=================== ====================================================== ==========================================
+draw2-base          ``--only design,bench,mutants --seed 2 -j 4``, release mutants FAIL: 24 of 30 (80%), 14 of 20
+                    1.2's bench                                            (70%); bench 16 of 16 items, 31 s
+draw2-tile          ``signoff/uwd_tile.toml``, the same options            mutants PASS: 29 of 30 (96.667%), 17 of 20
+                                                                           (85%); survivors 2, 91, 96, 103
+draw2-stress        as draw2-base, with the new run                        mutants PASS: 26 of 30 (86.667%), 15 of 20
+                                                                           (75%); survivors 1, 5, 8, 24, 92, 93, 101,
+                                                                           102, 103; 9, 11 and 109 caught by the new
+                                                                           run
+default-stress      ``--only design,bench,coverage,mutants -j 3``, the     PASS: 29 of 30 (96.667%), 19 of 20 (95%,
+                    default draw with the new run                          1 set aside), survivors 4 and 110, as at
+                                                                           the release; lines 99.237% (910 of 917),
+                                                                           branches 98.071% (305 of 311); the 12
+                                                                           runs simulate in 7.8 s together
+draw2-final         as draw2-stress (``-j 3``), after the last edits       as draw2-stress
+default-final       as default-stress, after the last edits                as default-stress; the 12 runs simulate in
+                                                                           7.7 s together
+model               ``make model``                                         48 passed in 48 s
+lock                ``signoff lock`` beside the specification's lock       LOCK PASS: 0 of 55 locked files changed
+=================== ====================================================== ==========================================
+
+The last edits changed comments and assertions of ``model/gen_cases.py``
+and documents; the case files of runs draw2-final and default-final are
+byte for byte those of draw2-stress. In run default-final the new run took
+0.26 s and ``+test=adaptive +then=overrun`` 0.63 s.
+
+Formal tasks, run formal-draw2 (``make formal-draw2``, four solver
+processes at once; times from ``build/formal/*.result``):
+
+==================== ====== ======= =======================================================================
+Task                 Result Time    What it shows
+==================== ====== ======= =======================================================================
+reset strobe         PASS   1 s     ``preset_strobe`` equal in the miter of uwd_cfg while the reset is high
+reset strobe_bad     FAIL   2 s     compared in later resets too: fails at step 6, as it must
+reset started        PASS   6 s     ``started`` equal in the miter of uwd_sched while the reset is high
+reset started_bad    FAIL   7 s     compared in later resets too: fails at step 9, as it must
+gate gate            PASS   2 s     ``preset_carriers`` equal in the miter of uwd_cfg whenever
+                                    ``preset_strobe`` is 1; a step is a quarter clk period
+gate gate_bad        FAIL   2 s     compared at every step: fails at step 24, as it must
+gate gate_free       FAIL   1 s     without the crossing's data rules: fails at step 26, as it must
+live pulse           PASS   74 s    two clocks: accesses from APB reach the clk domain at least 12 clk
+                                    cycles apart
+live pulse_bad       FAIL   32 s    a spacing of 20: fails at step 303 (1.25 ns a step), as it must
+live live9           PASS   1,500 s every output of uwd_context equal with stage 10's cancel removed (the
+                                    earlier run; the task's re-run in run formal-draw2 had not ended
+                                    when this record was written)
+live live7           PASS   2,348 s the same with stage 8's cancel removed
+live live9_raw       FAIL   3 s     live[10] itself compared: fails at step 4, as it must
+live live9_bad       FAIL   5 s     a disable of 8 cycles, scheduler state cut free: fails at step 39
+==================== ====== ======= =======================================================================
+
+Runs of the same tasks before these gave the same results, with live
+live7 in 3,324 s and live live9 in 1,500 s. A proof of a spacing of 16
+cycles (a copy of the task pulse) passed in 304 s; with a spacing of 20
+the task fails, so the handshake keeps 16 to 19 cycles between accesses.
+The tasks live live9 and live live7 assume 12.
+
+The structural checks of each script (which cells read the mutated
+register, which flops are held in reset) are in the headers of the
+harnesses ``formal/uwd_formal_reset_free.sv``,
+``formal/uwd_formal_gate_clock.sv`` and ``formal/uwd_formal_live.sv``, with
+the assumptions of each model.
+
+4 Open
+======
+
+- Mutants 1 and 103 stay survivors, as mutant 17 of the first draw
+  (*Hutia-UWD formal checks*, section 5.1). Each needs two words of one
+  carrier held in given entries of the write queue. A younger word
+  arrives at least 4 cycles after the older one, and the port carries no
+  other word meanwhile, so the older word must wait through cycles with no
+  write; for mutant 103's entry 7, with the queue at its bound of 7. No
+  bench case reaches such a state, and no search was run for one: the
+  state search of section 7 keeps no entry numbers.
+- Mutant 93 needs 131,073 reports: at one report in 24 cycles, about 3.1
+  million clk cycles, over 2 minutes of bench time against the 40 s that
+  all runs share.
+- Mutant 102 changes ``apb_prdata`` only outside the last access cycle of
+  a read, where the Interface, section 5, leaves its value unspecified. No
+  proof can replace it: the port's value does change.
+- The tile's survivors of run draw2-tile (2: the SCE pin of the profile
+  delay's gate inverted; 91 and 103: ``sample_position`` in its in_first
+  multiplexer; 96: ``stage0_valid`` never reset) were not studied; the
+  tile's draw passes.
