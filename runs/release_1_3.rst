@@ -17,7 +17,7 @@ final DEF is release 1.1's (SHA-256 1f73c4c1...).
 
 Release 1.3 is commit c8c8fec, built and signed off from a fresh clone
 (section 1); the documents of the release follow it. One make file changed
-after it: the gatesyn command of the ECO's terms moved into ``tools/eco.mk``
+after it: the synthesis command of the ECO's terms moved into ``tools/eco.mk``
 (commit 61870a8); the terms' netlist, the ECO stage's inputs and the final
 DEF (SHA-256 2aa9d7f2...) came out the same.
 
