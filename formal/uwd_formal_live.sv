@@ -191,8 +191,10 @@ module uwd_formal_live (
     .land_not_following  (gold_outputs[6]),
     .land_carrier        (gold_outputs[10:7]),
     .land_symbol         (gold_outputs[34:11]),
-    .land_threshold      (gold_outputs[50:35]),
-    .live                (gold_live)
+    .land_threshold      (gold_outputs[50:35])
+`ifdef UWD_FORMAL_LIVE_RAW
+   ,.live                (gold_live)
+`endif
   );
 
   uwd_context_mutant u_mutant (
@@ -217,8 +219,10 @@ module uwd_formal_live (
     .land_not_following  (mutant_outputs[6]),
     .land_carrier        (mutant_outputs[10:7]),
     .land_symbol         (mutant_outputs[34:11]),
-    .land_threshold      (mutant_outputs[50:35]),
-    .live                (mutant_live)
+    .land_threshold      (mutant_outputs[50:35])
+`ifdef UWD_FORMAL_LIVE_RAW
+   ,.live                (mutant_live)
+`endif
   );
 
   // ------------------------------------------------------------ assertion

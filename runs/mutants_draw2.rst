@@ -81,7 +81,8 @@ Mutant  Place and change                          Why no bench run caught it    
         ``REPORTS_SENT`` stuck at 0 in its        report on. The largest case makes 44.
         increment
 101     ``rtl/uwd_context.sv:128``: ``live[7]``   As mutant 24, for stage 8.                  Proved: ``live live7`` with
-        stuck at 1 in stage 8's cancel                                                        ``live pulse``
+        stuck at 1 in stage 8's cancel                                                        ``live pulse`` (section 3:
+                                                                                              its last run timed out)
 102     ``rtl/uwd_apb.sv:105``: ``apb_psel``      ``apb_prdata`` reads 0 between transfers    Listed: unspecified value
         taken as 1 for ``apb_prdata`` in the      while the clk domain is in reset or the
         state IDLE                                address is undefined. The bench samples it
@@ -133,36 +134,38 @@ and documents; the case files of runs draw2-final and default-final are
 byte for byte those of draw2-stress. In run default-final the new run took
 0.26 s and ``+test=adaptive +then=overrun`` 0.63 s.
 
-Formal tasks, run formal-draw2 (``make formal-draw2``, four solver
-processes at once; times from ``build/formal/*.result``):
+Formal tasks, from ``tools/formal.mk`` (``make formal-draw2`` runs them
+all, four solver processes at once; times from ``build/formal/*.result``
+of the last run of each task on the files as committed):
 
-==================== ====== ======= =======================================================================
-Task                 Result Time    What it shows
-==================== ====== ======= =======================================================================
-reset strobe         PASS   1 s     ``preset_strobe`` equal in the miter of uwd_cfg while the reset is high
-reset strobe_bad     FAIL   2 s     compared in later resets too: fails at step 6, as it must
-reset started        PASS   6 s     ``started`` equal in the miter of uwd_sched while the reset is high
-reset started_bad    FAIL   7 s     compared in later resets too: fails at step 9, as it must
-gate gate            PASS   2 s     ``preset_carriers`` equal in the miter of uwd_cfg whenever
-                                    ``preset_strobe`` is 1; a step is a quarter clk period
-gate gate_bad        FAIL   2 s     compared at every step: fails at step 24, as it must
-gate gate_free       FAIL   1 s     without the crossing's data rules: fails at step 26, as it must
-live pulse           PASS   74 s    two clocks: accesses from APB reach the clk domain at least 12 clk
-                                    cycles apart
-live pulse_bad       FAIL   32 s    a spacing of 20: fails at step 303 (1.25 ns a step), as it must
-live live9           PASS   1,500 s every output of uwd_context equal with stage 10's cancel removed (the
-                                    earlier run; the task's re-run in run formal-draw2 had not ended
-                                    when this record was written)
-live live7           PASS   2,348 s the same with stage 8's cancel removed
-live live9_raw       FAIL   3 s     live[10] itself compared: fails at step 4, as it must
-live live9_bad       FAIL   5 s     a disable of 8 cycles, scheduler state cut free: fails at step 39
-==================== ====== ======= =======================================================================
+==================== ======= ======= ======================================================================
+Task                 Result  Time    What it shows
+==================== ======= ======= ======================================================================
+reset strobe         PASS    1 s     ``preset_strobe`` equal in the miter of uwd_cfg while the reset is high
+reset strobe_bad     FAIL    2 s     compared in later resets too: fails at step 6, as it must
+reset started        PASS    6 s     ``started`` equal in the miter of uwd_sched while the reset is high
+reset started_bad    FAIL    7 s     compared in later resets too: fails at step 9, as it must
+gate gate            PASS    1 s     ``preset_carriers`` equal in the miter of uwd_cfg whenever
+                                     ``preset_strobe`` is 1; a step is a quarter clk period
+gate gate_bad        FAIL    2 s     compared at every step: fails at step 24, as it must
+gate gate_free       FAIL    2 s     without the crossing's data rules: fails at step 26, as it must
+live pulse           PASS    78 s    two clocks: accesses from APB reach the clk domain at least 12 clk
+                                     cycles apart
+live pulse_bad       FAIL    34 s    a spacing of 20: fails at step 303 (1.25 ns a step), as it must
+live live9           PASS    2,062 s every output of uwd_context equal with stage 10's cancel removed
+live live7           TIMEOUT 7,200 s the same with stage 8's cancel removed: undecided in this run
+live live9_raw       FAIL    4 s     live[10] itself compared: fails at step 4, as it must
+live live9_bad       FAIL    6 s     a disable of 8 cycles, scheduler state cut free: fails at step 39
+==================== ======= ======= ======================================================================
 
-Runs of the same tasks before these gave the same results, with live
-live7 in 3,324 s and live live9 in 1,500 s. A proof of a spacing of 16
-cycles (a copy of the task pulse) passed in 304 s; with a spacing of 20
-the task fails, so the handshake keeps 16 to 19 cycles between accesses.
-The tasks live live9 and live live7 assume 12.
+The PDR runs of the two miters vary in time. live live7 passed twice
+earlier that day: in 3,324 s on the same model, and in 2,348 s on a copy
+that also exposed the context's stage flags as unused ports; live live9
+passed in 1,500 s earlier and ran past 7,200 s on that copy. Its PASS on
+the committed files is the run above. A proof of a spacing of 16 cycles (a
+copy of the task pulse) passed in 304 s; with a spacing of 20 the task
+fails, so the handshake keeps 16 to 19 cycles between accesses. The tasks
+live live9 and live live7 assume 12.
 
 The structural checks of each script (which cells read the mutated
 register, which flops are held in reset) are in the headers of the
@@ -173,6 +176,10 @@ the assumptions of each model.
 4 Open
 ======
 
+- The task live live7 (mutant 101) passed twice and timed out at 7,200 s
+  in its last run, on the committed files (section 3). ``make
+  formal-draw2`` allows each task 14,400 s; no run of the target with that
+  limit has been made.
 - Mutants 1 and 103 stay survivors, as mutant 17 of the first draw
   (*Hutia-UWD formal checks*, section 5.1). Each needs two words of one
   carrier held in given entries of the write queue. A younger word

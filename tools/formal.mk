@@ -87,13 +87,14 @@ FORMAL_SBY_live  = formal/uwd_live.sby
 
 # The answers to the survivors of the top's second mutant draw (the record
 # Second mutant draw of release 1.2), run by formal-draw2 alone. The miters
-# of uwd_context with uwd_sched took 1,500 s (live live9) and 3,324 s (live
-# live7) with PDR in the runs of 2026-12-25 that the record gives, so the
-# target allows each task FORMAL_DRAW2_S.
+# of uwd_context with uwd_sched took 1,500 to 2,062 s (live live9) and 2,348
+# to 3,324 s (live live7) with PDR in the runs of 2026-12-25 that the record
+# gives, and each also ran past 7,200 s once, so the target allows each task
+# FORMAL_DRAW2_S.
 FORMAL_DRAW2_PROOFS = reset+strobe reset+started gate+gate live+pulse live+live9 live+live7
 FORMAL_DRAW2_BAD    = reset+strobe_bad reset+started_bad gate+gate_bad gate+gate_free \
                       live+pulse_bad live+live9_raw live+live9_bad
-FORMAL_DRAW2_S      = 7200
+FORMAL_DRAW2_S      = 14400
 
 # Arguments of the explicit-state search: queue entries, occupancy bound.
 # The broken copies: a queue of 6 entries, and a bound of 6.

@@ -66,7 +66,9 @@ the sign-off figures.
     random cycles.
   - Mutant survivors: release 1.2's second draw leaves 1, 5, 8, 24, 92, 93,
     101, 102 and 103, each answered by a proof or listed with its reason in
-    *Second mutant draw of release 1.2*; the revision's default draw leaves
+    *Second mutant draw of release 1.2*; the proof for 101 (formal task
+    `live live7`) passed twice earlier but timed out at 7,200 s on the
+    committed files, so 101 stays undecided; the revision's default draw leaves
     96 (no case presets an enabled carrier 7 with a run open).
   - The floor's accesses around the resets run in a second bench, which the
     sign-off command plays only in coverage and mutants; make and CI run it
