@@ -109,6 +109,11 @@ clean-signoff-7         hutia_uwd ECO sign-off     +0.238    0       +0.073   0 
 release-1.3             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.3`_
 release-1.3             hutia_uwd release (PASS)   +0.238    0       +0.073   0        0      938,615      `release-1.3`_
 release-1.3             hutia_uwd ECO release      +0.238    0       +0.073   0        0      955,030      `release-1.3`_
+eco1-function-3         hutia_uwd ECO bench (PASS) n/a       n/a     n/a      n/a      n/a    n/a          `release-1.3`_
+handoff-1.3             hutia_uwd hand-off (PASS)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.3`_
+draw2-final             hutia_uwd mutants 26/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+default-final           hutia_uwd mutants 29/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+formal-draw2            hutia_uwd formal (1 open)  n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
