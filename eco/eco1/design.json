@@ -53,7 +53,8 @@
     "inc": [],
     "data": [
       "build/hutia_uwd_eco1/cases",
-      "tests/cases/floor"
+      "tests/cases/floor",
+      "tests/cases/preset"
     ],
     "seconds": 40,
     "plusargs": [
@@ -62,13 +63,13 @@
       "+test=aligned +then=offsets +cases=build/hutia_uwd_eco1/cases/",
       "+test=staggered +then=adaptive +cases=build/hutia_uwd_eco1/cases/",
       "+test=config +cases=build/hutia_uwd_eco1/cases/",
-      "+test=backpressure +cases=build/hutia_uwd_eco1/cases/",
       "+test=wrap +then=overrun +cases=build/hutia_uwd_eco1/cases/",
-      "+test=silence +cases=build/hutia_uwd_eco1/cases/",
+      "+test=silence +then=backpressure +cases=build/hutia_uwd_eco1/cases/",
       "+test=silence +cases=build/hutia_uwd_eco1/cases/masked14/",
       "+test=queue7 +then=backpressure +cases=build/hutia_uwd_eco1/cases/stress/",
       "+test=reset +cases=build/hutia_uwd_eco1/cases/",
-      "+test=single +then=silence +cases=tests/cases/floor/"
+      "+test=single +then=silence +cases=tests/cases/floor/",
+      "+test=wrap +cases=tests/cases/preset/"
     ]
   },
   "spec": "doc/specification.rst",
