@@ -1,28 +1,6 @@
 # ============================================================================
-# eco.tcl  --  revision 0x02 as an ECO on the routed release 1.2 top
+# eco.tcl  --  revision 0x02 as an ECO on release 1.2's top
 # ============================================================================
-
-# Adds the energy floor's cells (uwd_eco1_terms, synthesised alone) to the
-# routed release 1.2 top, with every existing cell locked where it stands:
-#   cells    the terms' cells, registers and gates named as in the patched
-#            RTL's synthesis, every other new cell prefixed eco1_
-#   terms    the read leg, the ID bits, the decode and the floor compare go
-#            behind the existing D inputs and decode net; nothing is removed
-#   place    each new cell at the mean of its neighbours, then legalised
-#            into the free sites with the existing cells locked
-#   clock    each new gate hangs on a band leaf net of its unit with room
-#            for a load, chosen by arrival; behind it a root buffer and
-#            leaf buffers of at most 8 flops, as the unit's gated trees
-#   trees    the new RESET_B and SCE pins get placed fan-out-8 sub-trees
-#            from each tree's root buffer, marked dont_touch like the trees
-#   scan     each unit's new flops join the clk chain link nearest them
-#   repair   design and hold repair on the new nets only: every existing
-#            cell, every clock net and the trees are dont_touch
-#   route    the touched nets lose their wires, then global and detailed
-#            routing; fill; the clock nets' wires are compared with the
-#            start's
-# Results (ECO_OUT): 6_1_fill.odb and .sdc for the flow's finish step, and
-# reports eco_*.txt.
 
 set platform $::env(PLATFORM_DIR)
 set out      $::env(ECO_OUT)
@@ -258,7 +236,7 @@ proc q_net {register} {
     }
     if {[llength $found] != 1} { fail "[llength $found] cells are the register $register" }
     set it [[lindex $found 0] findITerm Q]
-    if {[$it getNet] eq "NULL"} { fail "$pattern has no output net" }
+    if {[$it getNet] eq "NULL"} { fail "$register has no output net" }
     return [$it getNet]
 }
 set port [dict create]
@@ -300,7 +278,6 @@ dict set port profile_word_n [[$nand findITerm Y] getNet]
 dict set port upper_zero     [[$nand findITerm A] getNet]
 dict set port address_7_n    [[$nand findITerm C] getNet]
 dict set port address_8      [[$nand findITerm D] getNet]
-foreach {name net} [list upper_zero [dict get $port upper_zero] address_8 [dict get $port address_8]] {}
 note "decode: _27748_ inputs A [[dict get $port upper_zero] getName], C [[dict get $port address_7_n] getName], D [[dict get $port address_8] getName]"
 
 # ------------------------------------------------------------- the new cells
