@@ -16,9 +16,11 @@ include $(ROOT)/tools/formal.mk
 include $(ROOT)/tools/sizes.mk
 include $(ROOT)/eco/eco1.mk
 include $(ROOT)/flow/hutia_uwd_eco1.mk
+include $(ROOT)/flow/eco2.mk
+include $(ROOT)/tools/spares.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence ci-rtl
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
 .PHONY: power-breakdown power-breakdown-bad
 .DEFAULT_GOAL := all
 
@@ -30,6 +32,7 @@ model:
 
 cases:
 	cd $(ROOT) && python3 model/gen_cases.py
+	cd $(ROOT) && python3 model/gen_preset_case.py
 
 # ------------------------------------------------------------- function
 function:
@@ -75,7 +78,8 @@ ci-rtl:
 # Every level from the RTL to GDS, tile first, then the sign-off command on
 # each and the project's own checks. A failure is the next work: make -k
 # runs the rest and lists every miss.
-signoff: signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 own-checks own-checks-bad own-checks-eco1
+signoff: signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 \
+         own-checks own-checks-bad own-checks-eco1 own-checks-eco2
 
 signoff-uwd_tile:
 	$(MAKE) -C $(ROOT) uwd_tile-final uwd_tile-abstract
@@ -89,6 +93,16 @@ signoff-hutia_uwd: signoff-uwd_tile
 signoff-hutia_uwd_eco1: signoff-hutia_uwd
 	$(MAKE) -C $(ROOT) eco1-sources hutia_uwd_eco1-final
 	cd $(ROOT) && signoff run signoff/hutia_uwd_eco1.toml -j 8
+
+# Release 1.4: the spare clusters of both levels (flow/eco2.mk), the tile
+# first, whose eco2 views and GDS the top's configuration takes
+signoff-uwd_tile_eco2: signoff-uwd_tile
+	$(MAKE) -C $(ROOT) uwd_tile_eco2-final uwd_tile_eco2-abstract
+	cd $(ROOT) && signoff run signoff/uwd_tile_eco2.toml -j 8
+
+signoff-hutia_uwd_eco2: signoff-uwd_tile_eco2 signoff-hutia_uwd_eco1
+	$(MAKE) -C $(ROOT) hutia_uwd_eco2-final
+	cd $(ROOT) && signoff run signoff/hutia_uwd_eco2.toml -j 8
 
 own-checks:
 	$(MAKE) -C $(ROOT) uwd_tile-slice uwd_tile-utilization TILE_STAGE=6_final

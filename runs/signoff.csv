@@ -43,3 +43,17 @@ uwd_tile,setup_slack_ns,1.39368
 uwd_tile,synth_cells,14724
 uwd_tile,timed_endpoints,7790
 uwd_tile,wire_length_um,724139
+uwd_tile-eco2,bench_cycles,35643
+uwd_tile-eco2,bench_sustained_pct,100
+uwd_tile-eco2,cell_area_um2,272777
+uwd_tile-eco2,core_area_um2,531490
+uwd_tile-eco2,die_area_um2,540374
+uwd_tile-eco2,excepted_endpoints,0
+uwd_tile-eco2,exceptions,4
+uwd_tile-eco2,hold_slack_ns,0.056983
+uwd_tile-eco2,period_ns,7.5
+uwd_tile-eco2,power_mw,9.71858
+uwd_tile-eco2,setup_slack_ns,1.39393
+uwd_tile-eco2,synth_cells,14724
+uwd_tile-eco2,timed_endpoints,7790
+uwd_tile-eco2,wire_length_um,727471

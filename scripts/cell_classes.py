@@ -21,6 +21,8 @@ A cell falls into the first class whose rule it meets:
   tie           the Liberty cell has outputs and no input (sg13g2_tiehi,
                 sg13g2_tielo): synthesis's and those that the floorplan's
                 tie repair and placement make, named after their loads.
+  spare         a cell named spare_*: the spare clusters of the eco2 stage,
+                their tie cells included (architecture, Release 1.4)
   added         a cell that an ECO added from its own synthesis, named in
                 the file that --added gives for the level (the ECO stage's
                 list of its terms' cells)
@@ -102,6 +104,7 @@ CLASSES = (
     ("hook", "hook buffers"),
     ("antenna", "antenna diodes"),
     ("tie", "tie cells"),
+    ("spare", "spare clusters"),
     ("tap", "tap cells"),
     ("fill", "fill cells"),
     ("macro", "macros"),
@@ -376,6 +379,8 @@ def classify(components, nets, synth, lef, liberty, clock_ports, where, added=fr
             found = "tap"
         elif kind == "CORE ANTENNACELL":
             found = "antenna"
+        elif name.startswith("spare_"):
+            found = "spare"
         elif lib is not None and lib["out"] and not lib["in"]:
             found = "tie"
         elif name in synth:
