@@ -237,7 +237,14 @@ class Tracer:
     def chain_ends(self):
         """Every element that a chain must hold: scan flops and blocks' chains."""
         ends = set()
+        self.spares = 0
         for cell, name, pins in self.module.instances:
+            # spare flops (spare_*, architecture, Release 1.4) stand on no
+            # chain: their scan input and enable are tied low until a
+            # metal-only change takes them
+            if (SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)) and name.startswith("spare_"):
+                self.spares += 1
+                continue
             if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
                 ends.add(name)
             elif cell in self.modules:
@@ -293,6 +300,8 @@ def trace_all(top, paths):
 
     # Every flop, and every chain of a block, on exactly one chain
     missing = sorted(tracer.chain_ends() - on_chains)
+    if tracer.spares:
+        print(f"{top}: {tracer.spares} spare flops on no chain, as their ties hold them")
     if missing:
         raise SystemExit(f"{top}: {len(missing)} flops or block chains on no chain, such as {missing[:3]}")
     return chains
