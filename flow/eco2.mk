@@ -39,13 +39,16 @@ T2_THREADS = 4
 # The functional mode's sign-off constraints, by which the stage finds the
 # nets that clusters keep clear of and measures what the spares moved
 T2_TIMING_SDC = constraints/uwd_tile_func.sdc
+# The tile's release sign-off run (make signoff-uwd_tile), whose parasitics
+# give the slack by which the stage keeps clusters clear of nets
+T2_SIGNOFF_SPEF = $(ROOT)/build/signoff/uwd_tile/parasitics
 
 .PHONY: uwd_tile_eco2-spares uwd_tile_eco2-final uwd_tile_eco2-abstract
 
 $(T2_STAMPS)/spares.in: $(T2_BASE)/6_final.odb FORCE
 	@mkdir -p $(T2_STAMPS)
 	@echo "$(ECO2_SETTINGS); threads $(T2_THREADS)" > $@.settings
-	$(call stamp,$@,$@.settings $(T2_BASE)/6_final.odb $(T2_BASE)/6_final.sdc $(addprefix $(ROOT)/,$(T2_TIMING_SDC)) $(ECO2_HOOKS)/uwd_tile.json \
+	$(call stamp,$@,$@.settings $(T2_BASE)/6_final.odb $(T2_BASE)/6_final.sdc $(addprefix $(ROOT)/,$(T2_TIMING_SDC)) $(T2_SIGNOFF_SPEF)/slow_1p08V_125C.spef $(T2_SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(ECO2_HOOKS)/uwd_tile.json \
 	  $(ECO2_FILES) $(ROOT)/flow/uwd_tile/fastroute.tcl)
 
 $(T2_RESULTS)/6_1_fill.odb: THREADS = $(T2_THREADS)
@@ -55,6 +58,7 @@ $(T2_RESULTS)/6_1_fill.odb: $(T2_STAMPS)/spares.in
 	  ECO2_OUT=$(T2_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR_IHP) ECO2_SETTINGS=$(ECO2_HOOKS)/uwd_tile.json \
 	  ECO2_SLOW_LIBS= ECO2_FAST_LIBS= \
 	  ECO2_BASE_ODB=$(T2_BASE)/6_final.odb ECO2_BASE_SDC=$(T2_BASE)/6_final.sdc ECO2_TIMING_SDC="$(T2_TIMING_SDC)" \
+	  ECO2_SIGNOFF_SPEF_SLOW=$(T2_SIGNOFF_SPEF)/slow_1p08V_125C.spef ECO2_SIGNOFF_SPEF_FAST=$(T2_SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  ECO2_PLANNER=$(ECO2_HOOKS)/plan.py ECO2_CELL_LEF=$(ECO2_CELL_LEF) ECO2_FASTROUTE=$(ROOT)/flow/uwd_tile/fastroute.tcl \
 	  ECO2_NET_LAYERS=$(ECO2_NET_LAYERS) ECO2_ALLOWED_SHAPES="$(ECO2_ALLOWED)" ECO2_FILL_CELLS="$(ECO2_FILL)")
 	cat $(T2_RESULTS)/spares_report.txt
@@ -101,6 +105,8 @@ H2_STAMPS  = $(H2_BUILD)/stamps
 H2_BASE    = $(ROOT)/build/hutia_uwd_eco1/results
 H2_THREADS = 6
 H2_TIMING_SDC = constraints/hutia_uwd_func.sdc constraints/hutia_uwd.sdc
+# Revision 0x02's release sign-off run (make signoff-hutia_uwd_eco1)
+H2_SIGNOFF_SPEF = $(ROOT)/build/signoff/hutia_uwd-eco1/parasitics
 H2_VIEW_FILES = $(T2_VIEWS)/uwd_tile.lef $(foreach corner,slow typ fast,$(T2_VIEWS)/uwd_tile_$(corner).lib)
 
 .PHONY: hutia_uwd_eco2-spares hutia_uwd_eco2-final
@@ -108,7 +114,7 @@ H2_VIEW_FILES = $(T2_VIEWS)/uwd_tile.lef $(foreach corner,slow typ fast,$(T2_VIE
 $(H2_STAMPS)/spares.in: $(H2_BASE)/6_final.odb $(T2_VIEWS)/READY FORCE
 	@mkdir -p $(H2_STAMPS)
 	@echo "$(ECO2_SETTINGS); threads $(H2_THREADS)" > $@.settings
-	$(call stamp,$@,$@.settings $(H2_BASE)/6_final.odb $(H2_BASE)/6_1_fill.sdc $(addprefix $(ROOT)/,$(H2_TIMING_SDC)) $(ECO2_HOOKS)/hutia_uwd.json \
+	$(call stamp,$@,$@.settings $(H2_BASE)/6_final.odb $(H2_BASE)/6_1_fill.sdc $(addprefix $(ROOT)/,$(H2_TIMING_SDC)) $(H2_SIGNOFF_SPEF)/slow_1p08V_125C.spef $(H2_SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(ECO2_HOOKS)/hutia_uwd.json \
 	  $(ECO2_FILES) $(ROOT)/flow/hutia_uwd/fastroute.tcl $(H2_VIEW_FILES))
 
 $(H2_RESULTS)/6_1_fill.odb: THREADS = $(H2_THREADS)
@@ -119,6 +125,7 @@ $(H2_RESULTS)/6_1_fill.odb: $(H2_STAMPS)/spares.in
 	  ECO2_SLOW_LIBS="$(PLATFORM_DIR_IHP)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(T2_VIEWS)/uwd_tile_slow.lib" \
 	  ECO2_FAST_LIBS="$(PLATFORM_DIR_IHP)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(T2_VIEWS)/uwd_tile_fast.lib" \
 	  ECO2_BASE_ODB=$(H2_BASE)/6_final.odb ECO2_BASE_SDC=$(H2_BASE)/6_1_fill.sdc ECO2_TIMING_SDC="$(H2_TIMING_SDC)" \
+	  ECO2_SIGNOFF_SPEF_SLOW=$(H2_SIGNOFF_SPEF)/slow_1p08V_125C.spef ECO2_SIGNOFF_SPEF_FAST=$(H2_SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  ECO2_PLANNER=$(ECO2_HOOKS)/plan.py ECO2_CELL_LEF=$(ECO2_CELL_LEF) ECO2_FASTROUTE=$(ROOT)/flow/hutia_uwd/fastroute.tcl \
 	  ECO2_NET_LAYERS=$(ECO2_NET_LAYERS) ECO2_ALLOWED_SHAPES="$(ECO2_ALLOWED)" ECO2_FILL_CELLS="$(ECO2_FILL)")
 	cat $(H2_RESULTS)/spares_report.txt
@@ -239,3 +246,23 @@ eco2-pictures: $(H2_RESULTS)/6_final.odb
 	python3 $(ECO2_HOOKS)/picture.py $(H2_RESULTS)/6_final.def $(H2_BUILD)/pictures/hutia_uwd_eco2_spares.png 0.4 \
 	  $(ECO2_CELL_LEF) $(PLATFORM_DIR_IHP)/lef/$(SRAM_NAME).lef $(T2_VIEWS)/uwd_tile.lef
 	python3 $(ECO2_HOOKS)/picture.py $(T2_RESULTS)/6_final.def $(H2_BUILD)/pictures/uwd_tile_eco2_spares.png 1.0 $(ECO2_CELL_LEF)
+
+# ------------------------------------------------------------- excerpts
+# The stage's reports, histograms, spare check reports and spare maps of
+# both levels into runs/excerpts, each under a line that names its source:
+# make eco2-excerpts EXCERPT_RUN=NAME
+.PHONY: eco2-excerpts
+eco2-excerpts:
+	test -n "$(EXCERPT_RUN)"
+	for level in uwd_tile hutia_uwd; do \
+	  results=$(ROOT)/build/$${level}_eco2/results; reports=$(ROOT)/build/$${level}_eco2/reports; \
+	  { echo "# Run $(EXCERPT_RUN): the eco2 stage's report of $$level (build/$${level}_eco2/results/spares_report.txt), written by flow/eco2/spares.tcl"; \
+	    grep -v '^cluster ' $$results/spares_report.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_report.txt || exit 1; \
+	  { echo "# Run $(EXCERPT_RUN): the plan's clusters of $$level (build/$${level}_eco2/results/plan_report.txt), written by flow/eco2/plan.py"; \
+	    cat $$results/plan_report.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_plan.txt || exit 1; \
+	  { echo "# Run $(EXCERPT_RUN): cells by master and tree buffers of $$level before the spares (build/$${level}_eco2/results/histogram.txt)"; \
+	    cat $$results/histogram.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_histogram.txt || exit 1; \
+	  { echo "# Run $(EXCERPT_RUN): the spare check of $$level (build/$${level}_eco2/reports/spare_check.txt), written by scripts/spare_check.py"; \
+	    cat $$reports/spare_check.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_spare_check.txt || exit 1; \
+	  cp $$reports/spare_map.tsv $(ROOT)/runs/excerpts/eco2_$${level}_spare_map.tsv || exit 1; \
+	done

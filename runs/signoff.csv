@@ -31,19 +31,19 @@ hutia_uwd-eco1,timed_endpoints,57422
 hutia_uwd-eco1,wire_length_um,3.55932e+06
 hutia_uwd-eco2,bench_cycles,35643
 hutia_uwd-eco2,bench_sustained_pct,100
-hutia_uwd-eco2,cell_area_um2,977065
+hutia_uwd-eco2,cell_area_um2,977323
 hutia_uwd-eco2,core_area_um2,7.03324e+06
 hutia_uwd-eco2,die_area_um2,7.15101e+06
 hutia_uwd-eco2,excepted_endpoints,18936
 hutia_uwd-eco2,exceptions,19
-hutia_uwd-eco2,hold_slack_ns,0.073039
+hutia_uwd-eco2,hold_slack_ns,0.073036
 hutia_uwd-eco2,max_delays_ns,7.5
 hutia_uwd-eco2,period_ns,7.5
-hutia_uwd-eco2,power_mw,58.4748
-hutia_uwd-eco2,setup_slack_ns,0.236109
+hutia_uwd-eco2,power_mw,58.4767
+hutia_uwd-eco2,setup_slack_ns,0.235799
 hutia_uwd-eco2,synth_cells,28697
 hutia_uwd-eco2,timed_endpoints,57422
-hutia_uwd-eco2,wire_length_um,3.57216e+06
+hutia_uwd-eco2,wire_length_um,3.57277e+06
 uwd_tile,bench_cycles,35643
 uwd_tile,bench_sustained_pct,100
 uwd_tile,cell_area_um2,267370
@@ -65,10 +65,10 @@ uwd_tile-eco2,core_area_um2,531490
 uwd_tile-eco2,die_area_um2,540374
 uwd_tile-eco2,excepted_endpoints,0
 uwd_tile-eco2,exceptions,4
-uwd_tile-eco2,hold_slack_ns,0.056983
+uwd_tile-eco2,hold_slack_ns,0.056948
 uwd_tile-eco2,period_ns,7.5
-uwd_tile-eco2,power_mw,9.71858
-uwd_tile-eco2,setup_slack_ns,1.39393
+uwd_tile-eco2,power_mw,9.71899
+uwd_tile-eco2,setup_slack_ns,1.39346
 uwd_tile-eco2,synth_cells,14724
 uwd_tile-eco2,timed_endpoints,7790
-uwd_tile-eco2,wire_length_um,727471
+uwd_tile-eco2,wire_length_um,727732

@@ -4,25 +4,44 @@
 # ============================================================================
 """Compare two hand-off sets of make handoff, the base and the new one.
 
-Checked, each a failure where it differs:
+The rules come from the configuration of each set's top, which its
+MANIFEST.txt names. Release 1.3's rules hold revision 0x02 (hutia_uwd_eco1)
+against release 1.2 (hutia_uwd); release 1.4's rules hold the top with spare
+cells (hutia_uwd_eco2) against release 1.3 (architecture, Release 1.4).
+Each rule set also takes a base of its own configuration.
+
+Checked by both, each a failure where it differs:
   pins       the top's LEF pins: names and order, direction, use, shapes;
              the netlist's port list in order; each Liberty view's pins
   abstract   the top's LEF, line by line, outside the pins' antenna figures
+  clock      the top flops' mean arrival in the flat clock latency report,
+             within a window of the base's: release 1.3's rules 10 ps at
+             the slow corner, release 1.4's 5 ps at the slow and the fast
+             corner
+
+Release 1.3's rules, besides:
   tile       every file under uwd_tile/, byte for byte; a GDS may differ
              only in the dates of its library and structure headers, and a
              report only in the checkout's path before build/
-  clock      the top flops' mean arrival at the slow corner of the flat
-             clock latency report, within --mean-window of the base's
+
+Release 1.4's rules, besides:
+  tile       uwd_tile/uwd_tile.lef byte for byte; the tile's other files may
+             change and are listed
+  arcs       every timing arc of both levels' Liberty views, table by table:
+             the new view, read at the base's breakpoints, within 1 ps of
+             the base's values; the same arcs, tables and pins
+  spares     each level's spare map, LEVEL/LEVEL_spares.tsv, in the new set
 
 Reported without a verdict, as what integration takes over anew:
   the top's files that differ, the pins' antenna figures, the clock latency
-  groups of each corner, and the Liberty views' timing arcs and pin
-  capacitances.
+  groups of each corner, and, under release 1.3's rules, the Liberty views'
+  timing arcs and pin capacitances.
 
 A file that is missing or a line that is not understood is a failure.
 """
 
 import argparse
+import bisect
 import difflib
 import hashlib
 import os
@@ -31,14 +50,47 @@ import struct
 import sys
 
 TOP, TILE = "hutia_uwd", "uwd_tile"
+LEVELS = (TILE, TOP)
 CORNERS = ("slow", "typ", "fast")
 SLOW_CORNER = "slow_1p08V_125C"
+FAST_CORNER = "fast_1p32V_m40C"
+
+# The rule sets, by the configuration of the new set's top, each with the
+# base configurations that it compares against.
+RULES = {
+    # Release 1.3: revision 0x02 against release 1.2. The window is the
+    # ECO's bound on the top flops' mean (flow/hutia_uwd_eco1.mk,
+    # CLOCK_MEAN_WINDOW of hutia_uwd_eco1-flat).
+    "release 1.3": {
+        "configs": ("hutia_uwd", "hutia_uwd_eco1"),
+        "bases": ("hutia_uwd", "hutia_uwd_eco1"),
+        "clock_corners": (SLOW_CORNER,),
+        "mean_window": 0.010,
+        "tile_strict": None,
+        "arc_bound": None,
+        "spares": False,
+    },
+    # Release 1.4: spare cells at both levels against release 1.3
+    # (architecture, Release 1.4): the tile's LEF identical, Liberty arcs
+    # within 1 ps, the top flops' mean within 5 ps (flow/eco2.mk, the
+    # window of eco2-flat), at both corners of the flat timing.
+    "release 1.4": {
+        "configs": ("hutia_uwd_eco2",),
+        "bases": ("hutia_uwd_eco1", "hutia_uwd_eco2"),
+        "clock_corners": (SLOW_CORNER, FAST_CORNER),
+        "mean_window": 0.005,
+        "tile_strict": (f"{TILE}/{TILE}.lef",),
+        "arc_bound": 0.001,
+        "spares": True,
+    },
+}
 
 
 class Report:
     def __init__(self):
         self.lines = []
         self.failures = []
+        self.summary = []
 
     def say(self, text=""):
         self.lines.append(text)
@@ -46,6 +98,10 @@ class Report:
     def fail(self, text):
         self.failures.append(text)
         self.lines.append("  FAILED: " + text)
+
+    def sum(self, item, text):
+        """One line of the summary at the end."""
+        self.summary.append(f"  {item:26s} {text}")
 
 
 class Unreadable(Exception):
@@ -120,6 +176,7 @@ def parse_lef(path):
 
 def compare_pins(report, base_lef, new_lef):
     report.say("Pins of the top's LEF (hutia_uwd/hutia_uwd.lef)")
+    failures = len(report.failures)
     if base_lef["order"] != new_lef["order"]:
         gone = [name for name in base_lef["order"] if name not in new_lef["pins"]]
         added = [name for name in new_lef["order"] if name not in base_lef["pins"]]
@@ -143,6 +200,9 @@ def compare_pins(report, base_lef, new_lef):
                f"{rects} shapes, {shapes} pins with other shapes, {directions} with another direction or use; "
                f"outline {new_lef['size'].rstrip(' ;')}")
     report.say()
+    report.sum("top pins (LEF)", f"{len(new_lef['order'])} against {len(base_lef['order'])}, {rects} shapes: "
+               + ("the same names, order, directions, uses, shapes and outline" if len(report.failures) == failures
+                  else "DIFFER"))
 
 
 def compare_abstract(report, base_lines, new_lines, base_lef, new_lef):
@@ -155,6 +215,11 @@ def compare_abstract(report, base_lines, new_lines, base_lef, new_lef):
                f"{len(changed) - len(others)} of them pins' antenna figures")
     for line in others:
         report.fail(f"LEF line outside the antenna figures: {line}")
+    if not changed:
+        report.sum("top LEF abstract", f"identical, line for line ({len(new_lines)} lines)")
+    else:
+        report.sum("top LEF abstract", f"{len(changed)} lines removed or added, {len(others)} of them outside the "
+                   f"pins' antenna figures" + ("" if others else "; otherwise identical"))
     pins = [name for name in new_lef["order"]
             if name in base_lef["pins"] and base_lef["pins"][name]["antenna"] != new_lef["pins"][name]["antenna"]]
     if pins:
@@ -192,6 +257,7 @@ def compare_netlist_ports(report, base, new):
                     f"first difference at {next((i for i, (a, b) in enumerate(zip(old, now)) if a != b), min(len(old), len(now)))}")
     report.say(f"  {len(now)} ports against {len(old)}, {'same order' if old == now else 'different'}")
     report.say()
+    report.sum("top netlist ports", f"{len(now)} against {len(old)}, {'the same order' if old == now else 'DIFFER'}")
 
 
 # ---------------------------------------------------------------- Liberty
@@ -386,6 +452,225 @@ def compare_liberty(report, base, new):
     report.say()
 
 
+# ---------------------------------------------------------------- Liberty arcs, bounded
+def numbers(path, where, args):
+    """The floats of a complex attribute's quoted lists."""
+    try:
+        return [float(word) for arg in args for word in arg.split(",") if word.strip()]
+    except ValueError:
+        raise Unreadable(f"{path}: {where}: a number not understood in {args[:1]}")
+
+
+def liberty_view(path):
+    """Pins {name: direction, capacitance}, bus names, and each arc's tables with their breakpoints.
+
+    An arc is (pin, related pin, timing type, early or late), as in
+    liberty_cell; a table is (variables, breakpoints of each variable,
+    values), its breakpoints its own or its template's.
+    """
+    library = parse_liberty(path)
+    unit = library[2].get("time_unit", ["?"])[0]
+    if unit != "1ns":
+        raise Unreadable(f"{path}: time_unit {unit}, where 1ns is read")
+    templates = {}
+    for group in library[3]:
+        if group[0] == "lu_table_template":
+            variables = [group[2][f"variable_{i}"][0] for i in (1, 2, 3) if f"variable_{i}" in group[2]]
+            indexes = [numbers(path, f"template {group[1][0]}", group[2][f"index_{i}"][0]) if f"index_{i}" in group[2]
+                       else None for i in range(1, len(variables) + 1)]
+            templates[group[1][0]] = (variables, indexes)
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if len(cells) != 1:
+        raise Unreadable(f"{path}: {len(cells)} cells")
+    cell = cells[0]
+
+    def pin_groups(group):
+        for child in group[3]:
+            if child[0] == "pin":
+                yield child
+            elif child[0] == "bus":
+                yield from pin_groups(child)
+
+    pins, arcs = {}, {}
+    for pin in pin_groups(cell):
+        name = pin[1][0]
+        pins[name] = {"direction": pin[2].get("direction", ["?"])[0],
+                      "capacitance": float(pin[2].get("capacitance", ["0"])[0])}
+        for timing in (child for child in pin[3] if child[0] == "timing"):
+            attributes = timing[2]
+            key = (name, attributes.get("related_pin", ["-"])[0], attributes.get("timing_type", ["combinational"])[0],
+                   "early" if "sdf_cond" in attributes else "late")
+            if key in arcs:
+                raise Unreadable(f"{path}: pin {name}: two arcs {key[1:]}")
+            tables = {}
+            for table in timing[3]:
+                where = f"pin {name} {key[2]} from {key[1]} {table[0]}"
+                template = table[1][0] if table[1] else "scalar"
+                if template == "scalar":
+                    variables, indexes = [], []
+                elif template in templates:
+                    variables, indexes = templates[template]
+                else:
+                    raise Unreadable(f"{path}: {where}: no template {template}")
+                axes = []
+                for i, default in enumerate(indexes, 1):
+                    own = table[2].get(f"index_{i}")
+                    axis = numbers(path, where, own[0]) if own else default
+                    if not axis:
+                        raise Unreadable(f"{path}: {where}: no breakpoints of {variables[i - 1]}")
+                    axes.append(axis)
+                rows = [numbers(path, where, [row]) for row in table[2].get("values", [[]])[0]]
+                flat = [value for row in rows for value in row]
+                if len(axes) < 2 and len(flat) == (len(axes[0]) if axes else 1):
+                    values = flat
+                elif len(axes) == 2 and len(rows) == len(axes[0]) and all(len(row) == len(axes[1]) for row in rows):
+                    values = rows
+                else:
+                    raise Unreadable(f"{path}: {where}: a table of {len(axes)} variables and {len(rows)} rows "
+                                     f"not understood")
+                if table[0] in tables:
+                    raise Unreadable(f"{path}: {where}: two tables")
+                tables[table[0]] = (tuple(variables), axes, values)
+            arcs[key] = tables
+    buses = [child[1][0] for child in cell[3] if child[0] == "bus"]
+    return pins, buses, arcs
+
+
+def interpolate(xs, ys, x):
+    """Linear in each segment, the end segments extended, as timers read a table."""
+    if len(xs) == 1:
+        return ys[0]
+    at = bisect.bisect_left(xs, x)
+    if at < len(xs) and xs[at] == x:
+        return ys[at]
+    i = max(0, min(len(xs) - 2, bisect.bisect_right(xs, x) - 1))
+    if xs[i + 1] == xs[i]:
+        return ys[i]
+    return ys[i] + (ys[i + 1] - ys[i]) * (x - xs[i]) / (xs[i + 1] - xs[i])
+
+
+def table_at(table, point):
+    """A table's value at a point of its variables."""
+    _, axes, values = table
+    if not axes:
+        return values[0]
+    if len(axes) == 1:
+        return interpolate(axes[0], values, point[0])
+    return interpolate(axes[0], [interpolate(axes[1], row, point[1]) for row in values], point[0])
+
+
+def table_difference(old, new):
+    """The largest change of a table: the new table read at each of the old one's breakpoints, less the old value."""
+    variables, axes, values = old
+    largest = 0.0
+    if not axes:
+        points = [((), values[0])]
+    elif len(axes) == 1:
+        points = [((x,), value) for x, value in zip(axes[0], values)]
+    else:
+        points = [((x, y), value) for x, row in zip(axes[0], values) for y, value in zip(axes[1], row)]
+    for point, value in points:
+        change = table_at(new, point) - value
+        if abs(change) > abs(largest):
+            largest = change
+    moved = max((abs(a - b) for old_axis, new_axis in zip(axes, new[1]) for a, b in zip(old_axis, new_axis)),
+                default=0.0)
+    return largest, moved
+
+
+def compare_arcs(report, base, new, bound):
+    """Both levels' Liberty views: the same pins and arcs, and every arc within BOUND of the base's."""
+    report.say(f"Liberty arcs of both levels (LEVEL/LEVEL_CORNER.lib), each within {bound * 1000:.1f} ps")
+    report.say("  Every table of every arc (delays, transitions, constraints) of the new view is read at the base")
+    report.say("  view's breakpoints, linear between them, and held against the base's values.")
+    for level in LEVELS:
+        worst = (0.0, None)
+        arcs_total = over_total = 0
+        for corner in CORNERS:
+            name = f"{level}/{level}_{corner}.lib"
+            old_pins, old_buses, old_arcs = liberty_view(os.path.join(base, name))
+            new_pins, new_buses, new_arcs = liberty_view(os.path.join(new, name))
+            if sorted(old_pins) != sorted(new_pins) or old_buses != new_buses:
+                report.fail(f"{name}: the pins differ: {sorted(set(old_pins) ^ set(new_pins))[:6]}")
+            if any(old_pins[pin]["direction"] != new_pins[pin]["direction"] for pin in old_pins if pin in new_pins):
+                report.fail(f"{name}: a pin's direction differs")
+            added, removed = sorted(set(new_arcs) - set(old_arcs)), sorted(set(old_arcs) - set(new_arcs))
+            if added or removed:
+                report.fail(f"{name}: {len(added)} arcs added {added[:2]}, {len(removed)} removed {removed[:2]}")
+            over, moved, shifts = [], 0, 0.0
+            largest = (0.0, None)
+            for key in sorted(set(old_arcs) & set(new_arcs)):
+                old_tables, new_tables = old_arcs[key], new_arcs[key]
+                if sorted(old_tables) != sorted(new_tables):
+                    report.fail(f"{name}: arc {key}: tables {sorted(old_tables)} became {sorted(new_tables)}")
+                    continue
+                change, where = 0.0, None
+                for table in sorted(old_tables):
+                    a, b = old_tables[table], new_tables[table]
+                    if a[0] != b[0] or [len(axis) for axis in a[1]] != [len(axis) for axis in b[1]]:
+                        report.fail(f"{name}: arc {key}: {table} of variables {a[0]} and size "
+                                    f"{[len(axis) for axis in a[1]]} became {b[0]} and {[len(axis) for axis in b[1]]}")
+                        continue
+                    difference, shift = table_difference(a, b)
+                    moved += shift > 0
+                    shifts = max(shifts, shift)
+                    if abs(difference) > abs(change):
+                        change, where = difference, table
+                arcs_total += 1
+                if abs(change) > bound + 1e-9:
+                    over.append((abs(change), change, key, where))
+                if abs(change) > abs(largest[0]):
+                    largest = (change, (key, where))
+            over_total += len(over)
+            text = (f"  {name}: {len(new_arcs)} arcs against {len(old_arcs)}, largest difference "
+                    f"{largest[0] * 1000:+.2f} ps")
+            if largest[1]:
+                (pin, related, kind, edge), table = largest[1]
+                text += f" ({pin} {kind} from {related}, {edge}, {table})"
+            report.say(text)
+            report.say(f"    tables whose breakpoints moved: {moved}, by at most {shifts:.6f} (ns or pF)")
+            capacitance = max(((abs(new_pins[pin]["capacitance"] - old_pins[pin]["capacitance"]), pin)
+                               for pin in old_pins if pin in new_pins), default=(0.0, "-"))
+            report.say(f"    pin capacitance: the largest change {capacitance[0] * 1000:.2f} fF"
+                       f"{' at ' + capacitance[1] if capacitance[0] > 0 else ''}")
+            if over:
+                _, change, (pin, related, kind, edge), table = max(over)
+                report.fail(f"{name}: arcs moved by more than {bound * 1000:.1f} ps: {len(over)}, the largest "
+                            f"{pin} {kind} from {related} ({edge}, {table}) by {change * 1000:+.2f} ps")
+            if abs(largest[0]) > abs(worst[0]):
+                worst = (largest[0], f"{level}_{corner}.lib {largest[1][0][0]} {largest[1][0][2]} "
+                                     f"from {largest[1][0][1]}, {largest[1][1]}")
+        report.sum(f"Liberty arcs, {level}", f"largest difference {worst[0] * 1000:+.2f} ps"
+                   f"{' (' + worst[1] + ')' if worst[1] else ''}, bound {bound * 1000:.1f} ps; "
+                   f"{arcs_total} arcs over 3 corners, {over_total} over the bound")
+    report.say()
+
+
+# ---------------------------------------------------------------- spare maps
+def compare_spares(report, base, new):
+    """Each level's spare map is in the new set; listed with its clusters, and against the base's where it has one."""
+    report.say("Spare maps (LEVEL/LEVEL_spares.tsv)")
+    texts = []
+    for level in LEVELS:
+        name = f"{level}/{level}_spares.tsv"
+        lines = read_text(os.path.join(new, name)).splitlines()
+        if not lines or not lines[0].startswith(f"# Spare map of {level}:"):
+            raise Unreadable(f"{name}: not the spare map of {level}")
+        rows = [line.split("\t") for line in lines if not line.startswith("#")][1:]
+        if not rows or any(len(row) != 8 or row[1] not in ("group", "bank") for row in rows):
+            raise Unreadable(f"{name}: no cluster, or a line not understood")
+        banks = sum(1 for row in rows if row[1] == "bank")
+        if not os.path.isfile(os.path.join(base, name)):
+            status = "new"
+        else:
+            status = "the same as the base's" if sha(os.path.join(base, name)) == sha(os.path.join(new, name)) \
+                else "differs from the base's"
+        report.say(f"  {name}: {len(rows)} clusters ({len(rows) - banks} groups, {banks} banks), {status}")
+        texts.append(f"{level} {len(rows)} clusters ({banks} banks), {status}")
+    report.say()
+    report.sum("spare maps", "; ".join(texts))
+
+
 # ---------------------------------------------------------------- tile and files
 GDS_DATES = (0x01, 0x05)   # BGNLIB and BGNSTR: their data are the dates of writing
 
@@ -436,18 +721,26 @@ def same_text(old, new, name):
     return None
 
 
-def compare_files(report, base, new, folder, strict):
-    """Each file under FOLDER of both sets: same, or where and how it differs."""
+def compare_files(report, base, new, folder, strict, strict_names=()):
+    """Each file under FOLDER of both sets: same, or where and how it differs.
+
+    A difference fails where STRICT is set or the file is one of
+    STRICT_NAMES, and is listed otherwise. Returns the names of the files
+    that are the same byte for byte, the same but for dates or the
+    checkout's path, different, and in one set only.
+    """
     names = set()
     for root in (base, new):
         for path, _, files in os.walk(os.path.join(root, folder)):
             names.update(os.path.relpath(os.path.join(path, name), root) for name in files)
-    same = []
+    same, alike, changed, alone = [], [], [], []
     for name in sorted(names):
         old, now = os.path.join(base, name), os.path.join(new, name)
+        must = strict or name in strict_names
         if not os.path.isfile(old) or not os.path.isfile(now):
             text = f"{name}: only in the {'new' if os.path.isfile(now) else 'base'} set"
-            report.fail(text) if strict else report.say(f"  {text}")
+            report.fail(text) if must else report.say(f"  {text}")
+            alone.append(name)
             continue
         a, b = sha(old), sha(now)
         if a == b:
@@ -457,16 +750,20 @@ def compare_files(report, base, new, folder, strict):
             if gds_records(old) == gds_records(now):
                 report.say(f"  {name}: {a[:12]} against {b[:12]}, the same records but for the dates of "
                            f"BGNLIB and BGNSTR")
+                alike.append(name)
                 continue
         elif name.endswith((".txt", ".sdc")):
             how = same_text(old, now, name)
             if how:
                 report.say(f"  {name}: {a[:12]} against {b[:12]}, {how}")
+                alike.append(name)
                 continue
+        changed.append(name)
         text = f"{name}: {a[:12]} against {b[:12]}, {os.path.getsize(old):,} against {os.path.getsize(now):,} bytes"
-        report.fail(text) if strict else report.say(f"  {text}")
+        report.fail(text) if must else report.say(f"  {text}")
     report.say(f"  identical: {len(same)} files{': ' + ', '.join(os.path.basename(n) for n in same) if same else ''}")
     report.say()
+    return same, alike, changed, alone
 
 
 # ---------------------------------------------------------------- clock latency
@@ -499,9 +796,13 @@ def clock_groups(path):
     return corners
 
 
-def compare_clock(report, base, new, window):
+def compare_clock(report, base, new, window, corners=(SLOW_CORNER,)):
     report.say("Clock arrival (clock_latency.txt, flat with the tiles, ns)")
     old, now = clock_groups(os.path.join(base, "clock_latency.txt")), clock_groups(os.path.join(new, "clock_latency.txt"))
+    for corner in corners:
+        for label, groups in (("base", old), ("new", now)):
+            if "top" not in groups.get(corner, {}):
+                raise Unreadable(f"the {label} set's clock_latency.txt has no top group at {corner}")
     for corner in sorted(set(old) | set(now)):
         if corner not in old or corner not in now:
             report.fail(f"corner {corner} is in one report only")
@@ -516,22 +817,45 @@ def compare_clock(report, base, new, window):
             cells = [f"{b[0]:5d} {b[0] - a[0]:+5d}"] + [f"{b[i]:7.3f} {b[i] - a[i]:+7.3f}" for i in range(1, 5)]
             report.say(f"    {group:8s} {cells[0]:>11s} {cells[1]:>15s} {cells[2]:>15s} {cells[3]:>15s} {cells[4]:>15s}")
     report.say("    each figure: the new report's, then its change from the base's")
-    a, b = old[SLOW_CORNER]["top"][3], now[SLOW_CORNER]["top"][3]
-    verdict = "within" if abs(b - a) <= window + 1e-9 else "outside"
-    text = (f"top flops' mean at {SLOW_CORNER}: {b:.3f} ns against {a:.3f} ns ({b - a:+.3f} ns), "
-            f"{verdict} +/- {window:.3f} ns")
-    report.fail(text) if verdict == "outside" else report.say(f"  {text}")
+    shifts = []
+    for corner in corners:
+        a, b = old[corner]["top"][3], now[corner]["top"][3]
+        verdict = "within" if abs(b - a) <= window + 1e-9 else "outside"
+        text = (f"top flops' mean at {corner}: {b:.3f} ns against {a:.3f} ns ({b - a:+.3f} ns), "
+                f"{verdict} +/- {window:.3f} ns")
+        report.fail(text) if verdict == "outside" else report.say(f"  {text}")
+        shifts.append(f"{corner.split('_')[0]} {b:.3f} ns ({b - a:+.3f} ns){'' if verdict == 'within' else ' OUTSIDE'}")
     report.say()
+    report.sum("clk top flops' mean", f"{', '.join(shifts)}; window +/- {window * 1000:.0f} ps")
 
 
 # ---------------------------------------------------------------- main
+def counted(files):
+    """The summary of compare_files: how many files are the same, alike, changed, and in one set only."""
+    same, alike, changed, alone = files
+    names = lambda group: f" ({', '.join(os.path.basename(name) for name in group)})" if group else ""
+    return (f"{len(same)} identical, {len(alike)} the same but for dates, the checkout's path or a header{names(alike)}, "
+            f"{len(changed)} changed{names(changed)}, {len(alone)} in one set only{names(alone)}")
+
+
+def manifest_head(report, label, folder):
+    """The commit, the top's configuration and layout that a set's MANIFEST.txt names."""
+    head = read_text(os.path.join(folder, "MANIFEST.txt")).splitlines()
+    commit = next((line.split()[1] for line in head if line.startswith("  commit ")), "?")
+    layout = next((line.strip() for line in head if line.startswith(f"  {TOP} ") and "6_final.odb" in line), "?")
+    config = next((re.match(r"^  configuration\s+signoff/(\S+)\.toml,", line) for line in head
+                   if re.match(r"^  configuration\s+signoff/(\S+)\.toml,", line)), None)
+    if config is None:
+        raise Unreadable(f"{folder}/MANIFEST.txt names no configuration of the top")
+    report.say(f"  {label:5s} commit {commit}; configuration {config.group(1)}; {layout}")
+    return config.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--base", required=True, help="the base hand-off folder")
     parser.add_argument("--new", required=True, help="the new hand-off folder")
-    # The ECO's bound on the top flops' mean against release 1.2's
-    # (flow/hutia_uwd_eco1.mk, CLOCK_MEAN_WINDOW of hutia_uwd_eco1-flat).
-    parser.add_argument("--mean-window", type=float, default=0.010, help="ns")
+    parser.add_argument("--mean-window", type=float, help="ns, in place of the rule set's window")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     base, new = os.path.abspath(args.base), os.path.abspath(args.new)
@@ -539,42 +863,84 @@ def main():
     report.say("Hand-off comparison (scripts/handoff_compare.py)")
     report.say(f"  base  {base}")
     report.say(f"  new   {new}")
+    configs = {}
     for label, folder in (("base", base), ("new", new)):
         try:
-            head = read_text(os.path.join(folder, "MANIFEST.txt")).splitlines()
+            configs[label] = manifest_head(report, label, folder)
         except Unreadable as error:
             report.fail(str(error))
-            continue
-        commit = next((line.split()[1] for line in head if line.startswith("  commit ")), "?")
-        layout = next((line.strip() for line in head if line.startswith(f"  {TOP} ") and "6_final.odb" in line), "?")
-        report.say(f"  {label:5s} commit {commit}; {layout}")
+    name, rules = next(((name, rules) for name, rules in RULES.items() if configs.get("new") in rules["configs"]),
+                       (None, None))
+    if configs.get("new") and rules is None:
+        report.fail(f"no rules for a set of the configuration {configs['new']}")
+    elif rules and configs.get("base") and configs["base"] not in rules["bases"]:
+        report.fail(f"the rules of {name} hold {configs['new']} against {' or '.join(rules['bases'])}, "
+                    f"not against {configs['base']}")
+        rules = None
     report.say()
+    if rules is None:
+        finish(report, args.out, "no rules")
+    report.say(f"Rules of {name}: {configs['new']} against {configs['base']}")
+    report.say()
+    window = args.mean_window if args.mean_window is not None else rules["mean_window"]
+
+    def tile_files():
+        if rules["tile_strict"]:
+            report.say(f"Tile views (uwd_tile/, every file; {', '.join(rules['tile_strict'])} must stay, the others "
+                       f"may change)")
+            files = compare_files(report, base, new, TILE, False, rules["tile_strict"])
+        else:
+            report.say("Tile views (uwd_tile/, every file)")
+            files = compare_files(report, base, new, TILE, True)
+        for strict in rules["tile_strict"] or ():
+            report.sum(f"tile {os.path.basename(strict)}",
+                       "identical, byte for byte" if strict in files[0] else "DIFFERS or is missing")
+        report.sum("tile files", counted(files))
+
+    def top_files():
+        report.say("Top views (hutia_uwd/, every file; expected to differ)")
+        report.sum("top files", counted(compare_files(report, base, new, TOP, False)))
+
+    # (step, whether it reads the top's LEF)
     steps = [
-        lambda: compare_pins(report, base_lef, new_lef),
-        lambda: compare_netlist_ports(report, base, new),
-        lambda: compare_abstract(report, base_lines, new_lines, base_lef, new_lef),
-        lambda: (report.say("Tile views (uwd_tile/, every file)"), compare_files(report, base, new, TILE, True)),
-        lambda: compare_clock(report, base, new, args.mean_window),
-        lambda: (report.say("Top views (hutia_uwd/, every file; expected to differ)"),
-                 compare_files(report, base, new, TOP, False)),
-        lambda: compare_liberty(report, base, new),
+        (lambda: compare_pins(report, base_lef, new_lef), True),
+        (lambda: compare_netlist_ports(report, base, new), False),
+        (lambda: compare_abstract(report, base_lines, new_lines, base_lef, new_lef), True),
+        (tile_files, False),
+        (lambda: compare_clock(report, base, new, window, rules["clock_corners"]), False),
+        (top_files, False),
     ]
+    if rules["arc_bound"] is None:
+        steps.append((lambda: compare_liberty(report, base, new), False))
+    else:
+        steps.append((lambda: compare_arcs(report, base, new, rules["arc_bound"]), False))
+    if rules["spares"]:
+        steps.append((lambda: compare_spares(report, base, new), False))
     try:
         base_lef, base_lines = parse_lef(os.path.join(base, TOP, TOP + ".lef"))
         new_lef, new_lines = parse_lef(os.path.join(new, TOP, TOP + ".lef"))
     except Unreadable as error:
         report.fail(str(error))
-        steps = steps[1:2] + steps[3:]
-    for step in steps:
+        report.sum("top LEF", "not compared: " + str(error))
+        steps = [step for step in steps if not step[1]]
+    for step, _ in steps:
         try:
             step()
         except Unreadable as error:
             report.fail(str(error))
+            report.sum("not compared", str(error))
             report.say()
+    finish(report, args.out, f"rules of {name}, {configs['new']} against {configs['base']}")
+
+
+def finish(report, out, rules):
+    """The summary and the verdict, into OUT and onto the output; exit 1 on any failure."""
     verdict = "FAIL" if report.failures else "PASS"
+    report.say(f"Summary ({rules})")
+    report.lines.extend(report.summary)
     report.say(f"handoff compare: {verdict}, {len(report.failures)} failures")
     text = "\n".join(report.lines) + "\n"
-    with open(args.out, "w") as file:
+    with open(out, "w") as file:
         file.write(text)
     print(text, end="")
     for failure in report.failures:

@@ -12,8 +12,11 @@ manifest  the checks again, then the hand-off's own files, then MANIFEST.txt
 
 --config names the top's sign-off configuration, signoff/CONFIG.toml. Its
 layout is build/CONFIG, which the hand-off delivers as the level hutia_uwd,
-and its sign-off report build/signoff/CONFIG unless --top-signoff names
-another run's folder.
+and its sign-off report build/signoff/NAME (NAME the configuration's name)
+unless --top-signoff names another run's folder. The configuration also
+chooses the tile: release 1.3's (build/uwd_tile, signoff/uwd_tile.toml) or,
+for the top with spares, the tile with spares (build/uwd_tile_eco2,
+signoff/uwd_tile_eco2.toml), whose levels each ship a spare map.
 
 Every failure is printed and ends the run with exit 1; a file that is
 missing or a line that is not understood is a failure too.
@@ -39,7 +42,26 @@ CORNERS = ("slow", "typ", "fast")
 TOP_CONFIGS = {
     "hutia_uwd": ("hutia_uwd",),
     "hutia_uwd_eco1": ("hutia_uwd", "hutia_uwd_eco1"),
+    # Release 1.4 places spare cells into revision 0x02's routed top
+    # (architecture, Release 1.4; flow/eco2.mk).
+    "hutia_uwd_eco2": ("hutia_uwd", "hutia_uwd_eco1", "hutia_uwd_eco2"),
 }
+
+# The tile that each top configuration is built on: its sign-off
+# configuration and the builds whose stamps lead to its layout, base first;
+# the last is the build handed off. The tile with spares is the eco2 stage
+# on the tile's routed database, so the tile's own stages are part of its
+# chain.
+TILE_CONFIGS = {
+    "hutia_uwd": ("uwd_tile", ("uwd_tile",)),
+    "hutia_uwd_eco1": ("uwd_tile", ("uwd_tile",)),
+    "hutia_uwd_eco2": ("uwd_tile_eco2", ("uwd_tile", "uwd_tile_eco2")),
+}
+
+# The configurations whose levels carry spare cells: the hand-off ships the
+# spare map of each level, which make eco2-spare-check-LEVEL writes
+# (tools/spares.mk) from the level's final DEF and netlist.
+SPARE_CONFIGS = ("hutia_uwd_eco2",)
 
 # The stage that each stamp guards (flow/uwd_tile.mk, flow/hutia_uwd.mk,
 # flow/hutia_uwd_eco1.mk): make redoes the stage when the stamp is newer
@@ -73,6 +95,17 @@ STAGES = {
         "eco.in": "build/hutia_uwd_eco1/results/6_1_fill.odb",
         "final.in": "build/hutia_uwd_eco1/results/6_final.odb",
     },
+    # flow/eco2.mk: the spare stage, the flow's final stage, and the tile's
+    # views for the top
+    "uwd_tile_eco2": {
+        "spares.in": "build/uwd_tile_eco2/results/6_1_fill.odb",
+        "final.in": "build/uwd_tile_eco2/results/6_final.odb",
+        "views.in": "build/uwd_tile_eco2/views/READY",
+    },
+    "hutia_uwd_eco2": {
+        "spares.in": "build/hutia_uwd_eco2/results/6_1_fill.odb",
+        "final.in": "build/hutia_uwd_eco2/results/6_final.odb",
+    },
 }
 
 # The tile's views, by the corner key that signoff/hutia_uwd.toml uses
@@ -104,7 +137,7 @@ class Run:
 
     def build(self, level):
         """The build folder of a hand-off level, relative to the root."""
-        return "build/" + (self.config if level == "hutia_uwd" else level)
+        return "build/" + (self.config if level == "hutia_uwd" else TILE_CONFIGS[self.config][1][-1])
 
     def say(self, text=""):
         self.lines.append(text)
@@ -139,8 +172,8 @@ def short(digest):
 
 
 def config_of(run, level):
-    """The sign-off configuration of a hand-off level: the tile's own, or the top's chosen one."""
-    return run.config if level == "hutia_uwd" else level
+    """The sign-off configuration of a hand-off level: the top's chosen one, or the tile's that goes with it."""
+    return run.config if level == "hutia_uwd" else TILE_CONFIGS[run.config][0]
 
 
 def read_toml(run, config):
@@ -310,7 +343,8 @@ def check_tile_views(run, views, top_stamps, top_report, handoff):
         macro = {}
     named = {"lef": macro.get("lef")}
     named.update(macro.get("lib", {}))
-    default = os.path.join(run.root, "build", "uwd_tile", "views")
+    tile_build = run.build("uwd_tile")
+    default = os.path.join(run.root, tile_build, "views")
     run.say(f"  {'view':18s} {'views':13s} {toml + ' names':52s} {'top stage stamps':22s} "
             f"{'top sign-off':13s} hand-off")
     run.say(f"  {'':18s} {'':13s} {'':52s} {'that list it':22s}")
@@ -358,10 +392,117 @@ def check_tile_views(run, views, top_stamps, top_report, handoff):
     try:
         with open(os.path.join(views, "READY")) as file:
             stage = file.read().strip()
-        run.say(f"  make uwd_tile-abstract wrote them from build/uwd_tile/results/{stage}.odb (views/READY), one")
+        run.say(f"  make {os.path.basename(tile_build)}-abstract wrote them from {tile_build}/results/{stage}.odb "
+                f"(views/READY), one")
         run.say("  session a corner, with the wires extracted at nominal RC (flow/uwd_tile/abstract.tcl).")
     except OSError:
-        run.fail(f"no {run.rel(views)}/READY, which make uwd_tile-abstract writes last")
+        run.fail(f"no {run.rel(views)}/READY, which make {os.path.basename(tile_build)}-abstract writes last")
+    run.say()
+
+
+def check_tile_report(run):
+    """Where the top's configuration names the tile's sign-off report, it is the one judged above."""
+    toml = f"signoff/{run.config}.toml"
+    macros = read_toml(run, run.config).get("macro", [])
+    macro = next((entry for entry in macros if entry.get("name") == "uwd_tile"), {})
+    if not macro.get("report"):
+        return
+    named = plain_path(run, macro["report"], toml)
+    used = signoff_report(run, "uwd_tile")
+    if named is None:
+        return
+    if os.path.abspath(named) != os.path.abspath(used) and run.sha(named) != run.sha(used):
+        run.fail(f"{toml} reads the tile's verdict from {macro['report']}, which differs from {run.rel(used)}")
+    else:
+        run.say(f"  {'':10s} {toml} reads the tile's verdict from {macro['report']}, the tile's report above")
+
+
+# ---------------------------------------------------------------- spare maps
+SPARE_HEADER = ["cluster", "kind", "near", "x_um", "y_um", "cells", "area_um2", "masters"]
+
+
+def read_spare_map(run, path, level):
+    """The clusters of a spare map as (kind, cells) pairs; None where the file is missing or not understood."""
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError:
+        run.fail(f"no spare map {run.rel(path)}")
+        return None
+    if not lines or not lines[0].startswith(f"# Spare map of {level}:"):
+        run.fail(f"{run.rel(path)} is not the spare map of {level}: its first line is {lines[:1]}")
+        return None
+    rows = [line for line in lines if not line.startswith("#")]
+    if not rows or rows[0].split("\t") != SPARE_HEADER:
+        run.fail(f"{run.rel(path)}: no header line {' '.join(SPARE_HEADER)}")
+        return None
+    clusters = []
+    for line in rows[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_HEADER) or fields[1] not in ("group", "bank") or not fields[5].isdigit():
+            run.fail(f"{run.rel(path)}: a line not understood: {line[:80]}")
+            return None
+        clusters.append((fields[1], int(fields[5])))
+    if not clusters:
+        run.fail(f"{run.rel(path)} lists no cluster")
+        return None
+    return clusters
+
+
+def check_spare_maps(run, args, handoff):
+    """Each level's spare map: its check passed on the level's final DEF, after that DEF and netlist were written.
+
+    make eco2-spare-check-LEVEL writes the map and the check's report
+    together from the final DEF and netlist. A map older than either maps an
+    earlier layout, so it fails here; --tile-reports stands in for the
+    tile's reports folder.
+    """
+    if run.config not in SPARE_CONFIGS:
+        return
+    run.say("Spare maps (make eco2-spare-check-LEVEL, scripts/spare_check.py; architecture, Release 1.4)")
+    for level in LEVELS:
+        build = run.build(level)
+        reports = os.path.join(run.root, build, "reports")
+        if level == "uwd_tile" and args.tile_reports:
+            reports = os.path.abspath(args.tile_reports)
+        path, check = os.path.join(reports, "spare_map.tsv"), os.path.join(reports, "spare_check.txt")
+        clusters = read_spare_map(run, path, level)
+        digest = run.sha(path) if clusters is not None else None
+        try:
+            with open(check) as file:
+                lines = [line for line in file.read().splitlines() if line.strip()]
+        except OSError:
+            run.fail(f"no {run.rel(check)}, which make eco2-spare-check-{level} writes with the map")
+            lines = []
+        if lines:
+            read = lines[0].partition(": ")[2].split(", ")[0]
+            if not lines[0].startswith(f"spare check of {level}: ") or not read.endswith(f"/{build}/results/6_final.def"):
+                run.fail(f"{run.rel(check)} checked {read or lines[0]}, not {build}/results/6_final.def")
+            if lines[-1] != "spare check: PASS":
+                run.fail(f"{run.rel(check)} ends in '{lines[-1]}', not 'spare check: PASS'")
+        sources = [os.path.join(run.root, build, "results", name) for name in ("6_final.def", "6_final.v")]
+        for source in sources:
+            if not os.path.isfile(source):
+                run.fail(f"no {run.rel(source)}")
+        for written in (path, check):
+            newer = [run.rel(source) for source in sources if os.path.isfile(source) and os.path.isfile(written)
+                     and os.path.getmtime(written) < os.path.getmtime(source)]
+            if newer:
+                run.fail(f"{run.rel(written)} is older than {' and '.join(newer)}, so it belongs to an earlier "
+                         f"layout (make eco2-spare-check-{level})")
+        copy = "-"
+        if handoff:
+            name = f"{level}/{level}_spares.tsv"
+            if run.sha(os.path.join(handoff, name)) != digest:
+                run.fail(f"the hand-off's {name} differs from {run.rel(path)}")
+            copy = name
+        if clusters is not None:
+            banks = sum(1 for kind, _ in clusters if kind == "bank")
+            run.say(f"  {level:10s} {run.rel(path)} {short(digest)}: {len(clusters)} clusters "
+                    f"({len(clusters) - banks} groups, {banks} banks), {sum(cells for _, cells in clusters)} cells; "
+                    f"hand-off {copy}")
+    run.say("  Checked: each map's report (spare_check.txt beside it) names the level's final DEF and ends in")
+    run.say("  PASS, and both files are newer than that DEF and the final netlist.")
     run.say()
 
 
@@ -372,8 +513,18 @@ def run_checks(run, args, handoff=None):
     run.say(f"  configuration  signoff/{run.config}.toml, name {read_toml(run, run.config).get('name', run.config)}")
     run.say(f"  layout         {run.build('hutia_uwd')}/results, handed off as the level hutia_uwd")
     run.say(f"  sign-off       {run.rel(signoff_report(run, 'hutia_uwd'))}")
+    if TILE_CONFIGS[run.config][0] != "uwd_tile":
+        run.say(f"  tile           signoff/{config_of(run, 'uwd_tile')}.toml, layout {run.build('uwd_tile')}/results, "
+                f"sign-off {run.rel(signoff_report(run, 'uwd_tile'))}")
     run.say()
-    check_stamps(run, "uwd_tile", os.path.join(run.root, "build", "uwd_tile", "stamps"))
+    # The tile's stamps, of every build in its chain; --tile-stamps stands
+    # in for those of the build handed off, the last.
+    tile_chain = TILE_CONFIGS[run.config][1]
+    for build in tile_chain:
+        folder = os.path.join(run.root, "build", build, "stamps")
+        if build == tile_chain[-1] and args.tile_stamps:
+            folder = os.path.abspath(args.tile_stamps)
+        check_stamps(run, build, folder)
     # The top's stamps, of every build in its chain; --top-stamps stands in
     # for those of the build handed off, the last.
     chain = TOP_CONFIGS[run.config]
@@ -385,13 +536,17 @@ def run_checks(run, args, handoff=None):
         for name, entries in check_stamps(run, build, folder).items():
             top_stamps[f"{build}/{name}"] = entries
     reports = {level: read_signoff(run, level) for level in LEVELS}
-    views = os.path.abspath(args.tile_views) if args.tile_views else os.path.join(run.root, "build", "uwd_tile", "views")
+    tile = run.build("uwd_tile")
+    views = os.path.abspath(args.tile_views) if args.tile_views else os.path.join(run.root, tile, "views")
     check_tile_views(run, views, top_stamps, reports["hutia_uwd"], handoff)
     run.say("Sign-off runs (make handoff runs none)")
-    check_signoff(run, "uwd_tile", reports["uwd_tile"], ["build/uwd_tile/results/6_final.gds"])
+    check_signoff(run, "uwd_tile", reports["uwd_tile"], [f"{tile}/results/6_final.gds"])
+    # The top's GDS holds the tile's, so its report names the tile's GDS too.
     check_signoff(run, "hutia_uwd", reports["hutia_uwd"], [f"{run.build('hutia_uwd')}/results/6_final.gds"] +
-                  [f"build/uwd_tile/views/{name}" for name in TILE_VIEWS.values()])
+                  [f"{tile}/views/{name}" for name in TILE_VIEWS.values()] + [f"{tile}/results/6_final.gds"])
+    check_tile_report(run)
     run.say()
+    check_spare_maps(run, args, handoff)
 
 
 def finish(run):
@@ -405,11 +560,13 @@ def finish(run):
 
 def new_run(args):
     run = Run(args.root, args.config, os.path.abspath(args.stamp_root) if args.stamp_root else None)
+    # A whole sign-off run writes to build/signoff/NAME, NAME the configuration's name.
+    default = {level: os.path.join(run.root, "build", "signoff",
+                                   read_toml(run, config_of(run, level)).get("name", config_of(run, level)))
+               for level in LEVELS}
     run.signoff = {
-        "uwd_tile": os.path.abspath(args.tile_signoff) if args.tile_signoff
-        else os.path.join(run.root, "build", "signoff", "uwd_tile"),
-        "hutia_uwd": os.path.abspath(args.top_signoff) if args.top_signoff
-        else os.path.join(run.root, "build", "signoff", args.config),
+        "uwd_tile": os.path.abspath(args.tile_signoff) if args.tile_signoff else default["uwd_tile"],
+        "hutia_uwd": os.path.abspath(args.top_signoff) if args.top_signoff else default["hutia_uwd"],
     }
     return run
 
@@ -542,6 +699,9 @@ def check_views(run, handoff):
         for mode in read_toml(run, config_of(run, level)).get("mode", []):
             wanted[f"{level}/{level}_mode_{mode['name']}.sdc"] = "create_clock"
     wanted["uwd_tile/uwd_tile_slice.txt"] = "SLICE PASS"
+    if run.config in SPARE_CONFIGS:
+        for level in LEVELS:
+            wanted[f"{level}/{level}_spares.tsv"] = f"# Spare map of {level}:"
     for name, text in sorted(wanted.items()):
         path = os.path.join(handoff, name)
         if not os.path.isfile(path):
@@ -558,12 +718,15 @@ def check_views(run, handoff):
     run.say(f"  hutia_uwd views, of {run.build('hutia_uwd')}/results/6_final.odb: one session a corner")
     run.say("  (logs/views_CORNER.log), constraints")
     run.say("  constraints/hutia_uwd.sdc without set_driving_cell (logs/hutia_uwd_views.sdc), wires from the")
-    run.say("  corner's SPEF above; LEF from the slow session. uwd_tile views: copies of build/uwd_tile/views.")
+    run.say(f"  corner's SPEF above; LEF from the slow session. uwd_tile views: copies of {run.build('uwd_tile')}/views.")
     run.say("  LEVEL.v leaves out fill and decap cells; LEVEL_pg.v holds every cell with its supply pins.")
     for level in LEVELS:
         for mode in read_toml(run, config_of(run, level)).get("mode", []):
             run.say(f"  {level}_mode_{mode['name']}.sdc: {', '.join(mode.get('sdc', []))} "
                     f"(signoff/{config_of(run, level)}.toml)")
+    if run.config in SPARE_CONFIGS:
+        run.say("  LEVEL_spares.tsv: copies of the spare maps above, one line a spare cluster (cluster, kind, the")
+        run.say("  unit that a bank stands beside, centre in um, cells, area, masters).")
     run.say()
 
 
@@ -613,11 +776,13 @@ def main():
     for sub in (check, manifest):
         sub.add_argument("--stamp-root", help="the checkout that wrote the stage stamps, where the build folder "
                          "is shared with it; its paths are read in this checkout")
-        sub.add_argument("--tile-signoff", help="the tile's sign-off run folder, in place of build/signoff/uwd_tile")
-        sub.add_argument("--top-signoff", help="the top's sign-off run folder, in place of build/signoff/CONFIG")
+        sub.add_argument("--tile-signoff", help="the tile's sign-off run folder, in place of build/signoff/NAME")
+        sub.add_argument("--top-signoff", help="the top's sign-off run folder, in place of build/signoff/NAME")
         # Stand-ins for the bad-input runs of make handoff-check-bad
-        sub.add_argument("--tile-views", help="the tile's views, in place of build/uwd_tile/views")
+        sub.add_argument("--tile-views", help="the tile's views, in place of those of the tile's build")
         sub.add_argument("--top-stamps", help="the stamps of the top's build, in place of build/CONFIG/stamps")
+        sub.add_argument("--tile-stamps", help="the stamps of the tile's build, in place of its stamps folder")
+        sub.add_argument("--tile-reports", help="the reports folder of the tile's build with spares, with its spare map")
     args = parser.parse_args()
     args.root = os.path.abspath(args.root)
     {"check": command_check, "sdc": command_sdc, "manifest": command_manifest}[args.command](args)

@@ -33,8 +33,8 @@ Items, one PASS or FAIL line each in the report:
   clusters  the bank count against --banks and the settings' bank names;
             each group holds the settings' "group" mix (or the mix without
             the flop), each bank the "bank" mix with its gate; each cluster
-            the three tree buffers and ceil(tied input pins / tie_loads)
-            tie cells.
+            the three tree buffers and at least ceil(tied input pins /
+            tie_loads) tie cells.
   area      the spare cells' LEF area as a percentage of the level's
             standard-cell area without fill: every component that is not
             spare, not a LEF CLASS BLOCK macro and not sg13g2_fill* or
@@ -697,10 +697,13 @@ def check_clusters(report, spares, banks):
             gate = layout.spares.get(f"spare_{cluster}_gate")
             if gate is None or gate.master != settings["gate"]:
                 problems.append(f"{cluster} has no spare_{cluster}_gate of {settings['gate']}")
+        # at least ceil(pins / limit) ties; the stage adds ties where a
+        # cluster's pins lie far apart, each with one load or more (checked
+        # with the tie nets)
         want = math.ceil(spares.tied_pins(cluster) / limit)
-        if ties != want:
+        if ties < want or ties > spares.tied_pins(cluster):
             problems.append(f"{cluster}: {ties} tie cells for {spares.tied_pins(cluster)} tied pins, "
-                            f"expected {want} (at most {limit} loads each)")
+                            f"expected {want} to {spares.tied_pins(cluster)} (at most {limit} loads each)")
     report.item("clusters", problems,
                 f"{len(clusters)} clusters: {len(groups)} groups ({len(groups) - len(lean)} with a flop, "
                 f"{len(lean)} without), {len(found_banks)} banks, expected {banks}")

@@ -136,7 +136,7 @@ reason = "the spare clusters (cells spare_*, their tie nets and the banks' gated
 # plan report).
 [[goal]]
 figure = "cells_added"
-max    = 1608
+max    = 1629
 
 [[goal]]
 figure = "cells_removed"

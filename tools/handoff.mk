@@ -8,13 +8,18 @@
 # the top's sign-off report recorded; where neither a stamp nor that report
 # records a view at all; where a sign-off report judged other contents than
 # the files as they stand; or where the top's report is that of another
-# configuration.
+# configuration; or where a spare map is missing or older than the layout
+# that it maps.
 #
 # The top is the layout of one sign-off configuration, HANDOFF_CONFIG:
+#   hutia_uwd_eco2  revision 0x02 with spare cells at both levels (release
+#                   1.4; flow/eco2.mk), over the tile with spares
+#                   (build/uwd_tile_eco2), the default
 #   hutia_uwd_eco1  revision 0x02, the ECO on release 1.2's routed top
-#                   (release 1.3; flow/hutia_uwd_eco1.mk), the default
+#                   (release 1.3; flow/hutia_uwd_eco1.mk)
 #   hutia_uwd       release 1.2's top
-# Either is handed off as the level hutia_uwd, with the same tile.
+# Each is handed off as the level hutia_uwd; the last two with release
+# 1.3's tile (build/uwd_tile).
 #
 # build/handoff/
 #   MANIFEST.txt                commit, sign-off verdicts, provenance, sha256 of every file
@@ -26,6 +31,7 @@
 #   LEVEL/LEVEL_CORNER.spef     slow max RC, typ nominal, fast min RC
 #   LEVEL/LEVEL_mode_MODE.sdc   each sign-off mode's constraints, in one file
 #   uwd_tile/uwd_tile_slice.txt bit-slice registers against their sites
+#   LEVEL/LEVEL_spares.tsv      the level's spare map (hutia_uwd_eco2 only)
 #   logs/                       the laypnr sessions and the views' constraints
 
 ifndef TOOLS_HANDOFF_MK
@@ -42,7 +48,6 @@ HANDOFF_NEW       = $(HANDOFF).partial
 HANDOFF_BAD       = $(HANDOFF).bad
 HANDOFF_LEVELS    = uwd_tile hutia_uwd
 HANDOFF_CORNERS   = slow typ fast
-HANDOFF_TILE      = $(ROOT)/build/uwd_tile
 HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE)/views/,uwd_tile.lef $(foreach c,$(HANDOFF_CORNERS),uwd_tile_$(c).lib))
 
 # The top's sign-off configuration (signoff/$(HANDOFF_CONFIG).toml), its
@@ -50,20 +55,42 @@ HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE)/views/,uwd_tile.lef $(fore
 # flat timing of the ECO keeps the settings of make hutia_uwd_eco1-flat: the
 # top flops' mean within 10 ps of release 1.2's, and the new flops inside
 # release 1.2's spread (flow/hutia_uwd_eco1.mk).
-HANDOFF_CONFIG      ?= hutia_uwd_eco1
+HANDOFF_CONFIG      ?= hutia_uwd_eco2
 HANDOFF_TOP          = $(ROOT)/build/$(HANDOFF_CONFIG)
+# The tile's build that each top was built on: the tile with spares under
+# the top with spares (flow/eco2.mk), release 1.3's tile under the others.
+HANDOFF_TILE_BUILD_hutia_uwd      = uwd_tile
+HANDOFF_TILE_BUILD_hutia_uwd_eco1 = uwd_tile
+HANDOFF_TILE_BUILD_hutia_uwd_eco2 = uwd_tile_eco2
+HANDOFF_TILE         = $(ROOT)/build/$(HANDOFF_TILE_BUILD_$(HANDOFF_CONFIG))
+# The tile's bit-slice sites come from its floorplan, which the eco2 stage
+# does not change.
+HANDOFF_TILE_SITES   = $(ROOT)/build/uwd_tile/results/uwd_tile_sites.tsv
 # A whole sign-off run writes to build/signoff/NAME, NAME the configuration's
 # name: hutia_uwd-eco1 for signoff/hutia_uwd_eco1.toml.
 HANDOFF_SIGNOFF_NAME_hutia_uwd      = hutia_uwd
 HANDOFF_SIGNOFF_NAME_hutia_uwd_eco1 = hutia_uwd-eco1
+HANDOFF_SIGNOFF_NAME_hutia_uwd_eco2 = hutia_uwd-eco2
+HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd      = uwd_tile
+HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco1 = uwd_tile
+HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco2 = uwd_tile-eco2
 HANDOFF_TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_SIGNOFF_NAME_$(HANDOFF_CONFIG))
-HANDOFF_TILE_SIGNOFF ?= $(ROOT)/build/signoff/uwd_tile
+HANDOFF_TILE_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_TILE_SIGNOFF_NAME_$(HANDOFF_CONFIG))
 HANDOFF_FLAT        ?= $(HANDOFF_FLAT_$(HANDOFF_CONFIG))
 HANDOFF_FLAT_hutia_uwd           = $(ROOT)/build/flat
 HANDOFF_FLAT_hutia_uwd_eco1      = $(ECO1_FLAT)
+HANDOFF_FLAT_hutia_uwd_eco2      = $(H2_FLAT)
 HANDOFF_FLAT_VARS_hutia_uwd      =
 HANDOFF_FLAT_VARS_hutia_uwd_eco1 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb CLOCK_MEAN_WINDOW=$(ECO1_MEAN_WINDOW) \
                                    CLOCK_WITHIN="--within $(ECO1_NEW_FLOPS) $(ECO1_NEW_LOW) $(ECO1_NEW_HIGH)"
+# The flat timing of the top with spares keeps the settings of make
+# eco2-flat: both eco2 databases, and the top flops' mean within 5 ps of
+# release 1.3's (flow/eco2.mk).
+HANDOFF_FLAT_VARS_hutia_uwd_eco2 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb FLAT_TILE_ODB=$(HANDOFF_TILE)/results/6_final.odb \
+                                   CLOCK_MEAN=$(H2_CLOCK_MEAN) CLOCK_MEAN_WINDOW=$(H2_MEAN_WINDOW)
+# The spare map of each level, LEVEL:MAP, which make eco2-spare-check-LEVEL
+# writes (tools/spares.mk); only the levels with spares have one.
+HANDOFF_SPARE_MAPS_hutia_uwd_eco2 = uwd_tile:$(HANDOFF_TILE)/reports/spare_map.tsv hutia_uwd:$(HANDOFF_TOP)/reports/spare_map.tsv
 
 # Stamps name the checkout that wrote them; a checkout that shares the build
 # folder with it names that one here, and its own files are then judged.
@@ -123,11 +150,16 @@ handoff: handoff-check
 	done
 	@echo "handoff: tile slice report, constraints, clock latency"
 	$(call pnr_script,scripts/slice_report.tcl,$(HANDOFF_NEW)/uwd_tile/uwd_tile_slice.txt,\
-	  SLICE_ODB=$(HANDOFF_TILE)/results/6_final.odb SLICE_SITES=$(HANDOFF_TILE)/results/uwd_tile_sites.tsv)
+	  SLICE_ODB=$(HANDOFF_TILE)/results/6_final.odb SLICE_SITES=$(HANDOFF_TILE_SITES))
 	for level in $(HANDOFF_LEVELS); do \
 	  $(HANDOFF_SCRIPT) sdc --config $(HANDOFF_CONFIG) --level $$level --out $(HANDOFF_NEW)/$$level || exit 1; \
 	done
 	cp $(HANDOFF_FLAT)/clock_latency.txt $(HANDOFF_NEW)/clock_latency.txt
+	for pair in $(HANDOFF_SPARE_MAPS_$(HANDOFF_CONFIG)); do \
+	  level=$${pair%%:*}; map=$${pair#*:}; \
+	  test -f $$map || { echo "handoff: no spare map $$map (make eco2-spare-check-$$level)"; exit 1; }; \
+	  cp $$map $(HANDOFF_NEW)/$$level/$${level}_spares.tsv || exit 1; \
+	done
 	$(HANDOFF_SCRIPT) manifest $(HANDOFF_OPTIONS) --handoff $(HANDOFF_NEW) --flat $(HANDOFF_FLAT)
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF_NEW) $(HANDOFF)
@@ -139,13 +171,35 @@ handoff: handoff-check
 # that differs from the tile's view, a stage stamp of the top's build that no
 # longer matches its input, and a sign-off report of another configuration
 # given as the top's. The ECO adds its base: an ECO stamp that recorded
-# another release 1.2 top than the one that stands.
+# another release 1.2 top than the one that stands. The top with spares
+# adds its own base at each level (a spare stamp of the top that recorded
+# another revision 0x02 top, one of the tile that recorded another release
+# 1.3 tile), the tile's sign-off report of release 1.3's tile given as that
+# of the tile with spares, a tile spare map older than the tile's final
+# DEF, and a tile spare map whose check ended in FAIL.
 HANDOFF_BAD_CASES = "view|--tile-views $(HANDOFF_BAD)/views|uwd_tile_fast.lib, which differs" \
                     "copy|--handoff $(HANDOFF_BAD)/handoff|uwd_tile/uwd_tile_slow.lib differs" \
                     "stamp|--top-stamps $(HANDOFF_BAD)/stamps|final.in: .* changed since the stage ran" \
                     "config|--top-signoff $(HANDOFF_BAD)/signoff|report.json is the report of uwd_tile, not of" \
                     $(HANDOFF_BAD_CASES_$(HANDOFF_CONFIG))
 HANDOFF_BAD_CASES_hutia_uwd_eco1 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|eco.in: build/hutia_uwd/results/6_final.odb changed since the stage ran"
+HANDOFF_BAD_CASES_hutia_uwd_eco2 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|spares.in: build/hutia_uwd_eco1/results/6_final.odb changed since the stage ran" \
+                                   "tile_base|--tile-stamps $(HANDOFF_BAD)/tile_stamps|spares.in: build/uwd_tile/results/6_final.odb changed since the stage ran" \
+                                   "tile_config|--tile-signoff $(HANDOFF_BAD)/tile_signoff|report.json is the report of uwd_tile, not of uwd_tile-eco2" \
+                                   "map|--tile-reports $(HANDOFF_BAD)/tile_reports|spare_map.tsv is older than build/uwd_tile_eco2/results/6_final.def" \
+                                   "verdict|--tile-reports $(HANDOFF_BAD)/tile_verdict|spare_check.txt ends in 'spare check: FAIL'"
+# STAMP:PATH, the base's line in the top's stamp (and in the tile's), where
+# the configuration is built on a base
+HANDOFF_BAD_BASE_hutia_uwd_eco1 = eco.in:/build/hutia_uwd/results/6_final.odb
+HANDOFF_BAD_BASE_hutia_uwd_eco2 = spares.in:/build/hutia_uwd_eco1/results/6_final.odb
+HANDOFF_BAD_TILE_BASE_hutia_uwd_eco2 = spares.in:/build/uwd_tile/results/6_final.odb
+
+# $(call handoff_bad_base,FOLDER OF ORIGINALS,FOLDER OF COPIES,STAMP:PATH): the
+# base's checksum in the copy of the stamp zeroed, as if the stage had run on
+# another base
+handoff_bad_base = stamp=$(firstword $(subst :, ,$(3))); path=$(lastword $(subst :, ,$(3))); \
+  sed -i "\:$$path\$$:s/^[0-9a-f]\{8\}/00000000/" $(2)/$$stamp; \
+  ! cmp -s $(1)/$$stamp $(2)/$$stamp || { echo "handoff: the bad base stamp $(2)/$$stamp is unchanged"; exit 1; }
 
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD)
@@ -159,9 +213,19 @@ handoff-check-bad:
 	sed -i '1s/^[0-9a-f]\{8\}/00000000/' $(HANDOFF_BAD)/stamps/final.in
 	@! cmp -s $(HANDOFF_TOP)/stamps/final.in $(HANDOFF_BAD)/stamps/final.in || { echo "handoff: the bad stamp is unchanged"; exit 1; }
 	printf '{"name": "uwd_tile", "verdict": "PASS", "inputs": {}}\n' > $(HANDOFF_BAD)/signoff/report.json
-ifeq ($(HANDOFF_CONFIG),hutia_uwd_eco1)
-	sed -i '\:/build/hutia_uwd/results/6_final.odb$$:s/^[0-9a-f]\{8\}/00000000/' $(HANDOFF_BAD)/stamps_base/eco.in
-	@! cmp -s $(HANDOFF_TOP)/stamps/eco.in $(HANDOFF_BAD)/stamps_base/eco.in || { echo "handoff: the bad base stamp is unchanged"; exit 1; }
+ifneq ($(HANDOFF_BAD_BASE_$(HANDOFF_CONFIG)),)
+	@$(call handoff_bad_base,$(HANDOFF_TOP)/stamps,$(HANDOFF_BAD)/stamps_base,$(HANDOFF_BAD_BASE_$(HANDOFF_CONFIG)))
+endif
+ifneq ($(HANDOFF_BAD_TILE_BASE_$(HANDOFF_CONFIG)),)
+	mkdir -p $(HANDOFF_BAD)/tile_stamps $(HANDOFF_BAD)/tile_signoff $(HANDOFF_BAD)/tile_reports $(HANDOFF_BAD)/tile_verdict
+	cp -p $(HANDOFF_TILE)/stamps/*.in $(HANDOFF_BAD)/tile_stamps/
+	@$(call handoff_bad_base,$(HANDOFF_TILE)/stamps,$(HANDOFF_BAD)/tile_stamps,$(HANDOFF_BAD_TILE_BASE_$(HANDOFF_CONFIG)))
+	printf '{"name": "uwd_tile", "verdict": "PASS", "inputs": {}}\n' > $(HANDOFF_BAD)/tile_signoff/report.json
+	cp $(HANDOFF_TILE)/reports/spare_map.tsv $(HANDOFF_TILE)/reports/spare_check.txt $(HANDOFF_BAD)/tile_reports/
+	touch -d @0 $(HANDOFF_BAD)/tile_reports/spare_map.tsv
+	cp $(HANDOFF_TILE)/reports/spare_map.tsv $(HANDOFF_BAD)/tile_verdict/
+	sed '$$s/^spare check: PASS$$/spare check: FAIL/' $(HANDOFF_TILE)/reports/spare_check.txt > $(HANDOFF_BAD)/tile_verdict/spare_check.txt
+	@! cmp -s $(HANDOFF_TILE)/reports/spare_check.txt $(HANDOFF_BAD)/tile_verdict/spare_check.txt || { echo "handoff: the bad verdict is unchanged"; exit 1; }
 endif
 	@for case in $(HANDOFF_BAD_CASES); do \
 	  name=$${case%%|*}; rest=$${case#*|}; options=$${rest%%|*}; reason=$${rest#*|}; \
@@ -173,30 +237,49 @@ endif
 	done
 
 # ------------------------------------------------------------- comparison
-# What this hand-off changes for integration against a base hand-off,
-# release 1.2's by default (make handoff HANDOFF_CONFIG=hutia_uwd
-# HANDOFF=build/handoff_1_2 makes it from the same build): the top's pins
-# and abstract, the tile's files and the top flops' mean clock arrival must
-# stay; the top's other views and the timing arcs are listed.
-# scripts/handoff_compare.py says what each comparison reads.
-HANDOFF_BASE    ?= $(ROOT)/build/handoff_1_2
+# What this hand-off changes for integration against a base hand-off: by
+# default release 1.3's for the top with spares (make handoff
+# HANDOFF_CONFIG=hutia_uwd_eco1 HANDOFF=build/handoff_1_3 makes it from the
+# same build), release 1.2's for revision 0x02 (HANDOFF_CONFIG=hutia_uwd
+# HANDOFF=build/handoff_1_2). The rules follow the configurations that the
+# two manifests name (scripts/handoff_compare.py):
+#   against release 1.2  the top's pins and abstract, the tile's files and
+#                        the top flops' mean clock arrival (10 ps) stay; the
+#                        top's other views and the timing arcs are listed
+#   against release 1.3  the top's pins and abstract, the tile's LEF, both
+#                        levels' Liberty arcs (1 ps) and the top flops' mean
+#                        at both corners (5 ps) stay; the tile's other
+#                        files and the spare maps are listed
+HANDOFF_BASE_hutia_uwd_eco1 = $(ROOT)/build/handoff_1_2
+HANDOFF_BASE_hutia_uwd_eco2 = $(ROOT)/build/handoff_1_3
+HANDOFF_BASE    ?= $(or $(HANDOFF_BASE_$(HANDOFF_CONFIG)),$(ROOT)/build/handoff_1_2)
 HANDOFF_COMPARE  = python3 $(ROOT)/scripts/handoff_compare.py
 
 .PHONY: handoff-compare handoff-compare-bad
 
+# The summary is printed whatever the verdict; the exit status is the comparison's.
 handoff-compare:
-	$(HANDOFF_COMPARE) --base $(HANDOFF_BASE) --new $(HANDOFF) --out $(HANDOFF).compare.txt > /dev/null
-	@tail -1 $(HANDOFF).compare.txt
+	status=0; $(HANDOFF_COMPARE) --base $(HANDOFF_BASE) --new $(HANDOFF) --out $(HANDOFF).compare.txt > /dev/null || status=$$?; \
+	sed -n '/^Summary (/,$$p' $(HANDOFF).compare.txt; exit $$status
 
 # Each case is the hand-off as links, with one file damaged, and must fail
 # for its own reason: a pin shape moved by 0.5 um in the LEF, a line added
-# to a tile view, the top flops' slow mean 20 ps later, and a group line of
-# the clock latency report that does not parse.
+# to a tile view that must stay (any tile file against release 1.2, the
+# tile's LEF against release 1.3), the top flops' slow mean 20 ps later, and
+# a group line of the clock latency report that does not parse. The top
+# with spares adds a Liberty arc of the tile moved by 2 ps, which its rules
+# bound to 1 ps, the top flops' fast mean 20 ps later, and a top spare map
+# without its clusters.
 HANDOFF_COMPARE_BAD = $(HANDOFF).compare_bad
+HANDOFF_COMPARE_BAD_TILE = $(if $(filter hutia_uwd_eco2,$(HANDOFF_CONFIG)),uwd_tile/uwd_tile.lef,uwd_tile/uwd_tile_fast.lib)
 HANDOFF_COMPARE_BAD_CASES = "pin|hutia_uwd/hutia_uwd.lef|pin [^ ]+: shapes .* became" \
-                            "tile|uwd_tile/uwd_tile_fast.lib|uwd_tile/uwd_tile_fast.lib: [0-9a-f]+ against" \
+                            "tile|$(HANDOFF_COMPARE_BAD_TILE)|$(HANDOFF_COMPARE_BAD_TILE): [0-9a-f]+ against" \
                             "clock|clock_latency.txt|top flops. mean at slow_1p08V_125C: .* outside" \
-                            "unparsed|clock_latency.txt|a group line not understood"
+                            "unparsed|clock_latency.txt|a group line not understood" \
+                            $(HANDOFF_COMPARE_BAD_CASES_$(HANDOFF_CONFIG))
+HANDOFF_COMPARE_BAD_CASES_hutia_uwd_eco2 = "arc|uwd_tile/uwd_tile_slow.lib|uwd_tile/uwd_tile_slow.lib: arcs moved by more than 1.0 ps: 1, .* by \+2.00 ps" \
+                                           "clock_fast|clock_latency.txt|top flops. mean at fast_1p32V_m40C: .* outside" \
+                                           "spares|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no cluster"
 
 handoff-compare-bad:
 	rm -rf $(HANDOFF_COMPARE_BAD)
@@ -206,10 +289,19 @@ handoff-compare-bad:
 	  rm $(HANDOFF_COMPARE_BAD)/$$name/$$file || exit 1; \
 	  case $$name in \
 	    pin) awk '$$1 == "RECT" && !done { $$2 += 0.5; $$0 = "        " $$0; done = 1 } 1' $(HANDOFF)/$$file ;; \
-	    tile) cat $(HANDOFF)/$$file; echo '/* changed in the hand-off */' ;; \
+	    tile) cat $(HANDOFF)/$$file; case $$file in *.lef) echo '# changed in the hand-off' ;; \
+	                                 *) echo '/* changed in the hand-off */' ;; esac ;; \
 	    clock) awk '/^Corner slow_1p08V_125C/ { slow = 1 } /^Corner / && !/slow_1p08V_125C/ { slow = 0 } \
 	                slow && $$1 == "top" && NF == 6 { $$5 = sprintf("%.3f", $$5 + 0.020); $$0 = "  " $$0 } 1' $(HANDOFF)/$$file ;; \
 	    unparsed) awk '$$1 == "sram" && NF == 6 && !done { $$0 = "  sram " $$2 " " $$3; done = 1 } 1' $(HANDOFF)/$$file ;; \
+	    clock_fast) awk '/^Corner fast_1p32V_m40C/ { fast = 1 } /^Corner / && !/fast_1p32V_m40C/ { fast = 0 } \
+	                fast && $$1 == "top" && NF == 6 { $$5 = sprintf("%.3f", $$5 + 0.020); $$0 = "  " $$0 } 1' $(HANDOFF)/$$file ;; \
+	    spares) grep '^#' $(HANDOFF)/$$file; grep -m1 -v '^#' $(HANDOFF)/$$file ;; \
+	    arc) awk '/cell_rise\(/ && !done { rise = 1 } \
+	              rise && !done && match($$0, /values\("[0-9.]+/) { \
+	                value = substr($$0, RSTART + 8, RLENGTH - 8); \
+	                $$0 = substr($$0, 1, RSTART + 7) sprintf("%.5f", value + 0.002) substr($$0, RSTART + RLENGTH); done = 1 } 1' \
+	           $(HANDOFF)/$$file ;; \
 	  esac > $(HANDOFF_COMPARE_BAD)/$$name/$$file; \
 	  if cmp -s $(HANDOFF)/$$file $(HANDOFF_COMPARE_BAD)/$$name/$$file; then echo "handoff-compare-bad: the $$name case changed nothing"; exit 1; fi; \
 	  if $(HANDOFF_COMPARE) --base $(HANDOFF) --new $(HANDOFF_COMPARE_BAD)/$$name --out $(HANDOFF_COMPARE_BAD)/$$name.txt \

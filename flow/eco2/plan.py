@@ -77,6 +77,10 @@ def fail(text):
     sys.exit(1)
 
 
+class NoSite(Exception):
+    """No legal place passes the site rules within the widest window."""
+
+
 # ------------------------------------------------------------------ inputs
 def read_lef(path, masters):
     """Size and signal pins (direction, Metal1 rectangles) of the masters."""
@@ -380,7 +384,7 @@ class Planner:
                     self.taken.append((r, x, x + w))
                     self.placed.append((name, master, round(x, 3), round(r["y"], 3), r["orient"], cluster, role))
                     return (x + w / 2, r["y"] + h / 2)
-        fail("no free site for %s (%s) near (%.1f, %.1f) um" % (name, master, tx, ty))
+        raise NoSite("no free site for %s (%s) near (%.1f, %.1f) um" % (name, master, tx, ty))
 
     # ---------------------------------------------------------- a cluster
     def free_area(self, ax, ay, ww, wh):
@@ -457,20 +461,32 @@ class Planner:
         best = None
         tries = [(anchor, False) for anchor in self.anchors(search, tx, ty, need)]
         tries += [(anchor, True) for anchor, strict in tries]
+        if search == "added":
+            # where no place near the register holds the group, it is
+            # searched as a grid point's group is
+            wider = [(anchor, False) for anchor in self.anchors("group", tx, ty, need)]
+            tries += wider + [(anchor, True) for anchor, strict in wider]
         for anchor, relaxed in tries:
             # where no try with a free Metal3 pad above each access point is
             # compact, the tries are made again with the Metal2 pad alone
-            if relaxed and best is not None and best[0] <= 1.0:
+            if best is not None and (relaxed or search == "added") and best[0] <= 1.0:
                 break
             self.relaxed = relaxed
             mark = (len(self.placed), len(self.taken))
             trial = {}
             at = anchor
-            for master, role in cells:
-                name = "spare_%s_%s" % (cid, role)
-                trial[name] = self.place(master, at[0], at[1], name, cid, role)
-                if kind == "bank" and role == "gate":
-                    at = trial[name]
+            try:
+                for master, role in cells:
+                    name = "spare_%s_%s" % (cid, role)
+                    trial[name] = self.place(master, at[0], at[1], name, cid, role)
+                    if kind == "bank" and role == "gate":
+                        at = trial[name]
+            except NoSite:
+                for r, x1, x2 in self.taken[mark[1]:]:
+                    self.rows.give_back(r, x1, x2)
+                del self.taken[mark[1]:]
+                del self.placed[mark[0]:]
+                continue
             mine = self.placed[mark[0]:]
             width = max(p[2] + self.cells[p[1]]["size"][0] for p in mine) - min(p[2] for p in mine)
             height = max(p[3] + self.cells[p[1]]["size"][1] for p in mine) - min(p[3] for p in mine)
@@ -490,6 +506,8 @@ class Planner:
             del self.placed[mark[0]:]
             if size <= 1.0:
                 break
+        if best is None:
+            fail("cluster %s: no try found sites for all its cells near (%.1f, %.1f) um" % (cid, tx, ty))
         if best[0] > 100.0:
             self.beside += 1
         elif best[0] > 1.0:
@@ -518,10 +536,10 @@ class Planner:
         count = int(math.ceil(len(tied) / float(limit)))
         tied.sort(key=lambda p: (p[0], p[1]))
         size = int(math.ceil(len(tied) / float(count)))
-        for k in range(count):
-            chunk = tied[k * size:(k + 1) * size]
-            if not chunk:
-                fail("empty tie net in " + cid)
+        chunks = [tied[k * size:(k + 1) * size] for k in range(count)]
+        if not all(chunks):
+            fail("empty tie net in " + cid)
+        for k, chunk in enumerate(chunks):
             mx = sum(p[0] for p in chunk) / len(chunk)
             my = sum(p[1] for p in chunk) / len(chunk)
             tie = "spare_%s_tie%d" % (cid, k)
@@ -678,7 +696,10 @@ def main():
         fail("usage: plan.py SETTINGS LEF DUMP_DIR OUT_DIR")
     settings = json.load(open(sys.argv[1]))
     planner = Planner(settings, sys.argv[2], sys.argv[3])
-    planner.run()
+    try:
+        planner.run()
+    except NoSite as error:
+        fail(str(error))
     planner.write(sys.argv[4])
     print(open(sys.argv[4] + "/plan_report.txt").read().split("cluster ")[0], end="")
 

@@ -16,6 +16,9 @@ foreach lib $::env(ECO2_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO2_BASE_ODB)
 source $platform/setRC.tcl
 
+set fh [open $::env(ECO2_SETTINGS)]
+set text [read $fh]
+close $fh
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set report [open $out/spares_report.txt w]
@@ -27,6 +30,10 @@ proc note {text} {
 proc fail {text} {
     note "FAIL: $text"
     error "eco2: $text"
+}
+proc setting_on {text key} {
+    if {![regexp "\"$key\":\\s*(true|false)" $text -> value]} { fail "no $key in the settings" }
+    return [expr {$value eq "true"}]
 }
 proc um {v} { format %.3f [expr {$v / double($::dbu)}] }
 
@@ -140,6 +147,14 @@ proc timing_figures {} {
         set c [get_pins [$i getName]/CLK]
         dict set values [$i getName] [list [get_property $d slack_max] [get_property $d slack_min] [get_property $c arrival_max_rise]]
     }
+    # each signal port's worst setup and hold slack, which its Liberty arcs
+    # carry (the paths that start or end at it)
+    foreach bt [$::block getBTerms] {
+        if {[$bt getSigType] in {POWER GROUND CLOCK}} continue
+        set port [get_ports -quiet [$bt getName]]
+        if {$port eq ""} continue
+        dict set values "port:[$bt getName]" [list [get_property $port slack_max] [get_property $port slack_min] ""]
+    }
     return $values
 }
 # The functional mode's sign-off constraints, read as the flat timing
@@ -148,7 +163,17 @@ set ::clock_tree_built 1
 foreach sdc $::env(ECO2_TIMING_SDC) { source $sdc }
 foreach clock [all_clocks] { set_propagated_clock $clock }
 set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
 set timing_before [timing_figures]
+# With slack_from_signoff, the nets to keep clear are found on the level's
+# release sign-off run's parasitics, max RC at slow and min RC at fast: the
+# weakly driven nets' slack there is up to 0.56 ns below the nominal
+# extraction's; else on the nominal extraction.
+if {[setting_on $text slack_from_signoff]} { foreach corner {slow fast} {
+    set spef $::env(ECO2_SIGNOFF_SPEF_[string toupper $corner])
+    if {![file exists $spef]} { fail "no sign-off parasitics $spef: run the level's release sign-off first" }
+    read_spef -corner $corner $spef
+} }
 
 # ------------------------------------------------------------- keep-clear nets
 # Port nets; nets on a path with under slack_clear_ns of setup or hold
@@ -156,9 +181,6 @@ set timing_before [timing_figures]
 # the level's worst setup slack, whose slack the sign-off figures report.
 # Every path through a net passes its driver, so the driver pin's worst
 # slack is the net's.
-set fh [open $::env(ECO2_SETTINGS)]
-set text [read $fh]
-close $fh
 foreach key {slack_clear_ns slack_near_ns} {
     if {![regexp "\"$key\":\\s*(\[0-9.\]+)" $text -> value]} { fail "no $key in the settings" }
     set $key $value
@@ -196,10 +218,104 @@ foreach entry $slacks {
         incr close
     }
 }
+set cone 0
+set clocked 0
+set extremes 0
+set port_registers [dict create]
+if {[setting_on $text keep_port_cones]} {
+# The nets of each port's combinational cone, from an input port to the
+# registers it reaches and from the registers to an output port: their
+# delays make the level's Liberty arcs. The settings name the ports whose
+# cones are left out (the clocks, and the reset and scan_en trees, whose
+# leaf nets reach every flop).
+if {![regexp {"cone_ports_left_out":\s*\[([^\]]*)\]} $text -> left_out]} { fail "no cone_ports_left_out in the settings" }
+set left_out [regsub -all {[",]} $left_out " "]
+# ports whose cone is kept clear but not the clocks of the registers it
+# reaches (the scan_en tree reaches every flop)
+if {![regexp {"cone_clocks_left_out":\s*\[([^\]]*)\]} $text -> clocks_left_out]} { fail "no cone_clocks_left_out in the settings" }
+set clocks_left_out [regsub -all {[",]} $clocks_left_out " "]
+proc stops_cone {master} {
+    expr {[$master isBlock] || [regexp {^sg13g2_(sdf|dfr|dll|dlh|slgcp|lgcp)} [$master getName]]}
+}
+foreach bt [$block getBTerms] {
+    set net [$bt getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bt getName] in $left_out} continue
+    set input [expr {[$bt getIoType] eq "INPUT"}]
+    set seen [dict create]
+    set todo [list $net]
+    while {[llength $todo]} {
+        set n [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $seen [$n getName]]} continue
+        dict set seen [$n getName] 1
+        if {![dict exists $keep [$n getName]]} {
+            dict set keep [$n getName] "cone of [$bt getName]"
+            incr cone
+        }
+        foreach it [$n getITerms] {
+            set i [$it getInst]
+            if {[stops_cone [$i getMaster]]} {
+                if {![[$i getMaster] isBlock] && [$bt getName] ni $clocks_left_out} { dict set port_registers [$i getName] $i }
+                continue
+            }
+            if {$input && [$it isInputSignal]} {
+                foreach o [$i getITerms] { if {[$o isOutputSignal] && [$o getNet] ne "NULL"} { lappend todo [$o getNet] } }
+            } elseif {!$input && [$it isOutputSignal]} {
+                foreach o [$i getITerms] { if {[$o isInputSignal] && [$o getNet] ne "NULL"} { lappend todo [$o getNet] } }
+            }
+        }
+    }
+}
 note [format "keep clear: %d port nets, %d nets on paths with under %.0f ps of slack at either corner, %d nets on setup paths within %.0f ps of the worst setup slack (%.3f ns)" \
     $ports $critical [expr {1000 * $slack_clear_ns}] $close [expr {1000 * $slack_near_ns}] $worst]
+# The registers whose clock arrives within clock_extreme_ns of the latest
+# or the earliest: their clock paths make the level's insertion delay, and
+# the clock tree path arcs of its Liberty views.
+if {![regexp {"clock_extreme_ns":\s*([0-9.]+)} $text -> clock_extreme]} { fail "no clock_extreme_ns in the settings" }
+set arrivals {}
+foreach i [$block getInsts] {
+    if {![string match sg13g2_sdfrbpq* [[$i getMaster] getName]]} continue
+    lappend arrivals [list $i [lindex [dict get $timing_before [$i getName]] 2]]
+}
+set late [tcl::mathfunc::max {*}[lmap a $arrivals { lindex $a 1 }]]
+set early [tcl::mathfunc::min {*}[lmap a $arrivals { lindex $a 1 }]]
+set extremes 0
+foreach a $arrivals {
+    lassign $a i t
+    if {$t >= $late - $clock_extreme || $t <= $early + $clock_extreme} { dict set port_registers [$i getName] $i; incr extremes }
+}
+note [format "keep clear: the clock paths of %d registers whose clock arrives within %.0f ps of the latest (%.3f ns) or earliest (%.3f ns), slow" \
+    $extremes [expr {1000 * $clock_extreme}] $late $early]
+
+# The clock nets from the clock port to each register of those cones: their
+# delay is in the same arcs (clock to output, setup and hold at the ports)
+set clocked 0
+dict for {name i} $port_registers {
+    set todo {}
+    foreach pin {CLK} {
+        set it [$i findITerm $pin]
+        if {$it ne "NULL" && [$it getNet] ne "NULL"} { lappend todo [$it getNet] }
+    }
+    while {[llength $todo]} {
+        set n [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $keep [$n getName]] && [string match "clock of*" [dict get $keep [$n getName]]]} continue
+        if {![dict exists $keep [$n getName]]} { incr clocked }
+        dict set keep [$n getName] "clock of a port register"
+        foreach it [$n getITerms] {
+            if {![$it isOutputSignal]} continue
+            set d [$it getInst]
+            if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$d getMaster] getName]]} continue
+            foreach in [$d getITerms] {
+                if {[$in isInputSignal] && [[$in getMTerm] getName] in {A CLK} && [$in getNet] ne "NULL"} { lappend todo [$in getNet] }
+            }
+        }
+    }
+}
+note "keep clear: $cone more nets in the ports' combinational cones (ports left out: [join $left_out {, }]), $clocked clock nets to [dict size $port_registers] registers of those cones"
+}
 set fh [open $out/keep_clear.txt w]
-puts $fh "# Nets that spare clusters keep clear of: port nets, nets on paths with under [expr {1000 * $slack_clear_ns}] ps of slack, nets on setup paths within [expr {1000 * $slack_near_ns}] ps of the worst"
+puts $fh "# Nets that spare clusters keep clear of: port nets, nets on paths with under [expr {1000 * $slack_clear_ns}] ps of slack, nets on setup paths within [expr {1000 * $slack_near_ns}] ps of the worst, nets in the ports' combinational cones"
 dict for {name why} $keep { puts $fh "$name\t$why" }
 close $fh
 
@@ -385,7 +501,10 @@ foreach net [$block getNets] {
     lappend held [list $net $w $sw]
 }
 note "route: [llength $held] existing nets held as special wiring"
-detailed_route -output_drc $out/spares_route_drc.rpt -droute_end_iter 64 -verbose 1
+# the detailed router's top layer too: it may lift a wire above the global
+# route's layers to get round a held wire
+set top_layer [lindex [split $::env(ECO2_NET_LAYERS) -] end]
+detailed_route -output_drc $out/spares_route_drc.rpt -droute_end_iter 64 -verbose 1 -top_routing_layer $top_layer
 foreach entry $held {
     lassign $entry net w sw
     odb::dbSWire_destroy $sw
@@ -432,17 +551,30 @@ if {[llength $changed]} { fail "existing wires changed" }
 proc worst {values k} {
     set w INF
     dict for {name v} $values {
-        set x [lindex $v $k]
+        set port [string match port:* $name]
+        if {$port != ($k >= 3)} continue
+        set x [lindex $v [expr {$k >= 3 ? $k - 3 : $k}]]
         if {$x in {INF -INF ""}} continue
         if {$w eq "INF" || $x < $w} { set w $x }
     }
     return $w
 }
 set timing_after [timing_figures]
-set shifts {0 {} 1 {} 2 {}}
-set most {0 {0 -} 1 {0 -} 2 {0 -}}
+set shifts {0 {} 1 {} 2 {} 3 {} 4 {}}
+set most {0 {0 -} 1 {0 -} 2 {0 -} 3 {0 -} 4 {0 -}}
 dict for {name v} $timing_before {
     set a [dict get $timing_after $name]
+    if {[string match port:* $name]} {
+        # ports: k 3 setup, 4 hold
+        foreach k {0 1} {
+            set x [lindex $v $k]; set y [lindex $a $k]
+            if {$x in {INF -INF ""} || $y in {INF -INF ""}} continue
+            set delta [expr {$y - $x}]
+            dict lappend shifts [expr {$k + 3}] $delta
+            if {abs($delta) > abs([lindex [dict get $most [expr {$k + 3}]] 0])} { dict set most [expr {$k + 3}] [list $delta $name] }
+        }
+        continue
+    }
     foreach k {0 1 2} {
         set x [lindex $v $k]; set y [lindex $a $k]
         if {$x in {INF -INF ""} || $y in {INF -INF ""}} continue
@@ -451,7 +583,7 @@ dict for {name v} $timing_before {
         if {abs($delta) > abs([lindex [dict get $most $k] 0])} { dict set most $k [list $delta $name] }
     }
 }
-foreach {k label} {0 "setup slack, slow" 1 "hold slack, fast" 2 "clock arrival, slow"} {
+foreach {k label} {0 "setup slack, slow" 1 "hold slack, fast" 2 "clock arrival, slow" 3 "ports' setup slack, slow" 4 "ports' hold slack, fast"} {
     set list [dict get $shifts $k]
     set mean [expr {[llength $list] ? [tcl::mathop::+ 0.0 {*}$list] / [llength $list] : 0}]
     note [format "timing: %s, extracted here: worst %s -> %s ns; registers moved by at most %+.1f ps (%s), mean %+.2f ps" \
