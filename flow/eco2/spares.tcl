@@ -218,6 +218,8 @@ foreach entry $slacks {
         incr close
     }
 }
+note [format "keep clear: %d port nets, %d nets on paths with under %.0f ps of slack at either corner, %d nets on setup paths within %.0f ps of the worst setup slack (%.3f ns)" \
+    $ports $critical [expr {1000 * $slack_clear_ns}] $close [expr {1000 * $slack_near_ns}] $worst]
 set cone 0
 set clocked 0
 set extremes 0
@@ -266,8 +268,6 @@ foreach bt [$block getBTerms] {
         }
     }
 }
-note [format "keep clear: %d port nets, %d nets on paths with under %.0f ps of slack at either corner, %d nets on setup paths within %.0f ps of the worst setup slack (%.3f ns)" \
-    $ports $critical [expr {1000 * $slack_clear_ns}] $close [expr {1000 * $slack_near_ns}] $worst]
 # The registers whose clock arrives within clock_extreme_ns of the latest
 # or the earliest: their clock paths make the level's insertion delay, and
 # the clock tree path arcs of its Liberty views.
