@@ -337,3 +337,51 @@ R13-7  A stage-2 compare loads the partial    minor    Two stage registers of th
                                                                                                slack is unchanged
 ====== ====================================== ======== ====================================== ================================================== ======
 
+7 Review of the release 1.4 plan
+================================
+
+The plan of release 1.4 (spare cells at both levels for later metal-only
+changes; *Hutia-UWD architecture*, section *Release 1.4*) was reviewed
+before the stage was written. The findings and the runs or counts that
+cover them are listed in the following table. The release's runs are
+recorded in *Release 1.4 of Hutia-UWD*; the stage's own reports
+(``build/LEVEL_eco2/results/spares_report.txt`` and ``plan_report.txt``,
+excerpts ``runs/excerpts/eco2_*``) give its counts, run eco2-stage-7.
+
+====== ====================================== ======== ====================================== ================================================== ======
+ID     Failing case                           Severity Fix                                    Covered by                                         State
+====== ====================================== ======== ====================================== ================================================== ======
+R14-1  One flop a group cannot build a        serious  Register banks of eight scan flops     The spare check's bank count (run eco2-own-2):     closed
+       register of more than 8 bits: 9                  beside a clock gate whose ``GCLK``     top 6 banks (``u_apb``, ``u_cfg``, ``u_sched``,
+       groups' flops, 1,400 um of gated net.            reaches their ``CLK`` pins; one        ``u_context``, ``u_peak``, ``u_report``), tile 2
+                                                        beside each control unit of the top,   (north, south half); the spare maps
+                                                        two in the tile.
+R14-2  Tie nets cannot route on Metal1 and    serious  Tie nets on Metal2 and Metal3 from     The stage (run eco2-stage-7): 0 routing            closed
+       Metal2 alone; a site checked only for            their Metal1 pins, every existing net  violations at both levels; 0 of 40,847 (top) and
+       overlap leaves pins without access.              held; a site only where grown          16,564 (tile) existing nets changed, shape by
+                                                        existing shapes leave Metal1 and a     shape; spare nets on Metal2 and Metal3 only. The
+                                                        Metal2 access point for every pin      sign-off command's ``[frozen] layers`` (Via3 and
+                                                        free.                                  above) and ``routing`` and ``drc`` checks of both
+                                                                                               eco2 configurations (runs eco2-tile-record-2,
+                                                                                               eco2-top-record-2)
+R14-3  A 200 um square grid cannot meet a     serious  A staggered grid (150 um rows, 300 um  The spare check's worst distance (run              closed
+       200 um distance; the port registers              columns, alternate rows offset), the   eco2-own-2): top 198.9 um over 9,792 registers,
+       at the band's ends were missed.                  port registers included; the stage     tile 196.9 um over 1,893; groups added: top 2,
+                                                        measures and adds groups.              tile 1
+R14-4  Timing figures and Liberty arcs move   serious  Clusters keep 2 um from port nets,     Sign-off setup and hold within 2 ps of release     open
+       beside new wires.                                nets on paths under 100 ps of slack    1.3's (runs eco2-tile-record-2 and
+                                                        and nets within 100 ps of the worst    eco2-top-record-2), flat timing within 2 ps (run
+                                                        setup slack, and 1 um with their box;  eco2-own-2); ``make handoff-compare`` (run
+                                                        the tile also from its ports' cones    handoff-1.4): pins and LEF identical, Liberty
+                                                        and their registers' clocks.           arcs not all within 1 ps (*Release 1.4 of
+                                                                                               Hutia-UWD*, section 4)
+R14-5  A spare buffer cannot feed a full      serious  One buffer of each tree's kind in      The spare check's kinds (run eco2-own-2) and the   closed
+       tree net.                                        every cluster; the integration notes   spare maps; *Hutia-UWD integration notes*,
+                                                        give the method.                       section 13.1
+R14-6  Group cell count: ties make it 18,     minor    The planned count is taken from the    ``cells_added`` goals of both eco2 configurations  closed
+       not 16.                                          placed cluster list.                   (391 tile, 1,629 top: the plan's counts), runs
+                                                                                               eco2-tile-record-2 and eco2-top-record-2
+R14-7  No delay cell.                         minor    One ``sg13g2_dlygate4sd1_1``, the      The spare check's kinds (run eco2-own-2): 17       closed
+                                                        delay cell that hold repair uses       (tile) and 73 (top) groups, each with one
+                                                        most, in each group.
+====== ====================================== ======== ====================================== ================================================== ======

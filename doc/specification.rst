@@ -1518,3 +1518,131 @@ The runs of 2026-12-25 give these results (*Release 1.3 of Hutia-UWD*):
   on the case without its bit rounds.
 - On the RTL and bench of release 1.2, floor/single ends with 15 errors,
   floor/silence with 130, and the second bench with 337.
+
+20 Spare cells (release 1.4)
+============================
+
+Release 1.4 adds spare cells to revision 0x02's routed layouts at both
+levels, with no other change: the function, the RTL, ``ID`` 0x02, the pins,
+the place of every existing cell, the clock tree and every existing wire
+stay (*Hutia-UWD architecture*, section *Release 1.4*). The spares let a
+later change of function be made in the metal and via layers alone. The
+stage ``eco2`` (``flow/eco2/spares.tcl``, settings by level in
+``flow/eco2/LEVEL.json``, clusters placed by ``flow/eco2/plan.py``) writes
+them into ``build/uwd_tile_eco2/`` and ``build/hutia_uwd_eco2/``.
+
+20.1 Clusters
+-------------
+
+Every spare cell and net is named ``spare_CLUSTER_ROLE``; a cluster is
+``gNN`` (a gate group) or ``bN`` (a register bank). Each kind is chosen from
+the level's own cell histogram (the stage's ``histogram.txt``, excerpts in
+``runs/excerpts/eco2_*_histogram.txt``):
+
+======================================= ===== ===== ===============================================
+Cell                                    Group Bank  Reason
+======================================= ===== ===== ===============================================
+``sg13g2_sdfrbpq_1``                    1     8     The design's register: every flop is a scan
+                                                    flop with reset. A group leaves its flop out
+                                                    where each register nearest it lies within
+                                                    180 um of a bank flop.
+``sg13g2_slgcp_1``                      0     1     The design's clock gate, with its test enable:
+                                                    a register of more than 8 bits stands behind a
+                                                    gate (section 16); its ``GCLK`` already reaches
+                                                    the bank's eight ``CLK`` pins
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``   2, 2  0     The most used two-input gates
+``sg13g2_inv_1``                        2     0     The most used inverter
+``sg13g2_mux2_1``                       1     0     A select without restructuring
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``  1, 1  0     Among the most used complex gates
+``sg13g2_a22oi_1``                      1     0     The most used complex gate (4,626 at the top)
+``sg13g2_xnor2_1``                      1     0     Compare and parity terms
+``sg13g2_dlygate4sd1_1``                1     0     The delay cell that hold repair uses most at
+                                                    the top (90 of 186 delay cells); the tile's
+                                                    hold repair used buffers only. A flop clocked
+                                                    behind a spare buffer needs hold delay on its
+                                                    short paths
+Clock tree buffer                       1     1     One for each tree, of the kind that tree uses
+Reset tree buffer                       1     1     most: a new sink of a full tree net is fed by
+``scan_en`` tree buffer                 1     1     moving the nearest existing sink behind a
+                                                    spare buffer (integration notes, section 13).
+                                                    Top: ``sg13g2_buf_8``, ``sg13g2_buf_2``,
+                                                    ``sg13g2_buf_2``; tile: ``sg13g2_buf_4``,
+                                                    ``sg13g2_buf_2``, ``sg13g2_buf_1``
+``sg13g2_tielo``                        4-5   5     One for each 8 tied pins, the Liberty fan-out
+                                                    limit
+======================================= ===== ===== ===============================================
+
+Every spare input is tied low: a flop's ``CLK``, ``D``, ``SCD``, ``SCE`` and
+``RESET_B`` (held in reset), a gate's ``CLK``, ``GATE`` and ``SCE``. A bank's
+flops take their ``CLK`` from the bank gate's ``GCLK`` net
+(``spare_bN_gclk``), which stays low. Every spare output is open. A tie net
+``spare_CLUSTER_tieK_net`` holds at most 8 loads. No spare flop is a clock
+sink or switches.
+
+20.2 Placement
+--------------
+
+Gate groups stand on a staggered grid: rows 150 um apart, groups 300 um
+apart in a row, alternate rows offset by 150 um, which covers a Manhattan
+radius of 150 um. A grid point is kept where a register lies within 150 um
+of it. At the top, one row runs along each register strip of the bank
+channel (y = 1,891.6 and 2,041.6 um). Banks stand beside ``u_apb``,
+``u_cfg``, ``u_sched``, ``u_context``, ``u_peak`` and ``u_report`` at the
+top, and in the north and south halves of the tile. After placement the
+stage measures every register's distance to the nearest spare flop and adds
+a group at the farthest register until all lie within 200 um.
+
+A spare cell takes only sites that fill occupies, outside placement
+blockages; the fill under it is removed, the rest stays. A site is taken
+only where no existing Metal1 wire, grown by the Metal1 spacing, reaches the
+cell's Metal1; where every signal pin has a Via1 access point whose Metal2
+pad, grown by the Metal2 spacing, touches no existing shape (with a free
+Metal3 pad above it, but where no compact place has one); and where no
+shape of a kept-clear net lies within 2 um on Metal1 to Metal3, nor within
+1 um of the cluster's box. Kept clear are, by the functional mode's sign-off
+constraints:
+
+- at both levels: port nets; nets on paths with under 100 ps of setup or
+  hold slack at either corner; nets on setup paths within 100 ps of the
+  level's worst setup slack;
+- at the tile, whose Liberty views carry its port paths to the top: the
+  nets of each port's combinational cone (input port to the registers it
+  reaches, registers to output port), the clock paths of those registers
+  and of the registers whose clock arrives within 10 ps of the latest or
+  the earliest; the cones of ``clk``, ``scan_en`` and ``test_mode`` are left
+  out, since their trees reach every flop and keeping clear of them left
+  no site within 200 um of some registers. The tile's slack is that of its
+  release sign-off run's parasitics (max RC at slow, min RC at fast).
+
+At the top the stage judges slack on its own nominal extraction and keeps
+no port cones: with them the clusters moved beside the bank read path's
+weakly driven nets, and the sign-off setup slack fell by 39 ps (*Release
+1.4 of Hutia-UWD*, section 5).
+
+20.3 Routing
+------------
+
+Every existing net is held as special wiring while the router connects the
+spare nets on Metal2 and Metal3 from their Metal1 pins; then the existing
+wires come back and are compared with the start's, shape by shape. Metal4
+and above, with Via3 and above, do not change at either level, which the
+sign-off command's ``[frozen] layers`` also checks.
+
+20.4 Figures
+------------
+
+=========================== ==================== =====================
+Figure                      ``uwd_tile``         ``hutia_uwd``
+=========================== ==================== =====================
+Clusters                    19: 17 groups,       79: 73 groups (3
+                            2 banks              without a flop), 6
+                                                 banks
+Spare cells                 391                  1,629
+Spare area                  5,407 um2 (2.02%)    22,297 um2 (2.33%)
+Registers, worst distance   1,893, 196.9 um      9,792, 198.9 um
+Tie nets                    95, at most 8 loads  392, at most 8 loads
+=========================== ==================== =====================
+
+The spare check (``make eco2-spare-check-LEVEL``, ``scripts/spare_check.py``)
+measures these on each final DEF and netlist, and the hand-off ships its
+spare map. The record of the release is *Release 1.4 of Hutia-UWD*.

@@ -114,6 +114,25 @@ handoff-1.3             hutia_uwd hand-off (PASS)  n/a       n/a     n/a      n/
 draw2-final             hutia_uwd mutants 26/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
 default-final           hutia_uwd mutants 29/30    n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
 formal-draw2            hutia_uwd formal (1 open)  n/a       n/a     n/a      n/a      n/a    n/a          `mutants-draw2`_
+eco1-mend-1             hutia_uwd ECO stage        n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+m96-draw12              hutia_uwd mutants 30/30    n/a       n/a     n/a      n/a      n/a    n/a          `release-1.4`_
+live7-14400             hutia_uwd formal (PASS)    n/a       n/a     n/a      n/a      n/a    n/a          `release-1.4`_
+eco2-trial-1            hutia_uwd spares, routed   n/a       n/a     n/a      n/a      3      n/a          `release-1.4`_
+eco2-trial-2            uwd_tile  sign-off (FAIL)  +1.388    0       +0.057   0        0      n/a          `release-1.4`_
+eco2-trial-2            hutia_uwd sign-off (FAIL)  +0.236    0       +0.073   0        0      n/a          `release-1.4`_
+eco2-trial-3            hutia_uwd spares, planned  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.4`_
+eco2-trial-4            uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      272,780      `release-1.4`_
+eco2-trial-4            hutia_uwd sign-off (PASS)  +0.236    0       +0.073   0        0      977,065      `release-1.4`_
+eco2-trial-5            hutia_uwd spares, routed   n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+eco2-trial-6            hutia_uwd slack (PASS)     +0.199    0       +0.073   n/a      n/a    n/a          `release-1.4`_
+eco2-trial-7            uwd_tile  spares, views    n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+eco2-trial-8            uwd_tile  spares, planned  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.4`_
+eco2-stage-7            uwd_tile  spares, routed   n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+eco2-stage-7            hutia_uwd spares, routed   n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+eco2-tile-record-2      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      272,777          `release-1.4`_
+eco2-top-record-2       hutia_uwd sign-off (PASS)  +0.236    0       +0.073   0        0      977,323          `release-1.4`_
+eco2-own-2              hutia_uwd own checks       +0.250    0       +0.074   n/a      n/a    n/a          `release-1.4`_
+eco2-fix-1              hutia_uwd spares, routed   n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -129,3 +148,4 @@ formal-draw2            hutia_uwd formal (1 open)  n/a       n/a     n/a      n/
 .. _release-1.2: release_1_2.rst
 .. _mutants-draw2: mutants_draw2.rst
 .. _release-1.3: release_1_3.rst
+.. _release-1.4: release_1_4.rst

@@ -14,67 +14,66 @@ tile `uwd_tile` four times.
 
 ## Targets and results
 
-Release 1.3 is revision 0x02: a per-profile energy floor in the detection rule
-(specification, section 19), made as an ECO on release 1.2's routed top,
-whose pins, outline, placement and clock tree stay. Release commit c8c8fec. Figures from
-run clean-signoff-7 (a fresh clone beside the specification's lock, `make
-signoff`), run record-1.3 and the project's reports on the ECO's layout
-(run eco1-own-3); release 1.2's in brackets.
+Release 1.4 adds spare cells to revision 0x02's routed layouts at both
+levels, ready for metal-only changes (specification, section 20), with no
+other change: function, RTL, `ID` 0x02, pins, every existing cell's place,
+the clock tree and every existing wire stay. Release commit @COMMIT@.
+Figures from run @CLEAN@ (a fresh clone beside the specification's lock,
+`make signoff`), runs eco2-tile-record-2 and eco2-top-record-2, and the
+project's reports on the eco2 layouts (run eco2-own-2); release 1.3's in
+brackets.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS: uwd_tile, hutia_uwd and hutia_uwd-eco1, clean checkout | tile PASS 29 checks; top PASS 31; ECO PASS 32, `[frozen]` included; each again with the release bars (run release-1.3) |
-| ECO cells | added at most 1,000; existing cells moved or removed: 0 | 598 added; 0 moved, 0 removed, 0 resized (`[frozen]` and goals) |
-| Top cells | placed, without fill: at most 42,500 | 40,776 (40,178) |
-| Power (goal) | workload, typical corner, tiles included: at most 60.0 mW | 58.46 mW (58.30) |
-| Clock insertion / skew | at most 4.4 / 0.7 ns, flat, slow corner | 4.121 / 0.421 ns (same) |
-| Flops' mean clock arrival | within 10 ps of 3.874 ns, flat, slow | 3.880 ns (+6 ps) |
-| New flops' arrival | inside 3.714 to 4.121 ns, flat, slow | 3.835 to 3.966 ns |
-| Pins, LEF, tile views | identical to release 1.2's | pins and LEF byte for byte, 13 tile files identical (`make handoff-compare`, run handoff-1.3) |
-| Clock `clk` | 7.5 ns; 5% OCV; hold at the fast corner | setup +0.238 ns, hold +0.073 ns (same) |
-| Flat timing | both modes, both corners, tiles included | func +0.252 / +0.074 ns; shift +0.599 / +0.095 ns |
-| Trees, recovery, removal | fan-out 8, held; met | reset 8,135 sinks, `scan_en` 9,807, pass; clk reset recovery +2.717 ns, removal +0.741 ns |
-| Static IR drop | 1.5% per rail | top 0.079%, tile 0.029% |
-| Slice report | tile registers within 2 rows of their sites | 1,600, 0 moved (tile unchanged) |
+| Sign-off | SIGNOFF PASS: uwd_tile, hutia_uwd, hutia_uwd-eco1, uwd_tile-eco2, hutia_uwd-eco2, clean checkout | @VERDICTS@ |
+| Frozen | existing cells moved or removed; existing nets rerouted; shapes on Metal4 and above: none | 0, 0, 0 at both levels (`[frozen]` with `netlist` and `layers`; the stage's shape-by-shape compare) |
+| Spare area | 1% to 2.5% of the level's cell area without fill | tile 2.02%, top 2.33% |
+| Register to nearest spare flop | at most 200 um, Manhattan | tile 196.9 um, top 198.9 um |
+| Register banks | top 6, tile 2 | 6, 2 |
+| Top cells | placed, without fill: at most 42,500 | 42,405 (40,776) |
+| Power (goal) | workload, typical, tiles included: at most 60.0 mW | 58.475 mW (58.463) |
+| Sign-off setup / hold | within 5 ps of release 1.3's | top +0.2361 / +0.0730 ns (-1.4 / 0.0 ps); tile +1.3939 / +0.0570 ns (+0.3 / +0.1 ps) |
+| Flat timing | within 5 ps | func +0.250 / +0.280 ns (-2 / 0 ps), shift +0.598 / +0.294 ns |
+| Insertion, skew, mean arrival | within 5 ps | 4.122 / 0.421 / 3.880 ns (+1 / 0 / 0 ps) |
+| IR drop, chains, slice | unchanged | chains and slice unchanged; IR 0.0804% (0.0790%): not unchanged, see Status |
+| Pins, LEF; Liberty arcs | identical; within 1 ps | @HANDOFF@ |
 
-The record of the release is [Release 1.3 of Hutia-UWD](runs/release_1_3.rst),
-the ECO's files are described in [eco/eco1/README.rst](eco/eco1/README.rst),
+The record of the release is [Release 1.4 of Hutia-UWD](runs/release_1_4.rst);
 every run is listed in [Runs](runs/README.rst), and runs/signoff.csv holds
-the sign-off figures.
+the sign-off figures. The spares, in red (groups) and blue (banks):
+
+<img src="doc/pictures/hutia_uwd_eco2_spares.png" width="480" alt="The top's spare clusters">
 
 ## Status
 
-- Release 1.3 (commit c8c8fec) adds revision 0x02 as ECO eco1: release 1.2's
-  RTL and scripts stay frozen and `make` rebuilds its top with the same final
-  DEF; the revision is in `eco/eco1/` (patches of RTL, model, case generator
-  and bench, and the ECO's terms) and the stage `flow/hutia_uwd_eco1/eco.tcl`.
-  Run record-1.3 gave SIGNOFF PASS hutia_uwd-eco1 (31 checks, `[frozen]`
-  included) and wrote its rows to runs/signoff.csv. `make signoff` in a fresh clone of c8c8fec beside the lock (run clean-signoff-7, 30 minutes) ended with status 0: SIGNOFF PASS at all three, every own check and bad-input target passing, release 1.2's final DEF rebuilt byte for byte and the ECO's equal to run record-1.3's; `signoff run --release` then passed on each (run release-1.3). No sign-off item is pending (there is no `signoff/pending`).
-- Closed in release 1.3: the energy floor (register, decode, read leg, `ID`
-  0x02, detection rule) with its bench cases, floor bench and model tests;
-  the ECO targets of the table above; review findings R13-1 to R13-7
-  (*Hutia-UWD design review*, section 6); the kit's extra DRC rules on the
-  ECO's top, 0 markers (run eco1-extra-drc-1); release 1.2's second mutant
-  draw, which passes with the new case folder `stress/` (run base-draw2),
-  and the revision's, 27 of 30 (run eco1-draw2-b); tool messages moved
-  into `tools/`.
+- Release 1.4 (commit @COMMIT@) adds the stage `eco2` (`flow/eco2/`, one
+  script with settings by level), the configurations `uwd_tile-eco2` and
+  `hutia_uwd-eco2`, the spare check (`scripts/spare_check.py`, with bad
+  inputs) and the spare maps of the hand-off. Release 1.2's and revision
+  0x02's RTL and scripts stay frozen; `make` rebuilds their databases with
+  the same final DEFs. @CLEANTEXT@
+- Closed in release 1.4: the targets of the table above but the IR drop;
+  review findings R14-1 to R14-7 (*Hutia-UWD design review*, section 7);
+  the release 1.3 review's findings on the ECO stage's script (its final
+  DEF unchanged); revision 0x02's default-draw survivor 96, caught by the
+  new case preset/wrap (run m96-draw12: 30 of 30, 20 of 20). @EXTRADRC@
 - Open, with reasons:
-  - Release 1.2's RTL-against-placed-netlist proof with free registers
-    (`make hutia_uwd-equiv-placed`) ends with no answer; the top and the ECO
-    are proved by the sign-off command's equiv and rtl checks, in which 43
-    of 32,119 compare points (u_peak's partial products) rest on 20,000
-    random cycles.
-  - Mutant survivors: release 1.2's second draw leaves 1, 5, 8, 24, 92, 93,
-    101, 102 and 103, each answered by a proof or listed with its reason in
-    *Second mutant draw of release 1.2*; the proof for 101 (formal task
-    `live live7`) passed twice earlier but timed out at 7,200 s on the
-    committed files, so 101 stays undecided; the revision's default draw leaves
-    96 (no case presets an enabled carrier 7 with a run open).
+  - The top's static IR drop rose by 0.017 mV (0.948 to 0.965 mV, limit 1.5%):
+    the worst node lies in the bank channel's lower register strip beside
+    spare groups g53 and g71. The target asks for it unchanged.
+  - @LIVE7@
+  - Release 1.2's RTL-against-placed-netlist proof with free registers ends
+    with no answer; the levels are proved by the sign-off command's equiv and
+    rtl checks (43 of 32,119 top compare points rest on random cycles).
+  - Release 1.2's second-draw survivors 1, 5, 8, 24, 92, 93, 102 and 103 are
+    answered or listed in *Second mutant draw of release 1.2*; the tile's
+    second-draw survivors 2, 91, 96 and 103 were not studied.
   - The floor's accesses around the resets run in a second bench, which the
-    sign-off command plays only in coverage and mutants; make and CI run it
-    on their own (`make eco1-floor-bench`).
+    sign-off command plays only in coverage and mutants; make and CI run it.
   - Metal density and fill are not run on the top.
-- For integrators (*Hutia-UWD integration notes*, section 12): pins, outline, LEF abstract and tile views are release 1.2's, and the `clk` flops' mean arrival moves +6 ps; the register map (`ID` 0x02, `PROFp_FLOOR`) and the Liberty arcs of the APB and `scan_en` ports change.
+- For integrators (*Hutia-UWD integration notes*, section 13): pins, LEF and
+  function are release 1.3's; the netlists and GDS gain the spares; section
+  13.1 gives the method of a metal-only change.
 
 ## Build and test
 
@@ -87,10 +86,11 @@ KLayout and GNU make.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | What CI runs (`make ci`): model, bench with coverage and mutants, both levels through placement, floorplan, constraint, equivalence and rtl checks, revision 0x02's bench and floor bench |
-| `make signoff` | Both levels from RTL to GDS, the ECO on the top, the sign-off command on each of the three, the project's own checks and their bad inputs |
+| `make signoff` | Both levels from RTL to GDS, the ECO on the top, the spare stage at both levels, the sign-off command on each of the five, the project's own checks and their bad inputs |
 | `make hutia_uwd-final` | Release 1.2's top from RTL to GDS, on the tile's views |
 | `make hutia_uwd_eco1-final` | Revision 0x02: the patched sources, the ECO stage on release 1.2's top, its final views |
-| `make handoff` | The hand-off views of the tile and the ECO's top with a manifest; `make handoff-compare` holds them against release 1.2's |
+| `make hutia_uwd_eco2-final` | Release 1.4: the spare stage on the tile and on revision 0x02's top, their final views |
+| `make handoff` | The hand-off views of the tile and the top with spares, spare maps and a manifest; `make handoff-compare` holds them against release 1.3's |
 | `make formal` | The formal proofs of `formal/` |
 
 Every make target is listed in [tools/README.rst](tools/README.rst),
@@ -98,7 +98,7 @@ section 5. `build/` holds every generated file and is never committed.
 
 ## Repository
 
-`rtl/` RTL of release 1.2 (frozen); `eco/` revision 0x02 as patches and the ECO's terms; `tb/` the testbench (locked by the specification);
+`rtl/` RTL of release 1.2 (frozen); `eco/` revision 0x02 as patches and the ECO's terms; `flow/eco2/` the spare stage; `tb/` the testbench (locked by the specification);
 `model/` the bit-exact model and case generator; `tests/` bench cases and
 check inputs; `constraints/` SDC; `flow/` layout settings and hooks;
 `scripts/` the project's own checks; `formal/` formal tasks and their
