@@ -81,8 +81,8 @@ Mutant  Place and change                          Why no bench run caught it    
         ``REPORTS_SENT`` stuck at 0 in its        report on. The largest case makes 44.
         increment
 101     ``rtl/uwd_context.sv:128``: ``live[7]``   As mutant 24, for stage 8.                  Proved: ``live live7`` with
-        stuck at 1 in stage 8's cancel                                                        ``live pulse`` (section 3:
-                                                                                              its last run timed out)
+        stuck at 1 in stage 8's cancel                                                        ``live pulse`` (section 4:
+                                                                                              PASS in 6,641 s)
 102     ``rtl/uwd_apb.sv:105``: ``apb_psel``      ``apb_prdata`` reads 0 between transfers    Listed: unspecified value
         taken as 1 for ``apb_prdata`` in the      while the clk domain is in reset or the
         state IDLE                                address is undefined. The bench samples it
@@ -177,9 +177,11 @@ the assumptions of each model.
 ======
 
 - The task live live7 (mutant 101) passed twice and timed out at 7,200 s
-  in its last run, on the committed files (section 3). ``make
-  formal-draw2`` allows each task 14,400 s; no run of the target with that
-  limit has been made.
+  in one run, on the committed files (section 3). Run live7-14400 (``make
+  formal-task-live+live7 FORMAL_TIMEOUT_S=14400``, the limit of ``make
+  formal-draw2``, on the files of commit fd57980, which the later commits
+  leave as they are) ended PASS in 6,641 s: mutant 101 is proved. The
+  whole target ``make formal-draw2`` was not run again.
 - Mutants 1 and 103 stay survivors, as mutant 17 of the first draw
   (*Hutia-UWD formal checks*, section 5.1). Each needs two words of one
   carrier held in given entries of the write queue. A younger word

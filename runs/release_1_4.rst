@@ -14,12 +14,28 @@ existing wire stay. Release 1.2's and revision 0x02's RTL and scripts stay
 frozen, and ``make`` rebuilds both releases' databases with the same final
 DEFs; the stage ``eco2`` (``flow/eco2/``) starts from them.
 
-@RELEASE_COMMIT@
+Release 1.4 is commit 907f95e, built and signed off from a fresh clone
+(section 1); the documents of the release follow it. One stage script
+changed after it (commit 47cc45e): the top's report gained its keep-clear
+line, which stood inside the tile's cone section; both levels' stage
+databases came out byte-identical (run eco2-fix-1), so the final DEFs are
+the release's (tile SHA-256 22cf9e4d..., top 453d9143...).
 
 1 Runs
 ======
 
-@CLEAN_RUN@
+Run clean-signoff-9: ``make signoff`` in a fresh clone of commit 907f95e
+beside the specification's lock, with an empty build folder (2026-12-25,
+62 minutes, status 0). It built the tile, release 1.2's top, revision
+0x02's ECO and the spare stage at both levels from the RTL to GDS, ran the
+sign-off command on each of the five configurations, the project's own
+checks on the top, the ECO and the eco2 layouts, and every bad-input target
+(62 lines "failed as it must"). Release 1.2's and revision 0x02's final
+DEFs came out byte for byte (SHA-256 e09b8ba7... and 2aa9d7f2...), and so
+did the eco2 DEFs of the working build (22cf9e4d... and 453d9143...); the
+GDS files differ from the working build's only in KLayout's time stamps.
+
+@RELEASE_RUNS@
 
 2 The spare stage
 =================
@@ -30,8 +46,9 @@ top on 6 (run eco2-stage-7). Its reports are excerpted in
 ``runs/excerpts/eco2_LEVEL_report.txt`` and ``eco2_LEVEL_plan.txt``; the
 cell histograms from which the clusters' kinds are chosen (R14-5, R14-7) in
 ``runs/excerpts/eco2_LEVEL_histogram.txt``, the spare checks in
-``eco2_LEVEL_spare_check.txt`` and the spare maps in
-``eco2_LEVEL_spare_map.tsv`` (``make eco2-excerpts``, from the stage's and
+``eco2_LEVEL_spare_check.txt``, the spare maps in
+``eco2_LEVEL_spare_map.tsv`` and the kept-clear nets with their reasons in
+``eco2_LEVEL_keep_clear.txt`` (``make eco2-excerpts``, from the stage's and
 the check's own files).
 
 Before any change the stage times the start layout with the functional
@@ -142,11 +159,11 @@ eco2-own-2: ``make own-checks-eco2``).
 =============================================== ====================== ======================
 Figure                                          Release 1.3            Release 1.4
 =============================================== ====================== ======================
-``power_mw``, workload, typical, tiles included 58.463 mW              58.475 mW
+``power_mw``, workload, typical, tiles included 58.463 mW              58.477 mW
 Top placed cells without fill (at most 42,500)  40,776                 42,405 (spares 1,629)
 Tile cells without fill                         16,504                 16,895 (spares 391)
-Tile sign-off setup / hold                      +1.39368 / +0.05688 ns +1.39393 / +0.05698 ns
-Top sign-off setup / hold                       +0.23751 / +0.07304 ns +0.23611 / +0.07304 ns
+Tile sign-off setup / hold                      +1.39368 / +0.05688 ns +1.39346 / +0.05695 ns
+Top sign-off setup / hold                       +0.23751 / +0.07304 ns +0.23580 / +0.07304 ns
 Flat, func, slow: setup / hold                  +0.252 / +0.280 ns     +0.250 / +0.280 ns
 Flat, func, fast: setup / hold                  +2.479 / +0.074 ns     +2.479 / +0.074 ns
 Flat, shift, slow: setup / hold                 +0.599 / +0.294 ns     +0.598 / +0.294 ns
@@ -157,15 +174,16 @@ Scan chains 4 / 5 / 6 / 7 (flops)               3,175 / 3,275 /        the same
                                                 3,255 / 87
 Tile chains (flops each)                        1,893                  1,893
 Slice report (tile registers)                   1,600, 0 moved         1,600, 0 moved
-Static IR drop, VDD, top / tile                 0.0790% / 0.0288%      0.0804% / 0.0287%
+Static IR drop, VDD, top / tile                 0.0790% / 0.0288%      0.0810% / 0.0287%
 =============================================== ====================== ======================
 
 Every timing figure moved by 2 ps or less, within the 5 ps target. The
-top's static IR drop rose by 0.017 mV (0.948 to 0.965 mV, limit 1.5%): its
-worst node stands at (1,538, 1,898) um in the bank channel's lower register
-strip, where the spare groups g53 and g71 stand; the tile's fell by 0.001
-mV. The target asks for the IR drop unchanged; this figure is not, and is
-listed in section 7.
+top's static IR drop rose by 0.024 mV (0.948 to 0.972 mV, limit 1.5%): its
+worst node stands at (1,533, 1,898) um in the bank channel's lower register
+strip, where spare groups stand (run eco2-trial-4 had 0.965 mV there, with
+groups g53 and g71 beside it); the tile's fell by 0.001 mV. The target
+asks for the IR drop unchanged; this figure is not, and is listed in
+section 7.
 
 @HANDOFF@
 
@@ -233,12 +251,37 @@ eco2-stage-7   The tile as trial 6, the top as trial 4; the Both levels: 0 viola
 - Spare check (``make eco2-spare-check-LEVEL``) on both final DEFs and
   netlists, PASS; its 11 bad inputs at each level each fail with their line
   (``make eco2-spare-check-LEVEL-bad``, run eco2-own-2).
-@EXTRA_DRC@
+- The kit's extra DRC rules on the eco2 top's GDS, once: 862 rules, 0
+  markers (run eco2-extra-drc-1, 57 minutes, excerpt
+  ``runs/excerpts/hutia_uwd_eco2_extra_drc.txt``).
 - Revision 0x02's default mutant draw: the new case preset/wrap catches
   mutant 96, and the draw catches 30 of 30 and 20 of 20 (run m96-draw12).
-@LIVE7@
+- The second draw's mutant 101 of release 1.2: the formal task
+  ``live live7`` ended PASS in 6,641 s under the 14,400 s limit (run
+  live7-14400, *Second mutant draw of release 1.2*, section 4).
 
 7 What failed or went unchecked
 ===============================
 
-@OPEN@
+- The Liberty arcs of the hand-off are not all within 1 ps of release
+  1.3's (section 4 gives the figures). At the tile, the arcs of ``scan_en``
+  and ``rst_n`` moved by up to 1.5 ps in the stage's trials: the
+  ``scan_en`` tree reaches every flop, and keeping clear of its cone or of
+  its worst branches left no site within 200 um of some registers (run
+  eco2-trial-8). At the top, the port cones are not kept clear: with them
+  the sign-off setup slack fell by 39 ps (run eco2-trial-6). Three
+  attempts (trials 5, 6 and 7) did not meet the target; it stays open with
+  its best figure.
+- The top's static IR drop rose by 0.024 mV (0.948 to 0.972 mV; limit
+  1.5%), where the target asks for it unchanged (section 4).
+- A register far from the worst paths can lose up to 54 ps of setup slack
+  on the stage's extraction where a tie wire runs beside its path; every
+  such register keeps more slack than the worst path, which moved by
+  1.7 ps.
+- The runs of eco2-trial-2 and eco2-trial-4 failed or were superseded as
+  section 5 says.
+- Release 1.2's RTL-against-placed-netlist proof with free registers still
+  ends with no answer; the levels are proved by the sign-off command's
+  ``equiv`` and ``rtl`` checks.
+- Metal density and fill were not run on the top; the tile's second-draw
+  survivors 2, 91, 96 and 103 were not studied.

@@ -17,8 +17,8 @@ tile `uwd_tile` four times.
 Release 1.4 adds spare cells to revision 0x02's routed layouts at both
 levels, ready for metal-only changes (specification, section 20), with no
 other change: function, RTL, `ID` 0x02, pins, every existing cell's place,
-the clock tree and every existing wire stay. Release commit @COMMIT@.
-Figures from run @CLEAN@ (a fresh clone beside the specification's lock,
+the clock tree and every existing wire stay. Release commit 907f95e.
+Figures from run clean-signoff-9 (a fresh clone beside the specification's lock,
 `make signoff`), runs eco2-tile-record-2 and eco2-top-record-2, and the
 project's reports on the eco2 layouts (run eco2-own-2); release 1.3's in
 brackets.
@@ -31,11 +31,11 @@ brackets.
 | Register to nearest spare flop | at most 200 um, Manhattan | tile 196.9 um, top 198.9 um |
 | Register banks | top 6, tile 2 | 6, 2 |
 | Top cells | placed, without fill: at most 42,500 | 42,405 (40,776) |
-| Power (goal) | workload, typical, tiles included: at most 60.0 mW | 58.475 mW (58.463) |
-| Sign-off setup / hold | within 5 ps of release 1.3's | top +0.2361 / +0.0730 ns (-1.4 / 0.0 ps); tile +1.3939 / +0.0570 ns (+0.3 / +0.1 ps) |
+| Power (goal) | workload, typical, tiles included: at most 60.0 mW | 58.477 mW (58.463) |
+| Sign-off setup / hold | within 5 ps of release 1.3's | top +0.2358 / +0.0730 ns (-1.7 / 0.0 ps); tile +1.3935 / +0.0569 ns (-0.2 / +0.1 ps) |
 | Flat timing | within 5 ps | func +0.250 / +0.280 ns (-2 / 0 ps), shift +0.598 / +0.294 ns |
 | Insertion, skew, mean arrival | within 5 ps | 4.122 / 0.421 / 3.880 ns (+1 / 0 / 0 ps) |
-| IR drop, chains, slice | unchanged | chains and slice unchanged; IR 0.0804% (0.0790%): not unchanged, see Status |
+| IR drop, chains, slice | unchanged | chains and slice unchanged; IR 0.0810% (0.0790%): not unchanged, see Status |
 | Pins, LEF; Liberty arcs | identical; within 1 ps | @HANDOFF@ |
 
 The record of the release is [Release 1.4 of Hutia-UWD](runs/release_1_4.rst);
@@ -46,22 +46,30 @@ the sign-off figures. The spares, in red (groups) and blue (banks):
 
 ## Status
 
-- Release 1.4 (commit @COMMIT@) adds the stage `eco2` (`flow/eco2/`, one
+- Release 1.4 (commit 907f95e) adds the stage `eco2` (`flow/eco2/`, one
   script with settings by level), the configurations `uwd_tile-eco2` and
   `hutia_uwd-eco2`, the spare check (`scripts/spare_check.py`, with bad
   inputs) and the spare maps of the hand-off. Release 1.2's and revision
   0x02's RTL and scripts stay frozen; `make` rebuilds their databases with
-  the same final DEFs. @CLEANTEXT@
+  the same final DEFs. `make signoff` in a fresh clone of 907f95e beside the lock (run
+  clean-signoff-9, 62 minutes) ended with status 0: SIGNOFF PASS at all
+  five, every own check and bad-input target passing, the final DEFs equal
+  to the working build's; @RELEASE@. After 907f95e only the stage's report
+  line and the records changed (the stage's databases byte-identical, run
+  eco2-fix-1).
 - Closed in release 1.4: the targets of the table above but the IR drop;
   review findings R14-1 to R14-7 (*Hutia-UWD design review*, section 7);
   the release 1.3 review's findings on the ECO stage's script (its final
   DEF unchanged); revision 0x02's default-draw survivor 96, caught by the
-  new case preset/wrap (run m96-draw12: 30 of 30, 20 of 20). @EXTRADRC@
+  new case preset/wrap (run m96-draw12: 30 of 30, 20 of 20); the second
+  draw's mutant 101, proved by the formal task live live7 in 6,641 s (run
+  live7-14400). The kit's extra DRC rules on the eco2 top: 862 rules, 0 markers (run
+  eco2-extra-drc-1).
 - Open, with reasons:
-  - The top's static IR drop rose by 0.017 mV (0.948 to 0.965 mV, limit 1.5%):
-    the worst node lies in the bank channel's lower register strip beside
-    spare groups g53 and g71. The target asks for it unchanged.
-  - @LIVE7@
+  - The top's static IR drop rose by 0.024 mV (0.948 to 0.972 mV, limit 1.5%;
+    run eco2-top-record-2): the worst node lies in the bank channel's lower
+    register strip, where spare groups stand. The target asks for it
+    unchanged.
   - Release 1.2's RTL-against-placed-netlist proof with free registers ends
     with no answer; the levels are proved by the sign-off command's equiv and
     rtl checks (43 of 32,119 top compare points rest on random cycles).
