@@ -45,10 +45,25 @@ T2_SIGNOFF_SPEF = $(ROOT)/build/signoff/uwd_tile/parasitics
 
 .PHONY: uwd_tile_eco2-spares uwd_tile_eco2-final uwd_tile_eco2-abstract
 
-$(T2_STAMPS)/spares.in: $(T2_BASE)/6_final.odb FORCE
+# The sign-off parasitics' digest without their *DATE line: a new sign-off
+# run of the same layout writes the same parasitics under another date.
+# $(call spef_digest,DIGEST,SPEF FOLDER)
+define spef_digest
+	@mkdir -p $(dir $(1))
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -f $(2)/$$corner.spef || { echo "eco2: no sign-off parasitics $(2)/$$corner.spef"; exit 1; }; \
+	  echo "$$(grep -v '^\*DATE' $(2)/$$corner.spef | sha256sum | cut -d' ' -f1)  $$corner.spef"; \
+	done > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(T2_STAMPS)/signoff_spef.digest: FORCE
+	$(call spef_digest,$@,$(T2_SIGNOFF_SPEF))
+
+$(T2_STAMPS)/spares.in: $(T2_BASE)/6_final.odb $(T2_STAMPS)/signoff_spef.digest FORCE
 	@mkdir -p $(T2_STAMPS)
 	@echo "$(ECO2_SETTINGS); threads $(T2_THREADS)" > $@.settings
-	$(call stamp,$@,$@.settings $(T2_BASE)/6_final.odb $(T2_BASE)/6_final.sdc $(addprefix $(ROOT)/,$(T2_TIMING_SDC)) $(T2_SIGNOFF_SPEF)/slow_1p08V_125C.spef $(T2_SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(ECO2_HOOKS)/uwd_tile.json \
+	$(call stamp,$@,$@.settings $(T2_BASE)/6_final.odb $(T2_BASE)/6_final.sdc $(addprefix $(ROOT)/,$(T2_TIMING_SDC)) $(T2_STAMPS)/signoff_spef.digest $(ECO2_HOOKS)/uwd_tile.json \
 	  $(ECO2_FILES) $(ROOT)/flow/uwd_tile/fastroute.tcl)
 
 $(T2_RESULTS)/6_1_fill.odb: THREADS = $(T2_THREADS)
@@ -111,10 +126,13 @@ H2_VIEW_FILES = $(T2_VIEWS)/uwd_tile.lef $(foreach corner,slow typ fast,$(T2_VIE
 
 .PHONY: hutia_uwd_eco2-spares hutia_uwd_eco2-final
 
-$(H2_STAMPS)/spares.in: $(H2_BASE)/6_final.odb $(T2_VIEWS)/READY FORCE
+$(H2_STAMPS)/signoff_spef.digest: FORCE
+	$(call spef_digest,$@,$(H2_SIGNOFF_SPEF))
+
+$(H2_STAMPS)/spares.in: $(H2_BASE)/6_final.odb $(T2_VIEWS)/READY $(H2_STAMPS)/signoff_spef.digest FORCE
 	@mkdir -p $(H2_STAMPS)
 	@echo "$(ECO2_SETTINGS); threads $(H2_THREADS)" > $@.settings
-	$(call stamp,$@,$@.settings $(H2_BASE)/6_final.odb $(H2_BASE)/6_1_fill.sdc $(addprefix $(ROOT)/,$(H2_TIMING_SDC)) $(H2_SIGNOFF_SPEF)/slow_1p08V_125C.spef $(H2_SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(ECO2_HOOKS)/hutia_uwd.json \
+	$(call stamp,$@,$@.settings $(H2_BASE)/6_final.odb $(H2_BASE)/6_1_fill.sdc $(addprefix $(ROOT)/,$(H2_TIMING_SDC)) $(H2_STAMPS)/signoff_spef.digest $(ECO2_HOOKS)/hutia_uwd.json \
 	  $(ECO2_FILES) $(ROOT)/flow/hutia_uwd/fastroute.tcl $(H2_VIEW_FILES))
 
 $(H2_RESULTS)/6_1_fill.odb: THREADS = $(H2_THREADS)

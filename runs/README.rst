@@ -133,6 +133,12 @@ eco2-tile-record-2      uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0 
 eco2-top-record-2       hutia_uwd sign-off (PASS)  +0.236    0       +0.073   0        0      977,323          `release-1.4`_
 eco2-own-2              hutia_uwd own checks       +0.250    0       +0.074   n/a      n/a    n/a          `release-1.4`_
 eco2-fix-1              hutia_uwd spares, routed   n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+eco2-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/a      0      n/a          `release-1.4`_
+clean-signoff-9         uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `release-1.4`_
+clean-signoff-9         hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0        0      938,615      `release-1.4`_
+clean-signoff-9         hutia_uwd ECO sign-off     +0.238    0       +0.073   0        0      955,030      `release-1.4`_
+clean-signoff-9         uwd_tile  eco2 sign-off    +1.393    0       +0.057   0        0      272,777      `release-1.4`_
+clean-signoff-9         hutia_uwd eco2 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.4`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
