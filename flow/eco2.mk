@@ -281,7 +281,7 @@ eco2-excerpts:
 	  { echo "# Run $(EXCERPT_RUN): cells by master and tree buffers of $$level before the spares (build/$${level}_eco2/results/histogram.txt)"; \
 	    cat $$results/histogram.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_histogram.txt || exit 1; \
 	  { echo "# Run $(EXCERPT_RUN): the spare check of $$level (build/$${level}_eco2/reports/spare_check.txt), written by scripts/spare_check.py"; \
-	    cat $$reports/spare_check.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_spare_check.txt || exit 1; \
+	    sed "s|$(ROOT)/||g" $$reports/spare_check.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_spare_check.txt || exit 1; \
 	  cp $$reports/spare_map.tsv $(ROOT)/runs/excerpts/eco2_$${level}_spare_map.tsv || exit 1; \
 	  { echo "# Run $(EXCERPT_RUN): the nets that the spare clusters of $$level keep clear of, with the reason (build/$${level}_eco2/results/keep_clear.txt)"; \
 	    cat $$results/keep_clear.txt; } > $(ROOT)/runs/excerpts/eco2_$${level}_keep_clear.txt || exit 1; \

@@ -139,6 +139,12 @@ clean-signoff-9         hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0 
 clean-signoff-9         hutia_uwd ECO sign-off     +0.238    0       +0.073   0        0      955,030      `release-1.4`_
 clean-signoff-9         uwd_tile  eco2 sign-off    +1.393    0       +0.057   0        0      272,777      `release-1.4`_
 clean-signoff-9         hutia_uwd eco2 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.4`_
+release-1.4             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.4`_
+release-1.4             hutia_uwd release (PASS)   +0.238    0       +0.073   0        0      938,615      `release-1.4`_
+release-1.4             hutia_uwd ECO release      +0.238    0       +0.073   0        0      955,030      `release-1.4`_
+release-1.4             uwd_tile  eco2 release     +1.393    0       +0.057   0        0      272,777      `release-1.4`_
+release-1.4             hutia_uwd eco2 release     +0.236    0       +0.073   0        0      977,323      `release-1.4`_
+handoff-1.4             hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.4`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst

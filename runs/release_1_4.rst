@@ -35,7 +35,36 @@ DEFs came out byte for byte (SHA-256 e09b8ba7... and 2aa9d7f2...), and so
 did the eco2 DEFs of the working build (22cf9e4d... and 453d9143...); the
 GDS files differ from the working build's only in KLayout's time stamps.
 
-@RELEASE_RUNS@
+In the same clone, run release-1.4 (``signoff run signoff/NAME.toml -j 8
+--release`` on each configuration, in turn; 3, 12, 14, 4 and 13 minutes):
+
+================ ========================================================================= ======================
+Configuration    Verdict (run release-1.4; the same in run clean-signoff-9)                Sign-off setup/hold
+================ ========================================================================= ======================
+uwd_tile         SIGNOFF PASS uwd_tile: 29 passed; not applicable: frozen, macros,          +1.39368 / +0.05688 ns
+                 rebuilt, levels, faults
+hutia_uwd        SIGNOFF PASS hutia_uwd: 31 passed; not applicable: frozen, rebuilt,        +0.238 / +0.073 ns
+                 faults
+hutia_uwd-eco1   SIGNOFF PASS hutia_uwd-eco1: 32 passed; not applicable: rebuilt, faults    +0.23751 / +0.07304 ns
+uwd_tile-eco2    SIGNOFF PASS uwd_tile-eco2: 30 passed; not applicable: macros, rebuilt,    +1.39346 / +0.05695 ns
+                 levels, faults
+hutia_uwd-eco2   SIGNOFF PASS hutia_uwd-eco2: 32 passed; not applicable: rebuilt, faults    +0.23580 / +0.07304 ns
+================ ========================================================================= ======================
+
+Runs eco2-tile-record-2 and eco2-top-record-2, before them, wrote the eco2
+configurations' rows to ``runs/signoff.csv`` (``--record``: SIGNOFF PASS,
+29 and 31 checks), committed with 907f95e, so that ``record`` passes on a
+first clean checkout. ``lock`` passed in every configuration. No sign-off
+item is pending (there is no ``signoff/pending``).
+
+Run handoff-1.4, in the same clone after pulling commit 974afc4 (the
+stage's stamp; the stage ran again there and gave byte-identical
+databases): ``make handoff HANDOFF_CONFIG=hutia_uwd_eco1
+HANDOFF=build/handoff_1_3`` (release 1.3's set, 34 files), ``make
+handoff`` (the eco2 set, 36 files, 36 s) and ``make handoff-compare``
+(section 4; excerpt ``runs/excerpts/handoff_1_4_compare.txt``). ``make
+handoff-check-bad`` and ``make handoff-compare-bad`` then failed every bad
+input for its own reason.
 
 2 The spare stage
 =================
@@ -185,7 +214,30 @@ groups g53 and g71 beside it); the tile's fell by 0.001 mV. The target
 asks for the IR drop unchanged; this figure is not, and is listed in
 section 7.
 
-@HANDOFF@
+The hand-off comparison against release 1.3's set (run handoff-1.4, rules
+of release 1.4):
+
+=============================== ======================================================
+Item                            Release 1.4 against release 1.3
+=============================== ======================================================
+Top pins (LEF)                  192 against 192, 247 shapes: same names, order,
+                                directions, uses, shapes and outline
+Top netlist ports               22 against 22, the same order
+Top LEF abstract                identical, line for line (3,339 lines)
+Tile LEF                        identical, byte for byte
+``clk`` top flops' mean         slow 3.880 ns (+0.000), fast 1.652 ns (+0.000)
+Liberty arcs, tile              largest +1.47 ps (``scan_en`` setup, slow); 2 of
+                                1,068 over 1 ps (``scan_en`` setup rise and fall)
+Liberty arcs, top               largest +5.70 ps (``scan_in[3]`` setup, slow); 18 of
+                                1,143 over 1 ps: ``scan_in[3]`` setup and hold (up to
+                                5.7 ps), ``apb_prdata[12]`` clock to output (3.0 ps),
+                                ``presetn`` setup (2.8 ps), ``clk`` minimum period
+                                (2.0 ps), ``scan_en`` setup (1.8 ps)
+Spare maps                      tile 19 clusters (2 banks), top 79 (6 banks), new
+=============================== ======================================================
+
+The comparison fails on the Liberty arcs, as the target asks them within
+1 ps; every other item passes (section 7).
 
 5 Trials of the spare stage
 ===========================

@@ -25,7 +25,7 @@ brackets.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS: uwd_tile, hutia_uwd, hutia_uwd-eco1, uwd_tile-eco2, hutia_uwd-eco2, clean checkout | @VERDICTS@ |
+| Sign-off | SIGNOFF PASS: uwd_tile, hutia_uwd, hutia_uwd-eco1, uwd_tile-eco2, hutia_uwd-eco2, clean checkout | all five PASS (tile 29 checks, top 31, ECO 32, tile-eco2 30, top-eco2 32), each again with the release bars (run release-1.4) |
 | Frozen | existing cells moved or removed; existing nets rerouted; shapes on Metal4 and above: none | 0, 0, 0 at both levels (`[frozen]` with `netlist` and `layers`; the stage's shape-by-shape compare) |
 | Spare area | 1% to 2.5% of the level's cell area without fill | tile 2.02%, top 2.33% |
 | Register to nearest spare flop | at most 200 um, Manhattan | tile 196.9 um, top 198.9 um |
@@ -36,28 +36,25 @@ brackets.
 | Flat timing | within 5 ps | func +0.250 / +0.280 ns (-2 / 0 ps), shift +0.598 / +0.294 ns |
 | Insertion, skew, mean arrival | within 5 ps | 4.122 / 0.421 / 3.880 ns (+1 / 0 / 0 ps) |
 | IR drop, chains, slice | unchanged | chains and slice unchanged; IR 0.0810% (0.0790%): not unchanged, see Status |
-| Pins, LEF; Liberty arcs | identical; within 1 ps | @HANDOFF@ |
+| Pins, LEF; Liberty arcs | identical; within 1 ps | pins and both LEFs identical, clock mean +0.000 ns; Liberty arcs not all within 1 ps: tile 2 of 1,068 over (+1.47 ps), top 18 of 1,143 over (+5.70 ps, `scan_in[3]`) (`make handoff-compare`, run handoff-1.4): open |
 
 The record of the release is [Release 1.4 of Hutia-UWD](runs/release_1_4.rst);
-every run is listed in [Runs](runs/README.rst), and runs/signoff.csv holds
-the sign-off figures. The spares, in red (groups) and blue (banks):
+every run is in [Runs](runs/README.rst). The spares, in red (groups) and blue (banks):
 
 <img src="doc/pictures/hutia_uwd_eco2_spares.png" width="480" alt="The top's spare clusters">
 
 ## Status
 
-- Release 1.4 (commit 907f95e) adds the stage `eco2` (`flow/eco2/`, one
-  script with settings by level), the configurations `uwd_tile-eco2` and
-  `hutia_uwd-eco2`, the spare check (`scripts/spare_check.py`, with bad
-  inputs) and the spare maps of the hand-off. Release 1.2's and revision
-  0x02's RTL and scripts stay frozen; `make` rebuilds their databases with
-  the same final DEFs. `make signoff` in a fresh clone of 907f95e beside the lock (run
-  clean-signoff-9, 62 minutes) ended with status 0: SIGNOFF PASS at all
-  five, every own check and bad-input target passing, the final DEFs equal
-  to the working build's; @RELEASE@. After 907f95e only the stage's report
-  line and the records changed (the stage's databases byte-identical, run
-  eco2-fix-1).
-- Closed in release 1.4: the targets of the table above but the IR drop;
+- Release 1.4 (commit 907f95e) adds the stage `eco2` (`flow/eco2/`), the
+  configurations `uwd_tile-eco2` and `hutia_uwd-eco2`, the spare check
+  (`scripts/spare_check.py`) and the hand-off's spare maps. Earlier
+  releases' RTL and scripts stay frozen and rebuild the same final DEFs.
+  `make signoff` in a fresh clone beside the lock (run clean-signoff-9, 62
+  minutes) ended with status 0, all five PASS and every own check and
+  bad-input target passing; `--release` passed on each (run release-1.4).
+  After 907f95e only a report line, a stamp and the records changed (the
+  stage's databases byte-identical, runs eco2-fix-1 and handoff-1.4).
+- Closed in release 1.4: the targets of the table above but the IR drop and the Liberty arcs;
   review findings R14-1 to R14-7 (*Hutia-UWD design review*, section 7);
   the release 1.3 review's findings on the ECO stage's script (its final
   DEF unchanged); revision 0x02's default-draw survivor 96, caught by the
@@ -66,18 +63,25 @@ the sign-off figures. The spares, in red (groups) and blue (banks):
   live7-14400). The kit's extra DRC rules on the eco2 top: 862 rules, 0 markers (run
   eco2-extra-drc-1).
 - Open, with reasons:
+  - Liberty arcs within 1 ps of release 1.3's: at the tile, `scan_en`'s
+    setup moved +1.47 ps; at the top, `scan_in[3]`, `apb_prdata[12]`,
+    `presetn`, `clk` and `scan_en` arcs moved 1.8 to 5.7 ps. The tile keeps
+    its spares clear of its ports' cones and their clocks, but not of the
+    `scan_en` tree, which reaches every flop (keeping clear of it left no
+    site within 200 um of some registers); the top keeps no port cones,
+    which in a trial cost 39 ps of sign-off setup slack. Three attempts
+    missed (*Release 1.4 of Hutia-UWD*, section 5); best figures above.
   - The top's static IR drop rose by 0.024 mV (0.948 to 0.972 mV, limit 1.5%;
     run eco2-top-record-2): the worst node lies in the bank channel's lower
     register strip, where spare groups stand. The target asks for it
     unchanged.
   - Release 1.2's RTL-against-placed-netlist proof with free registers ends
-    with no answer; the levels are proved by the sign-off command's equiv and
-    rtl checks (43 of 32,119 top compare points rest on random cycles).
+    with no answer; equiv and rtl prove the levels.
   - Release 1.2's second-draw survivors 1, 5, 8, 24, 92, 93, 102 and 103 are
     answered or listed in *Second mutant draw of release 1.2*; the tile's
     second-draw survivors 2, 91, 96 and 103 were not studied.
-  - The floor's accesses around the resets run in a second bench, which the
-    sign-off command plays only in coverage and mutants; make and CI run it.
+  - The floor bench runs in sign-off only in coverage and mutants; make and
+    CI run it.
   - Metal density and fill are not run on the top.
 - For integrators (*Hutia-UWD integration notes*, section 13): pins, LEF and
   function are release 1.3's; the netlists and GDS gain the spares; section
