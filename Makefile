@@ -18,6 +18,8 @@ include $(ROOT)/eco/eco1.mk
 include $(ROOT)/flow/hutia_uwd_eco1.mk
 include $(ROOT)/flow/eco2.mk
 include $(ROOT)/tools/spares.mk
+include $(ROOT)/flow/hutia_uwd_eco3.mk
+include $(ROOT)/flow/eco3.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence ci-rtl
 .PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts

@@ -1,12 +1,23 @@
 # ============================================================================
 # scan_flush.py  --  scan chain lengths traced through a netlist
 # ============================================================================
-"""Usage: scan_flush.py TOP OUT NETLIST [BLOCK NETLIST ...]
+"""Usage: scan_flush.py [USED OPTIONS] TOP OUT NETLIST [BLOCK NETLIST ...]
        scan_flush.py --break link|enable TOP BROKEN NETLIST [BLOCK NETLIST ...]
+       scan_flush.py --break unstitch --used FILE TOP BROKEN NETLIST [BLOCK NETLIST ...]
+
+USED OPTIONS, for a metal-only revision that wires spare flops into chains:
+  --used FILE          the used-spare list (scripts/used_spares.py): its spare
+                       flops are ordinary flops, each on exactly one chain;
+                       the other spare flops stay on no chain
+  --new-chains LIST    chains (comma-separated) that may hold used spare flops
+  --fixed CHAIN=LENGTH a chain whose length must stay as it is, once each
+Without them the trace is release 1.4's.
 """
 
 import re
 import sys
+
+import used_spares
 
 # ------------------------------------------------------------- netlist
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -234,16 +245,19 @@ class Tracer:
             members.append(name)
             length += count
 
-    def chain_ends(self):
+    def chain_ends(self, used=frozenset()):
         """Every element that a chain must hold: scan flops and blocks' chains."""
         ends = set()
         self.spares = 0
+        self.spare_flops = set()
         for cell, name, pins in self.module.instances:
             # spare flops (spare_*, architecture, Release 1.4) stand on no
             # chain: their scan input and enable are tied low until a
-            # metal-only change takes them
-            if (SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)) and name.startswith("spare_"):
+            # metal-only change takes them; one that the used list names
+            # is an ordinary flop (architecture, Release 1.5)
+            if (SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)) and name.startswith("spare_") and name not in used:
                 self.spares += 1
+                self.spare_flops.add(name)
                 continue
             if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
                 ends.add(name)
@@ -281,12 +295,29 @@ class Tracer:
 
 
 # ------------------------------------------------------------- main
-def trace_all(top, paths):
+def read_used(path, top):
+    """Names of the used spare cells of a used-spare list."""
+    try:
+        return {entry.cell: entry for entry in used_spares.read(path)}
+    except used_spares.UsedError as error:
+        raise SystemExit(f"{top}: {error}")
+
+
+def trace_all(top, paths, used=None):
     """Chains of top as (chain, length, inverted, members), checked for cover."""
     modules = parse(paths)
     if top not in modules:
         raise SystemExit(f"{paths[0]}: no module {top}")
     tracer = Tracer(modules, top)
+    used = used or {}
+    used_flops = set()
+    if used:
+        flops = {name for cell, name, pins in tracer.module.instances if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)}
+        used_flops = {name for name in used if name in flops}
+        # A list entry of use flop that is no flop of top cannot be checked
+        lost = sorted(name for name, entry in used.items() if entry.use == "flop" and name not in flops)
+        if lost:
+            raise SystemExit(f"{top}: {len(lost)} used spare flops of the list are no flops of {top}, such as {lost[:3]}")
     chains = []
     on_chains = set()
     for bit in reversed(port_bits(tracer.module, "scan_in")):
@@ -299,12 +330,44 @@ def trace_all(top, paths):
         print(f"{top}: scan chain {chain}: {length} flops{', inverted' if inverted else ''}")
 
     # Every flop, and every chain of a block, on exactly one chain
-    missing = sorted(tracer.chain_ends() - on_chains)
+    missing = sorted(tracer.chain_ends(used_flops) - on_chains)
     if tracer.spares:
         print(f"{top}: {tracer.spares} spare flops on no chain, as their ties hold them")
     if missing:
         raise SystemExit(f"{top}: {len(missing)} flops or block chains on no chain, such as {missing[:3]}")
+    if used:
+        # A spare flop on a chain that the list does not name is a change
+        # that the list does not record
+        stray = sorted(name for chain, length, inverted, members in chains for name in members
+                       if name in tracer.spare_flops)
+        if stray:
+            raise SystemExit(f"{top}: {len(stray)} spare flops on a chain but not in the used list, such as {stray[:3]}")
+        print(f"{top}: {len(used_flops)} used spare flops on chains")
     return chains
+
+
+def check_used_chains(top, chains, used, allowed, fixed):
+    """Used spare flops only on the allowed chains; fixed chains at their length."""
+    problems = []
+    for chain, length, inverted, members in sorted(chains):
+        flops = [name for name in members if name in used]
+        if flops:
+            print(f"{top}: scan chain {chain}: {len(flops)} used spare flops: {', '.join(flops)}")
+            if chain not in allowed:
+                problems.append(f"chain {chain} holds used spare flops {', '.join(flops)}; "
+                                f"only chains {', '.join(map(str, sorted(allowed)))} may")
+    lengths = {chain: length for chain, length, inverted, members in chains}
+    for chain, want in sorted(fixed.items()):
+        if chain not in lengths:
+            problems.append(f"no chain {chain} to hold at {want} flops")
+        elif lengths[chain] != want:
+            problems.append(f"chain {chain} holds {lengths[chain]} flops, {want} before the change")
+        else:
+            print(f"{top}: scan chain {chain}: {want} flops, as before the change")
+    if problems:
+        for problem in problems:
+            print(f"{top}: FAIL: {problem}")
+        raise SystemExit(f"{top}: {len(problems)} chain problems, the first: {problems[0]}")
 
 
 # One fault at the middle flop of the first chain that holds flops of top:
@@ -326,14 +389,76 @@ def write_broken(kind, top, broken, paths):
     print(f"{top}: {pin} of {victim} on chain {chain} tied low in {broken}")
 
 
+# One used spare flop taken off its chain, its link restored around it: the
+# net that its Q drove is driven from the net at its SCD again, its SCD tied
+# low and its Q left unconnected. The first used flop of the list
+# that stands on a chain is taken.
+def write_unstitched(top, broken, paths, used):
+    chains = trace_all(top, paths, used)
+    on_chain = {name for chain, length, inverted, members in chains for name in members}
+    victims = [name for name in used if name in on_chain]
+    if not victims:
+        raise SystemExit(f"{top}: no used spare flop on a chain to take off")
+    victim = victims[0]
+    modules = parse(paths[:1])
+    module = modules[top]
+    pins = next(pins for cell, name, pins in module.instances if name == victim)
+    scd, q = pins["SCD"][0], pins["Q"][0]
+    with open(paths[0]) as handle:
+        text = handle.read()
+    start = re.search(re.escape(victim) + r"\s+\(", text).end()
+    stop = text.index(";", start)
+    statement = re.sub(r"\.SCD\([^)]*\)", ".SCD(1'b0)", text[start:stop], count=1)
+    statement = re.sub(r"\.Q\([^)]*\)", ".Q()", statement, count=1)
+    # Escaped names end in a space, which the assign keeps
+    assign = f"\n assign {q} = {scd} ;\n"
+    end = text.index("endmodule", stop)
+    text = text[:start] + statement + text[stop:end] + assign + text[end:]
+    with open(broken, "w") as handle:
+        handle.write(text)
+    print(f"{top}: {victim} taken off its chain, {q} driven from {scd} again, in {broken}")
+
+
+def options(argv):
+    """The used options before the positional arguments: (options, rest)."""
+    found = {"--used": None, "--new-chains": None, "--fixed": [], "--break": None}
+    rest = list(argv)
+    while rest and rest[0] in found:
+        if len(rest) < 2:
+            raise SystemExit(__doc__)
+        key, value = rest[0], rest[1]
+        if key == "--fixed":
+            found[key].append(value)
+        else:
+            found[key] = value
+        rest = rest[2:]
+    return found, rest
+
+
 def main():
-    if len(sys.argv) >= 6 and sys.argv[1] == "--break":
-        write_broken(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+    found, rest = options(sys.argv[1:])
+    if found["--break"] in ("link", "enable") and found["--used"] is None and len(rest) >= 3:
+        write_broken(found["--break"], rest[0], rest[1], rest[2:])
         return
-    if len(sys.argv) < 4:
+    if found["--break"] == "unstitch" and found["--used"] and len(rest) >= 3:
+        write_unstitched(rest[0], rest[1], rest[2:], read_used(found["--used"], rest[0]))
+        return
+    if found["--break"] is not None or len(rest) < 3:
         raise SystemExit(__doc__)
-    top, out, paths = sys.argv[1], sys.argv[2], sys.argv[3:]
-    chains = trace_all(top, paths)
+    top, out, paths = rest[0], rest[1], rest[2:]
+    if found["--used"] is None and (found["--new-chains"] is not None or found["--fixed"]):
+        raise SystemExit("scan_flush.py: --new-chains and --fixed need --used")
+    used = read_used(found["--used"], top) if found["--used"] else None
+    chains = trace_all(top, paths, used)
+    if used is not None:
+        try:
+            allowed = {int(chain) for chain in (found["--new-chains"] or "").split(",") if chain}
+            fixed = dict(tuple(int(part) for part in item.split("=")) for item in found["--fixed"])
+        except ValueError:
+            raise SystemExit(f"scan_flush.py: unparsed --new-chains {found['--new-chains']} or --fixed {found['--fixed']}")
+        if not allowed:
+            raise SystemExit("scan_flush.py: --used needs --new-chains")
+        check_used_chains(top, chains, used, allowed, fixed)
 
     # One line a chain for the flush testbench: chain, length, inverted
     with open(out, "w") as handle:

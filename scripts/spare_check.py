@@ -7,9 +7,10 @@
 
     spare_check.py --level L --def DEF --netlist V --lef CELLS.lef [--macro-lef LEF ...]
                    --settings L.json --banks N --area LO HI --max-distance UM
-                   [--expect-clusters N] --out REPORT [--map MAP.tsv]
+                   [--expect-clusters N] [--used USED.tsv] --out REPORT [--map MAP.tsv]
     spare_check.py --break CASE --def DEF --netlist V --lef CELLS.lef [--macro-lef LEF ...]
-                   --settings L.json --max-distance UM --bad-def DEF --bad-netlist V
+                   --settings L.json --max-distance UM [--used USED.tsv]
+                   --bad-def DEF --bad-netlist V [--bad-used USED.tsv]
 
 Names (the eco2 stage's convention): every spare cell and net is named
 spare_<cluster>_<role>. A cluster is a gate group g<NN> or a register bank
@@ -44,6 +45,26 @@ Items, one PASS or FAIL line each in the report:
             Manhattan between cell centres, at most --max-distance; the
             count, the worst and a histogram in 50 um bins.
   count     with --expect-clusters only: the cluster count.
+
+With --used, the list of the spare cells that a metal-only revision wires
+in (architecture, Release 1.5; read by scripts/used_spares.py):
+  used      every cell of the list is a spare cell of the DEF with the
+            list's master; a cell of use flop is the settings' flop, one of
+            use repeater or tree_* a buffer; each input is on one net that
+            is no tie net and has a driver (a cell's output or a port), but
+            for use constant, whose inputs may stay on tie nets of its own
+            cluster (one at least does); a bank flop's CLK on its bank's
+            gated net only with the bank's gate in the list; at least one
+            output drives a load (a cell's input or a port).
+  ties      as above for every spare cell that the list does not name; in
+            a cluster with used cells a tie net may be left without loads
+            and a tie cell without its net; a gated net holds its gate's
+            GCLK and the CLK pins of the bank's unused flops, and may hold
+            those of used flops (any pin where the gate is used); a net
+            named spare_* other than a tie or gated net reaches a used cell.
+  netlist, clusters, area and count check the cells as placed, used or not.
+  distance  as above, over every spare flop as placed; the worst distance
+            to the spare flops left unused follows as a note, not compared.
 The last line is 'spare check: PASS' or 'spare check: FAIL (ITEMS)'; the
 exit status is 0 only on PASS. A missing file, a DEF or netlist line that
 the check needs and cannot parse, a master without a LEF, or a layout
@@ -51,7 +72,8 @@ without spare cells fails the run as 'input'.
 
 The map (--map) has one line a cluster: cluster, kind, the unit or half
 that a bank stands beside, the centre of the cluster's bounding box in um,
-its cell count, its LEF area in um2 and its cells as master:count.
+its cell count, its LEF area in um2 and its cells as master:count; with
+--used a last column, used, with the cluster's used cells as role:use, or -.
 
 --break CASE writes a damaged copy of the DEF and netlist for the check's
 own bad-input target: moved (one spare input moved from its tie net onto an
@@ -61,6 +83,12 @@ past the settings' last), far (every spare flop within --max-distance of
 the worst-placed register moved 400 um away from it), master (one spare
 cell's master changed in the netlist alone), empty (every spare cell and
 net taken out), unparsed (one spare component's x coordinate damaged).
+With --used, moved and ninth take unused cells only, and four cases more:
+unlisted (--bad-used: the list without its first cell), stranger
+(--bad-used: the list with a cell that the DEF lacks), unloaded (the first
+listed cell's outputs taken off their nets) and tied (the first listed cell
+of use logic, flop or repeater with its first input moved onto a tie net
+of its cluster).
 """
 
 import argparse
@@ -72,6 +100,8 @@ import os
 import re
 import sys
 
+import used_spares
+
 SPARE = "spare_"
 SPARE_NAME = re.compile(r"spare_([gb])(\d+)_(\S+)$")
 TIE_ROLE = re.compile(r"tie\d+$")
@@ -80,6 +110,9 @@ GCLK_NET = re.compile(r"spare_(b\d+)_gclk$")
 TREES = ("clock", "reset", "scan_en")
 REGISTER = re.compile(r"sg13g2_sdfrbpq_")
 FILL = re.compile(r"sg13g2_(fill|decap)")
+BUFFER = re.compile(r"sg13g2_buf_\d+$")
+# Uses whose cell must be a buffer
+BUFFER_USES = ("repeater", "tree_clock", "tree_reset", "tree_scan_en")
 # The histogram's bin, and the most detail lines that an item prints; the
 # count of the rest is printed after them.
 BIN_UM = 50
@@ -180,6 +213,7 @@ class Layout:
         self.spares = {}                         # name -> Component
         self.registers = []                      # Component
         self.others = collections.Counter()      # master -> count, non-spare
+        self.master_of = {}                      # non-spare component -> master
         self.nets = {}                           # net -> [(instance, pin)]
         self.declared = {}
         self.parsed = collections.Counter()
@@ -321,6 +355,7 @@ class Layout:
             self.spares[name] = Component(name, master, x, y, orient, lineno)
         else:
             self.others[master] += 1
+            self.master_of[name] = master
             if REGISTER.match(master):
                 self.registers.append(Component(name, master, x, y, orient, lineno))
 
@@ -552,8 +587,12 @@ def check_netlist(report, layout, netlist, spares, pin_nets):
                 f"({netlist.instances:,} instances), same masters and pin connections")
 
 
-def check_ties(report, layout, spares, pin_nets):
+def check_ties(report, layout, spares, pin_nets, used=None):
     settings, masters = spares.settings, spares.masters
+    used = used or {}
+    # clusters that hold used cells, where a tie may have lost its loads
+    changed = {spares.cluster.get(name) for name in used}
+    idle_ties = 0
     tie_master, limit = settings["tie"], int(settings["tie_loads"])
     tie_out = [pin for pin, d in masters[tie_master].pins.items() if d == "OUTPUT"]
     if len(tie_out) != 1 or any(d != "OUTPUT" for d in masters[tie_master].pins.values()):
@@ -562,6 +601,8 @@ def check_ties(report, layout, spares, pin_nets):
     problems = []
     tied = 0
     for name, cell in sorted(layout.spares.items()):
+        if name in used:
+            continue
         master = masters[cell.master]
         cluster = spares.cluster.get(name, "?")
         for pin in sorted(master.pins):
@@ -584,7 +625,9 @@ def check_ties(report, layout, spares, pin_nets):
                     problems.append(f"{name} {pin} on net {net}, not a tie net of {cluster}")
             elif direction == "OUTPUT":
                 if cell.master == tie_master and pin == tie_out:
-                    if net != name + "_net":
+                    if net is None and cluster in changed:
+                        idle_ties += 1
+                    elif net != name + "_net":
                         problems.append(f"{name} {pin} on {f'net {net}' if net else 'no net'}, not on its own net {name}_net")
                 elif pin == "GCLK" and cell.master == settings["gate"] and cluster.startswith("b"):
                     if net != f"spare_{cluster}_gclk":
@@ -597,7 +640,7 @@ def check_ties(report, layout, spares, pin_nets):
             if pin not in master.pins and pin not in master.power:
                 problems.append(f"{name} has no pin {pin} in the LEF of {cell.master}")
 
-    tie_nets, gated, most = 0, 0, 0
+    tie_nets, gated, most, changed_nets = 0, 0, 0, 0
     for net, conns in sorted(layout.nets.items()):
         if not net.startswith(SPARE):
             continue
@@ -622,24 +665,112 @@ def check_ties(report, layout, spares, pin_nets):
             most = max(most, len(loads))
             if len(loads) > limit:
                 problems.append(f"tie net {net} drives {len(loads)} loads, more than {limit}")
+            elif not loads and tie.group(1) in changed:
+                idle_ties += 1
             elif not loads:
                 problems.append(f"tie net {net} drives no load")
         elif gclk:
             gated += 1
             bank = gclk.group(1)
             flops = {name for name in spares.members.get(bank, []) if spares.is_bank_flop(name)}
-            want = {(f"spare_{bank}_gate", "GCLK")} | {(flop, "CLK") for flop in flops}
-            if set(conns) != want or len(conns) != len(want):
-                extra = sorted(f"{i} {p}" for i, p in set(conns) - want)
+            want = {(f"spare_{bank}_gate", "GCLK")} | {(flop, "CLK") for flop in flops if flop not in used}
+            # a used flop may stay on the gated net (the used check asks for
+            # the gate); a used gate's net may reach any pin
+            may = {(flop, "CLK") for flop in flops if flop in used}
+            if f"spare_{bank}_gate" in used:
+                may = set(conns)
+            if not want <= set(conns) or not set(conns) <= want | may or len(conns) != len(set(conns)):
+                extra = sorted(f"{i} {p}" for i, p in set(conns) - want - may)
                 lost = sorted(f"{i} {p}" for i, p in want - set(conns))
                 problems.append(f"gated net {net}: {len(conns)} pins; not the bank's gate GCLK and its "
                                 f"{len(flops)} flops' CLK" + (f"; extra {', '.join(extra[:4])}" if extra else "")
                                 + (f"; missing {', '.join(lost[:4])}" if lost else ""))
+        elif any(inst in used for inst, _ in conns):
+            changed_nets += 1
         else:
             problems.append(f"net {net} is named spare_ but is neither spare_<cluster>_tie<K>_net nor spare_<bank>_gclk")
-    report.item("ties", problems,
-                f"{tied:,} spare input pins tied on {tie_nets:,} tie nets (at most {most} loads, limit {limit}), "
-                f"{gated} gated clock nets")
+    summary = (f"{tied:,} spare input pins tied on {tie_nets:,} tie nets (at most {most} loads, limit {limit}), "
+               f"{gated} gated clock nets")
+    if used:
+        summary += (f"; {len(used)} used cells left to the used item, {idle_ties} ties left without a load, "
+                    f"{changed_nets} spare_ nets of the change")
+    report.item("ties", problems, summary)
+
+
+def is_output(layout, masters, inst, pin):
+    """Whether (inst, pin) of a DEF net can drive it: a cell's output or a port."""
+    if inst == "PIN":
+        return True
+    master = layout.spares[inst].master if inst in layout.spares else layout.master_of.get(inst)
+    return master is not None and masters[master].pins.get(pin) in ("OUTPUT", "INOUT")
+
+
+def is_input(layout, masters, inst, pin):
+    """Whether (inst, pin) of a DEF net is a load: a cell's input or a port."""
+    if inst == "PIN":
+        return True
+    master = layout.spares[inst].master if inst in layout.spares else layout.master_of.get(inst)
+    return master is not None and masters[master].pins.get(pin) in ("INPUT", "INOUT")
+
+
+def check_used(report, layout, spares, pin_nets, used):
+    """The cells of the used list, wired in: inputs off their ties, an output loaded."""
+    settings, masters = spares.settings, spares.masters
+    problems = []
+    uses = collections.Counter()
+    for name, entry in used.items():
+        cell = layout.spares.get(name)
+        if cell is None:
+            problems.append(f"{name} of the used list (line {entry.lineno}) is no spare cell of the DEF")
+            continue
+        uses[entry.use] += 1
+        if cell.master != entry.master:
+            problems.append(f"{name} is {cell.master} in the DEF, {entry.master} in the used list")
+        if entry.use == "flop" and cell.master != settings["flop"]:
+            problems.append(f"{name} of use flop is {cell.master}, not the spare flop {settings['flop']}")
+        if entry.use in BUFFER_USES and not BUFFER.match(cell.master):
+            problems.append(f"{name} of use {entry.use} is {cell.master}, no buffer")
+        master = masters[cell.master]
+        cluster = spares.cluster.get(name)
+        kept = 0
+        for pin in sorted(p for p, d in master.pins.items() if d == "INPUT"):
+            nets = pin_nets.get(name, {}).get(pin, [])
+            if not nets:
+                problems.append(f"{name} {pin} on no net: a floating input")
+                continue
+            if len(nets) > 1:
+                problems.append(f"{name} {pin} on {len(nets)} nets: {', '.join(nets)}")
+                continue
+            net = nets[0]
+            tie, gclk = TIE_NET.match(net), GCLK_NET.match(net)
+            if tie and entry.use == "constant" and tie.group(1) == cluster:
+                kept += 1
+                continue
+            if tie:
+                problems.append(f"{name} {pin} still on tie net {net}; a cell of use {entry.use} takes every input off its ties")
+                continue
+            if gclk and f"spare_{gclk.group(1)}_gate" not in used:
+                problems.append(f"{name} {pin} on {net}, whose gate spare_{gclk.group(1)}_gate is not in the used list")
+                continue
+            if not any(is_output(layout, masters, inst, other) for inst, other in layout.nets.get(net, [])
+                       if (inst, other) != (name, pin)):
+                problems.append(f"{name} {pin} on net {net}, which has no driver")
+        if entry.use == "constant" and not kept:
+            problems.append(f"{name} of use constant keeps no input on a tie net of {cluster}")
+        loaded = []
+        for pin in sorted(p for p, d in master.pins.items() if d == "OUTPUT"):
+            for net in pin_nets.get(name, {}).get(pin, []):
+                if TIE_NET.match(net):
+                    problems.append(f"{name} {pin}, an output, drives tie net {net}")
+                loads = [c for c in layout.nets.get(net, []) if c != (name, pin) and is_input(layout, masters, *c)]
+                if loads:
+                    loaded.append(pin)
+        if not loaded:
+            problems.append(f"{name}: no output drives a load")
+    report.item("used", problems,
+                f"{len(used)} used cells in the list: "
+                + ", ".join(f"{uses[use]} {use}" for use in used_spares.USES if uses[use])
+                + "; inputs off their ties (constants' kept), outputs loaded")
 
 
 def check_clusters(report, spares, banks):
@@ -756,26 +887,16 @@ def check_area(report, layout, masters, window):
                 f"cells left out)")
 
 
-def check_distance(report, spares, limit):
-    layout, flop = spares.layout, spares.settings["flop"]
-    flops = [(name,) + spares.centre(cell) for name, cell in sorted(layout.spares.items())
-             if cell.master == flop and name in spares.cluster]
-    problems = []
-    if not layout.registers:
-        raise InputError("no register (sg13g2_sdfrbpq_*) outside the spares")
-    unplaced = [c.name for c in layout.registers if c.x is None]
-    if unplaced:
-        raise InputError(f"{len(unplaced)} registers unplaced, e.g. {unplaced[0]}")
-    if not flops:
-        report.item("distance", ["no spare flop in any cluster"], f"{len(layout.registers):,} registers")
-        return
+def nearest(spares, flops):
+    """Each register's distance to its nearest flop of flops [(name, x, y)]:
+    the worst (distance, register, flop), the distances' histogram."""
     # Flops sorted by x: a register's search stops where x alone exceeds
     # the best distance found so far.
-    flops.sort(key=lambda item: item[1])
+    flops = sorted(flops, key=lambda item: item[1])
     xs = [item[1] for item in flops]
     hist = collections.Counter()
-    worst, beyond = (-1.0, "", ""), 0
-    for register in layout.registers:
+    worst, distances = (-1.0, "", ""), []
+    for register in spares.layout.registers:
         x, y = spares.centre(register)
         best, best_flop = float("inf"), ""
         start = bisect.bisect_left(xs, x)
@@ -790,10 +911,27 @@ def check_distance(report, spares, limit):
                     best, best_flop = distance, name
                 i += step
         hist[int(best // BIN_UM)] += 1
-        if best > limit:
-            beyond += 1
+        distances.append(best)
         if best > worst[0]:
             worst = (best, register.name, best_flop)
+    return worst, distances, hist
+
+
+def check_distance(report, spares, limit, used=None):
+    layout, flop = spares.layout, spares.settings["flop"]
+    flops = [(name,) + spares.centre(cell) for name, cell in sorted(layout.spares.items())
+             if cell.master == flop and name in spares.cluster]
+    problems = []
+    if not layout.registers:
+        raise InputError("no register (sg13g2_sdfrbpq_*) outside the spares")
+    unplaced = [c.name for c in layout.registers if c.x is None]
+    if unplaced:
+        raise InputError(f"{len(unplaced)} registers unplaced, e.g. {unplaced[0]}")
+    if not flops:
+        report.item("distance", ["no spare flop in any cluster"], f"{len(layout.registers):,} registers")
+        return
+    worst, distances, hist = nearest(spares, flops)
+    beyond = sum(1 for distance in distances if distance > limit)
     if worst[0] > limit:
         problems.append(f"{beyond:,} registers beyond {limit:g} um; the worst is {worst[1]}, "
                         f"{worst[0]:.1f} um from {worst[2]}")
@@ -803,25 +941,41 @@ def check_distance(report, spares, limit):
     top = max(hist)
     report.add("distance histogram: " + "; ".join(
         f"{b * BIN_UM}-{(b + 1) * BIN_UM} um {hist[b]:,}" for b in range(top + 1)))
+    # The spare flops left for a later change, for the record
+    left = [item for item in flops if item[0] not in (used or {})]
+    if used and left:
+        worst, distances, hist = nearest(spares, left)
+        beyond = sum(1 for distance in distances if distance > limit)
+        report.add(f"  note: without the {len(flops) - len(left)} used spare flops: worst {worst[0]:.1f} um "
+                   f"({worst[1]} to {worst[2]}), {beyond:,} registers beyond {limit:g} um, "
+                   f"{len(left)} spare flops; not compared")
 
 
-def write_map(path, spares, clusters, level, def_path):
+def write_map(path, spares, clusters, level, def_path, used=None, used_path=None):
     near = {bank["name"]: bank.get("near", "-") for bank in spares.settings["banks"]}
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
         handle.write(f"# Spare map of {level}: one line a spare cluster (architecture, Release 1.4).\n")
         handle.write(f"# Made by scripts/spare_check.py from {os.path.basename(def_path)} of {level}; "
                      f"x_um and y_um are the centre of the cluster's bounding box.\n")
-        handle.write("cluster\tkind\tnear\tx_um\ty_um\tcells\tarea_um2\tmasters\n")
+        if used is not None:
+            handle.write(f"# used: the cluster's cells in the used list {os.path.basename(used_path)}, as role:use "
+                         f"(architecture, Release 1.5), or - for none.\n")
+        handle.write("cluster\tkind\tnear\tx_um\ty_um\tcells\tarea_um2\tmasters"
+                     + ("\tused" if used is not None else "") + "\n")
         for cluster in clusters:
             cells = spares.members[cluster]
             count = collections.Counter(spares.layout.spares[name].master for name in cells)
             area = sum(spares.masters[m].area() * n for m, n in count.items())
             x, y = spares.box(cluster)
             kind = "group" if cluster.startswith("g") else "bank"
+            marks = ""
+            if used is not None:
+                taken = [f"{spares.role[name]}:{used[name].use}" for name in cells if name in used]
+                marks = "\t" + (",".join(taken) or "-")
             handle.write(f"{cluster}\t{kind}\t{near.get(cluster, '-') if kind == 'bank' else '-'}\t"
                          f"{x:.2f}\t{y:.2f}\t{len(cells)}\t{area:.2f}\t"
-                         + ",".join(f"{m}:{n}" for m, n in sorted(count.items())) + "\n")
+                         + ",".join(f"{m}:{n}" for m, n in sorted(count.items())) + marks + "\n")
 
 
 def read_inputs(args):
@@ -860,19 +1014,30 @@ def run(args, report):
     netlist = Netlist(args.netlist, layout.design)
     report.add(f"inputs: {layout.parsed['COMPONENTS']:,} components and {layout.parsed['NETS']:,} nets in the DEF "
                f"of {layout.design}; {len(layout.spares):,} spare cells; {len(layout.registers):,} registers")
+    used = read_used(args.used) if args.used else None
     spares = Spares(layout, masters, settings)
     check_netlist(report, layout, netlist, spares, pin_nets)
-    check_ties(report, layout, spares, pin_nets)
+    if used is not None:
+        check_used(report, layout, spares, pin_nets, used)
+    check_ties(report, layout, spares, pin_nets, used)
     clusters = check_clusters(report, spares, args.banks)
     check_area(report, layout, masters, args.area)
-    check_distance(report, spares, args.max_distance)
+    check_distance(report, spares, args.max_distance, used)
     if args.expect_clusters is not None:
         problems = [] if len(clusters) == args.expect_clusters else \
             [f"{len(clusters)} clusters, expected {args.expect_clusters}"]
         report.item("count", problems, f"{len(clusters)} clusters, expected {args.expect_clusters}")
     if args.map:
-        write_map(args.map, spares, clusters, args.level, args.def_)
+        write_map(args.map, spares, clusters, args.level, args.def_, used, args.used)
         report.add(f"map: {len(clusters)} clusters written to {args.map}")
+
+
+def read_used(path):
+    """The used-spare list by cell; a list that cannot be read fails the run as input."""
+    try:
+        return {entry.cell: entry for entry in used_spares.read(path)}
+    except used_spares.UsedError as error:
+        raise InputError(str(error))
 
 
 # ------------------------------------------------------------- bad inputs
@@ -884,21 +1049,51 @@ def statement_span(text, name, start):
     return match.start() + 1, text.index(";", match.end()) + 1
 
 
+def def_name(name):
+    """A net name as the DEF writes it, with its bus characters escaped."""
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def v_name(name):
+    """A pattern of a net name as the netlist writes it: plain, or escaped
+    with the space that ends an escaped name."""
+    return r"(?:\\%s\s|%s)" % (re.escape(name), re.escape(name))
+
+
 def move_pin(def_text, v_text, nets_at, cell, pin, old, new):
     """One spare pin from net old to net new, in the DEF and the netlist."""
-    start, end = statement_span(def_text, old, nets_at)
+    start, end = statement_span(def_text, def_name(old), nets_at)
     piece = def_text[start:end]
     if f" ( {cell} {pin} )" not in piece:
         raise InputError(f"no connection ( {cell} {pin} ) on {old}")
     def_text = def_text[:start] + piece.replace(f" ( {cell} {pin} )", "", 1) + def_text[end:]
-    start, end = statement_span(def_text, new, nets_at)
-    head = re.compile(r"- " + re.escape(new)).match(def_text, def_text.index("-", start)).end()
+    start, end = statement_span(def_text, def_name(new), nets_at)
+    head = re.compile(r"- " + re.escape(def_name(new))).match(def_text, def_text.index("-", start)).end()
     def_text = def_text[:head] + f" ( {cell} {pin} )" + def_text[head:]
-    v_text, count = re.subn(r"(\s%s\s*\([^;]*?\.%s\()\s*%s\s*\)" % (re.escape(cell), re.escape(pin), re.escape(old)),
+    v_text, count = re.subn(r"(\s%s\s*\([^;]*?\.%s\()\s*%s\s*\)" % (re.escape(cell), re.escape(pin), v_name(old)),
                             lambda m: m.group(1) + new + ")", v_text, count=1)
     if count != 1:
         raise InputError(f"no connection .{pin}({old}) of {cell} in the netlist")
     return def_text, v_text
+
+
+def drop_pin(def_text, v_text, nets_at, cell, pin, old):
+    """One spare pin taken off net old, in the DEF and the netlist."""
+    start, end = statement_span(def_text, def_name(old), nets_at)
+    piece = def_text[start:end]
+    if f" ( {cell} {pin} )" not in piece:
+        raise InputError(f"no connection ( {cell} {pin} ) on {old}")
+    def_text = def_text[:start] + piece.replace(f" ( {cell} {pin} )", "", 1) + def_text[end:]
+    v_text, count = re.subn(r"(\s%s\s*\([^;]*?\.%s\()\s*%s\s*\)" % (re.escape(cell), re.escape(pin), v_name(old)),
+                            lambda m: m.group(1) + ")", v_text, count=1)
+    if count != 1:
+        raise InputError(f"no connection .{pin}({old}) of {cell} in the netlist")
+    return def_text, v_text
+
+
+# Cases that damage the used list alone, and those that need one
+LIST_CASES = ("unlisted", "stranger")
+USED_CASES = LIST_CASES + ("unloaded", "tied")
 
 
 def write_broken(args):
@@ -906,6 +1101,12 @@ def write_broken(args):
     spares = Spares(layout, masters, settings)
     if not layout.spares:
         raise InputError("no spare cell to damage")
+    used = read_used(args.used) if args.used else {}
+    if args.break_ in USED_CASES and not used:
+        raise InputError(f"bad case {args.break_} needs --used")
+    if args.break_ in LIST_CASES:
+        write_broken_list(args, layout, used)
+        return
     with open(args.def_) as handle:
         def_text = handle.read()
     with open(args.netlist) as handle:
@@ -914,7 +1115,7 @@ def write_broken(args):
     groups = sorted((c for c in spares.members if c.startswith("g")), key=cluster_key)
     # spare input pins on a tie net: (cell, pin) -> net
     tie_of = {(cell, pin): nets[0] for cell, pins in pin_nets.items() for pin, nets in pins.items()
-              if len(nets) == 1 and TIE_NET.match(nets[0]) and cell in layout.spares
+              if len(nets) == 1 and TIE_NET.match(nets[0]) and cell in layout.spares and cell not in used
               and masters[layout.spares[cell].master].pins.get(pin) == "INPUT"}
     case = args.break_
     if case == "moved":
@@ -929,6 +1130,10 @@ def write_broken(args):
         ties = sorted({net for key, net in tie_of.items() if spares.cluster.get(key[0]) == groups[0]})
         target, donors = ties[0], [key for key in sorted(tie_of) if tie_of[key] in ties[1:]]
         loads = sum(1 for net in tie_of.values() if net == target)
+        if used:
+            # a used constant's input may stay on the tie: every spare input counts
+            loads = sum(1 for inst, pin in layout.nets[target] if inst in layout.spares
+                        and masters[layout.spares[inst].master].pins.get(pin) == "INPUT")
         moved = 0
         while loads <= limit:
             cell, pin = donors.pop(0)
@@ -999,6 +1204,33 @@ def write_broken(args):
         piece = def_text[start:end].replace(f"( {cell.x} ", f"( {cell.x}x ", 1)
         def_text = def_text[:start] + piece + def_text[end:]
         note = f"x of {name} written {cell.x}x"
+    elif case == "unloaded":
+        name = next((n for n in used if n in layout.spares), None)
+        if name is None:
+            raise InputError("no used cell in the DEF to take the load from")
+        outputs = [(pin, net) for pin, d in masters[layout.spares[name].master].pins.items() if d == "OUTPUT"
+                   for net in pin_nets.get(name, {}).get(pin, [])]
+        for pin, net in outputs:
+            def_text, v_text = drop_pin(def_text, v_text, nets_at, name, pin, net)
+        note = f"{name}'s outputs taken off " + ", ".join(f"{pin} {net}" for pin, net in outputs)
+    elif case == "tied":
+        found = None
+        for name, entry in used.items():
+            if entry.use not in ("logic", "flop", "repeater") or name not in layout.spares:
+                continue
+            inputs = sorted((pin, nets[0]) for pin, nets in pin_nets.get(name, {}).items()
+                            if len(nets) == 1 and not TIE_NET.match(nets[0])
+                            and masters[layout.spares[name].master].pins.get(pin) == "INPUT")
+            ties = sorted(net for net in layout.nets if TIE_NET.match(net)
+                          and TIE_NET.match(net).group(1) == spares.cluster.get(name))
+            if inputs and ties:
+                found = (name, inputs[0][0], inputs[0][1], ties[0])
+                break
+        if found is None:
+            raise InputError("no used cell of use logic, flop or repeater with an input off its ties")
+        name, pin, old, tie = found
+        def_text, v_text = move_pin(def_text, v_text, nets_at, name, pin, old, tie)
+        note = f"{name} {pin} moved from {old} onto {tie}"
     else:
         raise InputError(f"no bad case {case}")
     for path, text in ((args.bad_def, def_text), (args.bad_netlist, v_text)):
@@ -1006,6 +1238,27 @@ def write_broken(args):
         with open(path, "w") as handle:
             handle.write(text)
     print(f"spare check bad input {case}: {note}; written to {args.bad_def} and {args.bad_netlist}")
+
+
+def write_broken_list(args, layout, used):
+    """A damaged copy of the used list alone."""
+    with open(args.used) as handle:
+        lines = handle.readlines()
+    first = next(iter(used.values()))
+    if args.break_ == "unlisted":
+        lines = [line for number, line in enumerate(lines, 1) if number != first.lineno]
+        note = f"{first.cell} ({first.use}) left out of the list"
+    else:
+        numbers = [int(match.group(2)) for match in map(SPARE_NAME.match, layout.spares)
+                   if match and match.group(1) == "g"]
+        cluster = f"g{max(numbers, default=0) + 1:02d}"
+        stranger = f"spare_{cluster}_{first.role}"
+        lines.append(f"{stranger}\t{first.master}\t{cluster}\t{first.role}\t{first.use}\n")
+        note = f"{stranger}, a cell that the DEF lacks, added to the list"
+    os.makedirs(os.path.dirname(os.path.abspath(args.bad_used)), exist_ok=True)
+    with open(args.bad_used, "w") as handle:
+        handle.writelines(lines)
+    print(f"spare check bad input {args.break_}: {note}; written to {args.bad_used}")
 
 
 def main():
@@ -1026,10 +1279,15 @@ def main():
     parser.add_argument("--break", dest="break_", help="write a damaged copy (bad input) instead")
     parser.add_argument("--bad-def", help="damaged DEF (with --break)")
     parser.add_argument("--bad-netlist", help="damaged netlist (with --break)")
+    parser.add_argument("--used", help="the used-spare list of a metal-only revision")
+    parser.add_argument("--bad-used", help="damaged used-spare list (with --break and --used)")
     args = parser.parse_args()
 
     if args.break_:
-        if not (args.bad_def and args.bad_netlist and args.max_distance is not None):
+        if args.break_ in LIST_CASES:
+            if not (args.used and args.bad_used and args.max_distance is not None):
+                parser.error(f"--break {args.break_} needs --used, --bad-used and --max-distance")
+        elif not (args.bad_def and args.bad_netlist and args.max_distance is not None):
             parser.error("--break needs --bad-def, --bad-netlist and --max-distance")
         try:
             write_broken(args)
