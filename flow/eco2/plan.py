@@ -10,14 +10,7 @@ with its master, place and orientation, and every spare pin with its net.
 
   python3 plan.py SETTINGS LEF DUMP_DIR OUT_DIR
 
-Site rules, each from the architecture's Release 1.4 section:
-  - a cell takes sites that only fill occupies;
-  - no existing Metal1 wire, grown by the Metal1 spacing, reaches into the
-    cell's Metal1 (the power rails excepted, which the cell shares);
-  - every signal pin keeps a Via1 access point whose Metal2 pad, grown by
-    the Metal2 spacing, touches no existing Metal2 shape;
-  - no shape of a port net or of a net on a path with under 100 ps of
-    slack lies within KEEP_CLEAR_UM of the cell.
+Each site rule is stated where it is applied, below.
 """
 
 import bisect
@@ -207,7 +200,9 @@ class Rows:
         return out
 
     def free_runs(self, r, lo, hi):
-        """Free intervals of row r inside [lo, hi]."""
+        """Free intervals of row r inside [lo, hi]: a cell takes sites that
+        only fill occupies (every other cell and each spare placed so far
+        blocks its sites)."""
         a = max(lo, r["x1"])
         b = min(hi, r["x2"])
         out = []
@@ -339,14 +334,20 @@ class Planner:
     def judge_site(self, master, x, y, orient):
         w, h = self.cells[master]["size"]
         box = (x, y, x + w, y + h)
+        # No shape of a port net or of a net on a path with under 100 ps of
+        # slack (the keep-clear nets) lies within KEEP_CLEAR_UM of the cell
         if self.keep.hits("k", grow(box, KEEP_CLEAR_UM)) is not None:
             self.rejects["keep-clear net"] += 1
             return False
-        # The cell's Metal1 between its rails (0.22 um each side)
+        # No existing Metal1 wire, grown by the Metal1 spacing, reaches into
+        # the cell's Metal1 between its rails (0.22 um each side), which
+        # the cell shares
         inner = (x, y + 0.22, x + w, y + h - 0.22)
         if self.m1.hits("m1", grow(inner, M1_SPACING)) is not None:
             self.rejects["Metal1 wire"] += 1
             return False
+        # Every signal pin keeps a Via1 access point whose Metal2 pad, grown
+        # by the Metal2 spacing, touches no existing Metal2 shape
         for pin in self.cells[master]["pins"]:
             if not any(self.access_point(r) for r in self.pin_rects(master, x, y, orient, pin)):
                 self.rejects["pin without access to Metal2 and Metal3"] += 1
