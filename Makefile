@@ -18,11 +18,12 @@ include $(ROOT)/eco/eco1.mk
 include $(ROOT)/flow/hutia_uwd_eco1.mk
 include $(ROOT)/flow/eco2.mk
 include $(ROOT)/tools/spares.mk
+include $(ROOT)/eco/eco3.mk
 include $(ROOT)/flow/hutia_uwd_eco3.mk
 include $(ROOT)/flow/eco3.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence ci-rtl
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
+.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 signoff-hutia_uwd_eco3 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
 .PHONY: power-breakdown power-breakdown-bad
 .DEFAULT_GOAL := all
 
@@ -46,8 +47,9 @@ function:
 # What every landing must pass: model, bench with coverage and mutants, both
 # levels through placement with their constraints, floorplan and scan targets
 # checked, the placed netlists proved equal to the RTL, and revision 0x02's
-# bench on its patched RTL (eco/eco1.mk).
-ci: model four-state four-state-bad ci-function ci-flow ci-floorplan ci-early ci-equivalence eco1-function eco1-floor-bench eco1-floor-bench-bad
+# bench on its patched RTL (eco/eco1.mk), and revision 0x03's (eco/eco3.mk).
+ci: model four-state four-state-bad ci-function ci-flow ci-floorplan ci-early ci-equivalence eco1-function eco1-floor-bench eco1-floor-bench-bad \
+    eco3-function eco3-model eco3-reject-bench eco3-reject-bench-bad eco3-sources-bad
 
 ci-function:
 	cd $(ROOT) && signoff run signoff/hutia_uwd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_hutia_uwd
@@ -81,7 +83,8 @@ ci-rtl:
 # each and the project's own checks. A failure is the next work: make -k
 # runs the rest and lists every miss.
 signoff: signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 \
-         own-checks own-checks-bad own-checks-eco1 own-checks-eco2
+         signoff-hutia_uwd_eco3 own-checks own-checks-bad own-checks-eco1 own-checks-eco2 own-checks-eco3 \
+         eco3-sources-bad eco3-model eco3-reject-bench eco3-reject-bench-bad
 
 signoff-uwd_tile:
 	$(MAKE) -C $(ROOT) uwd_tile-final uwd_tile-abstract
@@ -105,6 +108,12 @@ signoff-uwd_tile_eco2: signoff-uwd_tile
 signoff-hutia_uwd_eco2: signoff-uwd_tile_eco2 signoff-hutia_uwd_eco1
 	$(MAKE) -C $(ROOT) hutia_uwd_eco2-final
 	cd $(ROOT) && signoff run signoff/hutia_uwd_eco2.toml -j 8
+
+# Release 1.5: revision 0x03 in metal only on release 1.4's routed top
+# (flow/hutia_uwd_eco3.mk), over the tile with spares
+signoff-hutia_uwd_eco3: signoff-hutia_uwd_eco2
+	$(MAKE) -C $(ROOT) eco3-sources hutia_uwd_eco3-final
+	cd $(ROOT) && signoff run signoff/hutia_uwd_eco3.toml -j 8
 
 own-checks:
 	$(MAKE) -C $(ROOT) uwd_tile-slice uwd_tile-utilization TILE_STAGE=6_final

@@ -26,11 +26,12 @@ and status bits.
 Widths that depend on the window length W (``UWD_WIN``, 24) are written with
 W. The ID register gives W.
 
-This document gives revision 0x01, that of release 1.2, and revision 0x02,
-that of release 1.3. The ID register gives the revision. Revision 0x02 adds
-the energy floor ``PROFp_FLOOR`` (section 6; Specification, section 19).
-Where the two differ, the text names the revision; everything else holds
-for both.
+This document gives revision 0x01, that of release 1.2, revision 0x02,
+that of release 1.3, and revision 0x03. The ID register gives the revision.
+Revision 0x02 adds the energy floor ``PROFp_FLOOR`` (section 6;
+Specification, section 19). Revision 0x03 adds ``STATUS.floor_reject`` to
+revision 0x02 (section 6; Specification, section 21). Where the revisions
+differ, the text names the revision; everything else holds for all three.
 
 2 Ports
 =======
@@ -196,15 +197,16 @@ register of this map.
 ===== ================= ==== ===============================================
 Addr  Name              Type Fields
 ===== ================= ==== ===============================================
-0x000 ID                RO   [31:16] 0x5557, [15:8] revision (0x01 or
-                             0x02), [7:0] W
+0x000 ID                RO   [31:16] 0x5557, [15:8] revision (0x01,
+                             0x02 or 0x03), [7:0] W
 0x004 CONTROL           RW   [0] enable, [1] hold: the scheduler starts no
                              block
 0x008 CARRIER_EN        RW   [15:0] carrier enable
 0x00C PROFILE_SEL       RW   [2c+1:2c] profile number of carrier c
 0x010 STATUS            W1C  [0] sample_drop, [1] overrun,
                              [2] queue_overflow, [3] report_drop,
-                             [4] block_skip
+                             [4] block_skip, [5] floor_reject (revision
+                             0x03 only)
 0x014 PRESET_VALUE      RW   [23:0] symbol count to preset
 0x018 PRESET_CMD        WO   [15:0] carriers whose symbol count is preset
 0x020 SAMPLES_DROPPED   RO   32-bit count
@@ -232,7 +234,7 @@ Profile p, from 0 to 3, has the same registers at 0x100 + 0x20 p to
 other address is undefined:
 
 - revision 0x01: 0x01C, 0x040 to 0x0FC, 0x11C + 0x20 p, and 0x180 to 0xFFC;
-- revision 0x02: 0x01C, 0x040 to 0x0FC, and 0x180 to 0xFFC.
+- revisions 0x02 and 0x03: 0x01C, 0x040 to 0x0FC, and 0x180 to 0xFFC.
 
 The profile holds 2W symbol bits and W mask bits. Bits of ``prof_sym`` from
 2W up and of the mask from W up are not stored: they read as 0, and writes to
@@ -242,8 +244,8 @@ them have no effect. At W = 24, ``PROFp_SYM1`` holds symbols 16 to 23 in bits
 
 Fields:
 
-- ``ID``: 0x5557 reads as "UW", [15:8] is the revision, 0x01 or 0x02, and
-  [7:0] is W.
+- ``ID``: 0x5557 reads as "UW", [15:8] is the revision, 0x01, 0x02 or
+  0x03, and [7:0] is W.
 - ``CONTROL.enable``: 0 disables every carrier, whatever ``CARRIER_EN``
   holds.
 - ``CONTROL.hold``: while 1, no block starts. Blocks in progress complete,
@@ -260,6 +262,11 @@ Fields:
   report dropped at a full FIFO and by an open run cleared by a disable. When
   an event and a write of 1 to its bit fall in the same cycle, the event wins
   and the bit stays 1.
+- ``STATUS.floor_reject``, revision 0x03: set by each position whose best
+  phase has E > 0 and meets the threshold comparison but has E below the
+  block's floor, a position that revision 0x01 detects and revision 0x02
+  does not (Specification, section 21.1). It has no counter. At revisions
+  0x01 and 0x02, bit 5 reads 0. With every floor at 0 it never sets.
 - ``PRESET_CMD``: for each bit c that is written as 1, carrier c's symbol
   count is loaded with ``PRESET_VALUE`` and its phase count with 0, so that
   its next sample is phase 0 of symbol ``PRESET_VALUE``. Presets serve to
@@ -415,6 +422,12 @@ BLOCKS_SKIPPED    S + 1 of the skipped block
 POSITIONS         Edge at which the position loads the landing registers + 2
 ================= ==============================================================
 
+``STATUS.floor_reject`` (revision 0x03) has no counter. Its event is
+registered with the position's detection, one edge before the position's
+run update, and the bit is set at the run update edge (section 8.3, row B5
+gives the one position of a disabled carrier that sets it without a run
+update).
+
 The outcomes at the APB port and the registers are listed in the following
 table.
 
@@ -534,6 +547,10 @@ B5   c disabled at E while a block of c The read issued in the cycle after E is 
                                         FIFO, are sent. A block stopped before its last read
                                         keeps the scheduler from launching at edges E + 2 to
                                         E + 11 (6 + ``UWD_LAT`` cycles), except as B7 gives.
+                                        At revision 0x03 a rejected position of c whose run
+                                        update would have been at E + 1 still sets
+                                        ``STATUS.floor_reject`` at E + 1, although that run
+                                        update is cancelled (Specification, section 21.1).
 B6   ``CONTROL.hold`` written at E      A launch at L uses hold as it stands after L - 1. A
                                         block launched at E starts at E + 1 whatever the
                                         write. Blocks in progress complete.

@@ -88,10 +88,12 @@ The data flow of the top is:
 
 ``uwd_apb`` (pclk) and ``uwd_cfg`` (clk) hold the configuration.
 
-This document gives revision 0x01 of the function, that of release 1.2, and
+This document gives revision 0x01 of the function, that of release 1.2,
 revision 0x02, that of release 1.3, which adds an energy floor to the
-detection rule. ``ID[15:8]`` gives the revision. Section 19 gives what
-revision 0x02 changes; every other section holds for both.
+detection rule, and revision 0x03, which adds the status bit
+``STATUS.floor_reject`` to revision 0x02. ``ID[15:8]`` gives the revision.
+Section 19 gives what revision 0x02 changes, and section 21 what revision
+0x03 changes; every other section holds for all three.
 
 2 Ports
 =======
@@ -613,7 +615,8 @@ when the best phase's energy E is above 0 and
 ``metric * 2^THR_SHIFT >= threshold * E`` (exact, ``THR_SHIFT`` = 20 at
 W = 24), with the threshold latched for the block. At revision 0x02 the
 position also needs E at or above the floor latched for the block (section
-19.1).
+19.1). At revision 0x03 a position that meets the threshold comparison with
+0 < E < floor sets ``STATUS.floor_reject`` (section 21.1).
 
 The peak logic is a pipeline of six register stages:
 
@@ -1646,3 +1649,183 @@ Tie nets                    95, at most 8 loads  392, at most 8 loads
 The spare check (``make eco2-spare-check-LEVEL``, ``scripts/spare_check.py``)
 measures these on each final DEF and netlist, and the hand-off ships its
 spare map. The record of the release is *Release 1.4 of Hutia-UWD*.
+
+21 Revision 0x03: the floor's reject flag
+=========================================
+
+Revision 0x03 adds one status bit to revision 0x02. ``STATUS[5]``
+floor_reject tells software that the floor held back at least one position
+that the threshold comparison alone would have detected. A floor above a
+live carrier's energy removes its bursts from the report port and leaves no
+other trace; the bit shows it. The detection rule, the reports and the
+counters do not change. The revision changes these points of revision 0x02
+(*Hutia-UWD architecture*, section *Release 1.5*):
+
+- ``STATUS[5]`` floor_reject: W1C, 0 after ``rst_n`` (*Hutia-UWD
+  interface*, section 6).
+- ``ID[15:8]`` reads 0x03.
+
+Nothing else changes. The undefined addresses are those of revision 0x02.
+With every floor at 0 no E is below the floor, so the bit never sets, and
+the outputs are those of revision 0x02, cycle for cycle, apart from reads of
+``ID``.
+
+21.1 The reject event
+---------------------
+
+A position is rejected when it reaches the detection stage (stage 4 of
+section 7) live, with its carrier enabled, and its best phase has E > 0,
+meets the threshold comparison and has E below the block's floor: a
+position that revision 0x01 detects and revision 0x02 does not. Each
+rejected position is one event, and each event sets ``STATUS[5]``.
+
+=================================== ============= ============= =================
+Position's best phase               Revision 0x01 Revision 0x02 ``STATUS[5]``
+=================================== ============= ============= =================
+E = 0                               No detection  No detection  Not set
+E > 0, threshold comparison fails   No detection  No detection  Not set
+E > 0, comparison holds, E >= floor Detects       Detects       Not set
+E > 0, comparison holds, E < floor  Detects       No detection  Set
+=================================== ============= ============= =================
+
+- The event register ``reject_3`` of ``uwd_peak`` stands beside the
+  detection register ``detect_3`` and loads at the same edge, the detection
+  edge, from the same values: E and the floor of the partial-product stage
+  and the threshold comparison. It also takes the stage's live flag and the
+  carrier's enable, the two inputs of ``live[3]``.
+- ``reject_3`` is clocked at every clk edge, so it is 1 for exactly one
+  cycle per rejected position and 0 in every other cycle (section 21.2).
+- ``uwd_cfg`` sets ``STATUS[5]`` at the next edge, the position's run
+  update edge (*Hutia-UWD interface*, section 8), as it sets bits 0 to 4
+  one edge after their events. A write of 1 to bit 5 whose access edge is
+  that edge leaves the bit 1 (*Hutia-UWD interface*, section 8.1, row A1);
+  a write of 1 at any other edge clears it.
+- The event takes the carrier's enable as it stands at the detection edge.
+  A disable of carrier c whose access edge E is the detection edge of a
+  rejected position of c cancels that position's run update at E + 1
+  (*Hutia-UWD interface*, section 8.3, row B5); the position still sets
+  the bit at E + 1. At every other edge the positions that set the bit are
+  those that the run update takes.
+
+Worked example, the window of section 7.1: W = 24, E = 172,800, metric
+2,025, threshold 0x3000, at which the threshold comparison holds
+(2,025 x 2^20 = 12,288 x 172,800 = 2,123,366,400):
+
+- Floor 172,801 (0x2A301): E < floor. The position does not detect, and
+  it sets ``STATUS[5]``.
+- Floor 172,800 (0x2A300): E >= floor. The position detects, and the bit
+  is not set.
+- Floor 172,801 with threshold 0x3001: the comparison fails
+  (12,289 x 172,800 = 2,123,539,200). The position neither detects nor
+  sets the bit.
+- A window of silence, E = 0, at threshold 0 and any floor: the comparison
+  holds (0 >= 0) and E < floor for every floor above 0, but E = 0, so the
+  bit is not set.
+
+21.2 The event register's clock
+-------------------------------
+
+The detection register loads on the stage's gated clock, whose enable is
+the live flag of the partial-product stage: it takes a position's values at
+the position's edge and holds them until the next position. A flop on that
+clock with the reject terms as its input would keep a 1 after a rejected
+last position, set ``STATUS[5]`` again in every idle cycle, and no write of
+1 could clear the bit. A flop on clk fed from the held stage registers alone
+would fire in every idle cycle instead. ``reject_3`` therefore takes clk and
+the live flag (*Hutia-UWD design review*, R15-1).
+
+21.3 Registers
+--------------
+
+The register map of revision 0x03 is that of revision 0x02 (*Hutia-UWD
+interface*, section 6) with these two rows:
+
+===== ====== ==== ==============================================================
+Addr  Name   Type Fields at revision 0x03
+===== ====== ==== ==============================================================
+0x000 ID     RO   [31:16] 0x5557, [15:8] revision 0x03, [7:0] W
+0x010 STATUS W1C  [0] sample_drop, [1] overrun, [2] queue_overflow,
+                  [3] report_drop, [4] block_skip, [5] floor_reject;
+                  [31:6] read 0
+===== ====== ==== ==============================================================
+
+The revision adds two registers: ``reject_3`` in ``uwd_peak`` and bit 5 of
+``status`` in ``uwd_cfg``, both on the ungated clk with the asynchronous
+reset. The event goes from ``uwd_peak`` to ``uwd_cfg`` as ``runs_cleared``,
+one of the two events of bit 3, does.
+
+21.4 Patches and verification
+-----------------------------
+
+Revision 0x02's patched copy stays as it is. Revision 0x03 is held in
+patches against it, which ``make eco3-sources`` applies, with no fuzz and
+no offset, to a copy of ``build/hutia_uwd_eco1/src/`` in
+``build/hutia_uwd_eco3/src/`` (``eco/eco3.mk``):
+
+======================= ========================================================
+Patch                   Changes
+======================= ========================================================
+``rtl.patch``           ``reject_3`` and the output ``floor_reject`` in
+                        ``uwd_peak``; ``STATUS[5]`` and ``ID`` in ``uwd_cfg``;
+                        their connection in ``hutia_uwd``
+``model.patch``         The model's ``STATUS[5]`` and ``ID`` revision, and the
+                        model's tests of them
+``cases.patch``         The reject cases reject/single and reject/silence, and
+                        the generator's ``--revision 3``
+``bench.patch``         ``ID[15:8]`` = 0x03 and ``STATUS_MASK`` = 0x3F, and
+                        nothing else
+``floor_bench.patch``   ``ID[15:8]`` = 0x03 in a copy of revision 0x02's bench
+                        ``hutia_uwd_floor_tb``
+======================= ========================================================
+
+The sign-off configuration of revision 0x03 (``signoff/hutia_uwd_eco3.toml``)
+reads the copy. Its bench plays release 1.2's cases as the patched generator
+writes them for revision 0x03, which are the same files but for the expected
+``ID`` read, the floor cases and preset/wrap as they are, and the reject
+cases, in 12 runs: reset and config share one run (*Testbench cases*, reject
+cases). The reject cases read ``STATUS`` after each segment; they show the
+bit set by a word under its floor and by noise under a floor (as in segment
+C of floor/silence), kept clear at floor 0, at a floor under every E and by
+positions that fail the threshold, cleared by a write of 1 and kept by writes
+of 0 and 0x1F, and a rejected last position followed by stopped traffic, a
+write of 1 and reads of 0.
+
+The rule that a new event wins over a write of 1 in the same cycle needs a
+write at one edge of one event, which the cases' timing does not fix. The
+bench ``eco/eco3/hutia_uwd_reject_tb.sv`` (``make eco3-reject-bench``)
+checks it by assertion at ``u_cfg``, and checks ``floor_reject`` at
+``u_peak`` in every cycle against a reference of its own: one event cycle
+per rejected position and none without a position. It reaches into the
+design, so it runs on its own and not in the sign-off command's bench.
+
+The runs of 2026-12-25 give these results:
+
+- Run function_hutia_uwd_eco3 (``make eco3-function``), design and bench:
+  12 of 12 runs pass, with ``bench_cycles`` = 35,643 and
+  ``sustained_pct`` = 100. After floor/single and floor/silence the bench
+  prints ``STATUS 0x20``, where revision 0x02's bench prints ``STATUS 0x00``
+  (run r15_eco1_check).
+- Run r15_mut, design, bench, coverage and mutants with the default draw:
+  lines 99.4% (942 of 948), branches 98.8% (319 of 323); 29 of 30 mutants
+  caught, and 20 of 20 in control logic (mutant 101, ``~scan_en`` stuck at 1
+  in bank 5's SRAM enable, set aside by the command's rule). The survivor,
+  mutant 4, removes the reset of ``u_peak.land_tile[0].diff_q``, as mutant 4
+  of release 1.2's draw does. The proof of *Hutia-UWD formal checks*, section
+  8.2, on the revision's ``uwd_peak`` (``make -f tools/formal.mk
+  formal-eco3``) shows that it changes no output: ``land`` PASS in 5 s,
+  ``outputs`` PASS in 702 s, and in 1,420 s in a second run; the broken
+  copies ``land_bad`` and ``land_free`` FAIL in 5 and 6 s.
+- On revision 0x02's RTL and bench, reject/single ends with 6 errors and
+  reject/silence, played alone, with 5: each is a ``STATUS`` read that
+  expects bit 5.
+- On a copy of the RTL with the event flop on the detection register's
+  gated clock (``eco/eco3/bad_held.patch``), reject/single ends with 2
+  errors: the two reads after the tail's write of 1 give 0x20.
+- The reject bench: 576 positions, 303 rejected, each with one event cycle;
+  12 events met a write of 1 and left the bit 1, and 127 writes of 1
+  cleared it. It fails on ``bad_held.patch`` (an event with no position, and
+  0x20 after the write of 1) and on ``bad_clear.patch``, in which the clear
+  wins (``make eco3-reject-bench-bad``). The main bench passes the second
+  copy, for the reason above.
+- The patched model's tests (``make eco3-model``): 73 pass, and the timing
+  test leaves the case floor/single out.

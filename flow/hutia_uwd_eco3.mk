@@ -131,3 +131,38 @@ eco3-pictures: $(H3_RESULTS)/6_final.odb
 	  $(H3_BUILD)/pictures/hutia_uwd_eco3_spares.png 0.4 -- $(H3_PICTURE_LEFS)
 	python3 $(H3_HOOKS)/picture.py $(H3_RESULTS)/6_final.def $(H3_RESULTS)/used_spares.tsv $(H3_RESULTS)/changed_shapes.tsv \
 	  $(H3_BUILD)/pictures/hutia_uwd_eco3_band.png 2.0 1000 1050 1900 1500 -- $(H3_PICTURE_LEFS)
+
+# ------------------------------------------------------------- excerpts
+# The stage's report and plan, the spares used, the changed shapes by net,
+# the trees, flush, spare check and flat timing of eco3 into runs/excerpts,
+# each under a line that names its source and run, without machine paths:
+# make eco3-excerpts EXCERPT_RUN=NAME
+.PHONY: eco3-excerpts
+eco3-excerpts:
+	test -n "$(EXCERPT_RUN)"
+	{ echo "# Run $(EXCERPT_RUN): the eco3 stage's report (build/hutia_uwd_eco3/results/eco3_report.txt), written by flow/eco3/eco3.tcl; branch shapes left out"; \
+	  grep -v '^branch: eco3_branch_[0-9]* of' $(H3_RESULTS)/eco3_report.txt | sed "s|$(ROOT)/||g"; } > $(ROOT)/runs/excerpts/eco3_report.txt
+	{ echo "# Run $(EXCERPT_RUN): the spares used (build/hutia_uwd_eco3/results/used_spares.tsv) and the pins moved (plan.tsv), written by flow/eco3/plan.py"; \
+	  cat $(H3_RESULTS)/used_spares.tsv $(H3_RESULTS)/plan.tsv; } > $(ROOT)/runs/excerpts/eco3_plan.txt
+	{ echo "# Run $(EXCERPT_RUN): shapes added (+) and cut back (-) by net and layer, counted from build/hutia_uwd_eco3/results/changed_shapes.tsv"; \
+	  grep -v '^#' $(H3_RESULTS)/changed_shapes.tsv | awk -F'\t' '{ n[$$1 "\t" $$2 "\t" $$4]++ } END { for (k in n) print k "\t" n[k] }' | sort -k2,2 -k1,1 -k3,3; } \
+	  > $(ROOT)/runs/excerpts/eco3_changed_shapes.txt
+	{ echo "# Run $(EXCERPT_RUN): the eco3 trees check (build/hutia_uwd_eco3/checks/trees.txt), written by flow/eco3/trees.tcl"; \
+	  grep '^eco3 trees' $(H3_CHECKS)/trees.txt; } > $(ROOT)/runs/excerpts/eco3_trees.txt
+	{ echo "# Run $(EXCERPT_RUN): the spare check of eco3 (build/hutia_uwd_eco3/reports/spare_check.txt), written by scripts/spare_check.py"; \
+	  sed "s|$(ROOT)/||g" $(H3_BUILD)/reports/spare_check.txt; } > $(ROOT)/runs/excerpts/eco3_spare_check.txt
+	cp $(H3_BUILD)/reports/spare_map.tsv $(ROOT)/runs/excerpts/eco3_spare_map.tsv
+	{ echo "# Run $(EXCERPT_RUN): flat timing and clock latency of eco3 with the eco2 tiles (build/hutia_uwd_eco3/flat)"; \
+	  sed "s|$(ROOT)/||g" $(H3_FLAT)/clock_latency.txt; } > $(ROOT)/runs/excerpts/hutia_uwd_eco3_clock_latency.txt
+
+# ------------------------------------------------------------- extra rules
+# The kit's extra DRC rules on the eco3 top's final GDS, once for the
+# release, as the eco2 top's (flow/eco2.mk): about an hour, most of it on
+# one core.
+H3_EXTRA_DRC = $(ROOT)/build/signoff/hutia_uwd_eco3_extra_drc
+.PHONY: hutia_uwd_eco3-extra-drc
+hutia_uwd_eco3-extra-drc:
+	mkdir -p $(H3_BUILD)/extra_drc
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ROOT)/signoff/hutia_uwd_eco3.toml > $(H3_BUILD)/extra_drc/hutia_uwd_eco3.toml
+	grep -q '^extra_rules = true$$' $(H3_BUILD)/extra_drc/hutia_uwd_eco3.toml
+	cd $(ROOT) && signoff run $(H3_BUILD)/extra_drc/hutia_uwd_eco3.toml --only drc -j 4 --out $(H3_EXTRA_DRC)

@@ -52,6 +52,7 @@
 //   a_stage1   stage 1's state equal, in every cycle (every task)
 //   a_outputs  every output of uwd_peak equal, in every cycle (task outputs,
 //              UWD_FORMAL_PEAK_OUTPUTS)
+//   a_reject   floor_reject equal, in every cycle (revision 0x03, task outputs)
 //
 // What a_stage1 gives. The two copies differ in one cell, the mutated
 // register (the script ties one port of one cell). The script checks, on a
@@ -64,6 +65,11 @@
 // equal, and with stage 1's state equal in every cycle (a_stage1), they stay
 // equal, and so do the outputs. The task outputs checks the outputs by the
 // solver instead.
+//
+// Revision 0x03 (UWD_FORMAL_REVISION_3, uwd_peak_land_eco3.sby): the
+// patched uwd_context and uwd_peak of build/hutia_uwd_eco3/src/rtl/, with
+// the block's floor (read_floor, free at every clk edge, through the context
+// to land_floor) and the output floor_reject among the outputs compared.
 //
 // Broken copies: UWD_FORMAL_PEAK_FREE drops the tile_valid rule, so that
 // land_live may come before any landing load after a reset (task land_free);
@@ -82,6 +88,9 @@ module uwd_formal_peak_land (
   input wire [23:0]   read_symbol,
   input wire [15:0]   read_threshold,
   input wire          read_not_following,
+`ifdef UWD_FORMAL_REVISION_3
+  input wire [19:0]   read_floor,
+`endif
   input wire          tile_valid,
   input wire [63:0]   tile_metric,
   input wire [79:0]   tile_energy,
@@ -116,6 +125,9 @@ module uwd_formal_peak_land (
   wire [3:0]  land_carrier;
   wire [23:0] land_symbol;
   wire [15:0] land_threshold;
+`ifdef UWD_FORMAL_REVISION_3
+  wire [19:0] land_floor;
+`endif
 
   uwd_context u_context (
     .clk                 (clk),
@@ -130,6 +142,10 @@ module uwd_formal_peak_land (
     .read_symbol         (read_symbol),
     .read_threshold      (read_threshold),
     .read_not_following  (read_not_following),
+`ifdef UWD_FORMAL_REVISION_3
+    .read_floor          (read_floor),
+    .land_floor          (land_floor),
+`endif
     .tile_valid          (tile_in_valid),
     .tile_first          (tile_in_first),
     .tile_out_position   (tile_out_position),
@@ -157,6 +173,7 @@ module uwd_formal_peak_land (
   wire [20:0] gold_report_diff_q,  mutant_report_diff_q;
   wire        gold_position,       mutant_position;
   wire [4:0]  gold_runs_cleared,   mutant_runs_cleared;
+  wire        gold_floor_reject,   mutant_floor_reject;
   wire [2:0]  gold_live,           mutant_live;
   wire [15:0] gold_threshold_1,    mutant_threshold_1;
   wire [109:0] gold_stage_1,       mutant_stage_1;
@@ -187,6 +204,10 @@ module uwd_formal_peak_land (
     .report_diff_q      (gold_report_diff_q),
     .position           (gold_position),
     .runs_cleared       (gold_runs_cleared),
+`ifdef UWD_FORMAL_REVISION_3
+    .land_floor         (land_floor),
+    .floor_reject       (gold_floor_reject),
+`endif
     .live               (gold_live),
     .threshold_1        (gold_threshold_1),
     .\g_stage[1].stage_value (gold_stage_1),
@@ -221,6 +242,10 @@ module uwd_formal_peak_land (
     .report_diff_q      (mutant_report_diff_q),
     .position           (mutant_position),
     .runs_cleared       (mutant_runs_cleared),
+`ifdef UWD_FORMAL_REVISION_3
+    .land_floor         (land_floor),
+    .floor_reject       (mutant_floor_reject),
+`endif
     .live               (mutant_live),
     .threshold_1        (mutant_threshold_1),
     .\g_stage[1].stage_value (mutant_stage_1),
@@ -235,6 +260,9 @@ module uwd_formal_peak_land (
     a_stage1 : assert ({gold_live, gold_threshold_1, gold_stage_1}
                        == {mutant_live, mutant_threshold_1, mutant_stage_1});
 `ifdef UWD_FORMAL_PEAK_OUTPUTS
+`ifdef UWD_FORMAL_REVISION_3
+    a_reject : assert (gold_floor_reject == mutant_floor_reject);
+`endif
     a_outputs : assert ({gold_report_valid, gold_report_carrier, gold_report_phase,
                          gold_report_energy, gold_report_symbol, gold_report_diff_i,
                          gold_report_diff_q, gold_position, gold_runs_cleared}

@@ -196,7 +196,144 @@ the assumptions of each model.
 - Mutant 102 changes ``apb_prdata`` only outside the last access cycle of
   a read, where the Interface, section 5, leaves its value unspecified. No
   proof can replace it: the port's value does change.
-- The tile's survivors of run draw2-tile (2: the SCE pin of the profile
-  delay's gate inverted; 91 and 103: ``sample_position`` in its in_first
-  multiplexer; 96: ``stage0_valid`` never reset) were not studied; the
-  tile's draw passes.
+- The tile's survivors of run draw2-tile (2, 91, 96 and 103) are each
+  proved to change no output of the tile under the rules that the units
+  driving the tiles keep (section 5).
+
+5 Survivors of the tile and their answers
+=========================================
+
+Runs of 2026-12-25 on this machine, on release 1.2's RTL as it stands at
+commit ef7ff3a, which no run here changed. The tile's bench, its cases and its
+configuration are unchanged; only the formal files below are new. Every
+run used ``-j 4`` or fewer cores.
+
+The tile stands in the top's bench as ``u_tile0`` to ``u_tile3``, and each
+tile mutant sits in all four. Run tile-seed2 repeats run draw2-tile, and
+both number the mutants alike.
+
+======= ========================================= =========================================== ==============================
+Mutant  Place and change                          Why no bench run catches it                 Answer
+======= ========================================= =========================================== ==============================
+2       ``rtl/uwd_clkgate.sv:13``: pin SCE of     With ``scan_en`` at 0, the gate of the leaf Proved: ``tile2 sce`` with
+        ``u_gate_profile_delay.u_gate``           controls opens at every clk edge, not only  ``tile2 gap``
+        inverted (the check names the net         at the edge after a block's first sample.
+        ``g_stage_gate[1].u_gate_sample.          The profile registers load only at a
+        test_enable``, which carries ``scan_en``  block's first sample, so both copies hold
+        to every gate of the tile)                the same leaf controls from that edge on.
+                                                  The trees read them from block position W
+                                                  on, 24 samples later.
+91      ``rtl/uwd_tile.sv:81``: bit 4 of          The position loses 16 in a clk cycle        Proved: ``tile2 hold91`` with
+        ``sample_position`` stuck at 0 on its     without a sample once it is 16 or more. A   ``tile2 gap``
+        hold path (input A of the multiplexer on  block's samples come in consecutive cycles
+        ``in_valid``, which the check places at   (``uwd_sched`` reads indices 0 to 55 back
+        line 81)                                  to back, ``uwd_context`` delays them
+                                                  alike), so a cycle without a sample comes
+                                                  only between blocks, and the next sample
+                                                  starts a block and loads position 0.
+96      ``rtl/uwd_tile.sv:71``: ``stage0_valid``  ``in_valid`` is 0 while the tile's reset is Proved: ``tile2 valid`` with
+        is never reset                            low, so the flop differs only from a        ``tile2 gap``
+                                                  reset's fall to its first clk edge. At that
+                                                  edge the mutant loads the leaf controls,
+                                                  ``tree_energy_s1`` and the product line
+                                                  once more; after the reset each of them is
+                                                  loaded again before a tree reads it.
+103     ``rtl/uwd_tile.sv:81``: bit 0 of          As mutant 91: the position changes in       Proved: ``tile2 hold103``
+        ``sample_position`` inverted on the same  every cycle without a sample, and such a    with ``tile2 gap``
+        hold path                                 cycle comes only between blocks.
+======= ========================================= =========================================== ==============================
+
+No bench case can tell any of the four from the RTL: each proof shows that
+the tile's outputs do not change under the rules that ``tile2 gap``
+proves on the units that drive the tiles.
+
+5.1 Formal tasks
+----------------
+
+The tasks are those of ``formal/uwd_tile_draw2.sby``, run by ``make
+formal-tile-draw2`` (``tools/formal.mk``, four solver processes at once;
+exit status 0, 249 s). Times are from ``build/formal/tile2_*.result``.
+
+=================== ====== ===== ===================================================================
+Task                Result Time  What it shows
+=================== ====== ===== ===================================================================
+tile2 gap           PASS   2 s   On ``uwd_sched``, ``uwd_context`` and ``uwd_reset_sync`` with every
+                                 input free: a ``tile_valid`` without ``tile_first`` follows a cycle
+                                 with ``tile_valid``, out of reset; ``tile_valid`` is 0 while the clk
+                                 domain's reset is low
+tile2 hold91        PASS   2 s   Miter of the tile and mutant 91 under both rules: the six block
+                                 control signals equal in every cycle, ``sample_position`` equal
+                                 while ``stage0_valid``, ``out_valid`` equal out of reset
+tile2 hold103       PASS   2 s   The same for mutant 103
+tile2 sce           PASS   249 s Miter with mutant 2: the control as above, the leaf controls
+                                 equal at every edge at which a tree's first stage loads them
+tile2 valid         PASS   39 s  Miter with mutant 96: the control (``stage0_valid`` and
+                                 ``stage0_first`` out of reset), the leaf controls, bit 0 of each
+                                 of the 23 product words and ``tree_energy_s1`` equal at every edge
+                                 at which a first stage loads them
+tile2 gap_bad       FAIL   32 s  Two cycles with ``tile_valid`` asked for: fails at step 93, at a
+                                 block's second read, as it must
+tile2 hold91_free   FAIL   2 s   Only the first input after a reset held to ``in_first``: fails at
+                                 step 22, as it must
+tile2 hold103_free  FAIL   2 s   The same for mutant 103: fails at step 6, as it must
+tile2 sce_free      FAIL   3 s   No input rule: fails at step 27, as it must
+tile2 valid_busy    FAIL   3 s   ``in_valid`` free in reset: fails at step 3, as it must
+=================== ====== ===== ===================================================================
+
+The script checks, before each miter is built, that the mutated register or
+gate reaches the outputs only as the harness's header states: the fan-out
+of ``sample_position``; for ``sce`` and ``valid``, the flops that read the
+leaf controls, ``tree_energy_s1`` and the product line, the inputs of the
+trees' first stages, and the readers of ``stage0_valid`` and
+``stage0_first``. In ``sce`` and ``valid`` it merges the flops that are
+alike in both copies, among them the sample line, after a check that no two
+flops of one copy merge. The model, its assumptions and the reasoning that
+makes the miters cover the tile's outputs are in the headers of
+``formal/uwd_formal_tile_gap.sv`` and ``formal/uwd_formal_tile_draw2.sv``.
+
+The structural checks fail on a bad input. In run structural-bad, the task
+``sce`` ran on a copy of ``rtl/uwd_tile.sv`` under ``build/`` with one
+change each time, and ended ERROR both times: with ``leaf_qpsk`` driving
+``scan_out``, at the check that the changed registers reach no output; with
+``tree_energy_s1`` clocked by the gate of the leaf controls, at the count of
+9 flops on that gate (10 found).
+
+5.2 Runs
+--------
+
+================= ================================================ ===========================================
+Run               Command                                          Result
+================= ================================================ ===========================================
+tile-seed2        ``signoff run signoff/uwd_tile.toml --only       mutants PASS: 29 of 30 (96.667%), 17 of 20
+                  design,bench,mutants --seed 2 -j 4``             (85%; mutant 109 proved equivalent by the
+                                                                   sign-off, 95 set aside); survivors 2, 91,
+                                                                   96, 103; bench 15 of 15 items; the 12 runs
+                                                                   simulate in 6.1 s together
+formal-tile-draw2 ``make formal-tile-draw2``                       5 proofs PASS, 5 broken copies FAIL
+                                                                   (section 5.1); exit status 0
+tile-seed2-final  as tile-seed2, after the formal files            as tile-seed2: 29 of 30, 17 of 20,
+                                                                   survivors 2, 91, 96, 103; the 12 runs
+                                                                   simulate in 8.2 s together
+tile-default      ``signoff run signoff/uwd_tile.toml --only       PASS: 30 of 30 (100%), 18 of 20 (90%),
+                  design,bench,coverage,mutants -j 4``             survivors 105 and 106 (*Hutia-UWD formal
+                                                                   checks*, section 8); lines 100% (135 of
+                                                                   135), branches 100% (24 of 24); the 12
+                                                                   runs simulate in 5.5 s together
+lock-tile2        ``signoff lock`` beside the specification's lock LOCK PASS: 0 of 55 locked files changed
+================= ================================================ ===========================================
+
+5.3 Rows for the design review
+------------------------------
+
+======= ================================================ =================================== ======
+ID      Case                                             Covered by                          State
+======= ================================================ =================================== ======
+MT2-2   Gate of the leaf controls open at every edge     ``tile2 sce`` and ``tile2 gap``:    closed
+        (SCE inverted): no output changes                PASS; ``sce_free`` FAILs
+MT2-91  Position bit 4 cleared in cycles without a       ``tile2 hold91`` and ``tile2 gap``: closed
+        sample: no output changes, a block has no gap    PASS; ``hold91_free`` FAILs
+MT2-96  ``stage0_valid`` without reset: no output        ``tile2 valid`` and ``tile2 gap``:  closed
+        changes, ``in_valid`` is 0 in reset              PASS; ``valid_busy`` FAILs
+MT2-103 Position bit 0 inverted in cycles without a      ``tile2 hold103`` and ``tile2       closed
+        sample: no output changes, a block has no gap    gap``: PASS; ``hold103_free`` FAILs
+======= ================================================ =================================== ======

@@ -21,10 +21,11 @@ gds   = "build/hutia_uwd_eco3/results/6_final.gds"
 
 # The main bench places its accesses during and right after the resets at
 # fixed registers; this bench places them at PROFp_FLOOR (Hutia-UWD
-# interface, sections 5 and 7).
+# interface, sections 5 and 7). Its copy expects ID[15:8] = 0x03
+# (eco/eco3/floor_bench.patch).
 [[extra_bench]]
 top      = "hutia_uwd_floor_tb"
-files    = ["eco/eco1/hutia_uwd_floor_tb.sv"]
+files    = ["build/hutia_uwd_eco3/src/tb/hutia_uwd_floor_tb.sv"]
 plusargs = ["+test=floor_resets"]
 
 # The functional mode's case analysis comes ahead of the flow's constraints.

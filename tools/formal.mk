@@ -3,9 +3,10 @@
 # ============================================================================
 # SymbiYosys runs each task of formal/uwd_queue_bound.sby,
 # formal/uwd_sched_read.sby, formal/uwd_tile_reset.sby,
-# formal/uwd_peak_land.sby, formal/uwd_queue_drop.sby,
-# formal/uwd_reset_free.sby, formal/uwd_gate_clock.sby and
-# formal/uwd_live.sby in its own folder under build/formal, and
+# formal/uwd_peak_land.sby, formal/uwd_peak_land_eco3.sby,
+# formal/uwd_queue_drop.sby, formal/uwd_reset_free.sby,
+# formal/uwd_gate_clock.sby, formal/uwd_live.sby and
+# formal/uwd_tile_draw2.sby in its own folder under build/formal, and
 # formal/uwd_queue_reach.cpp, built with g++, searches the write queue's
 # reachable states. What each task proves, under which assumptions, and its
 # last result are in Hutia-UWD formal checks.
@@ -31,6 +32,15 @@
 #               uwd_gate_clock.sby and uwd_live.sby; fails unless each proof
 #               ends PASS and each broken copy FAIL. The other targets do
 #               not run them.
+#   formal-tile-draw2
+#               the same for the survivors of the tile's second mutant draw
+#               (--seed 2): uwd_tile_draw2.sby; fails unless each proof ends
+#               PASS and each broken copy FAIL. The other targets do not run
+#               them.
+#   formal-eco3 the proof that answers the survivor of revision 0x03's
+#               default mutant draw, uwd_peak_land_eco3.sby on the patched
+#               copy that make eco3-sources writes (eco/eco3.mk); fails
+#               unless each proof ends PASS and each broken copy FAIL.
 #   formal-queue7
 #               plays the case that takes the queue to 7 words from reset
 #               through the top's ports: writes the bench case of
@@ -46,7 +56,7 @@ TOOLS_FORMAL_MK = 1
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-.PHONY: formal formal-bad formal-attempts formal-queue7 formal-draw2
+.PHONY: formal formal-bad formal-attempts formal-queue7 formal-draw2 formal-eco3 formal-tile-draw2
 
 FORMAL_BUILD = $(ROOT)/build/formal
 FORMAL_JOBS  = 4
@@ -84,6 +94,8 @@ FORMAL_SBY_drop  = formal/uwd_queue_drop.sby
 FORMAL_SBY_reset = formal/uwd_reset_free.sby
 FORMAL_SBY_gate  = formal/uwd_gate_clock.sby
 FORMAL_SBY_live  = formal/uwd_live.sby
+FORMAL_SBY_peak3 = formal/uwd_peak_land_eco3.sby
+FORMAL_SBY_tile2 = formal/uwd_tile_draw2.sby
 
 # The answers to the survivors of the top's second mutant draw (the record
 # Second mutant draw of release 1.2), run by formal-draw2 alone. The miters
@@ -95,6 +107,20 @@ FORMAL_DRAW2_PROOFS = reset+strobe reset+started gate+gate live+pulse live+live9
 FORMAL_DRAW2_BAD    = reset+strobe_bad reset+started_bad gate+gate_bad gate+gate_free \
                       live+pulse_bad live+live9_raw live+live9_bad
 FORMAL_DRAW2_S      = 14400
+
+# The answers to the survivors of the tile's second mutant draw (the record
+# Second mutant draw of release 1.2, section 5), run by formal-tile-draw2
+# alone, with the outer limit of the other targets; the slowest, tile2+sce,
+# took 249 s in the run that the record gives.
+FORMAL_TILE_DRAW2_PROOFS = tile2+gap tile2+hold91 tile2+hold103 tile2+sce tile2+valid
+FORMAL_TILE_DRAW2_BAD    = tile2+gap_bad tile2+hold91_free tile2+hold103_free tile2+sce_free \
+                           tile2+valid_busy
+
+# The answer to the survivor of revision 0x03's default draw (mutant 4,
+# u_peak.land_tile[0].diff_q without reset): the proof of uwd_peak_land.sby
+# on the patched uwd_peak, run by formal-eco3 alone
+FORMAL_ECO3_PROOFS = peak3+land peak3+outputs
+FORMAL_ECO3_BAD    = peak3+land_bad peak3+land_free
 
 # Arguments of the explicit-state search: queue entries, occupancy bound.
 # The broken copies: a queue of 6 entries, and a bound of 6.
@@ -192,6 +218,19 @@ formal-draw2:
 	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
 	  FORMAL_TIMEOUT_S=$(FORMAL_DRAW2_S) $(addprefix formal-task-,$(FORMAL_DRAW2_PROOFS) $(FORMAL_DRAW2_BAD))
 	@cd $(ROOT) && $(call formal_expect,$(FORMAL_DRAW2_PROOFS),PASS) && $(call formal_expect,$(FORMAL_DRAW2_BAD),FAIL)
+
+formal-tile-draw2:
+	@mkdir -p $(FORMAL_BUILD)
+	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
+	  $(addprefix formal-task-,$(FORMAL_TILE_DRAW2_PROOFS) $(FORMAL_TILE_DRAW2_BAD))
+	@cd $(ROOT) && $(call formal_expect,$(FORMAL_TILE_DRAW2_PROOFS),PASS) && $(call formal_expect,$(FORMAL_TILE_DRAW2_BAD),FAIL)
+
+formal-eco3:
+	$(MAKE) --no-print-directory -f $(ROOT)/eco/eco3.mk ROOT=$(ROOT) eco3-sources
+	@mkdir -p $(FORMAL_BUILD)
+	-@$(MAKE) --no-print-directory -j $(FORMAL_JOBS) -f $(ROOT)/tools/formal.mk ROOT=$(ROOT) \
+	  $(addprefix formal-task-,$(FORMAL_ECO3_PROOFS) $(FORMAL_ECO3_BAD))
+	@cd $(ROOT) && $(call formal_expect,$(FORMAL_ECO3_PROOFS),PASS) && $(call formal_expect,$(FORMAL_ECO3_BAD),FAIL)
 
 # ------------------------------------------------------------- reproduction
 QUEUE7_BUILD = $(FORMAL_BUILD)/queue7

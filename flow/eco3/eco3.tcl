@@ -178,7 +178,7 @@ for {set attempt 1} {1} {incr attempt} {
     set leaving [dict create]
     set fh [open $out/plan.tsv]
     foreach line [split [read $fh] \n] {
-        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {$line eq "" || [string index $line 0] eq "#" || [string match "net\t*" $line]} continue
         lassign [split $line \t] - cell pin netname
         set it [[$block findInst $cell] findITerm $pin]
         set old [$it getNet]
@@ -227,6 +227,12 @@ set moves 0
 foreach line [split [read $fh] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     set f [split $line \t]
+    if {[lindex $f 0] eq "net" && [llength $f] == 2} {
+        set netname [lindex $f 1]
+        if {[$block findNet $netname] ne "NULL"} { fail "new net $netname exists already" }
+        dict set new_nets $netname [odb::dbNet_create $block $netname]
+        continue
+    }
     if {[lindex $f 0] ne "pin" || [llength $f] != 4} { fail "unparsed plan line: $line" }
     lassign $f - cell pin netname
     set inst [$block findInst $cell]
@@ -234,11 +240,7 @@ foreach line [split [read $fh] \n] {
     set it [$inst findITerm $pin]
     if {$it eq "NULL"} { fail "$cell has no pin $pin" }
     set net [$block findNet $netname]
-    if {$net eq "NULL"} {
-        if {![string match eco3_* $netname]} { fail "plan names no net $netname" }
-        set net [odb::dbNet_create $block $netname]
-        dict set new_nets $netname $net
-    }
+    if {$net eq "NULL"} { fail "plan names no net $netname" }
     set old [$it getNet]
     if {$old eq $net} { fail "$cell/$pin is on $netname already" }
     foreach n [list $old $net] {
@@ -321,8 +323,16 @@ dict for {name iterms} $gained {
     set nshapes [shapes_of $net]
     set drivers {}
     foreach it [$net getITerms] { if {[$it getIoType] eq "OUTPUT"} { lappend drivers [iterm_boxes $it] } }
+    set guarded [lower_reach $nshapes $drivers]
     set candidates [join_points $nshapes [expr {$sx / $n}] [expr {$sy / $n}] [expr {$pin_half + $pin_gap}] $pin_end \
-                        [lower_reach $nshapes $drivers] $unguarded_penalty]
+                        $guarded $unguarded_penalty]
+    # a short net (a few um between two cells) has no such segment: its
+    # pieces beside the gap may then be short, which the held copy alone
+    # shows (see the round loop)
+    if {![llength $candidates]} {
+        set candidates [join_points $nshapes [expr {$sx / $n}] [expr {$sy / $n}] [expr {$pin_half + $pin_gap}] \
+                            [expr {$pin_half + $pin_gap}] $guarded $unguarded_penalty]
+    }
     if {![llength $candidates]} { fail "$name has no Metal2 or Metal3 segment where a branch may join it" }
     set branch [odb::dbNet_create $block eco3_branch_$k]
     $branch setSigType [$net getSigType]
@@ -451,11 +461,20 @@ while 1 {
     note "route: round $round, [llength $found] violations"
     if {![llength $found]} break
     set again {}
+    set held_only 0
     foreach v $found {
         puts $::report "route: round $round: $v"
+        # a violation among held nets alone lies in a held copy's gap
+        # pieces, which are whole again once the wires come back; the rule
+        # check on the whole top after the merge judges them
+        if {![llength [lmap n [lindex $v 1] { if {$n ni $routed_names} continue; set n }]]} { incr held_only; continue }
         foreach n [lindex $v 1] {
             if {[regexp {^eco3_branch_(\d+)$} $n -> index] && $index ni $again} { lappend again $index }
         }
+    }
+    if {$held_only == [llength $found]} {
+        note "route: round $round, the $held_only violations lie among held nets alone"
+        break
     }
     if {![llength $again] || $round >= 8} { fail "[llength $found] routing violations after round $round: see $drc" }
     global_route -start_incremental

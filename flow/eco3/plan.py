@@ -301,8 +301,8 @@ def main(settings_path, dump, terms_path, out_folder):
             if choice is not None and choice != ranked[0][1]:
                 note("plan: %s register: %s is %.1f um farther than the nearest spare flop %s, whose nearest ungated clk leaf with room is %.1f um away" % (
                     key, choice, distance(layout.pos[choice], near) - ranked[0][0], ranked[0][1], clock_gap(layout.pos[ranked[0][1]])))
-                near = layout.pos[choice]
-        flops[key] = spares.take(FLOP, near, "flop", "%s register" % key, cluster=cluster)
+        target = layout.pos[choice] if spec["clock"] == "nearest" and choice is not None else near
+        flops[key] = spares.take(FLOP, target, "flop", "%s register" % key, cluster=cluster)
         note("plan: %s register: %s at (%.1f, %.1f) um, %.1f um from %s" % (
             key, flops[key], *layout.pos[flops[key]], distance(layout.pos[flops[key]], near), spec["near"]))
 
@@ -310,13 +310,24 @@ def main(settings_path, dump, terms_path, out_folder):
     port_net = {}
     for port, spec in settings["terms_ports"].items():
         port_net[port] = layout.net_of(spec["pin"])
+    # A new register's output net takes the name of the register that the
+    # revision's synthesis gives it: the sign-off's equiv and rtl checks
+    # pair a register by its instance or its output net, and the spare flop
+    # keeps its spare_* name
     for port, key in settings["flop_outputs"].items():
-        port_net[port] = "eco3_%s" % port
+        name = settings["register_nets"][key]
+        port_net[port] = name.replace("[", "\\[").replace("]", "\\]")
+        if port_net[port] in layout.driver or port_net[port] in layout.loads:
+            fail("net %s exists already" % name)
     for port in terms.outputs:
         port_net[port] = "eco3_%s" % port
     for port in terms.inputs + terms.outputs:
         if port not in port_net:
             fail("terms port %s has no net in the settings" % port)
+
+    def is_new(net):
+        """A net that the change makes: release 1.4's layout has no pin on it."""
+        return net not in layout.driver and net not in layout.loads
 
     def term_net(name):
         return port_net[name] if name in port_net else "eco3_n_%s" % name.strip("_\\")
@@ -557,7 +568,7 @@ def main(settings_path, dump, terms_path, out_folder):
         net = queue.pop(0)
         if tree_net.match(net):
             continue
-        if net.startswith("eco3_"):
+        if is_new(net):
             if net not in new_driver:
                 fail("new net %s has no driver" % net)
             sources = [layout.pos[new_driver[net][0]]]
@@ -610,11 +621,14 @@ def main(settings_path, dump, terms_path, out_folder):
             fail("pin %s/%s moves twice" % (inst, pin))
         seen.add((inst, pin))
     for net in new_loads:
-        if not net.startswith("eco3_") and net not in layout.driver and net not in [p[0] for p in layout.ports.values()]:
+        if not is_new(net) and net not in layout.driver and net not in [p[0] for p in layout.ports.values()]:
             fail("existing net %s has no driver" % net)
     with open(out_folder + "/plan.tsv", "w") as handle:
-        handle.write("# Pins that the eco3 stage moves, written by flow/eco3/plan.py; nets named eco3_* are new\n")
-        handle.write("# pin\tinst\tpin\tnet\n")
+        handle.write("# Pins that the eco3 stage moves, and the new nets, written by flow/eco3/plan.py\n")
+        handle.write("# net\tname (a new net); pin\tinst\tpin\tnet\n")
+        for net in sorted(new_driver):
+            if net not in layout.driver and net not in layout.loads:
+                handle.write("net\t%s\n" % net)
         for inst, pin, net in moves:
             handle.write("pin\t%s\t%s\t%s\n" % (inst, pin, net))
     with open(out_folder + "/used_spares.tsv", "w") as handle:
@@ -627,7 +641,7 @@ def main(settings_path, dump, terms_path, out_folder):
         uses[row[4]] += 1
     note("plan: %d spares used (%s), %d pins moved, %d new nets" % (
         len(spares.used), ", ".join("%s %d" % kv for kv in sorted(uses.items())), len(moves),
-        len([n for n in new_driver if n.startswith("eco3_")])))
+        len([n for n in new_driver if is_new(n)])))
     with open(out_folder + "/plan_report.txt", "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
