@@ -44,6 +44,21 @@ hutia_uwd-eco2,setup_slack_ns,0.235799
 hutia_uwd-eco2,synth_cells,28697
 hutia_uwd-eco2,timed_endpoints,57422
 hutia_uwd-eco2,wire_length_um,3.57277e+06
+hutia_uwd-eco3,bench_cycles,35643
+hutia_uwd-eco3,bench_sustained_pct,100
+hutia_uwd-eco3,cell_area_um2,977323
+hutia_uwd-eco3,core_area_um2,7.03324e+06
+hutia_uwd-eco3,die_area_um2,7.15101e+06
+hutia_uwd-eco3,excepted_endpoints,18944
+hutia_uwd-eco3,exceptions,19
+hutia_uwd-eco3,hold_slack_ns,0.073055
+hutia_uwd-eco3,max_delays_ns,7.5
+hutia_uwd-eco3,period_ns,7.5
+hutia_uwd-eco3,power_mw,58.4989
+hutia_uwd-eco3,setup_slack_ns,0.235794
+hutia_uwd-eco3,synth_cells,28796
+hutia_uwd-eco3,timed_endpoints,57434
+hutia_uwd-eco3,wire_length_um,3.57639e+06
 uwd_tile,bench_cycles,35643
 uwd_tile,bench_sustained_pct,100
 uwd_tile,cell_area_um2,267370
