@@ -385,3 +385,57 @@ R14-7  No delay cell.                         minor    One ``sg13g2_dlygate4sd1_
                                                         delay cell that hold repair uses       (tile) and 73 (top) groups, each with one
                                                         most, in each group.
 ====== ====================================== ======== ====================================== ================================================== ======
+
+8 Review of the release 1.5 plan
+================================
+
+The plan of release 1.5 (revision 0x03 made in metal only on release 1.4's
+spares; *Hutia-UWD architecture*, section *Release 1.5*) was reviewed
+before the stage was written, and release 1.4's record after it landed.
+The findings and the runs or tests that cover them are listed in the
+following table. The release's runs are recorded in *Release 1.5 of
+Hutia-UWD*.
+
+====== ====================================== ======== ====================================== ================================================== ======
+ID     Failing case                           Severity Fix                                    Covered by                                         State
+====== ====================================== ======== ====================================== ================================================== ======
+R15-1  An event register on the detection     serious  The event register ``reject_3`` on the The case reject/single's tail (a rejected last     closed
+       register's gated clock holds 1 after            ungated clk, its input with the live   position, traffic stopped, a write of 1, reads of
+       the last position: ``STATUS[5]`` can            flag and the carrier's enable: one     0), which fails on the copy with the event flop on
+       never be cleared.                               cycle high per rejected position.      the gated clock (``eco/eco3/bad_held.patch``); the
+                                                                                              reject bench's assertions of one event cycle per
+                                                                                              rejected position and of the event over a write
+                                                                                              of 1, which fail on both broken copies (runs
+                                                                                              eco3-function-1, eco3-reject-bench-1)
+R15-2  The trees check refuses spare          serious  The eco3 trees check                   ``make eco3-trees`` on the eco3 top (run           closed
+       buffers on the trees.                           (``flow/eco3/trees.tcl``) admits       eco3-own-4): 2 spare buffers on the reset tree, 1
+                                                       ``spare_*`` buffers on the clock,      on ``scan_en``, each net within 8 loads, slew,
+                                                       reset and ``scan_en`` trees and holds  capacitance and dont_touch; ``eco3-trees-bad``
+                                                       their nets to the tree rules.          fails on a foreign buffer and on a spare buffer
+                                                                                              with 9 loads
+R15-3  The scan flush cannot see a used       minor    The flush takes the used list: used    ``make eco3-scan-flush`` (run eco3-own-4): chains  closed
+       spare off its chain.                            spares are ordinary flops, only the    4 to 7 hold 3,175, 3,276, 3,256 and 87 flops,
+                                                       tied spares are counted.               0 wrong bits, 116 tied spare flops;
+                                                                                              ``eco3-scan-flush-bad`` fails on a used spare
+                                                                                              left off its chain
+R15-4  The nearest chain can be the pclk      minor    New flops on chains 4 to 6 only.       The plan (run eco3-stage-4): chains 5 and 6; the   closed
+       chain.                                                                                 flush: chain 7 at 87 (run eco3-own-4)
+R15-5  Touched nets routed whole lose their   minor    Every existing shape held; a new pin   The stage's compare (run eco3-stage-4): 0          closed
+       upper wires.                                    joins by a branch routed to its net's  existing nets changed but the plan's 47, new
+                                                       own segment; cuts only of a leaving    shapes on Metal2, Metal3, Via1 and Via2 alone;
+                                                       pin's branch, never above Metal3;      the sign-off's ``[frozen] layers`` (Via3 and
+                                                       every sink of a touched tree net       above) and ``base_layers`` (run eco3-signoff-5);
+                                                       timed again.                           64 tree sinks timed at both corners (stage report)
+R15-6  The read term behind the floor read    minor    It enters release 1.2's leg, at an     Flat shift timing (run eco3-own-4): setup +0.626   closed
+       leg lands on the shift mode's worst             input of the NAND4 that ends it.       ns at slow, against release 1.4's +0.598 ns
+       path.
+R15-7  Two targets looser than before.        minor    Insertion at most 4.4 ns; Liberty      Clock latency (run eco3-own-4): insertion 4.122    open
+                                                       arcs within 1 ps of release 1.4's.     ns against 4.4 ns, met; ``make handoff-compare``
+                                                                                              (run eco3-handoff-3): pins and LEF identical, the
+                                                                                              mean within 1 ps, the top's Liberty arcs not all
+                                                                                              within 1 ps (*Release 1.5 of Hutia-UWD*,
+                                                                                              section 4)
+R15-8  Release 1.4's IR target "unchanged"    minor    The target is the level's 1.5% share,  Specification section 20.5; release 1.4's          closed
+       cannot hold with added cells.                   the change reported.                   0.0810% meets it; release 1.5's 0.0810% (run
+                                                                                              eco3-signoff-5)
+====== ====================================== ======== ====================================== ================================================== ======

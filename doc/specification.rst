@@ -1650,6 +1650,16 @@ The spare check (``make eco2-spare-check-LEVEL``, ``scripts/spare_check.py``)
 measures these on each final DEF and netlist, and the hand-off ships its
 spare map. The record of the release is *Release 1.4 of Hutia-UWD*.
 
+20.5 Static IR drop with spares
+-------------------------------
+
+Every added cell draws current, so spares cannot leave the static IR drop
+unchanged (*Hutia-UWD design review*, R15-8). The target for a spare or
+metal-only change is the level's share of the drop (1.5%, section 13.3),
+with the change reported. Release 1.4 meets it: the top's drop rose from
+0.948 to 0.972 mV, 0.0810% (run eco2-top-record-2), and the tile's moved
+from 0.345 to 0.344 mV.
+
 21 Revision 0x03: the floor's reject flag
 =========================================
 
@@ -1829,3 +1839,116 @@ The runs of 2026-12-25 give these results:
   copy, for the reason above.
 - The patched model's tests (``make eco3-model``): 73 pass, and the timing
   test leaves the case floor/single out.
+
+22 Revision 0x03 in metal only (release 1.5)
+============================================
+
+Release 1.5 makes revision 0x03 on release 1.4's routed top in the metal
+and via layers alone (*Hutia-UWD architecture*, section *Release 1.5*). The
+tile does not change: its eco2 views stay the top's macro. The stage
+``eco3`` (``flow/eco3/eco3.tcl``, planner ``flow/eco3/plan.py``, wire
+procedures ``flow/eco3/wires.tcl``, settings ``flow/eco3/hutia_uwd.json``)
+writes ``build/hutia_uwd_eco3/``; the sign-off configuration is
+``signoff/hutia_uwd_eco3.toml`` (``hutia_uwd-eco3``). No cell is added,
+removed, moved or resized, fill included: every cell of the change is a
+release 1.4 spare at its place, with its ``spare_*`` name.
+
+22.1 The terms
+--------------
+
+``eco/eco3/uwd_eco3_terms.sv`` holds the logic that revision 0x03 adds,
+written against nets of release 1.4's top, and is synthesised alone with
+the kinds that every spare group holds (``make hutia_uwd_eco3-terms``):
+8 cells, 2 NAND2, 1 NOR2, 3 INV, 2 AOI21. Each port is the net on a pin that
+the settings name, with the reason there:
+
+=================== ==================================== ============================================
+Port                Net (pin of release 1.4's top)       What it is
+=================== ==================================== ============================================
+``live_3_d``        ``u_peak.live[0]`` D                 The input of ``live[3]``: stage 2's live
+                                                         flag and its carrier's enable (the netlist
+                                                         names the RTL's ``live[1:3]`` ``live[2:0]``)
+``detect_d_old``    ``eco1_c0452_`` B_N                  Release 1.2's detection term: E > 0 and the
+                                                         threshold comparison
+``below_floor``     ``eco1_c0452_`` A                    Revision 0x02's E < floor
+``status_write``    ``_28503_`` A                        A write to ``STATUS``
+``wdata_5``         a copy of ``u_apb.xfer_wdata[5]``    Write data bit 5: the copy behind repair's
+                                                         buffers whose loads are registers alone
+``status_read``     ``_28013_`` A1                       The ``STATUS`` read select
+``leg_5_term_old``  ``_28078_`` D                        One term of the NAND4 that ends release
+                                                         1.2's read leg of read-data bit 5
+=================== ==================================== ============================================
+
+- The event register's input is ``live_3_d & detect_d_old & below_floor``;
+  ``STATUS[5]``'s is ``floor_reject | (status_5 & ~(status_write &
+  wdata_5))``, a new event winning over a write of 1.
+- The read term enters release 1.2's leg, not revision 0x02's floor leg
+  (*Hutia-UWD design review*, R15-6): the leg is the NAND of its terms, so
+  ``leg_5_term_new = leg_5_term_old & ~(status_read & status_5)`` replaces
+  one of them at the NAND4's pin D.
+- ``ID`` bit 8: revision 0x02's term ANDs the bit with "not ID" at
+  ``eco1_c0340_`` A1; that pin takes a constant 1 from a spare inverter whose
+  input stays tied low. This touches two nets (the old one, cut back, and the
+  new one); a new term in the read data would touch more.
+
+22.2 Registers, trees and scan
+------------------------------
+
+- The event register is ``spare_g25_sdfrbpq_1``, 204 um from ``detect_3``.
+  The nearest spare flop (``spare_g17_sdfrbpq_1``, 165 um) has no ungated
+  ``clk`` leaf with room within 186 um; its clock branch made that leaf's
+  sinks arrive up to 83 ps later (stage trial with g17). The planner takes a
+  flop at most 60 um farther whose clock joins an ungated leaf within 50 um:
+  ``clknet_leaf_56_clk_band_c1_n``, 11.9 um away, 7 loads before.
+- ``STATUS[5]`` is ``spare_b1_flop2`` of the bank beside ``u_cfg``, on the
+  ``STATUS`` register's leaf ``clknet_leaf_44_clk_band_c1_s`` (5 loads
+  before).
+- Every reset leaf and the ``scan_en`` leaves near ``spare_b1_flop2`` hold 8
+  loads: a spare buffer of that tree's kind takes over the nearest sink
+  whose pin the leaf's remaining wire leaves free and drives it and the new
+  flop (``spare_g25_buf_reset``, ``spare_b1_buf_reset``,
+  ``spare_b1_buf_scan_en``). The event register's ``SCE`` joins a
+  ``scan_en`` leaf with 7 loads.
+- Each new register's output net takes the name of the register that the
+  revision's synthesis gives it (``u_peak.floor_reject``,
+  ``u_cfg.status[5]``), by which the sign-off's ``equiv`` and ``rtl`` pair
+  the spare flop with it.
+- Scan: the event register joins chain 5 and ``STATUS[5]`` chain 6, each in
+  the link nearest it (7.6 and 0.0 um more wire). The chains hold 3,175,
+  3,276, 3,256 and 87 flops; chain 7, the ``pclk`` chain, keeps 87.
+
+22.3 Wiring
+-----------
+
+- Every existing net is held as special wiring while the router works, as
+  in eco2. A net that gains a pin gets it by a branch: a net of its own
+  routed to a port pin placed on one of the net's Metal2 or Metal3 segments
+  (preferably one that reaches the driver through Metal3 and below, against
+  antenna charge), with a gap round that pin in the held copy; the branch's
+  wire then joins the net's, and the segment is split at the contact point.
+  A branch in a violation moves to its next point.
+- A pin that leaves a net has that net's wire cut back: the shapes on the
+  pin, then each shape beside what went whose loss leaves the other pins
+  connected as before. Shapes on Via3 and above are never cut; the plan
+  keeps a pin on its net where the wire that stays would still cover it.
+  A spare tie net that would still cover a leaving pin, or keep a bare via
+  pad, is routed anew.
+- Long new wires: the clusters stand about 300 um apart, so a repeater on
+  the way shortens a wire only where a spare buffer lies near the line; a
+  new wire over 300 um is repeated there, or else a spare buffer beside its
+  source drives it (a ``buf_8`` first), which took the event path's 0.40 ns
+  of weak-cell wire delay at the typical corner back below release 1.4's
+  longest register path.
+- New wires use Metal2 and Metal3 with Via1 and Via2 only; the stage
+  compares every existing net's shapes with the start's and stops on any
+  other change.
+
+22.4 Figures
+------------
+
+Figures of the release are in *Release 1.5 of Hutia-UWD*; the stage's
+report is ``build/hutia_uwd_eco3/results/eco3_report.txt`` (excerpt
+``runs/excerpts/eco3_report.txt``). The spare check on eco3
+(``make eco3-spare-check``) holds the used spares as the stage lists them
+(``used_spares.tsv``) and every other spare on its ties, and its spare map
+marks the used cells.

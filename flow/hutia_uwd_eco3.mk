@@ -148,7 +148,7 @@ eco3-excerpts:
 	  grep -v '^#' $(H3_RESULTS)/changed_shapes.tsv | awk -F'\t' '{ n[$$1 "\t" $$2 "\t" $$4]++ } END { for (k in n) print k "\t" n[k] }' | sort -k2,2 -k1,1 -k3,3; } \
 	  > $(ROOT)/runs/excerpts/eco3_changed_shapes.txt
 	{ echo "# Run $(EXCERPT_RUN): the eco3 trees check (build/hutia_uwd_eco3/checks/trees.txt), written by flow/eco3/trees.tcl"; \
-	  grep '^eco3 trees' $(H3_CHECKS)/trees.txt; } > $(ROOT)/runs/excerpts/eco3_trees.txt
+	  grep '^eco3 trees' $(H3_CHECKS)/trees.txt | sed "s|$(ROOT)/||g"; } > $(ROOT)/runs/excerpts/eco3_trees.txt
 	{ echo "# Run $(EXCERPT_RUN): the spare check of eco3 (build/hutia_uwd_eco3/reports/spare_check.txt), written by scripts/spare_check.py"; \
 	  sed "s|$(ROOT)/||g" $(H3_BUILD)/reports/spare_check.txt; } > $(ROOT)/runs/excerpts/eco3_spare_check.txt
 	cp $(H3_BUILD)/reports/spare_map.tsv $(ROOT)/runs/excerpts/eco3_spare_map.tsv

@@ -7,17 +7,20 @@
 The rules come from the configuration of each set's top, which its
 MANIFEST.txt names. Release 1.3's rules hold revision 0x02 (hutia_uwd_eco1)
 against release 1.2 (hutia_uwd); release 1.4's rules hold the top with spare
-cells (hutia_uwd_eco2) against release 1.3 (architecture, Release 1.4).
-Each rule set also takes a base of its own configuration.
+cells (hutia_uwd_eco2) against release 1.3 (architecture, Release 1.4);
+release 1.5's rules hold revision 0x03 (hutia_uwd_eco3), made in metal only
+on release 1.4's spare cells, against release 1.4 (architecture, Release
+1.5; design review R15-7). Each rule set also takes a base of its own
+configuration.
 
-Checked by both, each a failure where it differs:
+Checked by every rule set, each a failure where it differs:
   pins       the top's LEF pins: names and order, direction, use, shapes;
              the netlist's port list in order; each Liberty view's pins
   abstract   the top's LEF, line by line, outside the pins' antenna figures
   clock      the top flops' mean arrival in the flat clock latency report,
              within a window of the base's: release 1.3's rules 10 ps at
-             the slow corner, release 1.4's 5 ps at the slow and the fast
-             corner
+             the slow corner, release 1.4's and 1.5's 5 ps at the slow and
+             the fast corner
 
 Release 1.3's rules, besides:
   tile       every file under uwd_tile/, byte for byte; a GDS may differ
@@ -31,6 +34,15 @@ Release 1.4's rules, besides:
              the new view, read at the base's breakpoints, within 1 ps of
              the base's values; the same arcs, tables and pins
   spares     each level's spare map, LEVEL/LEVEL_spares.tsv, in the new set
+
+Release 1.5's rules, besides:
+  tile       every file under uwd_tile/, as under release 1.3's rules: the
+             tile is release 1.4's
+  arcs       as under release 1.4's rules, 1 ps; the largest differences
+             of each view are listed
+  spares     each level's spare map in the new set; the top's with its used
+             column, which marks at least one cell; each cluster of the
+             base's map in the new map, the same but for that column
 
 Reported without a verdict, as what integration takes over anew:
   the top's files that differ, the pins' antenna figures, the clock latency
@@ -82,6 +94,28 @@ RULES = {
         "tile_strict": (f"{TILE}/{TILE}.lef",),
         "arc_bound": 0.001,
         "spares": True,
+    },
+    # Release 1.5: revision 0x03 in metal only on release 1.4's top, over
+    # release 1.4's tile (architecture, Release 1.5; design review R15-7):
+    # the top's pins and LEF abstract identical, every Liberty arc within
+    # 1 ps of release 1.4's, the top flops' mean within 5 ps at both
+    # corners (flow/eco3.mk, the window of eco3-flat). The tile is the same
+    # build, so each of its files must stay. The top's spare map marks the
+    # cells that the revision uses; a metal-only change moves no cell, so
+    # every cluster stays as release 1.4 placed it.
+    "release 1.5": {
+        "configs": ("hutia_uwd_eco3",),
+        "bases": ("hutia_uwd_eco2", "hutia_uwd_eco3"),
+        "clock_corners": (SLOW_CORNER, FAST_CORNER),
+        "mean_window": 0.005,
+        "tile_strict": None,
+        "arc_bound": 0.001,
+        "spares": True,
+        # the levels whose map carries the used column
+        "used_levels": (TOP,),
+        "clusters_kept": True,
+        # how many of the largest arc differences each view lists
+        "arc_list": 5,
     },
 }
 
@@ -578,8 +612,11 @@ def table_difference(old, new):
     return largest, moved
 
 
-def compare_arcs(report, base, new, bound):
-    """Both levels' Liberty views: the same pins and arcs, and every arc within BOUND of the base's."""
+def compare_arcs(report, base, new, bound, listed=0):
+    """Both levels' Liberty views: the same pins and arcs, and every arc within BOUND of the base's.
+
+    LISTED > 0 lists that many of the largest differences of each view.
+    """
     report.say(f"Liberty arcs of both levels (LEVEL/LEVEL_CORNER.lib), each within {bound * 1000:.1f} ps")
     report.say("  Every table of every arc (delays, transitions, constraints) of the new view is read at the base")
     report.say("  view's breakpoints, linear between them, and held against the base's values.")
@@ -599,6 +636,7 @@ def compare_arcs(report, base, new, bound):
                 report.fail(f"{name}: {len(added)} arcs added {added[:2]}, {len(removed)} removed {removed[:2]}")
             over, moved, shifts = [], 0, 0.0
             largest = (0.0, None)
+            changes = []
             for key in sorted(set(old_arcs) & set(new_arcs)):
                 old_tables, new_tables = old_arcs[key], new_arcs[key]
                 if sorted(old_tables) != sorted(new_tables):
@@ -617,6 +655,8 @@ def compare_arcs(report, base, new, bound):
                     if abs(difference) > abs(change):
                         change, where = difference, table
                 arcs_total += 1
+                if change:
+                    changes.append((abs(change), change, key, where))
                 if abs(change) > bound + 1e-9:
                     over.append((abs(change), change, key, where))
                 if abs(change) > abs(largest[0]):
@@ -629,6 +669,11 @@ def compare_arcs(report, base, new, bound):
                 text += f" ({pin} {kind} from {related}, {edge}, {table})"
             report.say(text)
             report.say(f"    tables whose breakpoints moved: {moved}, by at most {shifts:.6f} (ns or pF)")
+            if listed:
+                report.say(f"    arcs that differ: {len(changes)}"
+                           + (f"; the {min(listed, len(changes))} largest:" if changes else ""))
+                for _, change, (pin, related, kind, edge), table in sorted(changes, key=lambda item: -item[0])[:listed]:
+                    report.say(f"      {change * 1000:+7.2f} ps  {pin} {kind} from {related} ({edge}, {table})")
             capacitance = max(((abs(new_pins[pin]["capacitance"] - old_pins[pin]["capacitance"]), pin)
                                for pin in old_pins if pin in new_pins), default=(0.0, "-"))
             report.say(f"    pin capacitance: the largest change {capacitance[0] * 1000:.2f} fF"
@@ -647,8 +692,31 @@ def compare_arcs(report, base, new, bound):
 
 
 # ---------------------------------------------------------------- spare maps
-def compare_spares(report, base, new):
-    """Each level's spare map is in the new set; listed with its clusters, and against the base's where it has one."""
+SPARE_COLUMNS = ["cluster", "kind", "near", "x_um", "y_um", "cells", "area_um2", "masters"]
+
+
+def spare_rows(path, name, used):
+    """The cluster lines of a spare map, as lists of fields. With USED True
+    the header must end in the used column; with USED None it may."""
+    rows = [line.split("\t") for line in read_text(path).splitlines() if not line.startswith("#")]
+    if used is None:
+        used = bool(rows) and rows[0] == SPARE_COLUMNS + ["used"]
+    columns = SPARE_COLUMNS + (["used"] if used else [])
+    if used and (not rows or rows[0] != columns):
+        raise Unreadable(f"{name}: no used column (header {' '.join(rows[0]) if rows else 'missing'})")
+    rows = rows[1:]
+    if not rows or any(len(row) != len(columns) or row[1] not in ("group", "bank") for row in rows):
+        raise Unreadable(f"{name}: no cluster, or a line not understood")
+    return rows
+
+
+def compare_spares(report, base, new, used_levels=(), clusters_kept=False):
+    """Each level's spare map is in the new set; listed with its clusters, and against the base's where it has one.
+
+    USED_LEVELS: the levels whose new map carries the used column, which
+    must mark at least one cell. CLUSTERS_KEPT: each cluster of the base's
+    map must be in the new one with the same fields but for the used column.
+    """
     report.say("Spare maps (LEVEL/LEVEL_spares.tsv)")
     texts = []
     for level in LEVELS:
@@ -656,9 +724,8 @@ def compare_spares(report, base, new):
         lines = read_text(os.path.join(new, name)).splitlines()
         if not lines or not lines[0].startswith(f"# Spare map of {level}:"):
             raise Unreadable(f"{name}: not the spare map of {level}")
-        rows = [line.split("\t") for line in lines if not line.startswith("#")][1:]
-        if not rows or any(len(row) != 8 or row[1] not in ("group", "bank") for row in rows):
-            raise Unreadable(f"{name}: no cluster, or a line not understood")
+        used = level in used_levels
+        rows = spare_rows(os.path.join(new, name), name, used)
         banks = sum(1 for row in rows if row[1] == "bank")
         if not os.path.isfile(os.path.join(base, name)):
             status = "new"
@@ -666,7 +733,30 @@ def compare_spares(report, base, new):
             status = "the same as the base's" if sha(os.path.join(base, name)) == sha(os.path.join(new, name)) \
                 else "differs from the base's"
         report.say(f"  {name}: {len(rows)} clusters ({len(rows) - banks} groups, {banks} banks), {status}")
-        texts.append(f"{level} {len(rows)} clusters ({banks} banks), {status}")
+        text = f"{level} {len(rows)} clusters ({banks} banks), {status}"
+        if used:
+            marked = [row for row in rows if row[-1] != "-"]
+            cells = sum(len(row[-1].split(",")) for row in marked)
+            if not cells:
+                report.fail(f"{name}: the used column marks no cell")
+            report.say(f"    used column: {cells} cells in {len(marked)} clusters")
+            for row in marked:
+                report.say(f"      {row[0]:4s} {row[-1]}")
+            text += f", {cells} used cells in {len(marked)} clusters"
+        if clusters_kept and os.path.isfile(os.path.join(base, name)):
+            # the base's map may carry a used column of its own; the
+            # clusters are held on the columns that every map has
+            old = {row[0]: row[:len(SPARE_COLUMNS)] for row in spare_rows(os.path.join(base, name), name, None)}
+            now = {row[0]: row[:len(SPARE_COLUMNS)] for row in rows}
+            moved = sorted(cluster for cluster in old if now.get(cluster) != old[cluster])
+            added = sorted(set(now) - set(old))
+            if moved or added:
+                report.fail(f"{name}: {len(moved)} clusters of the base's map missing or changed "
+                            f"{moved[:4]}, {len(added)} added {added[:4]}")
+            report.say(f"    clusters against the base's map: {len(old) - len(moved)} of {len(old)} the same but "
+                       f"for the used column, {len(moved)} missing or changed, {len(added)} added")
+            text += f"; {len(old) - len(moved)} of {len(old)} clusters as the base's"
+        texts.append(text)
     report.say()
     report.sum("spare maps", "; ".join(texts))
 
@@ -913,9 +1003,10 @@ def main():
     if rules["arc_bound"] is None:
         steps.append((lambda: compare_liberty(report, base, new), False))
     else:
-        steps.append((lambda: compare_arcs(report, base, new, rules["arc_bound"]), False))
+        steps.append((lambda: compare_arcs(report, base, new, rules["arc_bound"], rules.get("arc_list", 0)), False))
     if rules["spares"]:
-        steps.append((lambda: compare_spares(report, base, new), False))
+        steps.append((lambda: compare_spares(report, base, new, rules.get("used_levels", ()),
+                                             rules.get("clusters_kept", False)), False))
     try:
         base_lef, base_lines = parse_lef(os.path.join(base, TOP, TOP + ".lef"))
         new_lef, new_lines = parse_lef(os.path.join(new, TOP, TOP + ".lef"))

@@ -15,8 +15,10 @@ layout is build/CONFIG, which the hand-off delivers as the level hutia_uwd,
 and its sign-off report build/signoff/NAME (NAME the configuration's name)
 unless --top-signoff names another run's folder. The configuration also
 chooses the tile: release 1.3's (build/uwd_tile, signoff/uwd_tile.toml) or,
-for the top with spares, the tile with spares (build/uwd_tile_eco2,
-signoff/uwd_tile_eco2.toml), whose levels each ship a spare map.
+for the tops with spares, the tile with spares (build/uwd_tile_eco2,
+signoff/uwd_tile_eco2.toml), whose levels each ship a spare map. The top of
+revision 0x03 ships its spare map with the cells that it uses marked, as
+its used-spare list names them.
 
 Every failure is printed and ends the run with exit 1; a file that is
 missing or a line that is not understood is a failure too.
@@ -32,6 +34,8 @@ import subprocess
 import sys
 import tomllib
 
+import used_spares
+
 LEVELS = ("uwd_tile", "hutia_uwd")
 CORNERS = ("slow", "typ", "fast")
 
@@ -45,6 +49,18 @@ TOP_CONFIGS = {
     # Release 1.4 places spare cells into revision 0x02's routed top
     # (architecture, Release 1.4; flow/eco2.mk).
     "hutia_uwd_eco2": ("hutia_uwd", "hutia_uwd_eco1", "hutia_uwd_eco2"),
+    # Release 1.5 wires spare cells of release 1.4's routed top into
+    # revision 0x03, in metal only (architecture, Release 1.5;
+    # flow/hutia_uwd_eco3.mk).
+    "hutia_uwd_eco3": ("hutia_uwd", "hutia_uwd_eco1", "hutia_uwd_eco2", "hutia_uwd_eco3"),
+}
+
+# The release that each top configuration is, for the manifest's head
+RELEASES = {
+    "hutia_uwd": "release 1.2",
+    "hutia_uwd_eco1": "release 1.3, revision 0x02",
+    "hutia_uwd_eco2": "release 1.4, revision 0x02 with spare cells",
+    "hutia_uwd_eco3": "release 1.5, revision 0x03 on release 1.4's spare cells, metal only",
 }
 
 # The tile that each top configuration is built on: its sign-off
@@ -56,12 +72,26 @@ TILE_CONFIGS = {
     "hutia_uwd": ("uwd_tile", ("uwd_tile",)),
     "hutia_uwd_eco1": ("uwd_tile", ("uwd_tile",)),
     "hutia_uwd_eco2": ("uwd_tile_eco2", ("uwd_tile", "uwd_tile_eco2")),
+    # Revision 0x03 changes the top alone; the tile stays release 1.4's.
+    "hutia_uwd_eco3": ("uwd_tile_eco2", ("uwd_tile", "uwd_tile_eco2")),
 }
 
 # The configurations whose levels carry spare cells: the hand-off ships the
 # spare map of each level, which make eco2-spare-check-LEVEL writes
 # (tools/spares.mk) from the level's final DEF and netlist.
-SPARE_CONFIGS = ("hutia_uwd_eco2",)
+SPARE_CONFIGS = ("hutia_uwd_eco2", "hutia_uwd_eco3")
+
+# The configurations whose top uses spare cells, each with its used-spare
+# list: the top's map is the one that make eco3-spare-check writes with
+# the list (flow/eco3.mk), whose last column marks the used cells.
+USED_CONFIGS = {
+    "hutia_uwd_eco3": "build/hutia_uwd_eco3/results/used_spares.tsv",
+}
+
+# The make target that writes each level's spare map, by configuration
+SPARE_TARGETS = {
+    "hutia_uwd_eco3": {"hutia_uwd": "eco3-spare-check"},
+}
 
 # The stage that each stamp guards (flow/uwd_tile.mk, flow/hutia_uwd.mk,
 # flow/hutia_uwd_eco1.mk): make redoes the stage when the stamp is newer
@@ -105,6 +135,15 @@ STAGES = {
     "hutia_uwd_eco2": {
         "spares.in": "build/hutia_uwd_eco2/results/6_1_fill.odb",
         "final.in": "build/hutia_uwd_eco2/results/6_final.odb",
+    },
+    # flow/hutia_uwd_eco3.mk: revision 0x03's synthesis, against which the
+    # sign-off proves the layout; the terms; the metal-only stage on release
+    # 1.4's top; the flow's final stage
+    "hutia_uwd_eco3": {
+        "synth.in": "build/hutia_uwd_eco3/synth/hutia_uwd.v",
+        "terms.in": "build/hutia_uwd_eco3/terms/terms.v",
+        "stage.in": "build/hutia_uwd_eco3/results/6_1_fill.odb",
+        "final.in": "build/hutia_uwd_eco3/results/6_final.odb",
     },
 }
 
@@ -419,10 +458,16 @@ def check_tile_report(run):
 
 # ---------------------------------------------------------------- spare maps
 SPARE_HEADER = ["cluster", "kind", "near", "x_um", "y_um", "cells", "area_um2", "masters"]
+# The last column of a map written with a used-spare list: the cluster's
+# used cells as role:use, comma-separated, or - for none
+USED_COLUMN = "used"
 
 
-def read_spare_map(run, path, level):
-    """The clusters of a spare map as (kind, cells) pairs; None where the file is missing or not understood."""
+def read_spare_map(run, path, level, used=False):
+    """The clusters of a spare map as (kind, cells) pairs, and with USED the
+    marks of its used column {cluster: {(role, use)}}; None where the file
+    is missing or not understood.
+    """
     try:
         with open(path) as file:
             lines = file.read().splitlines()
@@ -432,47 +477,102 @@ def read_spare_map(run, path, level):
     if not lines or not lines[0].startswith(f"# Spare map of {level}:"):
         run.fail(f"{run.rel(path)} is not the spare map of {level}: its first line is {lines[:1]}")
         return None
+    header = SPARE_HEADER + ([USED_COLUMN] if used else [])
     rows = [line for line in lines if not line.startswith("#")]
-    if not rows or rows[0].split("\t") != SPARE_HEADER:
-        run.fail(f"{run.rel(path)}: no header line {' '.join(SPARE_HEADER)}")
+    if not rows or rows[0].split("\t") != header:
+        run.fail(f"{run.rel(path)}: no header line {' '.join(header)}")
         return None
-    clusters = []
+    clusters, marks = [], {}
     for line in rows[1:]:
         fields = line.split("\t")
-        if len(fields) != len(SPARE_HEADER) or fields[1] not in ("group", "bank") or not fields[5].isdigit():
+        if len(fields) != len(header) or fields[1] not in ("group", "bank") or not fields[5].isdigit():
             run.fail(f"{run.rel(path)}: a line not understood: {line[:80]}")
             return None
         clusters.append((fields[1], int(fields[5])))
+        if used and fields[-1] != "-":
+            pairs = [mark.rpartition(":") for mark in fields[-1].split(",")]
+            if any(not role or not use for role, _, use in pairs):
+                run.fail(f"{run.rel(path)}: a used column not understood: {fields[-1][:80]}")
+                return None
+            marks[fields[0]] = {(role, use) for role, _, use in pairs}
     if not clusters:
         run.fail(f"{run.rel(path)} lists no cluster")
         return None
-    return clusters
+    return (clusters, marks) if used else clusters
+
+
+def check_used_marks(run, path, marks, check_lines):
+    """The map's used column against the used-spare list, cell for cell.
+
+    make eco3-spare-check writes the map with the list; the check's report
+    then holds a used item, which must have passed on as many cells as the
+    list names.
+    """
+    listed = os.path.join(run.root, USED_CONFIGS[run.config])
+    try:
+        entries = used_spares.read(listed)
+    except used_spares.UsedError as error:
+        run.fail(f"the used-spare list not read: {error}")
+        return None
+    wanted = {}
+    for entry in entries:
+        wanted.setdefault(entry.cluster, set()).add((entry.role, entry.use))
+    unmarked = sorted(f"spare_{cluster}_{role} ({use})" for cluster, pairs in wanted.items()
+                      for role, use in pairs - marks.get(cluster, set()))
+    stray = sorted(f"spare_{cluster}_{role} ({use})" for cluster, pairs in marks.items()
+                   for role, use in pairs - wanted.get(cluster, set()))
+    if unmarked:
+        run.fail(f"{run.rel(path)} leaves unmarked {len(unmarked)} cells of the used list "
+                 f"{run.rel(listed)}: {', '.join(unmarked[:3])}")
+    if stray:
+        run.fail(f"{run.rel(path)} marks {len(stray)} cells as used that the used list {run.rel(listed)} "
+                 f"does not name: {', '.join(stray[:3])}")
+    item = next((line for line in check_lines if line.startswith("used: ")), None)
+    if item is None:
+        run.fail(f"the spare check beside {run.rel(path)} has no used item: it did not read the used list")
+    elif not item.startswith(f"used: PASS {len(entries)} used cells"):
+        run.fail(f"the spare check's used item is '{item[:80]}', not a PASS on the list's {len(entries)} cells")
+    if os.path.isfile(path) and os.path.getmtime(path) < os.path.getmtime(listed):
+        run.fail(f"{run.rel(path)} is older than {run.rel(listed)}, so it marks an earlier list")
+    return entries
 
 
 def check_spare_maps(run, args, handoff):
     """Each level's spare map: its check passed on the level's final DEF, after that DEF and netlist were written.
 
-    make eco2-spare-check-LEVEL writes the map and the check's report
-    together from the final DEF and netlist. A map older than either maps an
-    earlier layout, so it fails here; --tile-reports stands in for the
-    tile's reports folder.
+    make eco2-spare-check-LEVEL (make eco3-spare-check for the top of
+    revision 0x03) writes the map and the check's report together from the
+    final DEF and netlist. A map older than either maps an earlier layout,
+    so it fails here; --tile-reports and --top-reports stand in for the
+    levels' reports folders.
     """
     if run.config not in SPARE_CONFIGS:
         return
-    run.say("Spare maps (make eco2-spare-check-LEVEL, scripts/spare_check.py; architecture, Release 1.4)")
+    targets = [SPARE_TARGETS.get(run.config, {}).get(level, f"eco2-spare-check-{level}") for level in LEVELS]
+    run.say(f"Spare maps (make {' and '.join(targets)}, scripts/spare_check.py; architecture, Release 1.4"
+            + (", Release 1.5)" if run.config in USED_CONFIGS else ")"))
     for level in LEVELS:
         build = run.build(level)
+        target = SPARE_TARGETS.get(run.config, {}).get(level, f"eco2-spare-check-{level}")
+        # The top of a configuration that uses spares ships the map with the
+        # used cells marked.
+        used = level == "hutia_uwd" and run.config in USED_CONFIGS
         reports = os.path.join(run.root, build, "reports")
         if level == "uwd_tile" and args.tile_reports:
             reports = os.path.abspath(args.tile_reports)
+        if level == "hutia_uwd" and args.top_reports:
+            reports = os.path.abspath(args.top_reports)
         path, check = os.path.join(reports, "spare_map.tsv"), os.path.join(reports, "spare_check.txt")
-        clusters = read_spare_map(run, path, level)
+        clusters = read_spare_map(run, path, level, used)
+        marks = None
+        if used and clusters is not None:
+            clusters, marks = clusters
         digest = run.sha(path) if clusters is not None else None
         try:
             with open(check) as file:
                 lines = [line for line in file.read().splitlines() if line.strip()]
         except OSError:
-            run.fail(f"no {run.rel(check)}, which make eco2-spare-check-{level} writes with the map")
+            run.fail(f"no {run.rel(check)}, which make {target} writes with the map")
             lines = []
         if lines:
             read = lines[0].partition(": ")[2].split(", ")[0]
@@ -489,7 +589,8 @@ def check_spare_maps(run, args, handoff):
                      and os.path.getmtime(written) < os.path.getmtime(source)]
             if newer:
                 run.fail(f"{run.rel(written)} is older than {' and '.join(newer)}, so it belongs to an earlier "
-                         f"layout (make eco2-spare-check-{level})")
+                         f"layout (make {target})")
+        entries = check_used_marks(run, path, marks, lines) if marks is not None else None
         copy = "-"
         if handoff:
             name = f"{level}/{level}_spares.tsv"
@@ -501,8 +602,22 @@ def check_spare_maps(run, args, handoff):
             run.say(f"  {level:10s} {run.rel(path)} {short(digest)}: {len(clusters)} clusters "
                     f"({len(clusters) - banks} groups, {banks} banks), {sum(cells for _, cells in clusters)} cells; "
                     f"hand-off {copy}")
+            if marks is not None:
+                count = sum(len(pairs) for pairs in marks.values())
+                uses = {}
+                for pairs in marks.values():
+                    for _, use in pairs:
+                        uses[use] = uses.get(use, 0) + 1
+                run.say(f"  {'':10s} used column: {count} cells in {len(marks)} clusters "
+                        f"({', '.join(f'{uses[use]} {use}' for use in used_spares.USES if use in uses)}); "
+                        f"the used list {USED_CONFIGS[run.config]} names "
+                        f"{len(entries) if entries is not None else 'unread'}")
     run.say("  Checked: each map's report (spare_check.txt beside it) names the level's final DEF and ends in")
     run.say("  PASS, and both files are newer than that DEF and the final netlist.")
+    if run.config in USED_CONFIGS:
+        run.say("  The top's map was written with the used-spare list (make eco3-spare-check): its last column,")
+        run.say("  used, marks each used cell as role:use, and marks the cells of the list and no other; the")
+        run.say("  check's used item passed on the list, and the map is newer than the list.")
     run.say()
 
 
@@ -511,6 +626,7 @@ def run_checks(run, args, handoff=None):
     check_commit(run)
     run.say("Top")
     run.say(f"  configuration  signoff/{run.config}.toml, name {read_toml(run, run.config).get('name', run.config)}")
+    run.say(f"  release        {RELEASES[run.config]}")
     run.say(f"  layout         {run.build('hutia_uwd')}/results, handed off as the level hutia_uwd")
     run.say(f"  sign-off       {run.rel(signoff_report(run, 'hutia_uwd'))}")
     if TILE_CONFIGS[run.config][0] != "uwd_tile":
@@ -726,7 +842,8 @@ def check_views(run, handoff):
                     f"(signoff/{config_of(run, level)}.toml)")
     if run.config in SPARE_CONFIGS:
         run.say("  LEVEL_spares.tsv: copies of the spare maps above, one line a spare cluster (cluster, kind, the")
-        run.say("  unit that a bank stands beside, centre in um, cells, area, masters).")
+        run.say("  unit that a bank stands beside, centre in um, cells, area, masters" +
+                ("; at the top, the used cells" if run.config in USED_CONFIGS else "") + ").")
     run.say()
 
 
@@ -783,6 +900,7 @@ def main():
         sub.add_argument("--top-stamps", help="the stamps of the top's build, in place of build/CONFIG/stamps")
         sub.add_argument("--tile-stamps", help="the stamps of the tile's build, in place of its stamps folder")
         sub.add_argument("--tile-reports", help="the reports folder of the tile's build with spares, with its spare map")
+        sub.add_argument("--top-reports", help="the reports folder of the top's build with spares, with its spare map")
     args = parser.parse_args()
     args.root = os.path.abspath(args.root)
     {"check": command_check, "sdc": command_sdc, "manifest": command_manifest}[args.command](args)

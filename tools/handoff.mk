@@ -9,12 +9,16 @@
 # records a view at all; where a sign-off report judged other contents than
 # the files as they stand; or where the top's report is that of another
 # configuration; or where a spare map is missing or older than the layout
-# that it maps.
+# that it maps; or where the used cells that the top's map marks are not
+# those of its used-spare list.
 #
 # The top is the layout of one sign-off configuration, HANDOFF_CONFIG:
+#   hutia_uwd_eco3  revision 0x03, made in metal only on release 1.4's
+#                   routed top with its spare cells (release 1.5;
+#                   flow/hutia_uwd_eco3.mk), over the tile with spares
+#                   (build/uwd_tile_eco2), the default
 #   hutia_uwd_eco2  revision 0x02 with spare cells at both levels (release
 #                   1.4; flow/eco2.mk), over the tile with spares
-#                   (build/uwd_tile_eco2), the default
 #   hutia_uwd_eco1  revision 0x02, the ECO on release 1.2's routed top
 #                   (release 1.3; flow/hutia_uwd_eco1.mk)
 #   hutia_uwd       release 1.2's top
@@ -31,7 +35,9 @@
 #   LEVEL/LEVEL_CORNER.spef     slow max RC, typ nominal, fast min RC
 #   LEVEL/LEVEL_mode_MODE.sdc   each sign-off mode's constraints, in one file
 #   uwd_tile/uwd_tile_slice.txt bit-slice registers against their sites
-#   LEVEL/LEVEL_spares.tsv      the level's spare map (hutia_uwd_eco2 only)
+#   LEVEL/LEVEL_spares.tsv      the level's spare map (hutia_uwd_eco2 and
+#                               hutia_uwd_eco3; the top's of hutia_uwd_eco3
+#                               marks the spare cells that it uses)
 #   logs/                       the laypnr sessions and the views' constraints
 
 ifndef TOOLS_HANDOFF_MK
@@ -55,13 +61,15 @@ HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE)/views/,uwd_tile.lef $(fore
 # flat timing of the ECO keeps the settings of make hutia_uwd_eco1-flat: the
 # top flops' mean within 10 ps of release 1.2's, and the new flops inside
 # release 1.2's spread (flow/hutia_uwd_eco1.mk).
-HANDOFF_CONFIG      ?= hutia_uwd_eco2
+HANDOFF_CONFIG      ?= hutia_uwd_eco3
 HANDOFF_TOP          = $(ROOT)/build/$(HANDOFF_CONFIG)
 # The tile's build that each top was built on: the tile with spares under
-# the top with spares (flow/eco2.mk), release 1.3's tile under the others.
+# the tops with spares (flow/eco2.mk; revision 0x03 keeps it), release
+# 1.3's tile under the others.
 HANDOFF_TILE_BUILD_hutia_uwd      = uwd_tile
 HANDOFF_TILE_BUILD_hutia_uwd_eco1 = uwd_tile
 HANDOFF_TILE_BUILD_hutia_uwd_eco2 = uwd_tile_eco2
+HANDOFF_TILE_BUILD_hutia_uwd_eco3 = uwd_tile_eco2
 HANDOFF_TILE         = $(ROOT)/build/$(HANDOFF_TILE_BUILD_$(HANDOFF_CONFIG))
 # The tile's bit-slice sites come from its floorplan, which the eco2 stage
 # does not change.
@@ -71,15 +79,18 @@ HANDOFF_TILE_SITES   = $(ROOT)/build/uwd_tile/results/uwd_tile_sites.tsv
 HANDOFF_SIGNOFF_NAME_hutia_uwd      = hutia_uwd
 HANDOFF_SIGNOFF_NAME_hutia_uwd_eco1 = hutia_uwd-eco1
 HANDOFF_SIGNOFF_NAME_hutia_uwd_eco2 = hutia_uwd-eco2
+HANDOFF_SIGNOFF_NAME_hutia_uwd_eco3 = hutia_uwd-eco3
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd      = uwd_tile
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco1 = uwd_tile
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco2 = uwd_tile-eco2
+HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco3 = uwd_tile-eco2
 HANDOFF_TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_SIGNOFF_NAME_$(HANDOFF_CONFIG))
 HANDOFF_TILE_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_TILE_SIGNOFF_NAME_$(HANDOFF_CONFIG))
 HANDOFF_FLAT        ?= $(HANDOFF_FLAT_$(HANDOFF_CONFIG))
 HANDOFF_FLAT_hutia_uwd           = $(ROOT)/build/flat
 HANDOFF_FLAT_hutia_uwd_eco1      = $(ECO1_FLAT)
 HANDOFF_FLAT_hutia_uwd_eco2      = $(H2_FLAT)
+HANDOFF_FLAT_hutia_uwd_eco3      = $(H3_FLAT)
 HANDOFF_FLAT_VARS_hutia_uwd      =
 HANDOFF_FLAT_VARS_hutia_uwd_eco1 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb CLOCK_MEAN_WINDOW=$(ECO1_MEAN_WINDOW) \
                                    CLOCK_WITHIN="--within $(ECO1_NEW_FLOPS) $(ECO1_NEW_LOW) $(ECO1_NEW_HIGH)"
@@ -88,9 +99,20 @@ HANDOFF_FLAT_VARS_hutia_uwd_eco1 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.o
 # release 1.3's (flow/eco2.mk).
 HANDOFF_FLAT_VARS_hutia_uwd_eco2 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb FLAT_TILE_ODB=$(HANDOFF_TILE)/results/6_final.odb \
                                    CLOCK_MEAN=$(H2_CLOCK_MEAN) CLOCK_MEAN_WINDOW=$(H2_MEAN_WINDOW)
+# The flat timing of revision 0x03 keeps the settings of make eco3-flat:
+# the eco3 top over the eco2 tile, and the top flops' mean within 5 ps of
+# release 1.4's (flow/eco3.mk).
+HANDOFF_FLAT_VARS_hutia_uwd_eco3 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb FLAT_TILE_ODB=$(HANDOFF_TILE)/results/6_final.odb \
+                                   CLOCK_MEAN=$(H3_CLOCK_MEAN) CLOCK_MEAN_WINDOW=$(H3_MEAN_WINDOW)
 # The spare map of each level, LEVEL:MAP, which make eco2-spare-check-LEVEL
-# writes (tools/spares.mk); only the levels with spares have one.
+# writes (tools/spares.mk); only the levels with spares have one. Revision
+# 0x03's top takes the map of make eco3-spare-check (flow/eco3.mk), which
+# marks the spare cells that it uses; its tile's is release 1.4's.
 HANDOFF_SPARE_MAPS_hutia_uwd_eco2 = uwd_tile:$(HANDOFF_TILE)/reports/spare_map.tsv hutia_uwd:$(HANDOFF_TOP)/reports/spare_map.tsv
+HANDOFF_SPARE_MAPS_hutia_uwd_eco3 = uwd_tile:$(HANDOFF_TILE)/reports/spare_map.tsv hutia_uwd:$(HANDOFF_TOP)/reports/spare_map.tsv
+# The target that writes each level's map, LEVEL:TARGET, where it is not
+# make eco2-spare-check-LEVEL
+HANDOFF_SPARE_TARGETS_hutia_uwd_eco3 = hutia_uwd:eco3-spare-check
 
 # Stamps name the checkout that wrote them; a checkout that shares the build
 # folder with it names that one here, and its own files are then judged.
@@ -156,8 +178,11 @@ handoff: handoff-check
 	done
 	cp $(HANDOFF_FLAT)/clock_latency.txt $(HANDOFF_NEW)/clock_latency.txt
 	for pair in $(HANDOFF_SPARE_MAPS_$(HANDOFF_CONFIG)); do \
-	  level=$${pair%%:*}; map=$${pair#*:}; \
-	  test -f $$map || { echo "handoff: no spare map $$map (make eco2-spare-check-$$level)"; exit 1; }; \
+	  level=$${pair%%:*}; map=$${pair#*:}; target=eco2-spare-check-$$level; \
+	  for named in $(HANDOFF_SPARE_TARGETS_$(HANDOFF_CONFIG)); do \
+	    if [ "$${named%%:*}" = "$$level" ]; then target=$${named#*:}; fi; \
+	  done; \
+	  test -f $$map || { echo "handoff: no spare map $$map (make $$target)"; exit 1; }; \
 	  cp $$map $(HANDOFF_NEW)/$$level/$${level}_spares.tsv || exit 1; \
 	done
 	$(HANDOFF_SCRIPT) manifest $(HANDOFF_OPTIONS) --handoff $(HANDOFF_NEW) --flat $(HANDOFF_FLAT)
@@ -176,23 +201,37 @@ handoff: handoff-check
 # another revision 0x02 top, one of the tile that recorded another release
 # 1.3 tile), the tile's sign-off report of release 1.3's tile given as that
 # of the tile with spares, a tile spare map older than the tile's final
-# DEF, and a tile spare map whose check ended in FAIL.
+# DEF, and a tile spare map whose check ended in FAIL. Revision 0x03 adds
+# its own base (a stage stamp that recorded another release 1.4 top), keeps
+# the tile cases, and adds two of the top's spare map: one whose used
+# column lost the mark of the first cluster that has one, and one written
+# without the used column.
 HANDOFF_BAD_CASES = "view|--tile-views $(HANDOFF_BAD)/views|uwd_tile_fast.lib, which differs" \
                     "copy|--handoff $(HANDOFF_BAD)/handoff|uwd_tile/uwd_tile_slow.lib differs" \
                     "stamp|--top-stamps $(HANDOFF_BAD)/stamps|final.in: .* changed since the stage ran" \
                     "config|--top-signoff $(HANDOFF_BAD)/signoff|report.json is the report of uwd_tile, not of" \
                     $(HANDOFF_BAD_CASES_$(HANDOFF_CONFIG))
 HANDOFF_BAD_CASES_hutia_uwd_eco1 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|eco.in: build/hutia_uwd/results/6_final.odb changed since the stage ran"
+# The cases of the tile with spares, under each top that is built on it
+HANDOFF_BAD_TILE_CASES = "tile_base|--tile-stamps $(HANDOFF_BAD)/tile_stamps|spares.in: build/uwd_tile/results/6_final.odb changed since the stage ran" \
+                         "tile_config|--tile-signoff $(HANDOFF_BAD)/tile_signoff|report.json is the report of uwd_tile, not of uwd_tile-eco2" \
+                         "map|--tile-reports $(HANDOFF_BAD)/tile_reports|spare_map.tsv is older than build/uwd_tile_eco2/results/6_final.def" \
+                         "verdict|--tile-reports $(HANDOFF_BAD)/tile_verdict|spare_check.txt ends in 'spare check: FAIL'"
 HANDOFF_BAD_CASES_hutia_uwd_eco2 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|spares.in: build/hutia_uwd_eco1/results/6_final.odb changed since the stage ran" \
-                                   "tile_base|--tile-stamps $(HANDOFF_BAD)/tile_stamps|spares.in: build/uwd_tile/results/6_final.odb changed since the stage ran" \
-                                   "tile_config|--tile-signoff $(HANDOFF_BAD)/tile_signoff|report.json is the report of uwd_tile, not of uwd_tile-eco2" \
-                                   "map|--tile-reports $(HANDOFF_BAD)/tile_reports|spare_map.tsv is older than build/uwd_tile_eco2/results/6_final.def" \
-                                   "verdict|--tile-reports $(HANDOFF_BAD)/tile_verdict|spare_check.txt ends in 'spare check: FAIL'"
+                                   $(HANDOFF_BAD_TILE_CASES)
+HANDOFF_BAD_CASES_hutia_uwd_eco3 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|stage.in: build/hutia_uwd_eco2/results/6_final.odb changed since the stage ran" \
+                                   $(HANDOFF_BAD_TILE_CASES) \
+                                   "unmarked|--top-reports $(HANDOFF_BAD)/top_unmarked|spare_map.tsv leaves unmarked [0-9]+ cells of the used list" \
+                                   "unused|--top-reports $(HANDOFF_BAD)/top_unused|spare_map.tsv: no header line cluster kind near x_um y_um cells area_um2 masters used"
 # STAMP:PATH, the base's line in the top's stamp (and in the tile's), where
 # the configuration is built on a base
 HANDOFF_BAD_BASE_hutia_uwd_eco1 = eco.in:/build/hutia_uwd/results/6_final.odb
 HANDOFF_BAD_BASE_hutia_uwd_eco2 = spares.in:/build/hutia_uwd_eco1/results/6_final.odb
+HANDOFF_BAD_BASE_hutia_uwd_eco3 = stage.in:/build/hutia_uwd_eco2/results/6_final.odb
 HANDOFF_BAD_TILE_BASE_hutia_uwd_eco2 = spares.in:/build/uwd_tile/results/6_final.odb
+HANDOFF_BAD_TILE_BASE_hutia_uwd_eco3 = spares.in:/build/uwd_tile/results/6_final.odb
+# Whether the top's spare map marks used cells
+HANDOFF_BAD_USED_hutia_uwd_eco3 = 1
 
 # $(call handoff_bad_base,FOLDER OF ORIGINALS,FOLDER OF COPIES,STAMP:PATH): the
 # base's checksum in the copy of the stamp zeroed, as if the stage had run on
@@ -227,6 +266,17 @@ ifneq ($(HANDOFF_BAD_TILE_BASE_$(HANDOFF_CONFIG)),)
 	sed '$$s/^spare check: PASS$$/spare check: FAIL/' $(HANDOFF_TILE)/reports/spare_check.txt > $(HANDOFF_BAD)/tile_verdict/spare_check.txt
 	@! cmp -s $(HANDOFF_TILE)/reports/spare_check.txt $(HANDOFF_BAD)/tile_verdict/spare_check.txt || { echo "handoff: the bad verdict is unchanged"; exit 1; }
 endif
+ifneq ($(HANDOFF_BAD_USED_$(HANDOFF_CONFIG)),)
+	mkdir -p $(HANDOFF_BAD)/top_unmarked $(HANDOFF_BAD)/top_unused
+	cp $(HANDOFF_TOP)/reports/spare_check.txt $(HANDOFF_BAD)/top_unmarked/
+	cp $(HANDOFF_TOP)/reports/spare_check.txt $(HANDOFF_BAD)/top_unused/
+	awk -F'\t' -v OFS='\t' '!/^#/ && $$1 != "cluster" && $$NF != "-" && !done { $$NF = "-"; done = 1 } 1' \
+	  $(HANDOFF_TOP)/reports/spare_map.tsv > $(HANDOFF_BAD)/top_unmarked/spare_map.tsv
+	grep -v '^# used:' $(HANDOFF_TOP)/reports/spare_map.tsv | cut -f1-8 > $(HANDOFF_BAD)/top_unused/spare_map.tsv
+	@for case in unmarked unused; do \
+	  ! cmp -s $(HANDOFF_TOP)/reports/spare_map.tsv $(HANDOFF_BAD)/top_$$case/spare_map.tsv \
+	  || { echo "handoff: the bad $$case map is unchanged"; exit 1; }; done
+endif
 	@for case in $(HANDOFF_BAD_CASES); do \
 	  name=$${case%%|*}; rest=$${case#*|}; options=$${rest%%|*}; reason=$${rest#*|}; \
 	  if $(HANDOFF_SCRIPT) check $(HANDOFF_OPTIONS) $$options > $(HANDOFF_BAD)/$$name.log 2>&1; \
@@ -238,11 +288,13 @@ endif
 
 # ------------------------------------------------------------- comparison
 # What this hand-off changes for integration against a base hand-off: by
-# default release 1.3's for the top with spares (make handoff
-# HANDOFF_CONFIG=hutia_uwd_eco1 HANDOFF=build/handoff_1_3 makes it from the
-# same build), release 1.2's for revision 0x02 (HANDOFF_CONFIG=hutia_uwd
-# HANDOFF=build/handoff_1_2). The rules follow the configurations that the
-# two manifests name (scripts/handoff_compare.py):
+# default release 1.4's for revision 0x03 (make handoff
+# HANDOFF_CONFIG=hutia_uwd_eco2 HANDOFF=build/handoff_1_4 makes it from the
+# same build), release 1.3's for the top with spares
+# (HANDOFF_CONFIG=hutia_uwd_eco1 HANDOFF=build/handoff_1_3), release 1.2's
+# for revision 0x02 (HANDOFF_CONFIG=hutia_uwd HANDOFF=build/handoff_1_2).
+# HANDOFF_BASE=FOLDER names another base. The rules follow the
+# configurations that the two manifests name (scripts/handoff_compare.py):
 #   against release 1.2  the top's pins and abstract, the tile's files and
 #                        the top flops' mean clock arrival (10 ps) stay; the
 #                        top's other views and the timing arcs are listed
@@ -250,8 +302,14 @@ endif
 #                        levels' Liberty arcs (1 ps) and the top flops' mean
 #                        at both corners (5 ps) stay; the tile's other
 #                        files and the spare maps are listed
+#   against release 1.4  the top's pins and abstract, every tile file, both
+#                        levels' Liberty arcs (1 ps) and the top flops'
+#                        mean at both corners (5 ps) stay; the top's spare
+#                        map marks its used cells, and its clusters are
+#                        release 1.4's
 HANDOFF_BASE_hutia_uwd_eco1 = $(ROOT)/build/handoff_1_2
 HANDOFF_BASE_hutia_uwd_eco2 = $(ROOT)/build/handoff_1_3
+HANDOFF_BASE_hutia_uwd_eco3 = $(ROOT)/build/handoff_1_4
 HANDOFF_BASE    ?= $(or $(HANDOFF_BASE_$(HANDOFF_CONFIG)),$(ROOT)/build/handoff_1_2)
 HANDOFF_COMPARE  = python3 $(ROOT)/scripts/handoff_compare.py
 
@@ -269,7 +327,9 @@ handoff-compare:
 # a group line of the clock latency report that does not parse. The top
 # with spares adds a Liberty arc of the tile moved by 2 ps, which its rules
 # bound to 1 ps, the top flops' fast mean 20 ps later, and a top spare map
-# without its clusters.
+# without its clusters. Revision 0x03 takes the same cases with the moved
+# arc in the top's slow view, and adds a top spare map without its used
+# column and one whose first cluster moved by 1 um.
 HANDOFF_COMPARE_BAD = $(HANDOFF).compare_bad
 HANDOFF_COMPARE_BAD_TILE = $(if $(filter hutia_uwd_eco2,$(HANDOFF_CONFIG)),uwd_tile/uwd_tile.lef,uwd_tile/uwd_tile_fast.lib)
 HANDOFF_COMPARE_BAD_CASES = "pin|hutia_uwd/hutia_uwd.lef|pin [^ ]+: shapes .* became" \
@@ -280,12 +340,17 @@ HANDOFF_COMPARE_BAD_CASES = "pin|hutia_uwd/hutia_uwd.lef|pin [^ ]+: shapes .* be
 HANDOFF_COMPARE_BAD_CASES_hutia_uwd_eco2 = "arc|uwd_tile/uwd_tile_slow.lib|uwd_tile/uwd_tile_slow.lib: arcs moved by more than 1.0 ps: 1, .* by \+2.00 ps" \
                                            "clock_fast|clock_latency.txt|top flops. mean at fast_1p32V_m40C: .* outside" \
                                            "spares|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no cluster"
+HANDOFF_COMPARE_BAD_CASES_hutia_uwd_eco3 = "arc|hutia_uwd/hutia_uwd_slow.lib|hutia_uwd/hutia_uwd_slow.lib: arcs moved by more than 1.0 ps: 1, .* by \+2.00 ps" \
+                                           "clock_fast|clock_latency.txt|top flops. mean at fast_1p32V_m40C: .* outside" \
+                                           "spares|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no cluster" \
+                                           "used|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no used column" \
+                                           "cluster|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: 1 clusters of the base's map missing or changed"
 
 handoff-compare-bad:
 	rm -rf $(HANDOFF_COMPARE_BAD)
 	@for case in $(HANDOFF_COMPARE_BAD_CASES); do \
 	  name=$${case%%|*}; rest=$${case#*|}; file=$${rest%%|*}; reason=$${rest#*|}; \
-	  mkdir -p $(HANDOFF_COMPARE_BAD)/$$name && cp -rs $(HANDOFF)/. $(HANDOFF_COMPARE_BAD)/$$name/ && \
+	  mkdir -p $(HANDOFF_COMPARE_BAD)/$$name && cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_COMPARE_BAD)/$$name/ && \
 	  rm $(HANDOFF_COMPARE_BAD)/$$name/$$file || exit 1; \
 	  case $$name in \
 	    pin) awk '$$1 == "RECT" && !done { $$2 += 0.5; $$0 = "        " $$0; done = 1 } 1' $(HANDOFF)/$$file ;; \
@@ -297,6 +362,9 @@ handoff-compare-bad:
 	    clock_fast) awk '/^Corner fast_1p32V_m40C/ { fast = 1 } /^Corner / && !/fast_1p32V_m40C/ { fast = 0 } \
 	                fast && $$1 == "top" && NF == 6 { $$5 = sprintf("%.3f", $$5 + 0.020); $$0 = "  " $$0 } 1' $(HANDOFF)/$$file ;; \
 	    spares) grep '^#' $(HANDOFF)/$$file; grep -m1 -v '^#' $(HANDOFF)/$$file ;; \
+	    used) grep -v '^# used:' $(HANDOFF)/$$file | cut -f1-8 ;; \
+	    cluster) awk -F'\t' -v OFS='\t' '!/^#/ && $$1 != "cluster" && !done { $$4 = sprintf("%.2f", $$4 + 1.0); done = 1 } 1' \
+	             $(HANDOFF)/$$file ;; \
 	    arc) awk '/cell_rise\(/ && !done { rise = 1 } \
 	              rise && !done && match($$0, /values\("[0-9.]+/) { \
 	                value = substr($$0, RSTART + 8, RLENGTH - 8); \

@@ -287,6 +287,18 @@ dict for {name iterms} $lost {
         continue
     }
     set live [cut_back $shapes $gone $keep]
+    # a cut that leaves a via's pad bare on Metal2 or Metal3 (under the
+    # minimum area): a spare net is routed anew, a design net stops the stage
+    set bare [lmap p [bare_pads $live] { if {$p in [bare_pads $shapes]} continue; set p }]
+    if {[llength $bare]} {
+        if {![string match spare_* $name]} { fail "the cut back of $name leaves bare via pads: $bare" }
+        encode_shapes $net {}
+        dict set cut_removed $name [llength $shapes]
+        dict set gained $name {}
+        lappend anew $name
+        puts $::report "cut back: $name would leave [llength $bare] bare via pads; routed anew"
+        continue
+    }
     encode_shapes $net $live
     dict set cut_removed $name [expr {[llength $shapes] - [llength $live]}]
 }

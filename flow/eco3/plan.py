@@ -426,7 +426,13 @@ def main(settings_path, dump, terms_path, out_folder):
         room = [c for c in copies if len(layout.loads.get(c, [])) + len(readers) <= fanout]
         if not room:
             fail("no copy of %s has room for %d more loads" % (net, len(readers)))
-        best = min(room, key=reach)
+        # a copy whose loads are registers alone carries no logic path, so
+        # the wire that it gains lengthens no register's path but its own
+        # (the copy that fed write data bit 5's own hold multiplexer moved
+        # the pclk period by 20 ps in run eco3-handoff-2)
+        def feeds_logic(copy):
+            return any(not layout.master[i].startswith(("sg13g2_sdfrbpq", "sg13g2_buf")) for i, _ in layout.loads.get(copy, []))
+        best = min(room, key=lambda c: (feeds_logic(c), reach(c)))
         if best != net:
             note("plan: %s is taken from %s, a copy of %s behind repair's buffers, %.1f um from its readers" % (
                 port, best, net, reach(best)))
@@ -587,9 +593,20 @@ def main(settings_path, dump, terms_path, out_folder):
         buffer = min(buffers, key=lambda b: max(distance(src, layout.pos[b]), distance(layout.pos[b], target))) if buffers else None
         longer = max(distance(src, layout.pos[buffer]), distance(layout.pos[buffer], target)) if buffer else whole
         if buffer is None or longer > ratio * whole:
-            note("plan: %s: loads %.0f um away; no spare buffer shortens the wire below %.0f um, so it stays whole" % (
-                net, whole, ratio * whole))
-            continue
+            # No buffer on the way: a spare buffer beside the source drives
+            # the long wire in place of the weak cell (a buf_8 first), which
+            # takes the wire's delay from the cell to the buffer
+            driver = new_driver.get(net, (None,))[0]
+            buffered = driver in [row[0] for row in spares.used if row[4] == "repeater"]
+            near = [] if buffered else [b for b in buffers if distance(src, layout.pos[b]) <= settings["drive_um"]]
+            if not near:
+                why = "a spare buffer drives it already" if buffered else "none stands within %.0f um of it" % settings["drive_um"]
+                note("plan: %s: loads %.0f um away; no spare buffer shortens the wire below %.0f um, and %s, so it stays whole" % (
+                    net, whole, ratio * whole, why))
+                continue
+            buffer = min(near, key=lambda b: (spares.free[b] != "sg13g2_buf_8", distance(src, layout.pos[b])))
+            note("plan: %s: loads %.0f um away; no spare buffer on the way, so %s beside the source drives them" % (
+                net, whole, buffer))
         spares.take(spares.free[buffer], layout.pos[buffer], "repeater", "repeater of %s" % net,
                     roles=[spare_parts(buffer)[1]])
         repeated = "eco3_%s_r" % re.sub(r"\W", "_", net).strip("_").replace("eco3_", "")

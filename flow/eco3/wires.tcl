@@ -378,3 +378,22 @@ proc drop_dead_ends {shapes pins} {
     }
     return $live
 }
+
+# Vias of a wire whose pad on Metal2 or Metal3 touches no segment (patches
+# included) on that layer: a pad alone is under the layers' minimum area,
+# so a cut back that leaves one has to route the net again
+proc bare_pads {shapes} {
+    set segs {}
+    foreach s $shapes { if {[lindex $s 1] eq "seg"} { lappend segs [metal_boxes $s] } }
+    set out {}
+    foreach s $shapes {
+        if {[lindex $s 1] ne "via"} continue
+        foreach b [metal_boxes $s] {
+            if {[lindex $b 0] ni {Metal2 Metal3}} continue
+            set touched 0
+            foreach g $segs { if {[touches_any [list $b] $g]} { set touched 1; break } }
+            if {!$touched} { lappend out [concat [lindex $s 0] $b] }
+        }
+    }
+    return $out
+}
