@@ -904,11 +904,17 @@ Chain Contents                                   Flops
 7     Top pclk flops                             87
 ===== ========================================== ====================
 
+At revision 0x02 (releases 1.3 and 1.4) chains 4 to 6 hold 3,175, 3,275
+and 3,255 flops; at revision 0x03 (release 1.5) 3,175, 3,276 and 3,256, the
+event register ``reject_3`` on chain 5 and ``STATUS[5]`` on chain 6 (section
+22.2). Chain 7 holds 87 flops at every revision.
+
 Each chain holds flops of one clock, so no chain needs a lockup latch. No
 chain ends on a synchroniser's first stage, because that stage can go
 metastable and would then drive a ``scan_out`` pin, which the crossing check
-rejects. The longest chain needs 3,175 shift cycles, 127 us at 25 MHz. The
-flush shifts every chain of both final netlists with 0 wrong bits.
+rejects. The longest chain of release 1.2 needs 3,175 shift cycles, 127 us
+at 25 MHz; revision 0x03's needs 3,276 cycles, 131 us. The flush shifts every
+chain of both final netlists with 0 wrong bits.
 
 12 Internal interfaces
 ======================

@@ -145,6 +145,42 @@ release-1.4             hutia_uwd ECO release      +0.238    0       +0.073   0 
 release-1.4             uwd_tile  eco2 release     +1.393    0       +0.057   0        0      272,777      `release-1.4`_
 release-1.4             hutia_uwd eco2 release     +0.236    0       +0.073   0        0      977,323      `release-1.4`_
 handoff-1.4             hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.4`_
+eco2-doc-1              both      spares, routed   n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
+eco3-stage-1            hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
+eco3-trial-1            hutia_uwd sign-off layout  +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+eco3-signoff-1          hutia_uwd eco3 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+                                  (FAIL)
+eco3-equiv-2            hutia_uwd equiv, rtl       n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
+                                  (FAIL)
+eco3-stage-2            hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
+eco3-equiv-3            hutia_uwd equiv, rtl       n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
+                                  (PASS)
+eco3-record-1           hutia_uwd eco3 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+                                  (PASS)
+eco3-handoff-1          hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
+eco3-stage-3            hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
+eco3-signoff-4          hutia_uwd eco3 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+                                  (PASS)
+eco3-handoff-2          hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
+eco3-stage-4            hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
+eco3-signoff-5          hutia_uwd eco3 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+                                  (PASS)
+eco3-own-4              hutia_uwd own checks       +0.250    0       +0.074   n/a      n/a    n/a          `release-1.5`_
+eco3-handoff-3          hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
+clean-signoff-10        uwd_tile  sign-off (PASS)  +1.394    0       +0.057   0        0      267,370      `release-1.5`_
+clean-signoff-10        hutia_uwd sign-off (PASS)  +0.238    0       +0.073   0        0      938,615      `release-1.5`_
+clean-signoff-10        hutia_uwd ECO sign-off     +0.238    0       +0.073   0        0      955,026      `release-1.5`_
+clean-signoff-10        uwd_tile  eco2 sign-off    +1.393    0       +0.057   0        0      272,777      `release-1.5`_
+clean-signoff-10        hutia_uwd eco2 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+clean-signoff-10        hutia_uwd eco3 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+release-1.5             uwd_tile  release (PASS)   +1.394    0       +0.057   0        0      267,370      `release-1.5`_
+release-1.5             hutia_uwd release (PASS)   +0.238    0       +0.073   0        0      938,615      `release-1.5`_
+release-1.5             hutia_uwd ECO release      +0.238    0       +0.073   0        0      955,026      `release-1.5`_
+release-1.5             uwd_tile  eco2 release     +1.393    0       +0.057   0        0      272,777      `release-1.5`_
+release-1.5             hutia_uwd eco2 release     +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+release-1.5             hutia_uwd eco3 release     +0.236    0       +0.073   0        0      977,323      `release-1.5`_
+handoff-1.5             hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
+eco3-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -161,3 +197,4 @@ handoff-1.4             hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/
 .. _mutants-draw2: mutants_draw2.rst
 .. _release-1.3: release_1_3.rst
 .. _release-1.4: release_1_4.rst
+.. _release-1.5: release_1_5.rst

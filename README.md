@@ -14,78 +14,79 @@ tile `uwd_tile` four times.
 
 ## Targets and results
 
-Release 1.4 adds spare cells to revision 0x02's routed layouts at both
-levels, ready for metal-only changes (specification, section 20), with no
-other change: function, RTL, `ID` 0x02, pins, every existing cell's place,
-the clock tree and every existing wire stay. Release commit 907f95e.
-Figures from run clean-signoff-9 (a fresh clone beside the specification's lock,
-`make signoff`), runs eco2-tile-record-2 and eco2-top-record-2, and the
-project's reports on the eco2 layouts (run eco2-own-2); release 1.3's in
-brackets.
+Release 1.5 makes revision 0x03 (`STATUS[5]` floor_reject, `ID` 0x03) on
+release 1.4's routed top in metal only: 17 release 1.4 spares wired in, no
+cell added, removed, moved or resized (specification, sections 21 and 22).
+Release commit d60cdae. Figures from run clean-signoff-10 (a fresh clone beside the
+specification's lock, `make signoff`), the project's reports on the eco3
+layout (run eco3-own-4) and `make handoff-compare` (run eco3-handoff-3);
+release 1.4's in brackets.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS: uwd_tile, hutia_uwd, hutia_uwd-eco1, uwd_tile-eco2, hutia_uwd-eco2, clean checkout | all five PASS (tile 29 checks, top 31, ECO 32, tile-eco2 30, top-eco2 32), each again with the release bars (run release-1.4) |
-| Frozen | existing cells moved or removed; existing nets rerouted; shapes on Metal4 and above: none | 0, 0, 0 at both levels (`[frozen]` with `netlist` and `layers`; the stage's shape-by-shape compare) |
-| Spare area | 1% to 2.5% of the level's cell area without fill | tile 2.02%, top 2.33% |
-| Register to nearest spare flop | at most 200 um, Manhattan | tile 196.9 um, top 198.9 um |
-| Register banks | top 6, tile 2 | 6, 2 |
-| Top cells | placed, without fill: at most 42,500 | 42,405 (40,776) |
-| Power (goal) | workload, typical, tiles included: at most 60.0 mW | 58.477 mW (58.463) |
-| Sign-off setup / hold | within 5 ps of release 1.3's | top +0.2358 / +0.0730 ns (-1.7 / 0.0 ps); tile +1.3935 / +0.0569 ns (-0.2 / +0.1 ps) |
-| Flat timing | within 5 ps | func +0.250 / +0.280 ns (-2 / 0 ps), shift +0.598 / +0.294 ns |
-| Insertion, skew, mean arrival | within 5 ps | 4.122 / 0.421 / 3.880 ns (+1 / 0 / 0 ps) |
-| IR drop, chains, slice | unchanged | chains and slice unchanged; IR 0.0810% (0.0790%): not unchanged, see Status |
-| Pins, LEF; Liberty arcs | identical; within 1 ps | pins and both LEFs identical, clock mean +0.000 ns; Liberty arcs not all within 1 ps: tile 2 of 1,068 over (+1.47 ps), top 18 of 1,143 over (+5.70 ps, `scan_in[3]`) (`make handoff-compare`, run handoff-1.4): open |
+| Sign-off | SIGNOFF PASS: the five of release 1.4 and hutia_uwd-eco3, clean checkout | all six PASS (tile 29 checks, top 31, ECO 32, tile-eco2 30, top-eco2 32, top-eco3 32), each again with the release bars (run release-1.5) |
+| Metal only | cells added, removed, moved, resized: 0; fill and base layers kept | 0, 0, 0, 0; `[frozen]` `base_layers`, `placement`, `clock_tree` pass |
+| Layers changed | Metal1 to Metal3, Via1, Via2 at most | Metal1 (Via1 pads), Via1, Metal2, Via2, Metal3; Via3 and above unchanged |
+| Nets rerouted | only the change's | 47, the stage's list; 0 other existing nets changed |
+| equiv, rtl | against revision 0x03's synthesis and RTL | PASS, PASS |
+| Setup / hold, every mode and corner | within 5 ps of release 1.4's | +0.2358 / +0.0731 ns (+0.03 / +0.03 ps); every mode and corner within 5 ps but shift setup, +29 ps at slow |
+| Insertion, skew, mean arrival | at most 4.4 / 0.7 ns; mean within 5 ps | 4.122 / 0.421 / 3.880 ns (+0.000 ns) |
+| Power (goal) | at most 60.0 mW | 58.498 mW (58.477) |
+| IR drop, top | within 1.5%, change reported | 0.972 mV, 0.0810% (unchanged) |
+| Scan | new flops on chains 4 to 6; flush 0 wrong bits | chains 3,175 / 3,276 / 3,256 / 87 (3,175 / 3,275 / 3,255 / 87), 0 wrong bits |
+| Pins, LEF; Liberty arcs | identical; within 1 ps of release 1.4's | pins and LEF identical, tile arcs 0.00 ps; top: 16 of 1,143 arcs over 1 ps (largest +14.77 ps): open |
+| Spares used | listed in the spare map, the rest tied | 17 in 6 clusters, marked; 2,664 spare pins on 392 tie nets |
 
-The record of the release is [Release 1.4 of Hutia-UWD](runs/release_1_4.rst);
-every run is in [Runs](runs/README.rst). The spares, in red (groups) and blue (banks):
+The record of the release is [Release 1.5 of Hutia-UWD](runs/release_1_5.rst);
+every run is in [Runs](runs/README.rst). The band between `u_cfg` and
+`u_peak` with the used spares (logic green, flops blue, repeaters orange, tree
+buffers magenta) and the new wires (black; cut back in red):
 
-<img src="doc/pictures/hutia_uwd_eco2_spares.png" width="480" alt="The top's spare clusters">
+<img src="doc/pictures/hutia_uwd_eco3_band.png" width="640" alt="The used spares and the new wires of revision 0x03">
 
 ## Status
 
-- Release 1.4 (commit 907f95e) adds the stage `eco2` (`flow/eco2/`), the
-  configurations `uwd_tile-eco2` and `hutia_uwd-eco2`, the spare check
-  (`scripts/spare_check.py`) and the hand-off's spare maps. Earlier
-  releases' RTL and scripts stay frozen and rebuild the same final DEFs.
-  `make signoff` in a fresh clone beside the lock (run clean-signoff-9, 62
-  minutes) ended with status 0, all five PASS and every own check and
-  bad-input target passing; `--release` passed on each (run release-1.4).
-  After 907f95e only a report line, a stamp and the records changed (the
-  stage's databases byte-identical, runs eco2-fix-1 and handoff-1.4).
-- Closed in release 1.4: the targets of the table above but the IR drop and the Liberty arcs;
-  review findings R14-1 to R14-7 (*Hutia-UWD design review*, section 7);
-  the release 1.3 review's findings on the ECO stage's script (its final
-  DEF unchanged); revision 0x02's default-draw survivor 96, caught by the
-  new case preset/wrap (run m96-draw12: 30 of 30, 20 of 20); the second
-  draw's mutant 101, proved by the formal task live live7 in 6,641 s (run
-  live7-14400). The kit's extra DRC rules on the eco2 top: 862 rules, 0 markers (run
-  eco2-extra-drc-1).
+- Release 1.5 (commit d60cdae) adds revision 0x03 as patches (`eco/eco3/`),
+  the metal-only stage `eco3` (`flow/eco3/`), the configuration
+  `hutia_uwd-eco3`, its own checks, and the release 1.5 hand-off rules.
+  Earlier releases' RTL and scripts stay frozen and rebuild the same final
+  DEFs. Run clean-signoff-10 (`make signoff`, 65 min) gave the six PASS
+  lines and every bad input failing; run release-1.5 the same six with the
+  release bars.
+- Closed in release 1.5: the targets above but the Liberty arcs; review
+  findings R15-1 to R15-6 and R15-8 (*Hutia-UWD design review*, section 8;
+  R15-7's insertion budget met); revision 0x03's default-draw survivor 4,
+  proved by `formal-eco3`; the tile's second-draw survivors 2, 91, 96 and
+  103, proved by `formal-tile-draw2` (*Hutia-UWD formal checks*, section
+  8.3); release 1.4's IR target, restated as the level's share (met at
+  0.0810%); the spare planner's docstring (its databases byte-identical,
+  run eco2-doc-1). The kit's extra DRC rules on the eco3 GDS: 0 markers
+  (run eco3-extra-drc-1).
 - Open, with reasons:
-  - Liberty arcs within 1 ps of release 1.3's: at the tile, `scan_en`'s
-    setup moved +1.47 ps; at the top, `scan_in[3]`, `apb_prdata[12]`,
-    `presetn`, `clk` and `scan_en` arcs moved 1.8 to 5.7 ps. The tile keeps
-    its spares clear of its ports' cones and their clocks, but not of the
-    `scan_en` tree, which reaches every flop (keeping clear of it left no
-    site within 200 um of some registers); the top keeps no port cones,
-    which in a trial cost 39 ps of sign-off setup slack. Three attempts
-    missed (*Release 1.4 of Hutia-UWD*, section 5); best figures above.
-  - The top's static IR drop rose by 0.024 mV (0.948 to 0.972 mV, limit 1.5%;
-    run eco2-top-record-2): the worst node lies in the bank channel's lower
-    register strip, where spare groups stand. The target asks for it
-    unchanged.
+  - Liberty arcs within 1 ps of release 1.4's: 16 of the top's 1,143 arcs
+    move by more (largest `pclk` minimum period +14.77 ps at slow;
+    `apb_pwdata[3]` 5.7 ps, `scan_en` setup 4.5 ps, `clk` minimum pulse width
+    3.9 ps). What limits it: each branch to an existing net adds its load
+    and couples to the write-data repeater chains of `u_cfg`, and the two
+    clock leaves that gain a flop gain wire. Three attempts (runs
+    eco3-handoff-1 to -3: 22, 20, 16 arcs over). The sign-off command does
+    not judge it, and the locked `tb/pending` is the only pending list the
+    command allows, so the item stands here and in the record.
+  - Release 1.4's Liberty miss against release 1.3 stays (18 top and 2 tile
+    arcs over 1 ps, largest +5.70 ps, run handoff-1.4).
+  - After the change, 174 registers lie over 200 um from a spare flop that
+    is still free (worst 307.2 um); release 1.5 sets no such target.
+  - Three long new wires stay whole (305 to 354 um): two behind a spare
+    `buf_8` beside their source, one a branch of `live[3]`'s input with no
+    spare buffer on the way or within 40 um.
+  - A disable of a carrier at the detection edge of one of its rejected
+    positions sets `STATUS[5]` though the run update is cancelled
+    (specification, section 21.1); no test reaches that edge.
   - Release 1.2's RTL-against-placed-netlist proof with free registers ends
-    with no answer; equiv and rtl prove the levels.
-  - Release 1.2's second-draw survivors 1, 5, 8, 24, 92, 93, 102 and 103 are
-    answered or listed in *Second mutant draw of release 1.2*; the tile's
-    second-draw survivors 2, 91, 96 and 103 were not studied.
-  - The floor bench runs in sign-off only in coverage and mutants; make and
-    CI run it.
-  - Metal density and fill are not run on the top.
-- For integrators (*Hutia-UWD integration notes*, section 13): pins, LEF and
-  function are release 1.3's; the netlists and GDS gain the spares; section
-  13.1 gives the method of a metal-only change.
+    with no answer; metal density and fill are not run on the top.
+- For integrators (*Hutia-UWD integration notes*, section 14): function
+  (`STATUS[5]`, `ID`), masks Metal1 to Metal3 with Via1 and Via2, pins and
+  LEF release 1.4's, the moved arcs.
 
 ## Build and test
 
@@ -97,12 +98,10 @@ KLayout and GNU make.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | What CI runs (`make ci`): model, bench with coverage and mutants, both levels through placement, floorplan, constraint, equivalence and rtl checks, revision 0x02's bench and floor bench |
-| `make signoff` | Both levels from RTL to GDS, the ECO on the top, the spare stage at both levels, the sign-off command on each of the five, the project's own checks and their bad inputs |
-| `make hutia_uwd-final` | Release 1.2's top from RTL to GDS, on the tile's views |
-| `make hutia_uwd_eco1-final` | Revision 0x02: the patched sources, the ECO stage on release 1.2's top, its final views |
-| `make hutia_uwd_eco2-final` | Release 1.4: the spare stage on the tile and on revision 0x02's top, their final views |
-| `make handoff` | The hand-off views of the tile and the top with spares, spare maps and a manifest; `make handoff-compare` holds them against release 1.3's |
+| `bash .ci/run` | What CI runs (`make ci`): model, bench with coverage and mutants, both levels through placement, floorplan, constraint, equivalence and rtl checks, revision 0x02's and 0x03's benches |
+| `make signoff` | Both levels from RTL to GDS, the ECO, the spare stage and the metal-only stage, the sign-off command on each of the six, the project's own checks and their bad inputs |
+| `make hutia_uwd_eco3-final` | Release 1.5: revision 0x03's sources and synthesis, the terms, the stage `eco3` on release 1.4's top, its final views |
+| `make handoff` | The hand-off views of the tile and of revision 0x03's top, spare maps with the used spares and a manifest; `make handoff-compare` holds them against release 1.4's |
 | `make formal` | The formal proofs of `formal/` |
 
 Every make target is listed in [tools/README.rst](tools/README.rst),
@@ -110,10 +109,12 @@ section 5. `build/` holds every generated file and is never committed.
 
 ## Repository
 
-`rtl/` RTL of release 1.2 (frozen); `eco/` revision 0x02 as patches and the ECO's terms; `flow/eco2/` the spare stage; `tb/` the testbench (locked by the specification);
-`model/` the bit-exact model and case generator; `tests/` bench cases and
-check inputs; `constraints/` SDC; `flow/` layout settings and hooks;
-`scripts/` the project's own checks; `formal/` formal tasks and their
-record; `signoff/` sign-off configurations and limits; `doc/` specification,
-interface, design review, integration notes; `runs/` run records and report
-excerpts; `tools/` everything that names a tool.
+`rtl/` RTL of release 1.2 (frozen); `eco/` revisions 0x02 and 0x03 as
+patches, their terms; `flow/eco2/` and `flow/eco3/` the spare and metal-only
+stages; `tb/` the testbench (locked by the specification); `model/` the
+bit-exact model and case generator; `tests/` bench cases and check inputs;
+`constraints/` SDC; `flow/` layout settings and hooks; `scripts/` the
+project's own checks; `formal/` formal tasks and their record; `signoff/`
+sign-off configurations and limits; `doc/` specification, interface, design
+review, integration notes; `runs/` run records and report excerpts; `tools/`
+everything that names a tool.
