@@ -76,6 +76,13 @@ markers, PASS in 2,852 s (excerpt
 Run ci-r15-1: ``bash .ci/run`` in a fresh clone of d60cdae with an empty
 HOME, 14 minutes, status 0.
 
+Run ci-r15-2: ``bash .ci/run`` in a fresh clone of 4c98bda with its
+packages step changed as committed after it (pip, else the distribution's
+``python3-pytest``), with an empty HOME and only the system's PATH, so that
+``python3`` is a Python whose packages the system manages and refuses pip:
+16 minutes, status 0. The same clone without that change stopped at the
+pip step (exit 1).
+
 2 The stage
 ===========
 
