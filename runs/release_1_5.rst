@@ -83,6 +83,9 @@ packages step changed as committed after it (pip, else the distribution's
 16 minutes, status 0. The same clone without that change stopped at the
 pip step (exit 1).
 
+Run ci-r15-3: ``bash .ci/run`` in a fresh clone of 11ca562 with an empty
+HOME, 14 minutes, status 0.
+
 2 The stage
 ===========
 
