@@ -29,7 +29,7 @@ release 1.4's in brackets.
 | Layers changed | Metal1 to Metal3, Via1, Via2 at most | Metal1 (Via1 pads), Via1, Metal2, Via2, Metal3; Via3 and above unchanged |
 | Nets rerouted | only the change's | 47, the stage's list; 0 other existing nets changed |
 | equiv, rtl | against revision 0x03's synthesis and RTL | PASS, PASS |
-| Setup / hold, every mode and corner | within 5 ps of release 1.4's | +0.2358 / +0.0731 ns (+0.03 / +0.03 ps); every mode and corner within 5 ps but shift setup, +29 ps at slow |
+| Setup / hold, every mode and corner | within 5 ps of release 1.4's | +0.2358 / +0.0731 ns (+0.03 / +0.03 ps); every mode and corner within 5 ps but shift setup, +29 ps at slow and +8 ps at fast (slack gained) |
 | Insertion, skew, mean arrival | at most 4.4 / 0.7 ns; mean within 5 ps | 4.122 / 0.421 / 3.880 ns (+0.000 ns) |
 | Power (goal) | at most 60.0 mW | 58.498 mW (58.477) |
 | IR drop, top | within 1.5%, change reported | 0.972 mV, 0.0810% (unchanged) |
