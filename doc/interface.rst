@@ -133,9 +133,11 @@ not change and ``rpt_valid`` stays 1. ``rpt_ready`` may be 0 for any time,
 and may be 1 without ``rpt_valid``. ``REPORTS_SENT`` counts transfers.
 
 FIFO. Reports wait in an 8-entry FIFO, whose head register drives the port.
-A report that finds the FIFO full is dropped: ``REPORTS_DROPPED`` increments
-and ``STATUS.report_drop`` is set. A report counts as finding the FIFO full
-only if no transfer frees an entry at the same edge.
+At a transfer the oldest report behind the head loads the head register, so
+held reports leave one an edge while ``rpt_ready`` is 1. A report that finds
+the FIFO full is dropped: ``REPORTS_DROPPED`` increments and
+``STATUS.report_drop`` is set. A report counts as finding the FIFO full only
+if no transfer frees an entry at the same edge.
 
 Order. Reports of one carrier leave in the order of their positions. Reports
 of different carriers leave in the order in which their runs close. At most
@@ -178,14 +180,24 @@ register map read as 0, and writes to them have no effect.
 
 The pclk side's view of the clk domain's reset is asserted at the second
 pclk edge after ``rst_n`` falls at the latest. It is released at the third or
-the fourth pclk edge after ``rst_n`` rises. If the view is asserted while a
-handshake access waits, the request is withdrawn and the access completes in
-the next access cycle with ``apb_pslverr`` = 1. A write in that case may or
-may not have been performed before the clk domain entered reset, and that
-reset clears it in either case, so a write that ends with ``apb_pslverr`` = 1
-never takes effect. ``presetn`` clears the view's two pclk stages. They load
-the clk domain's reset state again at the first two pclk edges after
-``presetn`` rises, before the APB logic leaves reset.
+the fourth pclk edge after ``rst_n`` rises. The APB logic acts on the view at
+the pclk edge after the view is asserted. A handshake access in progress when
+the view is asserted ends in one of two ways:
+
+- If its ``apb_pready`` rises at or before the edge at which the view is
+  asserted, it ends with ``apb_pslverr`` = 0. A read returns the value read at
+  its access edge E (section 8).
+- Otherwise the request is withdrawn, ``apb_pready`` rises at the pclk edge
+  after the view is asserted, and the access ends with ``apb_pslverr`` = 1. A
+  read returns 0. A write may or may not have been performed before the clk
+  domain entered reset.
+
+In either case a write performed at E is cleared by the reset, so a write
+that ends with ``apb_pslverr`` = 1 never takes effect.
+
+``presetn`` clears the view's two pclk stages. They load the clk domain's
+reset state again at the first two pclk edges after ``presetn`` rises, before
+the APB logic leaves reset.
 
 6 Register map
 ==============
@@ -250,7 +262,8 @@ Fields:
   holds.
 - ``CONTROL.hold``: while 1, no block starts. Blocks in progress complete,
   samples are still stored, and backlogs grow, so that the overrun rule can
-  be reached.
+  be reached. Hold may stay 1 only while each carrier stores fewer than
+  2^23 - 128 symbols under it. A longer hold is outside this specification.
 - ``PROFILE_SEL``: carrier c uses profile ``PROFILE_SEL[2c+1:2c]``. A block
   takes its carrier's profile number at its launch and the profile's
   registers one edge later, at its start (section 8.3).
@@ -286,7 +299,7 @@ Fields:
   been cancelled. The positions of a skipped block or of an overrun step are
   not counted.
 - ``QUEUE_PEAK``: the highest occupancy of the write queue since ``rst_n``.
-  It never exceeds 6 (Specification, section 4.1).
+  It never exceeds 7 (Specification, section 4.1).
 - ``PROFp_CTRL``: ``valid`` allows blocks to use the profile. A block whose
   profile is not valid at its start is skipped and counted in
   ``BLOCKS_SKIPPED``. ``bpsk`` selects pi/2-BPSK, else QPSK.
@@ -312,7 +325,8 @@ setting ``valid``.
 
 ``rst_n`` resets the datapath and the register map. ``presetn`` resets the
 APB protocol logic only. Both are asserted asynchronously. Both clocks must
-run during a reset. The minimum lengths are:
+run during a reset. ``pclk`` may stop while no access is in progress and
+neither reset is asserted. The minimum lengths are:
 
 - ``rst_n`` low for at least 8 pclk periods (160 ns),
 - ``presetn`` low for at least 8 pclk periods and 4 clk periods (160 ns).
@@ -327,10 +341,10 @@ The effects of ``rst_n`` are:
   without being counted. Every register and counter is 0, and every carrier's
   counts restart, as does its storage.
 - No sample is taken until the third clk edge after the rise (section 3).
-- APB accesses end with ``apb_pslverr`` = 1 while the pclk view of the reset
-  is asserted (section 5). An access whose setup edge is the first pclk edge
-  after the rise always ends so, because the view is released at the third
-  edge at the earliest.
+- From the pclk edge after the pclk view of the reset is asserted until the
+  view is released, APB accesses end with ``apb_pslverr`` = 1 (section 5). An
+  access whose setup edge is the first pclk edge after the rise always ends
+  so, because the view is released at the third edge at the earliest.
 - The configuration is lost, and software writes it again.
 
 The effects of ``presetn`` are:
@@ -397,8 +411,9 @@ The rows count clk edges from these references:
 - A sample is taken at a port edge (section 3). The ingest handles it at the
   next edge, with the configuration as it stands after the port edge.
 - A block is launched at its launch edge L and starts at the next edge, its
-  start edge S = L + 1 (Specification, section 5.3). Its first read is issued
-  in the cycle after S.
+  start edge S = L + 1 (Specification, section 5.3). The scheduler's read
+  register takes the block's first read at S, so that read is issued in the
+  cycle after S.
 - A position's run update is the edge at which ``uwd_peak`` applies it to its
   carrier's run. The report register loads at the same edge.
 
@@ -655,7 +670,7 @@ Q5   Word arriving at a full queue in a The word is refused at that edge:
                                         count then stays one word behind its symbol numbers
                                         until its next storing run, so each of its later
                                         blocks waits for one more word. The occupancy is
-                                        bounded to 6 of the 8 entries (Specification,
+                                        bounded to 7 of the 8 entries (Specification,
                                         section 4.1), so legal traffic does not reach this
                                         row.
 Q6   A block's read of a symbol whose   Cannot happen. A block starts only when every word
@@ -676,9 +691,13 @@ No.  Requests                           Outcome
 ==== ================================== ====================================================
 X1   ``rst_n`` and ``presetn`` released The order is free. Each domain leaves reset as
      together or in either order        section 7 gives.
-X2   View of the clk reset asserted at  The view wins: the access ends with ``apb_pslverr``
-     the pclk edge at which the         = 1, and the write, if performed, is cleared by the
-     acknowledge is seen                reset.
+X2   View of the clk reset asserted     The APB logic acts on the view at the pclk edge
+     while a handshake access is in     after the view is asserted. An access whose
+     progress                           ``apb_pready`` rises at or before the edge at which
+                                        the view is asserted ends with ``apb_pslverr`` = 0,
+                                        and a read returns the value read at E. Any other
+                                        access ends with ``apb_pslverr`` = 1. In either case
+                                        a write performed at E is cleared by the reset.
 X3   Access to an undefined address     The order is free. Both end the access in its first
      while the view is asserted         access cycle with ``apb_pslverr`` = 1. At revision
                                         0x02, 0x11C + 0x20 p is defined, and an access there

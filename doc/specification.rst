@@ -171,12 +171,16 @@ the same cycle. Otherwise it is dropped, ``STATUS.queue_overflow`` is set and
 ``QUEUE_OVERFLOWS`` counts it. A dropped word is never committed. An
 assertion in the RTL holds the occupancy to the bound of section 4.1.
 
-A word is committed when it is written to its SRAM. Each write of carrier c
-adds 1 to the carrier's committed count, which equals s + 1 after the write
-of symbol s while no word of the carrier is dropped. A dropped word would
-leave the count one word behind the symbol numbers until the carrier's next
-restart; the bound of section 4.1 keeps legal traffic from dropping a
-word.
+A word is committed when it is written to its SRAM. This is at the fourth clk
+edge after the edge that takes its phase-3 sample at the port (*Hutia-UWD
+interface*, section 3) at the earliest. On the way the word passes the
+ingest's word register, a queue entry and the queue's write register. Each
+cycle that the word waits in the queue delays its commit by one edge. Each
+write of carrier c adds 1 to the carrier's committed count, which equals
+s + 1 after the write of symbol s while no word of the carrier is dropped. A
+dropped word would leave the count one word behind the symbol numbers until
+the carrier's next restart; the bound of section 4.1 keeps legal traffic from
+dropping a word.
 
 The read path has a fixed timing of 4 cycles from the scheduler's read
 register to the read word register. The SRAM command register loads the read
@@ -363,10 +367,11 @@ Hence ``commit - b0 <= W + 32 + F H15 = 1.8295 (W + 32)`` at every block
 start. The proof counts a carrier's arrived samples and takes the carrier as
 ready once they reach the window end. The scheduler uses committed words,
 which trail the arrived samples. The model therefore steps the adversary's
-traffic through the scheduler's rules, with words committed 3 cycles after
-their phase 3 sample, and records the largest ``commit - b0`` at a block
-start. Its figures for each W are given in the following table, with the
-bound in whole symbols and the outcome against the limit of 120. The bench's
+traffic through the scheduler's rules, one step a clk cycle, and records the
+largest ``commit - b0`` at a block start. The model commits a word 3 cycles
+after its phase-3 sample, one cycle before the RTL's earliest commit (section
+4). Its figures for each W are given in the following table, with the bound
+in whole symbols and the outcome against the limit of 120. The bench's
 adaptive run drives the same traffic through the RTL at W = 24, with no
 overrun.
 
