@@ -21,9 +21,12 @@ include $(ROOT)/tools/spares.mk
 include $(ROOT)/eco/eco3.mk
 include $(ROOT)/flow/hutia_uwd_eco3.mk
 include $(ROOT)/flow/eco3.mk
+include $(ROOT)/eco/eco4.mk
+include $(ROOT)/flow/hutia_uwd_eco4.mk
+include $(ROOT)/flow/eco4.mk
 
 .PHONY: all model cases function ci ci-function ci-flow ci-early ci-floorplan ci-equivalence ci-rtl
-.PHONY: signoff signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 signoff-hutia_uwd_eco3 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
+.PHONY: signoff signoff-verdicts signoff-uwd_tile_eco4 signoff-hutia_uwd_eco4 signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 signoff-hutia_uwd_eco3 handoff own-checks ir-tiles ir-tiles-bad hutia_uwd-extra-drc excerpts
 .PHONY: power-breakdown power-breakdown-bad
 .DEFAULT_GOAL := all
 
@@ -46,13 +49,20 @@ function:
 # ------------------------------------------------------------- CI
 # What every landing must pass: model, bench with coverage and mutants, both
 # levels through placement with their constraints, floorplan and scan targets
-# checked, the placed netlists proved equal to the RTL, and revision 0x02's
-# bench on its patched RTL (eco/eco1.mk), and revision 0x03's (eco/eco3.mk).
+# checked, the placed netlists proved equal to the RTL, and the benches of
+# revisions 0x02, 0x03 and 0x07 on their patched RTL (eco/eco1.mk,
+# eco/eco3.mk, eco/eco4.mk).
+# Coverage and mutants run on revision 0x07, the current one. Revisions
+# 0x01 to 0x03 clear the read data held for the pclk side with rst_n: their
+# reset run fails (open in the pending list), and with it their coverage and
+# mutants, which need every run to pass.
 ci: model four-state four-state-bad ci-function ci-flow ci-floorplan ci-early ci-equivalence eco1-function eco1-floor-bench eco1-floor-bench-bad \
-    eco3-function eco3-model eco3-reject-bench eco3-reject-bench-bad eco3-sources-bad
+    eco3-function eco3-model eco3-reject-bench eco3-reject-bench-bad eco3-sources-bad eco4-model eco4-sources-bad
 
-ci-function:
-	cd $(ROOT) && signoff run signoff/hutia_uwd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_hutia_uwd
+ci-function: eco4-sources
+	cd $(ROOT) && signoff run signoff/hutia_uwd_eco4.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_hutia_uwd_eco4
+	cd $(ROOT) && signoff run signoff/uwd_tile_eco4.toml --only lock,design,bench -j 8 --out build/signoff/ci_uwd_tile_eco4
+	cd $(ROOT) && signoff run signoff/hutia_uwd.toml --only lock,design,bench -j 8 --out build/signoff/ci_hutia_uwd
 	cd $(ROOT) && signoff run signoff/uwd_tile.toml --only lock,design,bench -j 8 --out build/signoff/ci_uwd_tile
 
 # The top places against the tile's routed abstract.
@@ -82,38 +92,74 @@ ci-rtl:
 # Every level from the RTL to GDS, tile first, then the sign-off command on
 # each and the project's own checks. A failure is the next work: make -k
 # runs the rest and lists every miss.
-signoff: signoff-uwd_tile signoff-hutia_uwd signoff-hutia_uwd_eco1 signoff-uwd_tile_eco2 signoff-hutia_uwd_eco2 \
-         signoff-hutia_uwd_eco3 own-checks own-checks-bad own-checks-eco1 own-checks-eco2 own-checks-eco3 \
-         eco3-sources-bad eco3-model eco3-reject-bench eco3-reject-bench-bad
+# Each configuration's run writes its verdict to build/signoff/verdicts/
+# and does not stop the build: a later stage starts from that run's
+# parasitics whatever its verdict. signoff-verdicts, last, lists them and
+# fails unless every one is SIGNOFF PASS.
+SIGNOFF_CONFIGS = uwd_tile hutia_uwd hutia_uwd_eco1 uwd_tile_eco2 hutia_uwd_eco2 hutia_uwd_eco3 uwd_tile_eco4 hutia_uwd_eco4
+VERDICTS        = $(ROOT)/build/signoff/verdicts
+
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks own-checks-bad own-checks-eco1 own-checks-eco2 own-checks-eco3 \
+         own-checks-eco4 eco3-sources-bad eco3-model eco3-reject-bench eco3-reject-bench-bad \
+         eco4-sources-bad eco4-model
+	$(MAKE) -C $(ROOT) signoff-verdicts
+
+# $(call signoff_verdict,CONFIGURATION): one configuration's run, its
+# output kept, its last line and exit status written as its verdict
+define signoff_verdict
+	@mkdir -p $(VERDICTS)
+	@rm -f $(VERDICTS)/$(1).txt
+	cd $(ROOT) && { signoff run signoff/$(1).toml -j 8 2>&1; echo "exit $$?"; } | tee $(VERDICTS)/$(1).log
+	@{ grep '^SIGNOFF ' $(VERDICTS)/$(1).log | tail -1; tail -1 $(VERDICTS)/$(1).log; } > $(VERDICTS)/$(1).txt
+endef
+
+signoff-verdicts:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  file=$(VERDICTS)/$$config.txt; \
+	  if [ ! -f $$file ]; then echo "$$config: no verdict"; status=1; continue; fi; \
+	  verdict=$$(head -1 $$file); echo "$$config: $$verdict ($$(tail -1 $$file))"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	done; exit $$status
 
 signoff-uwd_tile:
 	$(MAKE) -C $(ROOT) uwd_tile-final uwd_tile-abstract
-	cd $(ROOT) && signoff run signoff/uwd_tile.toml -j 8
+	$(call signoff_verdict,uwd_tile)
 
 signoff-hutia_uwd: signoff-uwd_tile
 	$(MAKE) -C $(ROOT) hutia_uwd-final
-	cd $(ROOT) && signoff run signoff/hutia_uwd.toml -j 8
+	$(call signoff_verdict,hutia_uwd)
 
 # Revision 0x02, the ECO on release 1.2's routed top (flow/hutia_uwd_eco1.mk)
 signoff-hutia_uwd_eco1: signoff-hutia_uwd
 	$(MAKE) -C $(ROOT) eco1-sources hutia_uwd_eco1-final
-	cd $(ROOT) && signoff run signoff/hutia_uwd_eco1.toml -j 8
+	$(call signoff_verdict,hutia_uwd_eco1)
 
 # Release 1.4: the spare clusters of both levels (flow/eco2.mk), the tile
 # first, whose eco2 views and GDS the top's configuration takes
 signoff-uwd_tile_eco2: signoff-uwd_tile
 	$(MAKE) -C $(ROOT) uwd_tile_eco2-final uwd_tile_eco2-abstract
-	cd $(ROOT) && signoff run signoff/uwd_tile_eco2.toml -j 8
+	$(call signoff_verdict,uwd_tile_eco2)
 
 signoff-hutia_uwd_eco2: signoff-uwd_tile_eco2 signoff-hutia_uwd_eco1
 	$(MAKE) -C $(ROOT) hutia_uwd_eco2-final
-	cd $(ROOT) && signoff run signoff/hutia_uwd_eco2.toml -j 8
+	$(call signoff_verdict,hutia_uwd_eco2)
 
 # Release 1.5: revision 0x03 in metal only on release 1.4's routed top
 # (flow/hutia_uwd_eco3.mk), over the tile with spares
 signoff-hutia_uwd_eco3: signoff-hutia_uwd_eco2
 	$(MAKE) -C $(ROOT) eco3-sources hutia_uwd_eco3-final
-	cd $(ROOT) && signoff run signoff/hutia_uwd_eco3.toml -j 8
+	$(call signoff_verdict,hutia_uwd_eco3)
+
+# Release 1.6: revision 0x07 in metal only on release 1.5's routed top
+# (flow/hutia_uwd_eco4.mk), and the tile with spares in revision 0x07's
+# bench
+signoff-hutia_uwd_eco4: signoff-hutia_uwd_eco3
+	$(MAKE) -C $(ROOT) eco4-sources hutia_uwd_eco4-final
+	$(call signoff_verdict,hutia_uwd_eco4)
+
+signoff-uwd_tile_eco4: signoff-uwd_tile_eco2
+	$(MAKE) -C $(ROOT) eco4-sources
+	$(call signoff_verdict,uwd_tile_eco4)
 
 own-checks:
 	$(MAKE) -C $(ROOT) uwd_tile-slice uwd_tile-utilization TILE_STAGE=6_final

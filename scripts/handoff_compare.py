@@ -10,8 +10,9 @@ against release 1.2 (hutia_uwd); release 1.4's rules hold the top with spare
 cells (hutia_uwd_eco2) against release 1.3 (architecture, Release 1.4);
 release 1.5's rules hold revision 0x03 (hutia_uwd_eco3), made in metal only
 on release 1.4's spare cells, against release 1.4 (architecture, Release
-1.5; design review R15-7). Each rule set also takes a base of its own
-configuration.
+1.5; design review R15-7); release 1.6's rules hold revision 0x07
+(hutia_uwd_eco4), made in metal only on release 1.5's top, against release
+1.5. Each rule set also takes a base of its own configuration.
 
 Checked by every rule set, each a failure where it differs:
   pins       the top's LEF pins: names and order, direction, use, shapes;
@@ -19,8 +20,8 @@ Checked by every rule set, each a failure where it differs:
   abstract   the top's LEF, line by line, outside the pins' antenna figures
   clock      the top flops' mean arrival in the flat clock latency report,
              within a window of the base's: release 1.3's rules 10 ps at
-             the slow corner, release 1.4's and 1.5's 5 ps at the slow and
-             the fast corner
+             the slow corner, release 1.4's, 1.5's and 1.6's 5 ps at the
+             slow and the fast corner
 
 Release 1.3's rules, besides:
   tile       every file under uwd_tile/, byte for byte; a GDS may differ
@@ -44,10 +45,18 @@ Release 1.5's rules, besides:
              column, which marks at least one cell; each cluster of the
              base's map in the new map, the same but for that column
 
+Release 1.6's rules, besides:
+  tile       every file under uwd_tile/, as under release 1.5's rules
+  arcs       read as under release 1.5's rules; the arcs that moved by more
+             than 1 ps are listed, each, and fail nothing; other pins, arcs
+             or table shapes still fail
+  spares     as under release 1.5's rules, against release 1.5's map
+
 Reported without a verdict, as what integration takes over anew:
   the top's files that differ, the pins' antenna figures, the clock latency
-  groups of each corner, and, under release 1.3's rules, the Liberty views'
-  timing arcs and pin capacitances.
+  groups of each corner, under release 1.3's rules the Liberty views'
+  timing arcs and pin capacitances, and under release 1.6's rules the arcs
+  that moved by more than 1 ps.
 
 A file that is missing or a line that is not understood is a failure.
 """
@@ -115,6 +124,28 @@ RULES = {
         "used_levels": (TOP,),
         "clusters_kept": True,
         # how many of the largest arc differences each view lists
+        "arc_list": 5,
+    },
+    # Release 1.6: revision 0x07 in metal only on release 1.5's top, over
+    # release 1.4's tile (flow/hutia_uwd_eco4.mk): as release 1.5's rules,
+    # the mean within 5 ps at both corners (flow/eco4.mk, the window of
+    # eco4-flat), with one change. Release 1.6 sets no bound on the Liberty
+    # arcs, since release 1.5's target of 1 ps stayed open (design review
+    # R15-7): the arcs that moved by more than 1 ps are listed for
+    # integration, and none fails.
+    "release 1.6": {
+        "configs": ("hutia_uwd_eco4",),
+        "bases": ("hutia_uwd_eco3", "hutia_uwd_eco4"),
+        "clock_corners": (SLOW_CORNER, FAST_CORNER),
+        "mean_window": 0.005,
+        "tile_strict": None,
+        # the threshold above which an arc is listed
+        "arc_bound": 0.001,
+        # whether an arc over arc_bound fails (True where the key is absent)
+        "arc_held": False,
+        "spares": True,
+        "used_levels": (TOP,),
+        "clusters_kept": True,
         "arc_list": 5,
     },
 }
@@ -612,12 +643,18 @@ def table_difference(old, new):
     return largest, moved
 
 
-def compare_arcs(report, base, new, bound, listed=0):
+def compare_arcs(report, base, new, bound, listed=0, held=True):
     """Both levels' Liberty views: the same pins and arcs, and every arc within BOUND of the base's.
 
     LISTED > 0 lists that many of the largest differences of each view.
+    With HELD False an arc beyond BOUND fails nothing: each such arc is
+    listed instead.
     """
-    report.say(f"Liberty arcs of both levels (LEVEL/LEVEL_CORNER.lib), each within {bound * 1000:.1f} ps")
+    if held:
+        report.say(f"Liberty arcs of both levels (LEVEL/LEVEL_CORNER.lib), each within {bound * 1000:.1f} ps")
+    else:
+        report.say(f"Liberty arcs of both levels (LEVEL/LEVEL_CORNER.lib), those that moved by more than "
+                   f"{bound * 1000:.1f} ps listed, without a bound")
     report.say("  Every table of every arc (delays, transitions, constraints) of the new view is read at the base")
     report.say("  view's breakpoints, linear between them, and held against the base's values.")
     for level in LEVELS:
@@ -678,16 +715,28 @@ def compare_arcs(report, base, new, bound, listed=0):
                                for pin in old_pins if pin in new_pins), default=(0.0, "-"))
             report.say(f"    pin capacitance: the largest change {capacitance[0] * 1000:.2f} fF"
                        f"{' at ' + capacitance[1] if capacitance[0] > 0 else ''}")
-            if over:
+            if over and held:
                 _, change, (pin, related, kind, edge), table = max(over)
                 report.fail(f"{name}: arcs moved by more than {bound * 1000:.1f} ps: {len(over)}, the largest "
                             f"{pin} {kind} from {related} ({edge}, {table}) by {change * 1000:+.2f} ps")
+            elif over:
+                _, change, (pin, related, kind, edge), table = max(over)
+                report.say(f"  {name}: arcs moved by more than {bound * 1000:.1f} ps: {len(over)}, listed without "
+                           f"a bound; the largest {pin} {kind} from {related} ({edge}, {table}) by "
+                           f"{change * 1000:+.2f} ps")
+                for _, change, (pin, related, kind, edge), table in sorted(over, key=lambda item: -item[0]):
+                    report.say(f"      {change * 1000:+7.2f} ps  {pin} {kind} from {related} ({edge}, {table})")
             if abs(largest[0]) > abs(worst[0]):
                 worst = (largest[0], f"{level}_{corner}.lib {largest[1][0][0]} {largest[1][0][2]} "
                                      f"from {largest[1][0][1]}, {largest[1][1]}")
-        report.sum(f"Liberty arcs, {level}", f"largest difference {worst[0] * 1000:+.2f} ps"
-                   f"{' (' + worst[1] + ')' if worst[1] else ''}, bound {bound * 1000:.1f} ps; "
-                   f"{arcs_total} arcs over 3 corners, {over_total} over the bound")
+        if held:
+            report.sum(f"Liberty arcs, {level}", f"largest difference {worst[0] * 1000:+.2f} ps"
+                       f"{' (' + worst[1] + ')' if worst[1] else ''}, bound {bound * 1000:.1f} ps; "
+                       f"{arcs_total} arcs over 3 corners, {over_total} over the bound")
+        else:
+            report.sum(f"Liberty arcs, {level}", f"largest difference {worst[0] * 1000:+.2f} ps"
+                       f"{' (' + worst[1] + ')' if worst[1] else ''}, no bound; {arcs_total} arcs over 3 "
+                       f"corners, {over_total} moved by more than {bound * 1000:.1f} ps (listed)")
     report.say()
 
 
@@ -1003,7 +1052,8 @@ def main():
     if rules["arc_bound"] is None:
         steps.append((lambda: compare_liberty(report, base, new), False))
     else:
-        steps.append((lambda: compare_arcs(report, base, new, rules["arc_bound"], rules.get("arc_list", 0)), False))
+        steps.append((lambda: compare_arcs(report, base, new, rules["arc_bound"], rules.get("arc_list", 0),
+                                           rules.get("arc_held", True)), False))
     if rules["spares"]:
         steps.append((lambda: compare_spares(report, base, new, rules.get("used_levels", ()),
                                              rules.get("clusters_kept", False)), False))

@@ -16,9 +16,10 @@ and its sign-off report build/signoff/NAME (NAME the configuration's name)
 unless --top-signoff names another run's folder. The configuration also
 chooses the tile: release 1.3's (build/uwd_tile, signoff/uwd_tile.toml) or,
 for the tops with spares, the tile with spares (build/uwd_tile_eco2,
-signoff/uwd_tile_eco2.toml), whose levels each ship a spare map. The top of
-revision 0x03 ships its spare map with the cells that it uses marked, as
-its used-spare list names them.
+signoff/uwd_tile_eco2.toml; signoff/uwd_tile_eco4.toml under revision
+0x07), whose levels each ship a spare map. The tops of revisions 0x03 and
+0x07 ship their spare map with the cells that they use marked, as their
+used-spare list names them.
 
 Every failure is printed and ends the run with exit 1; a file that is
 missing or a line that is not understood is a failure too.
@@ -53,6 +54,9 @@ TOP_CONFIGS = {
     # revision 0x03, in metal only (architecture, Release 1.5;
     # flow/hutia_uwd_eco3.mk).
     "hutia_uwd_eco3": ("hutia_uwd", "hutia_uwd_eco1", "hutia_uwd_eco2", "hutia_uwd_eco3"),
+    # Release 1.6 makes revision 0x07 on release 1.5's routed top, in metal
+    # only, with release 1.4's spare cells (flow/hutia_uwd_eco4.mk).
+    "hutia_uwd_eco4": ("hutia_uwd", "hutia_uwd_eco1", "hutia_uwd_eco2", "hutia_uwd_eco3", "hutia_uwd_eco4"),
 }
 
 # The release that each top configuration is, for the manifest's head
@@ -61,6 +65,7 @@ RELEASES = {
     "hutia_uwd_eco1": "release 1.3, revision 0x02",
     "hutia_uwd_eco2": "release 1.4, revision 0x02 with spare cells",
     "hutia_uwd_eco3": "release 1.5, revision 0x03 on release 1.4's spare cells, metal only",
+    "hutia_uwd_eco4": "release 1.6, revision 0x07 on release 1.5's top, metal only",
 }
 
 # The tile that each top configuration is built on: its sign-off
@@ -74,23 +79,30 @@ TILE_CONFIGS = {
     "hutia_uwd_eco2": ("uwd_tile_eco2", ("uwd_tile", "uwd_tile_eco2")),
     # Revision 0x03 changes the top alone; the tile stays release 1.4's.
     "hutia_uwd_eco3": ("uwd_tile_eco2", ("uwd_tile", "uwd_tile_eco2")),
+    # Revision 0x07 changes the top alone: the tile's layout stays release
+    # 1.4's, signed off for release 1.6 in revision 0x07's bench
+    # (signoff/uwd_tile_eco4.toml).
+    "hutia_uwd_eco4": ("uwd_tile_eco4", ("uwd_tile", "uwd_tile_eco2")),
 }
 
 # The configurations whose levels carry spare cells: the hand-off ships the
 # spare map of each level, which make eco2-spare-check-LEVEL writes
 # (tools/spares.mk) from the level's final DEF and netlist.
-SPARE_CONFIGS = ("hutia_uwd_eco2", "hutia_uwd_eco3")
+SPARE_CONFIGS = ("hutia_uwd_eco2", "hutia_uwd_eco3", "hutia_uwd_eco4")
 
 # The configurations whose top uses spare cells, each with its used-spare
-# list: the top's map is the one that make eco3-spare-check writes with
-# the list (flow/eco3.mk), whose last column marks the used cells.
+# list: the top's map is the one that make eco3-spare-check (flow/eco3.mk)
+# or make eco4-spare-check (flow/eco4.mk) writes with the list, whose last
+# column marks the used cells.
 USED_CONFIGS = {
     "hutia_uwd_eco3": "build/hutia_uwd_eco3/results/used_spares.tsv",
+    "hutia_uwd_eco4": "build/hutia_uwd_eco4/results/used_spares.tsv",
 }
 
 # The make target that writes each level's spare map, by configuration
 SPARE_TARGETS = {
     "hutia_uwd_eco3": {"hutia_uwd": "eco3-spare-check"},
+    "hutia_uwd_eco4": {"hutia_uwd": "eco4-spare-check"},
 }
 
 # The stage that each stamp guards (flow/uwd_tile.mk, flow/hutia_uwd.mk,
@@ -144,6 +156,14 @@ STAGES = {
         "terms.in": "build/hutia_uwd_eco3/terms/terms.v",
         "stage.in": "build/hutia_uwd_eco3/results/6_1_fill.odb",
         "final.in": "build/hutia_uwd_eco3/results/6_final.odb",
+    },
+    # flow/hutia_uwd_eco4.mk: the same stages as revision 0x03's, the
+    # metal-only stage on release 1.5's top
+    "hutia_uwd_eco4": {
+        "synth.in": "build/hutia_uwd_eco4/synth/hutia_uwd.v",
+        "terms.in": "build/hutia_uwd_eco4/terms/terms.v",
+        "stage.in": "build/hutia_uwd_eco4/results/6_1_fill.odb",
+        "final.in": "build/hutia_uwd_eco4/results/6_final.odb",
     },
 }
 
@@ -504,9 +524,9 @@ def read_spare_map(run, path, level, used=False):
 def check_used_marks(run, path, marks, check_lines):
     """The map's used column against the used-spare list, cell for cell.
 
-    make eco3-spare-check writes the map with the list; the check's report
-    then holds a used item, which must have passed on as many cells as the
-    list names.
+    make eco3-spare-check (make eco4-spare-check for revision 0x07) writes
+    the map with the list; the check's report then holds a used item, which
+    must have passed on as many cells as the list names.
     """
     listed = os.path.join(run.root, USED_CONFIGS[run.config])
     try:
@@ -541,10 +561,11 @@ def check_spare_maps(run, args, handoff):
     """Each level's spare map: its check passed on the level's final DEF, after that DEF and netlist were written.
 
     make eco2-spare-check-LEVEL (make eco3-spare-check for the top of
-    revision 0x03) writes the map and the check's report together from the
-    final DEF and netlist. A map older than either maps an earlier layout,
-    so it fails here; --tile-reports and --top-reports stand in for the
-    levels' reports folders.
+    revision 0x03, make eco4-spare-check for that of revision 0x07) writes
+    the map and the check's report together from the final DEF and
+    netlist. A map older than either maps an earlier layout, so it fails
+    here; --tile-reports and --top-reports stand in for the levels' reports
+    folders.
     """
     if run.config not in SPARE_CONFIGS:
         return
@@ -615,7 +636,8 @@ def check_spare_maps(run, args, handoff):
     run.say("  Checked: each map's report (spare_check.txt beside it) names the level's final DEF and ends in")
     run.say("  PASS, and both files are newer than that DEF and the final netlist.")
     if run.config in USED_CONFIGS:
-        run.say("  The top's map was written with the used-spare list (make eco3-spare-check): its last column,")
+        target = SPARE_TARGETS[run.config]["hutia_uwd"]
+        run.say(f"  The top's map was written with the used-spare list (make {target}): its last column,")
         run.say("  used, marks each used cell as role:use, and marks the cells of the list and no other; the")
         run.say("  check's used item passed on the list, and the map is newer than the list.")
     run.say()

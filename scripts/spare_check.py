@@ -53,7 +53,9 @@ in (architecture, Release 1.5; read by scripts/used_spares.py):
             use repeater or tree_* a buffer; each input is on one net that
             is no tie net and has a driver (a cell's output or a port), but
             for use constant, whose inputs may stay on tie nets of its own
-            cluster (one at least does); a bank flop's CLK on its bank's
+            cluster (one at least does), and use logic_tie, which keeps one
+            input or more there and takes one or more off its ties; a bank
+            flop's CLK on its bank's
             gated net only with the bank's gate in the list; at least one
             output drives a load (a cell's input or a port).
   ties      as above for every spare cell that the list does not name; in
@@ -88,7 +90,8 @@ unlisted (--bad-used: the list without its first cell), stranger
 (--bad-used: the list with a cell that the DEF lacks), unloaded (the first
 listed cell's outputs taken off their nets) and tied (the first listed cell
 of use logic, flop or repeater with its first input moved onto a tie net
-of its cluster).
+of its cluster). A list with a cell of use logic_tie adds tiedall: that
+cell with every input on the tie net that it keeps.
 """
 
 import argparse
@@ -743,7 +746,7 @@ def check_used(report, layout, spares, pin_nets, used):
                 continue
             net = nets[0]
             tie, gclk = TIE_NET.match(net), GCLK_NET.match(net)
-            if tie and entry.use == "constant" and tie.group(1) == cluster:
+            if tie and entry.use in ("constant", "logic_tie") and tie.group(1) == cluster:
                 kept += 1
                 continue
             if tie:
@@ -755,8 +758,11 @@ def check_used(report, layout, spares, pin_nets, used):
             if not any(is_output(layout, masters, inst, other) for inst, other in layout.nets.get(net, [])
                        if (inst, other) != (name, pin)):
                 problems.append(f"{name} {pin} on net {net}, which has no driver")
-        if entry.use == "constant" and not kept:
-            problems.append(f"{name} of use constant keeps no input on a tie net of {cluster}")
+        if entry.use in ("constant", "logic_tie") and not kept:
+            problems.append(f"{name} of use {entry.use} keeps no input on a tie net of {cluster}")
+        inputs = sum(1 for d in master.pins.values() if d == "INPUT")
+        if entry.use == "logic_tie" and kept == inputs:
+            problems.append(f"{name} of use logic_tie takes no input off its ties")
         loaded = []
         for pin in sorted(p for p, d in master.pins.items() if d == "OUTPUT"):
             for net in pin_nets.get(name, {}).get(pin, []):
@@ -770,7 +776,7 @@ def check_used(report, layout, spares, pin_nets, used):
     report.item("used", problems,
                 f"{len(used)} used cells in the list: "
                 + ", ".join(f"{uses[use]} {use}" for use in used_spares.USES if uses[use])
-                + "; inputs off their ties (constants' kept), outputs loaded")
+                + "; inputs off their ties (constants' and logic_tie cells' kept), outputs loaded")
 
 
 def check_clusters(report, spares, banks):
@@ -1093,7 +1099,7 @@ def drop_pin(def_text, v_text, nets_at, cell, pin, old):
 
 # Cases that damage the used list alone, and those that need one
 LIST_CASES = ("unlisted", "stranger")
-USED_CASES = LIST_CASES + ("unloaded", "tied")
+USED_CASES = LIST_CASES + ("unloaded", "tied", "tiedall")
 
 
 def write_broken(args):
@@ -1231,6 +1237,22 @@ def write_broken(args):
         name, pin, old, tie = found
         def_text, v_text = move_pin(def_text, v_text, nets_at, name, pin, old, tie)
         note = f"{name} {pin} moved from {old} onto {tie}"
+    elif case == "tiedall":
+        name = next((n for n, e in used.items() if e.use == "logic_tie" and n in layout.spares), None)
+        if name is None:
+            raise InputError("no used cell of use logic_tie")
+        pins = pin_nets.get(name, {})
+        inputs = sorted(pin for pin, d in masters[layout.spares[name].master].pins.items() if d == "INPUT")
+        kept = [pins[pin][0] for pin in inputs if len(pins.get(pin, [])) == 1 and TIE_NET.match(pins[pin][0])]
+        if not kept:
+            raise InputError(f"{name} keeps no input on a tie net")
+        moved = []
+        for pin in inputs:
+            old = pins[pin][0]
+            if old != kept[0]:
+                def_text, v_text = move_pin(def_text, v_text, nets_at, name, pin, old, kept[0])
+                moved.append(f"{pin} from {old}")
+        note = f"{name}: " + ", ".join(moved) + f" moved onto {kept[0]}"
     else:
         raise InputError(f"no bad case {case}")
     for path, text in ((args.bad_def, def_text), (args.bad_netlist, v_text)):

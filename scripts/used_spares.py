@@ -25,7 +25,9 @@ import collections
 import os
 import re
 
-USES = ("logic", "flop", "repeater", "constant", "tree_clock", "tree_reset", "tree_scan_en")
+# logic_tie: a logic cell that keeps one input or more on its cluster's
+# tie as a constant 0, as a NOR2 with a tied input is an inverter
+USES = ("logic", "logic_tie", "flop", "repeater", "constant", "tree_clock", "tree_reset", "tree_scan_en")
 NAME = re.compile(r"spare_([gb]\d+)_(\S+)$")
 
 Used = collections.namedtuple("Used", "cell master cluster role use note lineno")

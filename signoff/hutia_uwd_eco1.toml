@@ -65,7 +65,7 @@ reason = "held in pclk registers while a request is pending; the clk side takes 
 scheme = "qualified"
 from   = ["u_cfg.xfer_rdata"]
 to     = ["u_apb.apb_prdata"]
-reason = "held in clk registers until the request falls; the pclk side takes them on the synchronised acknowledge"
+reason = "held in clk registers from the access edge until the request falls or rst_n clears them (the cleared value is the fault that revision 0x07 mends, specification, section 23); the pclk side takes them on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"

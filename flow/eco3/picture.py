@@ -20,7 +20,7 @@ import sys
 import zlib
 
 COLOURS = {"macro": (110, 110, 110), "cell": (205, 205, 205), "spare": (240, 170, 170),
-           "logic": (20, 150, 40), "flop": (30, 60, 230), "repeater": (240, 140, 0),
+           "logic": (20, 150, 40), "logic_tie": (20, 150, 40), "flop": (30, 60, 230), "repeater": (240, 140, 0),
            "tree_clock": (200, 0, 200), "tree_reset": (200, 0, 200), "tree_scan_en": (200, 0, 200),
            "constant": (0, 190, 210), "added": (0, 0, 0), "cut": (230, 0, 0)}
 MIN_PIXELS = 4
