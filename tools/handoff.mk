@@ -13,10 +13,15 @@
 # those of its used-spare list.
 #
 # The top is the layout of one sign-off configuration, HANDOFF_CONFIG:
+#   hutia_uwd_eco4  revision 0x07, made in metal only on release 1.5's
+#                   routed top with release 1.4's spare cells (release 1.6;
+#                   flow/hutia_uwd_eco4.mk), over the tile with spares
+#                   (build/uwd_tile_eco2, signed off as uwd_tile-eco4),
+#                   the default
 #   hutia_uwd_eco3  revision 0x03, made in metal only on release 1.4's
 #                   routed top with its spare cells (release 1.5;
 #                   flow/hutia_uwd_eco3.mk), over the tile with spares
-#                   (build/uwd_tile_eco2), the default
+#                   (build/uwd_tile_eco2)
 #   hutia_uwd_eco2  revision 0x02 with spare cells at both levels (release
 #                   1.4; flow/eco2.mk), over the tile with spares
 #   hutia_uwd_eco1  revision 0x02, the ECO on release 1.2's routed top
@@ -35,9 +40,10 @@
 #   LEVEL/LEVEL_CORNER.spef     slow max RC, typ nominal, fast min RC
 #   LEVEL/LEVEL_mode_MODE.sdc   each sign-off mode's constraints, in one file
 #   uwd_tile/uwd_tile_slice.txt bit-slice registers against their sites
-#   LEVEL/LEVEL_spares.tsv      the level's spare map (hutia_uwd_eco2 and
-#                               hutia_uwd_eco3; the top's of hutia_uwd_eco3
-#                               marks the spare cells that it uses)
+#   LEVEL/LEVEL_spares.tsv      the level's spare map (hutia_uwd_eco2,
+#                               hutia_uwd_eco3 and hutia_uwd_eco4; the top's
+#                               of hutia_uwd_eco3 and hutia_uwd_eco4 marks
+#                               the spare cells that it uses)
 #   logs/                       the laypnr sessions and the views' constraints
 
 ifndef TOOLS_HANDOFF_MK
@@ -61,29 +67,34 @@ HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE)/views/,uwd_tile.lef $(fore
 # flat timing of the ECO keeps the settings of make hutia_uwd_eco1-flat: the
 # top flops' mean within 10 ps of release 1.2's, and the new flops inside
 # release 1.2's spread (flow/hutia_uwd_eco1.mk).
-HANDOFF_CONFIG      ?= hutia_uwd_eco3
+HANDOFF_CONFIG      ?= hutia_uwd_eco4
 HANDOFF_TOP          = $(ROOT)/build/$(HANDOFF_CONFIG)
 # The tile's build that each top was built on: the tile with spares under
-# the tops with spares (flow/eco2.mk; revision 0x03 keeps it), release
-# 1.3's tile under the others.
+# the tops with spares (flow/eco2.mk; revisions 0x03 and 0x07 keep it),
+# release 1.3's tile under the others.
 HANDOFF_TILE_BUILD_hutia_uwd      = uwd_tile
 HANDOFF_TILE_BUILD_hutia_uwd_eco1 = uwd_tile
 HANDOFF_TILE_BUILD_hutia_uwd_eco2 = uwd_tile_eco2
 HANDOFF_TILE_BUILD_hutia_uwd_eco3 = uwd_tile_eco2
+HANDOFF_TILE_BUILD_hutia_uwd_eco4 = uwd_tile_eco2
 HANDOFF_TILE         = $(ROOT)/build/$(HANDOFF_TILE_BUILD_$(HANDOFF_CONFIG))
 # The tile's bit-slice sites come from its floorplan, which the eco2 stage
 # does not change.
 HANDOFF_TILE_SITES   = $(ROOT)/build/uwd_tile/results/uwd_tile_sites.tsv
 # A whole sign-off run writes to build/signoff/NAME, NAME the configuration's
-# name: hutia_uwd-eco1 for signoff/hutia_uwd_eco1.toml.
+# name: hutia_uwd-eco1 for signoff/hutia_uwd_eco1.toml. Under revision 0x07
+# the tile's layout is release 1.4's, signed off in revision 0x07's bench
+# as uwd_tile-eco4 (signoff/uwd_tile_eco4.toml).
 HANDOFF_SIGNOFF_NAME_hutia_uwd      = hutia_uwd
 HANDOFF_SIGNOFF_NAME_hutia_uwd_eco1 = hutia_uwd-eco1
 HANDOFF_SIGNOFF_NAME_hutia_uwd_eco2 = hutia_uwd-eco2
 HANDOFF_SIGNOFF_NAME_hutia_uwd_eco3 = hutia_uwd-eco3
+HANDOFF_SIGNOFF_NAME_hutia_uwd_eco4 = hutia_uwd-eco4
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd      = uwd_tile
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco1 = uwd_tile
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco2 = uwd_tile-eco2
 HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco3 = uwd_tile-eco2
+HANDOFF_TILE_SIGNOFF_NAME_hutia_uwd_eco4 = uwd_tile-eco4
 HANDOFF_TOP_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_SIGNOFF_NAME_$(HANDOFF_CONFIG))
 HANDOFF_TILE_SIGNOFF ?= $(ROOT)/build/signoff/$(HANDOFF_TILE_SIGNOFF_NAME_$(HANDOFF_CONFIG))
 HANDOFF_FLAT        ?= $(HANDOFF_FLAT_$(HANDOFF_CONFIG))
@@ -91,6 +102,7 @@ HANDOFF_FLAT_hutia_uwd           = $(ROOT)/build/flat
 HANDOFF_FLAT_hutia_uwd_eco1      = $(ECO1_FLAT)
 HANDOFF_FLAT_hutia_uwd_eco2      = $(H2_FLAT)
 HANDOFF_FLAT_hutia_uwd_eco3      = $(H3_FLAT)
+HANDOFF_FLAT_hutia_uwd_eco4      = $(H4_FLAT)
 HANDOFF_FLAT_VARS_hutia_uwd      =
 HANDOFF_FLAT_VARS_hutia_uwd_eco1 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb CLOCK_MEAN_WINDOW=$(ECO1_MEAN_WINDOW) \
                                    CLOCK_WITHIN="--within $(ECO1_NEW_FLOPS) $(ECO1_NEW_LOW) $(ECO1_NEW_HIGH)"
@@ -104,15 +116,23 @@ HANDOFF_FLAT_VARS_hutia_uwd_eco2 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.o
 # release 1.4's (flow/eco3.mk).
 HANDOFF_FLAT_VARS_hutia_uwd_eco3 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb FLAT_TILE_ODB=$(HANDOFF_TILE)/results/6_final.odb \
                                    CLOCK_MEAN=$(H3_CLOCK_MEAN) CLOCK_MEAN_WINDOW=$(H3_MEAN_WINDOW)
+# The flat timing of revision 0x07 keeps the settings of make eco4-flat:
+# the eco4 top over the eco2 tile, and the top flops' mean within 5 ps of
+# release 1.5's (flow/eco4.mk).
+HANDOFF_FLAT_VARS_hutia_uwd_eco4 = FLAT_TOP_ODB=$(HANDOFF_TOP)/results/6_final.odb FLAT_TILE_ODB=$(HANDOFF_TILE)/results/6_final.odb \
+                                   CLOCK_MEAN=$(H4_CLOCK_MEAN) CLOCK_MEAN_WINDOW=$(H4_MEAN_WINDOW)
 # The spare map of each level, LEVEL:MAP, which make eco2-spare-check-LEVEL
 # writes (tools/spares.mk); only the levels with spares have one. Revision
-# 0x03's top takes the map of make eco3-spare-check (flow/eco3.mk), which
-# marks the spare cells that it uses; its tile's is release 1.4's.
+# 0x03's top takes the map of make eco3-spare-check (flow/eco3.mk), and
+# revision 0x07's that of make eco4-spare-check (flow/eco4.mk), which marks
+# the spare cells that it uses; their tile's is release 1.4's.
 HANDOFF_SPARE_MAPS_hutia_uwd_eco2 = uwd_tile:$(HANDOFF_TILE)/reports/spare_map.tsv hutia_uwd:$(HANDOFF_TOP)/reports/spare_map.tsv
 HANDOFF_SPARE_MAPS_hutia_uwd_eco3 = uwd_tile:$(HANDOFF_TILE)/reports/spare_map.tsv hutia_uwd:$(HANDOFF_TOP)/reports/spare_map.tsv
+HANDOFF_SPARE_MAPS_hutia_uwd_eco4 = uwd_tile:$(HANDOFF_TILE)/reports/spare_map.tsv hutia_uwd:$(HANDOFF_TOP)/reports/spare_map.tsv
 # The target that writes each level's map, LEVEL:TARGET, where it is not
 # make eco2-spare-check-LEVEL
 HANDOFF_SPARE_TARGETS_hutia_uwd_eco3 = hutia_uwd:eco3-spare-check
+HANDOFF_SPARE_TARGETS_hutia_uwd_eco4 = hutia_uwd:eco4-spare-check
 
 # Stamps name the checkout that wrote them; a checkout that shares the build
 # folder with it names that one here, and its own files are then judged.
@@ -205,7 +225,8 @@ handoff: handoff-check
 # its own base (a stage stamp that recorded another release 1.4 top), keeps
 # the tile cases, and adds two of the top's spare map: one whose used
 # column lost the mark of the first cluster that has one, and one written
-# without the used column.
+# without the used column. Revision 0x07 takes revision 0x03's cases, its
+# base a stage stamp that recorded another release 1.5 top.
 HANDOFF_BAD_CASES = "view|--tile-views $(HANDOFF_BAD)/views|uwd_tile_fast.lib, which differs" \
                     "copy|--handoff $(HANDOFF_BAD)/handoff|uwd_tile/uwd_tile_slow.lib differs" \
                     "stamp|--top-stamps $(HANDOFF_BAD)/stamps|final.in: .* changed since the stage ran" \
@@ -214,7 +235,7 @@ HANDOFF_BAD_CASES = "view|--tile-views $(HANDOFF_BAD)/views|uwd_tile_fast.lib, w
 HANDOFF_BAD_CASES_hutia_uwd_eco1 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|eco.in: build/hutia_uwd/results/6_final.odb changed since the stage ran"
 # The cases of the tile with spares, under each top that is built on it
 HANDOFF_BAD_TILE_CASES = "tile_base|--tile-stamps $(HANDOFF_BAD)/tile_stamps|spares.in: build/uwd_tile/results/6_final.odb changed since the stage ran" \
-                         "tile_config|--tile-signoff $(HANDOFF_BAD)/tile_signoff|report.json is the report of uwd_tile, not of uwd_tile-eco2" \
+                         "tile_config|--tile-signoff $(HANDOFF_BAD)/tile_signoff|report.json is the report of uwd_tile, not of $(HANDOFF_TILE_SIGNOFF_NAME_$(HANDOFF_CONFIG))" \
                          "map|--tile-reports $(HANDOFF_BAD)/tile_reports|spare_map.tsv is older than build/uwd_tile_eco2/results/6_final.def" \
                          "verdict|--tile-reports $(HANDOFF_BAD)/tile_verdict|spare_check.txt ends in 'spare check: FAIL'"
 HANDOFF_BAD_CASES_hutia_uwd_eco2 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|spares.in: build/hutia_uwd_eco1/results/6_final.odb changed since the stage ran" \
@@ -223,15 +244,22 @@ HANDOFF_BAD_CASES_hutia_uwd_eco3 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base
                                    $(HANDOFF_BAD_TILE_CASES) \
                                    "unmarked|--top-reports $(HANDOFF_BAD)/top_unmarked|spare_map.tsv leaves unmarked [0-9]+ cells of the used list" \
                                    "unused|--top-reports $(HANDOFF_BAD)/top_unused|spare_map.tsv: no header line cluster kind near x_um y_um cells area_um2 masters used"
+HANDOFF_BAD_CASES_hutia_uwd_eco4 = "base|--top-stamps $(HANDOFF_BAD)/stamps_base|stage.in: build/hutia_uwd_eco3/results/6_final.odb changed since the stage ran" \
+                                   $(HANDOFF_BAD_TILE_CASES) \
+                                   "unmarked|--top-reports $(HANDOFF_BAD)/top_unmarked|spare_map.tsv leaves unmarked [0-9]+ cells of the used list" \
+                                   "unused|--top-reports $(HANDOFF_BAD)/top_unused|spare_map.tsv: no header line cluster kind near x_um y_um cells area_um2 masters used"
 # STAMP:PATH, the base's line in the top's stamp (and in the tile's), where
 # the configuration is built on a base
 HANDOFF_BAD_BASE_hutia_uwd_eco1 = eco.in:/build/hutia_uwd/results/6_final.odb
 HANDOFF_BAD_BASE_hutia_uwd_eco2 = spares.in:/build/hutia_uwd_eco1/results/6_final.odb
 HANDOFF_BAD_BASE_hutia_uwd_eco3 = stage.in:/build/hutia_uwd_eco2/results/6_final.odb
+HANDOFF_BAD_BASE_hutia_uwd_eco4 = stage.in:/build/hutia_uwd_eco3/results/6_final.odb
 HANDOFF_BAD_TILE_BASE_hutia_uwd_eco2 = spares.in:/build/uwd_tile/results/6_final.odb
 HANDOFF_BAD_TILE_BASE_hutia_uwd_eco3 = spares.in:/build/uwd_tile/results/6_final.odb
+HANDOFF_BAD_TILE_BASE_hutia_uwd_eco4 = spares.in:/build/uwd_tile/results/6_final.odb
 # Whether the top's spare map marks used cells
 HANDOFF_BAD_USED_hutia_uwd_eco3 = 1
+HANDOFF_BAD_USED_hutia_uwd_eco4 = 1
 
 # $(call handoff_bad_base,FOLDER OF ORIGINALS,FOLDER OF COPIES,STAMP:PATH): the
 # base's checksum in the copy of the stamp zeroed, as if the stage had run on
@@ -288,9 +316,11 @@ endif
 
 # ------------------------------------------------------------- comparison
 # What this hand-off changes for integration against a base hand-off: by
-# default release 1.4's for revision 0x03 (make handoff
-# HANDOFF_CONFIG=hutia_uwd_eco2 HANDOFF=build/handoff_1_4 makes it from the
-# same build), release 1.3's for the top with spares
+# default release 1.5's for revision 0x07 (make handoff
+# HANDOFF_CONFIG=hutia_uwd_eco3 HANDOFF=build/handoff_1_5 makes it from the
+# same build), release 1.4's for revision 0x03
+# (HANDOFF_CONFIG=hutia_uwd_eco2 HANDOFF=build/handoff_1_4), release 1.3's
+# for the top with spares
 # (HANDOFF_CONFIG=hutia_uwd_eco1 HANDOFF=build/handoff_1_3), release 1.2's
 # for revision 0x02 (HANDOFF_CONFIG=hutia_uwd HANDOFF=build/handoff_1_2).
 # HANDOFF_BASE=FOLDER names another base. The rules follow the
@@ -307,9 +337,15 @@ endif
 #                        mean at both corners (5 ps) stay; the top's spare
 #                        map marks its used cells, and its clusters are
 #                        release 1.4's
+#   against release 1.5  the top's pins and abstract, every tile file and
+#                        the top flops' mean at both corners (5 ps) stay;
+#                        the top's spare map marks its used cells, and its
+#                        clusters are release 1.5's; the Liberty arcs that
+#                        moved by more than 1 ps are listed, without a bound
 HANDOFF_BASE_hutia_uwd_eco1 = $(ROOT)/build/handoff_1_2
 HANDOFF_BASE_hutia_uwd_eco2 = $(ROOT)/build/handoff_1_3
 HANDOFF_BASE_hutia_uwd_eco3 = $(ROOT)/build/handoff_1_4
+HANDOFF_BASE_hutia_uwd_eco4 = $(ROOT)/build/handoff_1_5
 HANDOFF_BASE    ?= $(or $(HANDOFF_BASE_$(HANDOFF_CONFIG)),$(ROOT)/build/handoff_1_2)
 HANDOFF_COMPARE  = python3 $(ROOT)/scripts/handoff_compare.py
 
@@ -329,7 +365,10 @@ handoff-compare:
 # bound to 1 ps, the top flops' fast mean 20 ps later, and a top spare map
 # without its clusters. Revision 0x03 takes the same cases with the moved
 # arc in the top's slow view, and adds a top spare map without its used
-# column and one whose first cluster moved by 1 um.
+# column and one whose first cluster moved by 1 um. Revision 0x07 takes
+# revision 0x03's cases but the moved arc, which its rules list without a
+# bound: that arc, in the top's slow view, must pass the comparison and be
+# listed in its report (HANDOFF_COMPARE_LISTED).
 HANDOFF_COMPARE_BAD = $(HANDOFF).compare_bad
 HANDOFF_COMPARE_BAD_TILE = $(if $(filter hutia_uwd_eco2,$(HANDOFF_CONFIG)),uwd_tile/uwd_tile.lef,uwd_tile/uwd_tile_fast.lib)
 HANDOFF_COMPARE_BAD_CASES = "pin|hutia_uwd/hutia_uwd.lef|pin [^ ]+: shapes .* became" \
@@ -345,6 +384,20 @@ HANDOFF_COMPARE_BAD_CASES_hutia_uwd_eco3 = "arc|hutia_uwd/hutia_uwd_slow.lib|hut
                                            "spares|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no cluster" \
                                            "used|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no used column" \
                                            "cluster|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: 1 clusters of the base's map missing or changed"
+HANDOFF_COMPARE_BAD_CASES_hutia_uwd_eco4 = "clock_fast|clock_latency.txt|top flops. mean at fast_1p32V_m40C: .* outside" \
+                                           "spares|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no cluster" \
+                                           "used|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: no used column" \
+                                           "cluster|hutia_uwd/hutia_uwd_spares.tsv|hutia_uwd/hutia_uwd_spares.tsv: 1 clusters of the base's map missing or changed"
+# FILE|LINE: the view whose first cell_rise value moves by 2 ps, and the
+# line that the comparison's report must hold, where the rules list the
+# moved arcs without a bound
+HANDOFF_COMPARE_LISTED_hutia_uwd_eco4 = "hutia_uwd/hutia_uwd_slow.lib|hutia_uwd/hutia_uwd_slow.lib: arcs moved by more than 1.0 ps: 1, listed without a bound; .* by \+2.00 ps"
+HANDOFF_COMPARE_LISTED = $(HANDOFF_COMPARE_LISTED_$(HANDOFF_CONFIG))
+# The first value of the first cell_rise table, 2 ps later
+HANDOFF_COMPARE_ARC_AWK = awk '/cell_rise\(/ && !done { rise = 1 } \
+  rise && !done && match($$0, /values\("[0-9.]+/) { \
+    value = substr($$0, RSTART + 8, RLENGTH - 8); \
+    $$0 = substr($$0, 1, RSTART + 7) sprintf("%.5f", value + 0.002) substr($$0, RSTART + RLENGTH); done = 1 } 1'
 
 handoff-compare-bad:
 	rm -rf $(HANDOFF_COMPARE_BAD)
@@ -365,11 +418,7 @@ handoff-compare-bad:
 	    used) grep -v '^# used:' $(HANDOFF)/$$file | cut -f1-8 ;; \
 	    cluster) awk -F'\t' -v OFS='\t' '!/^#/ && $$1 != "cluster" && !done { $$4 = sprintf("%.2f", $$4 + 1.0); done = 1 } 1' \
 	             $(HANDOFF)/$$file ;; \
-	    arc) awk '/cell_rise\(/ && !done { rise = 1 } \
-	              rise && !done && match($$0, /values\("[0-9.]+/) { \
-	                value = substr($$0, RSTART + 8, RLENGTH - 8); \
-	                $$0 = substr($$0, 1, RSTART + 7) sprintf("%.5f", value + 0.002) substr($$0, RSTART + RLENGTH); done = 1 } 1' \
-	           $(HANDOFF)/$$file ;; \
+	    arc) $(HANDOFF_COMPARE_ARC_AWK) $(HANDOFF)/$$file ;; \
 	  esac > $(HANDOFF_COMPARE_BAD)/$$name/$$file; \
 	  if cmp -s $(HANDOFF)/$$file $(HANDOFF_COMPARE_BAD)/$$name/$$file; then echo "handoff-compare-bad: the $$name case changed nothing"; exit 1; fi; \
 	  if $(HANDOFF_COMPARE) --base $(HANDOFF) --new $(HANDOFF_COMPARE_BAD)/$$name --out $(HANDOFF_COMPARE_BAD)/$$name.txt \
@@ -379,5 +428,16 @@ handoff-compare-bad:
 	  then echo "handoff compare failed the bad $$name, but not for its own reason: see $(HANDOFF_COMPARE_BAD)/$$name.log"; exit 1; fi; \
 	  echo "handoff compare failed the bad $$name, as it must"; \
 	done
+ifneq ($(HANDOFF_COMPARE_LISTED),)
+	@spec=$(HANDOFF_COMPARE_LISTED); file=$${spec%%|*}; line=$${spec#*|}; listed=$(HANDOFF_COMPARE_BAD)/listed; \
+	mkdir -p $$listed && cp -rs $(abspath $(HANDOFF))/. $$listed/ && rm $$listed/$$file || exit 1; \
+	$(HANDOFF_COMPARE_ARC_AWK) $(HANDOFF)/$$file > $$listed/$$file; \
+	if cmp -s $(HANDOFF)/$$file $$listed/$$file; then echo "handoff-compare-bad: the listed case changed nothing"; exit 1; fi; \
+	if ! $(HANDOFF_COMPARE) --base $(HANDOFF) --new $$listed --out $$listed.txt > /dev/null 2> $$listed.log; \
+	then echo "handoff compare failed on an arc moved by 2 ps, which its rules list without a bound: see $$listed.log"; exit 1; fi; \
+	if ! grep -E "^  $$line" $$listed.txt | head -1 | grep .; \
+	then echo "handoff compare passed the arc moved by 2 ps, but its report does not list it: see $$listed.txt"; exit 1; fi; \
+	echo "handoff compare listed the arc moved by 2 ps and passed, as it must"
+endif
 
 endif
