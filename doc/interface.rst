@@ -27,11 +27,13 @@ Widths that depend on the window length W (``UWD_WIN``, 24) are written with
 W. The ID register gives W.
 
 This document gives revision 0x01, that of release 1.2, revision 0x02,
-that of release 1.3, and revision 0x03. The ID register gives the revision.
-Revision 0x02 adds the energy floor ``PROFp_FLOOR`` (section 6;
-Specification, section 19). Revision 0x03 adds ``STATUS.floor_reject`` to
-revision 0x02 (section 6; Specification, section 21). Where the revisions
-differ, the text names the revision; everything else holds for all three.
+that of release 1.3, revision 0x03, and revision 0x07, that of release 1.6.
+The ID register gives the revision. Revision 0x02 adds the energy floor
+``PROFp_FLOOR`` (section 6; Specification, section 19). Revision 0x03 adds
+``STATUS.floor_reject`` to revision 0x02 (section 6; Specification, section
+21). Revision 0x07 keeps the read data of an access through ``rst_n``
+(section 5; Specification, section 23). Where the revisions differ, the
+text names the revision; everything else holds for all four.
 
 2 Ports
 =======
@@ -186,7 +188,9 @@ the view is asserted ends in one of two ways:
 
 - If its ``apb_pready`` rises at or before the edge at which the view is
   asserted, it ends with ``apb_pslverr`` = 0. A read returns the value read at
-  its access edge E (section 8).
+  its access edge E (section 8). At revisions 0x01 to 0x03 the clk domain's
+  reset clears that value, and such a read can return 0 or part of it
+  (Specification, section 23).
 - Otherwise the request is withdrawn, ``apb_pready`` rises at the pclk edge
   after the view is asserted, and the access ends with ``apb_pslverr`` = 1. A
   read returns 0. A write may or may not have been performed before the clk
@@ -210,15 +214,15 @@ register of this map.
 Addr  Name              Type Fields
 ===== ================= ==== ===============================================
 0x000 ID                RO   [31:16] 0x5557, [15:8] revision (0x01,
-                             0x02 or 0x03), [7:0] W
+                             0x02, 0x03 or 0x07), [7:0] W
 0x004 CONTROL           RW   [0] enable, [1] hold: the scheduler starts no
                              block
 0x008 CARRIER_EN        RW   [15:0] carrier enable
 0x00C PROFILE_SEL       RW   [2c+1:2c] profile number of carrier c
 0x010 STATUS            W1C  [0] sample_drop, [1] overrun,
                              [2] queue_overflow, [3] report_drop,
-                             [4] block_skip, [5] floor_reject (revision
-                             0x03 only)
+                             [4] block_skip, [5] floor_reject (revisions
+                             0x03 and 0x07)
 0x014 PRESET_VALUE      RW   [23:0] symbol count to preset
 0x018 PRESET_CMD        WO   [15:0] carriers whose symbol count is preset
 0x020 SAMPLES_DROPPED   RO   32-bit count
@@ -246,7 +250,7 @@ Profile p, from 0 to 3, has the same registers at 0x100 + 0x20 p to
 other address is undefined:
 
 - revision 0x01: 0x01C, 0x040 to 0x0FC, 0x11C + 0x20 p, and 0x180 to 0xFFC;
-- revisions 0x02 and 0x03: 0x01C, 0x040 to 0x0FC, and 0x180 to 0xFFC.
+- revisions 0x02, 0x03 and 0x07: 0x01C, 0x040 to 0x0FC, and 0x180 to 0xFFC.
 
 The profile holds 2W symbol bits and W mask bits. Bits of ``prof_sym`` from
 2W up and of the mask from W up are not stored: they read as 0, and writes to
@@ -256,8 +260,8 @@ them have no effect. At W = 24, ``PROFp_SYM1`` holds symbols 16 to 23 in bits
 
 Fields:
 
-- ``ID``: 0x5557 reads as "UW", [15:8] is the revision, 0x01, 0x02 or
-  0x03, and [7:0] is W.
+- ``ID``: 0x5557 reads as "UW", [15:8] is the revision, 0x01, 0x02, 0x03 or
+  0x07, and [7:0] is W.
 - ``CONTROL.enable``: 0 disables every carrier, whatever ``CARRIER_EN``
   holds.
 - ``CONTROL.hold``: while 1, no block starts. Blocks in progress complete,
@@ -275,10 +279,10 @@ Fields:
   report dropped at a full FIFO and by an open run cleared by a disable. When
   an event and a write of 1 to its bit fall in the same cycle, the event wins
   and the bit stays 1.
-- ``STATUS.floor_reject``, revision 0x03: set by each position whose best
-  phase has E > 0 and meets the threshold comparison but has E below the
-  block's floor, a position that revision 0x01 detects and revision 0x02
-  does not (Specification, section 21.1). It has no counter. At revisions
+- ``STATUS.floor_reject``, revisions 0x03 and 0x07: set by each position
+  whose best phase has E > 0 and meets the threshold comparison but has E
+  below the block's floor, a position that revision 0x01 detects and
+  revision 0x02 does not (Specification, section 21.1). It has no counter. At revisions
   0x01 and 0x02, bit 5 reads 0. With every floor at 0 it never sets.
 - ``PRESET_CMD``: for each bit c that is written as 1, carrier c's symbol
   count is loaded with ``PRESET_VALUE`` and its phase count with 0, so that

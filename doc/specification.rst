@@ -90,10 +90,11 @@ The data flow of the top is:
 
 This document gives revision 0x01 of the function, that of release 1.2,
 revision 0x02, that of release 1.3, which adds an energy floor to the
-detection rule, and revision 0x03, which adds the status bit
-``STATUS.floor_reject`` to revision 0x02. ``ID[15:8]`` gives the revision.
-Section 19 gives what revision 0x02 changes, and section 21 what revision
-0x03 changes; every other section holds for all three.
+detection rule, revision 0x03, which adds the status bit
+``STATUS.floor_reject`` to revision 0x02, and revision 0x07, that of release
+1.6, which keeps the read data held for the pclk side through ``rst_n``.
+``ID[15:8]`` gives the revision. Sections 19, 21 and 23 give what revisions
+0x02, 0x03 and 0x07 change; every other section holds for all four.
 
 2 Ports
 =======
@@ -787,7 +788,9 @@ read only with ``stage0_valid``, and the first sample that the top gives a
 tile after a reset comes with ``in_first``, which loads 0. This holds for
 every reset that the synchroniser passes, so at the minimum length of
 section 11 (*Hutia-UWD formal checks*, section 8). Data flops (delay-line taps, the bank and
-read word registers, the FIFO's storage) may have no reset, because a reset
+read word registers, the FIFO's storage, and from revision 0x07 the read
+data held for the pclk side, which the acknowledge qualifies, section 23)
+may have no reset, because a reset
 valid qualifies them. A reset therefore needs no clock edge to clear its own
 domain. It needs clock edges only for the crossing between the domains.
 
@@ -1963,3 +1966,87 @@ report is ``build/hutia_uwd_eco3/results/eco3_report.txt`` (excerpt
 (``make eco3-spare-check``) holds the used spares as the stage lists them
 (``used_spares.tsv``) and every other spare on its ties, and its spare map
 marks the used cells.
+
+23 Revision 0x07: read data kept through rst_n
+==============================================
+
+At revisions 0x01 to 0x03 the clk domain's reset clears ``xfer_rdata``, the
+32 flops of ``uwd_cfg`` that hold a read's data for the pclk side. The
+acknowledge synchroniser of ``uwd_apb`` is reset by the pclk reset alone, so
+an acknowledge that it has taken survives ``rst_n``, and the APB logic acts
+on the view of the clk reset one pclk edge after the view is asserted
+(*Hutia-UWD interface*, section 5). When ``rst_n`` falls after the first
+pclk edge after the access edge E and before the third, the read ends with
+``apb_pslverr`` = 0 and returns 0, or part of the value and part zeros where
+the fall meets the setup window of that edge. This window is about 40 ns of
+every read.
+
+Revision 0x07 gives ``xfer_rdata`` no reset. The register loads only at an
+access edge, and a new access needs a new request, which the pclk side
+raises only after it has taken the acknowledge of the last one, so the
+value read at E stays until the pclk side has taken it. Section 11.1 allows
+such a data register without reset: the acknowledge qualifies it. The other
+values that the pclk side takes from the clk domain are the acknowledge and
+the clk domain's reset state, each through its own synchroniser, and
+neither holds data that ``rst_n`` could clear after it is taken.
+
+The revision changes these points of revision 0x03:
+
+- ``xfer_rdata`` has no reset.
+- ``ID[15:8]`` reads 0x07.
+
+Nothing else changes. The undefined addresses are those of revision 0x02.
+The values 0x04 to 0x06 are not used: the revision is made in metal only
+(section 23.2), where bit 10 of the ID can be set and bits 8 and 9 cannot
+be cleared.
+
+23.1 Patches and verification
+-----------------------------
+
+Revision 0x07 is held in patches against revision 0x03's patched copy
+(``eco/eco4/``, applied by ``make eco4-sources``): the RTL of ``uwd_cfg``,
+the model's revision, the case generator's ``--revision 7``, and the
+revision in the locked bench and in the floor bench. The locked bench's
+``rst_n`` sweep fails a read that ends without an error and returns anything
+but the register's value, except 0 for a read that ended after ``rst_n``
+rose. Its reset run is the test of the change: it fails on revisions 0x01 to
+0x03 and passes on revision 0x07 (*Release 1.6 of Hutia-UWD*).
+
+23.2 Metal only (release 1.6)
+-----------------------------
+
+Release 1.6 makes revision 0x07 on release 1.5's routed top in the metal and
+via layers alone. The stage ``eco4`` (``flow/eco4/eco4.tcl``, planner
+``flow/eco4/plan.py``, settings ``flow/eco4/hutia_uwd.json``) is the stage
+``eco3`` (section 22.3) on release 1.5's top; it writes
+``build/hutia_uwd_eco4/``, and the sign-off configuration is
+``signoff/hutia_uwd_eco4.toml`` (``hutia_uwd-eco4``). No cell is added,
+removed, moved or resized, and Via3 and every layer above it stay as they
+are.
+
+- Reset: each ``RESET_B`` of the 32 ``xfer_rdata`` flops leaves its reset
+  leaf for a constant 1 from a spare inverter whose input stays tied low, 8
+  pins to an inverter, the pins of one inverter those that lie together.
+  The 6 reset leaves lose those sinks.
+- ``ID`` bit 10: the term of ``eco/eco4/uwd_eco4_terms.sv`` sits at the
+  input of bit 10's read data flop and takes revision 0x02's decode 'not
+  ID' (``eco1_c0339_``), a NOR2 with one input on its tie as the inverter
+  and a NAND2, in the cluster ``g15`` beside the read multiplexer; a spare
+  ``buf_8`` of that cluster drives the 150 um to the flop.
+- ``ID`` bits 8 and 9 stay 1. Bit 9's only place for a change is the NAND4
+  that ends its read multiplexer, whose input D takes 'not ID', and the
+  wires among the multiplexer's cells leave room for one new wire there,
+  which 'not ID' to bit 10's term takes (runs eco4-stage-11 to -13). A term
+  at bit 9's flop input lengthens the crossing path from ``xfer_address``,
+  which then missed its 7.5 ns bound by 0.106 ns (run eco4-signoff-2).
+- The wire of bit 10 to its flop runs on Metal4. Where the flop's input
+  leaves that net, the shapes on Via3 and above stay, joined to the net, as
+  a stub with the Metal3 around their vias; the stage's wiring and rule
+  checks expect the stub's dead ends on that net alone.
+- 'not ID' is routed anew between its NAND3 and the cluster: a branch from
+  its 35 um of wire among the multiplexer's cells found no join point clear
+  of other wires.
+
+Figures of the release are in *Release 1.6 of Hutia-UWD*; the stage's
+report is ``build/hutia_uwd_eco4/results/eco4_report.txt`` (excerpt
+``runs/excerpts/eco4_report.txt``).

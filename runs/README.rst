@@ -181,6 +181,34 @@ release-1.5             hutia_uwd eco2 release     +0.236    0       +0.073   0 
 release-1.5             hutia_uwd eco3 release     +0.236    0       +0.073   0        0      977,323      `release-1.5`_
 handoff-1.5             hutia_uwd hand-off (FAIL)  n/a       n/a     n/a      n/a      n/a    n/a          `release-1.5`_
 eco3-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/a      0      n/a          `release-1.5`_
+r16-bench-before        hutia_uwd bench (OPEN)     n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
+clean-r16-tile-1        uwd_tile  sign-off (FAIL)  +1.394    0       +0.057   0        0      267,370      `release-1.6`_
+eco4-stage-1            hutia_uwd metal only       n/a       n/a     n/a      n/a      12     n/a          `release-1.6`_
+                                  (FAIL)
+eco4-stage-6            hutia_uwd metal only       n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
+                                  (FAIL)
+eco4-stage-10           hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.6`_
+tile-eco4-signoff-1     uwd_tile  eco4 sign-off    +1.394    0       +0.057   0        0      272,777      `release-1.6`_
+                                  (PASS)
+eco4-signoff-1          hutia_uwd eco4 sign-off    +0.001    0       +0.073   0        0      977,323      `release-1.6`_
+                                  (FAIL)
+eco4-stage-13           hutia_uwd metal only       n/a       n/a     n/a      n/a      5      n/a          `release-1.6`_
+                                  (FAIL)
+eco4-stage-21           hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.6`_
+eco4-signoff-2          hutia_uwd eco4 sign-off    -0.106    -0.106  n/a      0        n/a    n/a          `release-1.6`_
+                                  (FAIL)
+eco4-stage-23           hutia_uwd metal only       n/a       n/a     n/a      n/a      0      n/a          `release-1.6`_
+eco4-signoff-3          hutia_uwd eco4 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.6`_
+                                  (FAIL)
+tile-eco4-signoff-2     uwd_tile  eco4 sign-off    +1.394    0       +0.057   0        0      272,777      `release-1.6`_
+                                  (PASS)
+eco4-own-2              hutia_uwd own checks       +0.250    0       +0.074   n/a      n/a    n/a          `release-1.6`_
+eco4-signoff-4          hutia_uwd eco4 sign-off    +0.236    0       +0.073   0        0      977,323      `release-1.6`_
+                                  (PASS)
+r16-eco1-1              hutia_uwd ECO sign-off     n/a       n/a     n/a      0        n/a    n/a          `release-1.6`_
+                                  (FAIL)
+handoff-1.6             hutia_uwd hand-off         n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
+ci-r16-1                both      CI (PASS)        n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst
@@ -198,3 +226,4 @@ eco3-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/
 .. _release-1.3: release_1_3.rst
 .. _release-1.4: release_1_4.rst
 .. _release-1.5: release_1_5.rst
+.. _release-1.6: release_1_6.rst

@@ -59,6 +59,21 @@ hutia_uwd-eco3,setup_slack_ns,0.235794
 hutia_uwd-eco3,synth_cells,28796
 hutia_uwd-eco3,timed_endpoints,57434
 hutia_uwd-eco3,wire_length_um,3.57639e+06
+hutia_uwd-eco4,bench_cycles,35643
+hutia_uwd-eco4,bench_sustained_pct,100
+hutia_uwd-eco4,cell_area_um2,977323
+hutia_uwd-eco4,core_area_um2,7.03324e+06
+hutia_uwd-eco4,die_area_um2,7.15101e+06
+hutia_uwd-eco4,excepted_endpoints,18882
+hutia_uwd-eco4,exceptions,19
+hutia_uwd-eco4,hold_slack_ns,0.073072
+hutia_uwd-eco4,max_delays_ns,7.5
+hutia_uwd-eco4,period_ns,7.5
+hutia_uwd-eco4,power_mw,58.4986
+hutia_uwd-eco4,setup_slack_ns,0.235827
+hutia_uwd-eco4,synth_cells,28819
+hutia_uwd-eco4,timed_endpoints,57371
+hutia_uwd-eco4,wire_length_um,3.57719e+06
 uwd_tile,bench_cycles,35643
 uwd_tile,bench_sustained_pct,100
 uwd_tile,cell_area_um2,267370
@@ -87,3 +102,17 @@ uwd_tile-eco2,setup_slack_ns,1.39346
 uwd_tile-eco2,synth_cells,14724
 uwd_tile-eco2,timed_endpoints,7790
 uwd_tile-eco2,wire_length_um,727732
+uwd_tile-eco4,bench_cycles,35643
+uwd_tile-eco4,bench_sustained_pct,100
+uwd_tile-eco4,cell_area_um2,272777
+uwd_tile-eco4,core_area_um2,531490
+uwd_tile-eco4,die_area_um2,540374
+uwd_tile-eco4,excepted_endpoints,0
+uwd_tile-eco4,exceptions,4
+uwd_tile-eco4,hold_slack_ns,0.056948
+uwd_tile-eco4,period_ns,7.5
+uwd_tile-eco4,power_mw,9.71899
+uwd_tile-eco4,setup_slack_ns,1.39346
+uwd_tile-eco4,synth_cells,14724
+uwd_tile-eco4,timed_endpoints,7790
+uwd_tile-eco4,wire_length_um,727732
