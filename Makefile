@@ -153,7 +153,7 @@ signoff-hutia_uwd_eco3: signoff-hutia_uwd_eco2
 # Release 1.6: revision 0x07 in metal only on release 1.5's routed top
 # (flow/hutia_uwd_eco4.mk), and the tile with spares in revision 0x07's
 # bench
-signoff-hutia_uwd_eco4: signoff-hutia_uwd_eco3
+signoff-hutia_uwd_eco4: signoff-hutia_uwd_eco3 signoff-uwd_tile_eco4
 	$(MAKE) -C $(ROOT) eco4-sources hutia_uwd_eco4-final
 	$(call signoff_verdict,hutia_uwd_eco4)
 
