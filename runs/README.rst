@@ -209,6 +209,9 @@ r16-eco1-1              hutia_uwd ECO sign-off     n/a       n/a     n/a      0 
                                   (FAIL)
 handoff-1.6             hutia_uwd hand-off         n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
 ci-r16-1                both      CI (PASS)        n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
+eco4-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/a      0      n/a          `release-1.6`_
+clean-signoff-11        both      sign-off (7 of 8 n/a       n/a     n/a      0        n/a    n/a          `release-1.6`_
+                                  reached, FAIL)
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst

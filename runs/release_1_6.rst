@@ -231,6 +231,9 @@ the sign-off's checks):
   constant, 2 tree_reset, 1 tree_scan_en), 2,655 spare pins on 392 tie nets
   of at most 8 loads; 16 bad inputs fail.
 - Cells: 42,405 placed cells without fill against 42,500, unchanged.
+- The kit's extra DRC rules on the eco4 GDS (run eco4-extra-drc-1, ``make
+  hutia_uwd_eco4-extra-drc``, 5,886 s beside other runs): 862 rules, 0
+  markers (``runs/excerpts/hutia_uwd_eco4_extra_drc.txt``).
 - Sign-off: run tile-eco4-signoff-2 (``uwd_tile-eco4``, the tile with spares
   in revision 0x07's bench, 6.5 minutes): ``SIGNOFF PASS uwd_tile-eco4: 29
   passed``; run eco4-signoff-4 (21 minutes): ``SIGNOFF PASS hutia_uwd-eco4:
@@ -272,3 +275,31 @@ handoff-check-bad`` failed each of its 11 bad inputs for its own reason.
 The comparison with release 1.5's set (``make handoff-compare``) needs that
 set, which is made from release 1.5's sign-off runs; see section 1 of the
 clean run below.
+
+9 Clean run
+===========
+
+Run clean-signoff-11: ``make -k signoff`` in a fresh clone of commit c475143
+beside the specification's lock, with an empty build folder, started at
+13:45 and still running when the release was landed at 15:50. By then it
+had built every level and stage from the RTL and given these verdicts:
+
+=================== ===================================================================
+Configuration       Verdict
+=================== ===================================================================
+``uwd_tile``        FAIL: coverage; open: bench, mutants, gatesim
+``hutia_uwd``       FAIL: coverage, levels; open: bench, mutants, gatesim
+``hutia_uwd-eco1``  FAIL: coverage, levels; open: bench, mutants, gatesim
+``uwd_tile-eco2``   FAIL: coverage; open: bench, mutants, gatesim
+``hutia_uwd-eco2``  FAIL: coverage, levels; open: bench, mutants, gatesim
+``hutia_uwd-eco3``  FAIL: coverage, levels; open: bench, mutants, gatesim
+``uwd_tile-eco4``   FAIL: record (29 passed), since the clone predates the rows
+                    that commit 9ee7b91 adds to ``runs/signoff.csv``
+``hutia_uwd-eco4``  not reached; its stage had run
+=================== ===================================================================
+
+``levels`` fails at each top whose tile's report is a FAIL. The final DEFs
+of every build came out byte for byte as in the working build: tile
+1f73c4c1, top e09b8ba7, revision 0x02 2aa9d7f2, tile eco2 22cf9e4d, top
+eco2 453d9143, eco3 502d3050 and eco4 674c5c00. The run's own checks and
+the sign-off of ``hutia_uwd-eco4`` in it were not reached.

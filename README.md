@@ -52,11 +52,16 @@ logic green, repeater orange) and its wires (black; cut back in red):
   scripts stay frozen and rebuild the same final DEFs (tile 1f73c4c1, top
   e09b8ba7, 0x02 2aa9d7f2, tile eco2 22cf9e4d, top eco2 453d9143, eco3
   502d3050).
+- Run clean-signoff-11 (`make -k signoff` in a fresh clone of c475143)
+  rebuilt every level and stage with the same final DEFs, eco4 674c5c00
+  included, and gave the earlier configurations' verdicts; it had not
+  reached the sign-off of `hutia_uwd-eco4` when this release landed.
 - Closed: the read data held through `rst_n` (specification, section 23);
   the documents' view of the clk reset against the acknowledge, the queue
   bound of 7, the edge of a block's first read, a stopped `pclk`, the commit
   edge, the limit of `CONTROL.hold` and the FIFO's drain (*Hutia-UWD
-  interface*, sections 4 to 8; specification, sections 4 and 5.2).
+  interface*, sections 4 to 8; specification, sections 4 and 5.2). The
+  kit's extra DRC rules on the eco4 GDS: 0 markers (run eco4-extra-drc-1).
 - Open, with reasons:
   - `ID` reads 0x07, not 0x04: bit 9 cannot be cleared in metal. At its
     NAND4 the wires leave one free track, which 'not ID' takes; at its flop
