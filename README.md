@@ -49,12 +49,11 @@ logic green, repeater orange) and its wires (black; cut back in red):
   (`eco/eco4/`), the metal-only stage `eco4` (`flow/eco4/`), the configurations
   `hutia_uwd-eco4` and `uwd_tile-eco4` (the tile with spares in revision
   0x07's bench), and their own checks. The earlier releases' RTL and
-  scripts stay frozen and rebuild the same final DEFs (tile 1f73c4c1, top
-  e09b8ba7, 0x02 2aa9d7f2, tile eco2 22cf9e4d, top eco2 453d9143, eco3
-  502d3050).
+  scripts stay frozen and rebuild the same final DEFs.
 - Run clean-signoff-11 (`make -k signoff` in a fresh clone of c475143)
-  rebuilt every level and stage with the same final DEFs, eco4 674c5c00
-  included, and gave the earlier configurations' verdicts; it had not
+  rebuilt every level and stage with the same final DEFs (their sha256
+  sums are in the record), eco4's included, and gave the earlier
+  configurations' verdicts; it had not
   reached the sign-off of `hutia_uwd-eco4` when this release landed.
 - Closed: the read data held through `rst_n` (specification, section 23);
   the documents' view of the clk reset against the acknowledge, the queue
