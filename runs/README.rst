@@ -212,6 +212,9 @@ ci-r16-1                both      CI (PASS)        n/a       n/a     n/a      n/
 eco4-extra-drc-1        hutia_uwd extra DRC (PASS) n/a       n/a     n/a      n/a      0      n/a          `release-1.6`_
 clean-signoff-11        both      sign-off (7 of 8 n/a       n/a     n/a      0        n/a    n/a          `release-1.6`_
                                   reached, FAIL)
+ci-r17-1                both      CI (PASS)        n/a       n/a     n/a      n/a      n/a    n/a          `release-1.6`_
+signoff-12              both      sign-off: 2 PASS +0.236    0       +0.073   0        0      977,323      `release-1.6`_
+                                  and 6 OPEN
 ======================= ========= ================ ========= ======= ======== ======== ====== ============ ===========================
 
 .. _tile-w32: tile_w32.rst

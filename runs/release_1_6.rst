@@ -42,7 +42,8 @@ does not hold (run clean-r16-tile-1: ``SIGNOFF FAIL uwd_tile``, failed
 coverage, open bench, mutants and gatesim; run r16-eco1-1: ``SIGNOFF FAIL
 hutia_uwd-eco1``, failed coverage and levels, the second because the tile's
 report is a FAIL). CI therefore runs coverage and
-mutants on revision 0x07 (``make ci``).
+mutants on revision 0x07 (``make ci``). The lock's list has since gained
+those coverage rows; section 10 gives the verdicts with it.
 
 2 The stage
 ===========
@@ -303,3 +304,34 @@ of every build came out byte for byte as in the working build: tile
 1f73c4c1, top e09b8ba7, revision 0x02 2aa9d7f2, tile eco2 22cf9e4d, top
 eco2 453d9143, eco3 502d3050 and eco4 674c5c00. The run's own checks and
 the sign-off of ``hutia_uwd-eco4`` in it were not reached.
+
+10 Verdicts with the lock's coverage rows
+=========================================
+
+The specification's locked pending list gained a ``coverage`` row for each of
+the six configurations of revisions 0x01 to 0x03; commit 8e31303 copies it
+unchanged (``signoff lock``: LOCK PASS). Run signoff-12: ``make -k signoff``
+on that commit's files, in a build folder kept from the runs above (no
+layout stage reran: every stage stamp matched its inputs; the tile's
+abstract timing views were written again), started at 18:03
+and ended at 20:40. The verdict lines:
+
+=================== ===================================================================
+Configuration       Verdict
+=================== ===================================================================
+``uwd_tile``        OPEN: bench, coverage, mutants, gatesim (25 passed)
+``hutia_uwd``       OPEN: bench, coverage, mutants, gatesim, levels (26 passed)
+``hutia_uwd-eco1``  OPEN: bench, coverage, mutants, gatesim, levels (27 passed)
+``uwd_tile-eco2``   OPEN: bench, coverage, mutants, gatesim (26 passed)
+``hutia_uwd-eco2``  OPEN: bench, coverage, mutants, gatesim, levels (27 passed)
+``hutia_uwd-eco3``  OPEN: bench, coverage, mutants, gatesim, levels (27 passed)
+``uwd_tile-eco4``   PASS: 30 passed, ``record`` among them
+``hutia_uwd-eco4``  PASS: 32 passed; setup +0.23583 ns, hold +0.073072 ns,
+                    58.499 mW
+=================== ===================================================================
+
+Each open check lies under a row of the list, so no row is stale. ``levels``
+is open at each of the four earlier tops because its tile's report is OPEN.
+The run's own checks of every build ran, and each of their 113 bad inputs
+failed as it must. ``make`` ended with status 2, from its list of verdicts,
+which fails unless all eight are PASS.

@@ -19,13 +19,14 @@ read that ends without `apb_pslverr` returns the value read at its access
 edge whatever `rst_n` does after it (specification, section 23), and `ID`
 reads 0x07. 7 spares wired in; no cell added, removed, moved or resized.
 Figures from runs eco4-signoff-4 and tile-eco4-signoff-2 (`signoff run`,
-commit aa86433's files) and the project's reports on the eco4 layout (run
-eco4-own-2); release 1.5's in brackets.
+commit aa86433's files), the verdicts from run signoff-12 (commit 8e31303,
+the same setup, hold and power) and the project's reports on the eco4
+layout (run eco4-own-2); release 1.5's in brackets.
 
 | Target | Requirement | Measured |
 |---|---|---|
 | The fault | the locked bench's reset run passes | fails on revisions 0x01 to 0x03 (5 errors), passes on 0x07 |
-| Sign-off | SIGNOFF PASS at the levels that the change touches | `hutia_uwd-eco4` PASS, 31 checks; `uwd_tile-eco4` PASS, 29 checks |
+| Sign-off | SIGNOFF PASS at the levels that the change touches | `hutia_uwd-eco4` PASS, 32 checks; `uwd_tile-eco4` PASS, 30 checks (run signoff-12) |
 | Metal only | cells added, removed, moved, resized: 0 | 0, 0, 0, 0; `[frozen]` `base_layers`, `placement`, `clock_tree`, `layers` pass |
 | Layers changed | Metal1 to Metal3, Via1, Via2 | Metal1 (Via1 pads), Via1, Metal2, Via2, Metal3 |
 | Nets rerouted | only the change's | 17, the stage's list |
@@ -35,7 +36,7 @@ eco4-own-2); release 1.5's in brackets.
 | Power (goal) | at most 60.0 mW | 58.499 mW (58.498) |
 | IR drop, top | within 1.5% | 0.972 mV, 0.0810% (unchanged) |
 | Scan | flush 0 wrong bits | chains unchanged, 0 wrong bits |
-| CI | `bash .ci/run` passes in a fresh clone, empty HOME | status 0 in 33 min on c475143 (run ci-r16-1) |
+| CI | `bash .ci/run` passes in a fresh clone, empty HOME | status 0 in 28 min on 891508e (run ci-r17-1) |
 
 The record is [Release 1.6 of Hutia-UWD](runs/release_1_6.rst); every run
 is in [Runs](runs/README.rst). The spares of the change (constants cyan,
@@ -50,27 +51,35 @@ logic green, repeater orange) and its wires (black; cut back in red):
   `hutia_uwd-eco4` and `uwd_tile-eco4` (the tile with spares in revision
   0x07's bench), and their own checks. The earlier releases' RTL and
   scripts stay frozen and rebuild the same final DEFs.
-- Run clean-signoff-11 (`make -k signoff` in a fresh clone of c475143)
+- Run signoff-12 (`make -k signoff` on commit 8e31303's files, in a build
+  folder kept from earlier runs): `uwd_tile-eco4` and `hutia_uwd-eco4`
+  SIGNOFF PASS, the six earlier configurations SIGNOFF OPEN (below); the
+  own checks passed and each of their bad inputs failed.
+  Run clean-signoff-11 (a fresh clone of c475143, empty build folder)
   rebuilt every level and stage with the same final DEFs (their sha256
-  sums are in the record), eco4's included, and gave the earlier
-  configurations' verdicts; it had not
-  reached the sign-off of `hutia_uwd-eco4` when this release landed.
+  sums are in the record), eco4's included; it did not reach the sign-off
+  of `hutia_uwd-eco4`.
 - Closed: the read data held through `rst_n` (specification, section 23);
   the documents' view of the clk reset against the acknowledge, the queue
   bound of 7, the edge of a block's first read, a stopped `pclk`, the commit
   edge, the limit of `CONTROL.hold` and the FIFO's drain (*Hutia-UWD
   interface*, sections 4 to 8; specification, sections 4 and 5.2). The
   kit's extra DRC rules on the eco4 GDS: 0 markers (run eco4-extra-drc-1).
+  The lock's pending list with a `coverage` row for each earlier
+  configuration (commit 8e31303), and one hand-off default in the
+  integration notes (section 15).
 - Open, with reasons:
   - `ID` reads 0x07, not 0x04: bit 9 cannot be cleared in metal. At its
     NAND4 the wires leave one free track, which 'not ID' takes; at its flop
     a term missed the crossing's 7.5 ns bound by 0.106 ns (run
     eco4-signoff-2).
-  - The six earlier configurations keep the fault. The lock's pending list
-    holds their bench, gatesim and mutants rows, but they also fail
-    `coverage`, which needs every bench run to pass and has no row (runs
-    clean-r16-tile-1 and r16-eco1-1: `uwd_tile`, `hutia_uwd-eco1` SIGNOFF
-    FAIL). `make signoff` lists every verdict and fails unless all pass.
+  - The six earlier configurations keep the fault and are not signed off
+    (run signoff-12). `uwd_tile` and `uwd_tile-eco2`: SIGNOFF OPEN, with
+    `bench`, `coverage`, `mutants` and `gatesim` open on the lock's pending
+    list. `hutia_uwd`, `hutia_uwd-eco1`, `hutia_uwd-eco2` and
+    `hutia_uwd-eco3`: SIGNOFF OPEN, with the same four and `levels` open,
+    because the tile's report is OPEN. `make signoff` lists every verdict
+    and fails unless all pass.
   - Bit 10's old net keeps an 80 um stub on Metal4, and
     `reset_tree_0_363` drives no load (all its sinks left); no cell or
     upper layer may change.
